@@ -1,0 +1,220 @@
+=====================================
+Rishi-CDEQ ports and registers
+=====================================
+
+1 Block ports
+=============
+
+The ports of ``rishi_cdeq`` are listed in the following table. Stream k
+uses bit k of ``rx_valid``, ``rx_sof``, ``eq_valid`` and ``eq_sof``,
+``rx_data[72k+71:72k]`` and ``eq_data[96k+95:96k]``, in the sample layouts
+of the specification (section 2). Budgets count from the mean clock
+arrival at the registers.
+
+==================== ===== ======= ============== ==================================
+Port                 Dir   Width   Clock          Budget and function
+==================== ===== ======= ============== ==================================
+``clk_sample``       in    1                      sample clock, 1.1 GHz
+``clk_fabric``       in    1                      fabric clock, 400 MHz
+``test_clk``         in    1                      test clock, 1 GHz in shift
+``rst_sample_n``     in    1       async          sample-domain reset, active low
+``rst_fabric_n``     in    1       async          fabric-domain reset, active low
+``rx_valid``         in    4       clk_sample     input 320 ps
+``rx_sof``           in    4       clk_sample     input 320 ps, start of frame
+``rx_data``          in    288     clk_sample     input 320 ps
+``eq_valid``         out   4       clk_sample     output 410 ps
+``eq_sof``           out   4       clk_sample     output 410 ps
+``eq_data``          out   384     clk_sample     output 410 ps
+``ahb_hsel``         in    1       clk_fabric     input 1.25 ns
+``ahb_haddr``        in    10      clk_fabric     input 1.25 ns, byte address
+``ahb_htrans``       in    2       clk_fabric     input 1.25 ns
+``ahb_hwrite``       in    1       clk_fabric     input 1.25 ns
+``ahb_hsize``        in    3       clk_fabric     input 1.25 ns
+``ahb_hburst``       in    3       clk_fabric     input 1.25 ns, not used
+``ahb_hprot``        in    4       clk_fabric     input 1.25 ns, not used
+``ahb_hwdata``       in    32      clk_fabric     input 1.25 ns
+``ahb_hready``       in    1       clk_fabric     input 1.25 ns
+``ahb_hreadyout``    out   1       clk_fabric     output 1.25 ns
+``ahb_hrdata``       out   32      clk_fabric     output 1.25 ns
+``ahb_hresp``        out   1       clk_fabric     output 1.25 ns
+``irq``              out   1       clk_fabric     output 1.25 ns, level
+``test_mode``        in    1       clk_fabric     input 1.25 ns, static in a test
+``scan_en``          in    1       clk_fabric     input 1.25 ns, live in capture
+``scan_in``          in    54      shift phase    input 1.6 ns
+``scan_out``         out   54      shift phase    output 1.6 ns
+``scan_phase``       out   1       test_clk       output 1.6 ns, phase marker
+==================== ===== ======= ============== ==================================
+
+``ahb_hburst`` and ``ahb_hprot`` are accepted and not used, because the
+slave treats every beat alike. ``scan_in[12k+11:12k]`` and
+``scan_out[12k+11:12k]`` belong to partition k and shift on
+``clk_shift<k>``; ``scan_in[53:48]`` and ``scan_out[53:48]`` belong to the
+top and shift on ``clk_shift0``.
+
+2 Partition ports
+=================
+
+The ports of ``cdeq_stream`` are listed in the following table. Every pin
+is synchronous to ``clk``.
+
+======================= ===== ======= ==============================================
+Port                    Dir   Width   Function
+======================= ===== ======= ==============================================
+``clk``                 in    1       partition clock from its controller
+``rst_n``               in    1       synchronous reset, active low
+``din_valid``           in    1       input word valid
+``din_sof``             in    1       input word starts a frame
+``din_data``            in    72      six input samples
+``dout_valid``          out   1       output word valid
+``dout_sof``            out   1       output word starts a frame
+``dout_data``           out   96      six output samples, zero while not valid
+``bank_wr_en``          in    1       write one word into the inactive bank
+``bank_wr_addr``        in    7       bank word address
+``bank_wr_data``        in    64      bank word
+``bank_active``         out   1       bank that the combiner reads
+``cfg_bank_select``     in    1       requested active bank
+``tap_load``            in    1       form set ``tap_set`` of the active bank
+``tap_set``             in    6       set number, 0 to 47
+``tap_busy``            out   1       combiner busy, from load to swap
+``tap_pending``         out   1       shadow set complete, waiting for a frame start
+``scan_en``             in    1       scan enable
+``scan_in``             in    12      scan chain inputs
+``scan_out``            out   12      scan chain outputs, low until chains are inserted
+======================= ===== ======= ==============================================
+
+The timing of ``tap_load``, ``tap_busy``, ``tap_pending``, the swap and
+the bank roles is given in the specification (sections 5 and 6).
+
+3 Register map
+==============
+
+Every register is 32 bits wide and takes word accesses only. Registers
+below 0x100 live in the fabric domain and answer with no wait state.
+Registers from 0x100 to 0x1FF live in the sample domain and are reached
+through the domain bridge, with wait states. The registers are listed in
+the following table.
+
+======= ================ ====== ===============================================
+Offset  Name             Access Fields
+======= ================ ====== ===============================================
+0x000   ``ID``           RO     0x43444551
+0x004   ``BRIDGE``       RO     [0] SAMPLE_RESET: sample domain in reset;
+                                [1] SAMPLE_BUSY: sample side of the bridge busy
+0x100   ``CTRL``         RW     [0] SWEEP_ENABLE; [1] SWEEP_LOOP
+0x104   ``STATUS``       RO     [0] REFILL_BUSY; [1] SWEEP_BUSY; [2] BANKS_VALID;
+                                [7:4] BANK_ACTIVE per stream; [11:8] TAP_BUSY;
+                                [15:12] TAP_PENDING; [16] ROLE (commanded bank)
+0x108   ``IRQ_STATUS``   W1C    [0] REFILL_DONE; [1] SWEEP_DONE
+0x10C   ``IRQ_ENABLE``   RW     [1:0]
+0x110   ``REFILL``       RW     [6:0] FIRST setting; a write starts a refill
+0x114   ``SWEEP_CFG``    RW     [5:0] FIRST_CAND; [13:8] LAST_CAND; [23:16] DWELL
+0x118   ``TAP_SELECT``   WO     [5:0] SET; [11:8] STREAM mask; a write loads
+0x11C   ``SWEEP_STATUS`` RO     [5:0] current candidate
+0x120   ``LIB_ADDR``     RW     [7:0] word {setting, stream[0]}; [8] SRAM
+0x124   ``LIB_CMD``      WO     1 writes LIB_DATA to the word; 2 reads it into LIB_DATA
+0x130   ``LIB_DATA0``    RW     library word bits [31:0]
+0x134   ``LIB_DATA1``    RW     bits [63:32]
+0x138   ``LIB_DATA2``    RW     bits [95:64]
+0x13C   ``LIB_DATA3``    RW     bits [127:96]
+======= ================ ====== ===============================================
+
+Reserved bits read as zero and ignore writes. Reset values are zero,
+except ``SWEEP_CFG`` with LAST_CAND = 47 and DWELL = 0. ``irq`` is high
+while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is
+formed in the sample domain and synchronized to ``clk_fabric``, so it is
+low while the sample domain is in reset.
+
+4 AHB responses
+===============
+
+The slave answers every transfer with ``ahb_hsel``, ``ahb_hready`` and a
+NONSEQ or SEQ ``ahb_htrans``. IDLE and BUSY get a zero-wait OKAY. The
+responses are listed in the following table, in order of precedence.
+
+=========================================== ==================================
+Case                                        Response
+=========================================== ==================================
+``ahb_hsize`` other than word, or an        ERROR
+address with bits [1:0] not zero
+address 0x008 to 0x0FF, or 0x200 and above  ERROR
+write to ``ID`` or ``BRIDGE``               ERROR
+fabric register read                        OKAY, no wait state
+sample domain in reset at the data phase,   ERROR
+or while the access waits
+sample-domain address with no register,     ERROR, after the bridge round trip
+write to a RO register, read of a WO
+register
+``REFILL`` written while a refill runs, or  ERROR, nothing started
+FIRST above 80
+``TAP_SELECT`` written while a refill or    ERROR, nothing loaded
+the sweep runs, or with a selected stream
+busy, or SET above 47
+``LIB_CMD`` other than 1 or 2               ERROR
+other sample-domain access                  OKAY, after the bridge round trip
+=========================================== ==================================
+
+ERROR is the two-cycle AHB-Lite response. ``ahb_hreadyout`` is high in
+every cycle in which no transfer is waiting, and after ``rst_fabric_n``.
+
+5 Domain bridge
+===============
+
+A sample-domain access is carried by a four-phase request and acknowledge
+handshake. The fabric side loads the payload registers (address, write
+data, direction) and raises the request. The sample side sees the
+synchronized request, performs the access, loads its result registers
+(read data, error) and raises the acknowledge. The fabric side sees the
+synchronized acknowledge, ends the AHB transfer with the result, and drops
+the request, and the sample side then drops the acknowledge. The payload
+and result registers have no reset and load only while their side of the
+handshake is idle, so a transfer met by a reset of either side is done
+whole or not at all.
+
+The sample side reports SAMPLE_BUSY from the cycle it sees a request
+until it drops the acknowledge. The fabric side starts a bridged access
+only while both the request and the synchronized SAMPLE_BUSY are low.
+After ``rst_fabric_n``, a bridged access therefore waits, with
+``ahb_hreadyout`` low, until the sample side has finished any access that
+it had taken before the reset and has dropped its acknowledge. The
+result of that earlier access is discarded.
+
+If the synchronized sample reset is seen while a bridged access waits,
+the access ends with ERROR, the request drops, and no new bridged access
+starts until the sample domain is out of reset and SAMPLE_BUSY is low.
+The sample side ignores requests while in reset.
+
+6 Requests that meet
+====================
+
+The outcome wherever requests can meet on one address or resource is
+listed in the following table.
+
+======================================= =======================================
+Requests                                Outcome
+======================================= =======================================
+AHB access and ``rst_fabric_n``         the access is dropped with no response;
+                                        a bridged access already taken by the
+                                        sample side completes there, and its
+                                        result is discarded
+AHB access and ``rst_sample_n``         ERROR; a library write taken by the
+                                        sample side before the reset is done
+                                        whole, one not taken is not done
+``LIB_CMD`` and a refill read on one    the library access takes the SRAM for
+library SRAM in one cycle               one cycle, the refill holds that cycle
+``LIB_CMD`` write and a later refill    the refill reads the new word
+read of the same word
+refill bank write and combiner read     cannot meet: writes go to the inactive
+                                        bank and roles change only with the
+                                        combiner idle
+refill and the role change of a         the refill starts only after every
+partition with a busy combiner          partition reports the commanded role
+``tap_load`` and ``cfg_bank_select``    the load reads the newly selected bank
+change in one cycle
+swap and start of frame                 the swap takes the first start of
+                                        frame with ``tap_pending`` high
+``TAP_SELECT`` and the sweep            ERROR while the sweep runs
+``REFILL`` and the sweep                the sweep holds its next load, and
+                                        restarts at FIRST_CAND after the refill
+``IRQ_STATUS`` write and a new event    the event wins: its bit stays set
+in one cycle
+======================================= =======================================

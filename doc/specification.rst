@@ -1,0 +1,503 @@
+=====================================================
+Rishi-CDEQ chromatic dispersion equalizer
+=====================================================
+
+1 Design
+========
+
+Rishi-CDEQ is the chromatic dispersion equalizer of the coherent-lite
+receiver DSP. One block equalizes two digital subcarriers in both
+polarizations, so it carries four independent complex streams. Each stream
+takes six samples per cycle of the 1.1 GHz sample clock (3.3 GBd at two
+samples per symbol) and filters them with a programmable time-domain FIR of
+``EQ_TAPS`` complex taps, built as a nested 2x2 and 3x3 fast FIR.
+
+The block (``rishi_cdeq``) holds four copies of one hardened partition
+(``cdeq_stream``), a tap library in two 256x128 SRAMs, the loader that
+refills the partitions' tap banks, an AHB-Lite slave on the fabric clock,
+two port register stages each way, and the shift-clock phase control for
+full scan with four staggered shift phases. It is implemented in ASAP7.
+
+The equalizer length is set once for the whole design by ``EQ_TAPS`` in
+``cdeq_pkg`` (6 to 8). The subfilter length is
+``SUB_TAPS = ceil(EQ_TAPS / 6)``. The value is chosen at the first synthesis
+to bring the partition nearest 27,000 cells (section 13).
+
+2 Formats
+=========
+
+All samples and taps are two's complement, with I in the low half and Q in
+the high half of each field. Lane 0 is the earliest sample in time of a
+word. The formats are listed in the following table.
+
+============== ======= =================================================
+Field          Bits    Layout
+============== ======= =================================================
+input sample   12      I ``[5:0]``, Q ``[11:6]``; lane k at ``din_data[12k+11:12k]``
+output sample  16      I ``[7:0]``, Q ``[15:8]``; lane k at ``dout_data[16k+15:16k]``
+raw tap        16      I ``[7:0]``, Q ``[15:8]``
+bank word      64      taps 4w to 4w+3 of one set, tap 4w+t at ``[16t+15:16t]``
+tap set        128     two bank words, word 0 (taps 0 to 3) and word 1 (taps 4 to 7)
+library word   128     one tap set, tap t at ``[16t+15:16t]``
+============== ======= =================================================
+
+Taps with an index of ``EQ_TAPS`` or more are stored but read as zero.
+Tap h(0) multiplies the newest sample, so the output is
+y(n) = sum over t of h(t) x(n - t), computed exactly and then rounded as
+section 3.5 states.
+
+3 Fast FIR
+==========
+
+3.1 Decomposition
+-----------------
+
+The filter follows the fast filter algorithm (FFA) structure of the
+reference paper on FFA-based time-shared FIR filters (section IV.B, FFA
+based time-shared filters): a pre-add network forms the subfilter inputs,
+regular FIR subfilters of length N/K follow, and a post-add network folds
+their outputs back to K outputs. Here K = 6, built as a 2x2 FFA whose three
+products are each a 3x3 FFA, so the partition has 3 x 6 = 18 subfilters of
+``SUB_TAPS`` taps. Nothing is time-shared: every subfilter multiplies in
+every cycle.
+
+Let x(6k+p) be lane p of input word k and h(t) the taps. The 2x2 level
+splits the sequences into even and odd samples. It forms three half-rate
+filters, each of which is then split three ways at the 3x3 level. The
+groups are listed in the following table.
+
+===== ================================= =================================
+Group Half-rate input, phase j (0..2)   Half-rate taps, phase j, tap m
+===== ================================= =================================
+a     x(6k+2j)                          h(6m+2j)
+b     x(6k+2j+1)                        h(6m+2j+1)
+s     x(6k+2j) + x(6k+2j+1)             h(6m+2j) + h(6m+2j+1)
+===== ================================= =================================
+
+3.2 Subfilters
+--------------
+
+Within group g the three phases X0, X1, X2 of the input and H0, H1, H2 of
+the taps form six subfilters. Subfilter number ``6g + c`` (g = 0 for a, 1
+for b, 2 for s) takes the input and coefficients of combination c, as the
+following table lists.
+
+= ================ ================
+c Input            Coefficients
+= ================ ================
+0 X0               H0
+1 X1               H1
+2 X2               H2
+3 X0 + X1          H0 + H1
+4 X1 + X2          H1 + H2
+5 X0 + X1 + X2     H0 + H1 + H2
+= ================ ================
+
+Pre-add sums reach 9 bits (``PRE_BITS``) and coefficients 11 bits
+(``COEF_BITS``). Each subfilter is a complex FIR in transposed form, so
+that every product of one input word is formed with one coefficient set:
+P(k) = c0 u(k) + s(k-1) with s(k) = c1 u(k) when ``SUB_TAPS`` is 2, and
+P(k) = c0 u(k) when it is 1. A complex product (a + jb)(c + jd) is formed as
+(ac - bd) + j(ad + bc).
+
+3.3 Post-add network
+--------------------
+
+Let P0 to P5 be the outputs of one group's subfilters in combination order
+and D a delay of one word (one cycle). The 3x3 level forms the three
+phases of the group's half-rate output:
+
+* U0 = P0 + D(P4 - P1 - P2)
+* U1 = P3 - P0 - P1 + D(P2)
+* U2 = P5 - P3 - P4 + 2 P1
+
+With Ua, Ub and Us the results of groups a, b and s, the 2x2 level gives
+the six output lanes:
+
+* lane 0 = Ua0 + D(Ub2), lane 2 = Ua1 + Ub0, lane 4 = Ua2 + Ub1
+* lane 2j+1 = Usj - Uaj - Ubj, for j = 0, 1, 2
+
+A delayed term is taken from the previous word as it stood at the same
+point of the network.
+
+3.4 Word width
+--------------
+
+For ``EQ_TAPS`` up to 8 and full-scale inputs and taps, every output before
+rounding lies within 8 x 8,192 = 65,536 in magnitude, which 18 bits hold.
+All arithmetic after the multipliers is therefore done modulo 2^18
+(``ACC_BITS``). Intermediate sums may wrap, and because the network only
+adds and subtracts, the wrap cancels in every output.
+
+3.5 Rounding and saturation
+---------------------------
+
+Each 18-bit output component y is rounded half up and saturated:
+``sat8((y + 16) >>> 5)``, where ``sat8`` clips to -128..127. With taps
+scaled so that 128 is unity gain, a full-scale 6-bit input gives a
+full-scale 8-bit output.
+
+4 Partition pipeline
+====================
+
+The partition is a fixed pipeline with no stall. Its stages are listed in
+the following table.
+
+======= ==================================================================
+Cycle   Stage
+======= ==================================================================
+1       input register (invalid words and words before the first swap load zero)
+2       pre-add network, 2x2 level then 3x3 level
+3       four real products per subfilter tap
+4       complex sums, transposed state; with ``SUB_TAPS`` 2 the tap sum is a fifth cycle
+5, 6, 7 post-add: 3x3 recombination, 2x2 recombination, block delays
+8       rounding and saturation
+9       output register
+======= ==================================================================
+
+A word presented at the ``din_`` pins in cycle t appears at the ``dout_``
+pins in cycle t + ``STREAM_LATENCY``, which is 8 + ``SUB_TAPS`` (9 for
+``EQ_TAPS`` = 6, 10 for 7 or 8). The limit is 10.
+
+``dout_valid`` and ``dout_sof`` are ``din_valid`` and ``din_sof`` delayed
+by the latency. While ``dout_valid`` is low, ``dout_sof`` and ``dout_data``
+are zero.
+
+A word that arrives with ``din_valid`` low counts as zero in every delayed
+term and transposed state, and so does every word presented while
+``rst_n`` is low. Each register that carries a value from one word to the
+next loads zero when the word that it would take is not valid, so no
+output depends on a register that reset does not clear. Until the first
+swap after reset (section 5), every valid word is also taken as zero, so
+``dout_data`` is zero while ``dout_valid`` follows ``din_valid``.
+
+5 Tap combiner
+==============
+
+The combiner forms the 18 x ``SUB_TAPS`` subfilter coefficients of one raw
+tap set into a shadow set, and copies the shadow set to the active set at
+a frame boundary.
+
+A ``tap_load`` presented in cycle 0 with ``tap_busy`` low and ``rst_n``
+high is accepted. ``tap_set`` names the set (0 to 47) in the active bank,
+at bank words 2s and 2s + 1. The combiner reads them in cycles 1 and 2,
+forms the coefficients in cycle 4, and ``tap_pending`` is high from
+cycle 5. ``tap_busy`` is high from cycle 1 until the swap. A ``tap_load``
+while ``tap_busy`` is high is ignored, and so is a ``tap_set`` above 47
+(``tap_busy`` stays low).
+
+The swap word is the first word presented with ``din_valid``, ``din_sof``
+and ``tap_pending`` all high in one cycle. It is the first word multiplied
+with the new coefficients. ``tap_pending`` and ``tap_busy`` are low from
+the next cycle. A short frame therefore never loads a half-written set,
+whatever the spacing of start-of-frame words.
+
+Products of words before the swap word, formed with the old coefficients,
+still reach the first output words of the new frame through the transposed
+state and the block delays. Output word i of the new frame (i = 0 for the
+swap word) is exactly the result of the structure of section 3 in which
+every product carries the coefficients that were active when its input
+word was multiplied. Words i >= ``SUB_TAPS`` contain only new products.
+Word 0 contains old products through D(P4 - P1 - P2), D(P2) and D(Ub2),
+and, with ``SUB_TAPS`` = 2, word 1 contains the old c1 product of word 0's
+predecessor through those delays. The reference model reproduces these
+transition words, and the benches check them bit for bit.
+
+6 Tap banks
+===========
+
+Each partition holds two 128x64 single-port SRAMs (``fakeram7_128x64``)
+behind ``cdeq_sram_128x64``. Each holds 48 raw tap sets in words 0 to 95.
+``bank_active`` names the bank that the combiner reads. Bank writes from
+``bank_wr_en``, ``bank_wr_addr`` and ``bank_wr_data`` go to the other bank,
+so a write never meets a combiner read on one SRAM.
+
+``bank_active`` takes the value of ``cfg_bank_select`` at the end of each
+cycle in which ``tap_busy`` is low and ``rst_n`` is high, so the roles
+change only when the combiner is idle. An accepted ``tap_load`` reads the
+bank named by ``cfg_bank_select`` in its own cycle. A bank write in a
+cycle goes to the bank that ``bank_active`` does not name in that cycle.
+While ``scan_en`` is high both SRAMs are disabled.
+
+7 Top
+=====
+
+7.1 Data path
+-------------
+
+Each stream passes two port register stages on the way in (west column),
+its partition, and two stages on the way out (east column). A word at the
+``rx_`` pins in cycle t appears at the ``eq_`` pins in cycle
+t + ``BLOCK_LATENCY``, which is ``STREAM_LATENCY`` + 4 (13 for
+``EQ_TAPS`` = 6), against a limit of 14. While the sample domain is in
+reset, ``rx_valid`` is ignored, and ``eq_valid``, ``eq_sof`` and
+``eq_data`` are zero. ``eq_data`` and ``eq_sof`` of a stream are zero in
+every cycle in which its ``eq_valid`` bit is low.
+
+7.2 Tap library
+---------------
+
+Two 256x128 SRAMs (``fakeram_256x128``) behind ``cdeq_sram_256x128`` hold
+one raw tap set per word. SRAM 0 holds streams 0 and 1, SRAM 1 streams 2
+and 3, at word address {setting[6:0], stream[0]}. There are 128 settings
+for each stream. AHB software reaches the words through ``LIB_ADDR``,
+``LIB_CMD`` and ``LIB_DATA0`` to ``LIB_DATA3`` (doc/interface.rst).
+
+7.3 Loader and refill
+---------------------
+
+The loader holds the commanded bank role R (reset 0), which drives
+``cfg_bank_select`` of all four partitions. A write of ``REFILL`` with
+FIRST starts a refill of the inactive banks (bank 1 - R) of all four
+streams with settings FIRST to FIRST + 47, into sets 0 to 47. The refill
+first waits until every partition reports ``bank_active`` = R. It then
+reads each library SRAM once per cycle, alternating the two streams of that
+SRAM, and writes one bank word per cycle into each of the four inactive
+banks. The 96 words of each bank take 96 write cycles. After the last
+write, R is inverted, and the refill ends when every partition reports the
+new role. ``REFILL_DONE`` is then set and ``BANKS_VALID`` is high.
+
+A library access from AHB takes one SRAM cycle, and it has priority. In
+that cycle the loader holds its addresses and bank writes for both SRAMs,
+so a refill takes 96 cycles plus one cycle for each library access that
+meets it, plus the wait for the roles. A library write in cycle t is seen
+by every refill read after cycle t, and by none before.
+
+A sample reset sets R to 0 and clears ``BANKS_VALID``, so both banks count
+as empty, and the sweep does not start until a refill has completed.
+
+7.4 Sweep
+---------
+
+With ``SWEEP_ENABLE`` set and ``BANKS_VALID`` high, and no refill
+running, the sweep issues ``tap_load`` with candidate FIRST_CAND to all
+four partitions, waits until every ``tap_busy`` is low (every stream has
+swapped), and then counts DWELL + 1 start-of-frame words of stream 0 at
+its partition's input. It then loads the next candidate. After
+LAST_CAND, it starts again at FIRST_CAND if ``SWEEP_LOOP`` is set, or else
+stops, sets ``SWEEP_DONE`` and clears ``SWEEP_ENABLE``. A refill pauses
+the sweep before its next load, and the sweep restarts at FIRST_CAND when
+the refill ends. ``TAP_SELECT`` loads one set into chosen streams while
+the sweep and refill are idle.
+
+8 Clocks and modes
+==================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table. The names are the SDC
+names at both levels.
+
+=================== ================================== ======== =============== ================
+Clock               Source                             Period   Uncertainty     Modes
+                                                                (setup, hold)
+=================== ================================== ======== =============== ================
+``clk_sample``      port ``clk_sample`` (partition     909 ps   30 ps, 10 ps    func, capture
+                    port ``clk``)
+``clk_fabric``      port ``clk_fabric``                2.5 ns   75 ps, 10 ps    func, capture
+``test_clk``        port ``test_clk``                  1.0 ns   30 ps, 10 ps    shift
+``clk_shift0`` to   ``test_clk`` gated in counter      4.0 ns   30 ps, 10 ps    shift
+``clk_shift3``      state 0 to 3
+``clk_shift``       partition port ``clk``             4.0 ns   30 ps, 10 ps    shift
+=================== ================================== ======== =============== ================
+
+``clk_fabric`` is asynchronous to ``clk_sample``. ``test_clk`` runs at
+1 GHz, and each shift phase at 250 MHz, which is the requirement's test
+clock rate. Four phases 1 ns apart cannot be made from a 250 MHz clock with
+flip-flops.
+
+8.2 Shift phases
+----------------
+
+``cdeq_shift_clock`` synchronizes ``test_mode`` to ``test_clk`` in two
+stages and holds a two-flop Johnson counter in state 0 while the
+synchronized ``test_mode`` is low. The counter then steps through states
+0, 1, 2, 3 (00, 01, 11, 10). Phase k is the ``test_clk`` pulse that a
+clock-gate cell passes in counter state k, so each phase is a single 500 ps
+pulse every 4 ns, the phases rise 1 ns apart, and all are low while
+``test_clk`` is stopped low. Partition k shifts on phase k, and every top
+flop shifts on phase 0.
+
+``scan_phase`` is a register on ``test_clk`` that is high in the
+``test_clk`` cycle in which phase 0 pulses. The tester times the scan
+ports of partition k against the rising ``test_clk`` edge k cycles after
+that cycle, and the scan ports of top chains against phase 0.
+
+8.3 Clock controllers
+---------------------
+
+Each clock root has a controller ``cdeq_clock_ctrl`` built from clock-gate
+cells: one for each partition, one for the top sample domain and one for
+the top fabric domain. It passes the functional clock while ``test_mode``
+is low, its shift phase while ``test_mode`` and ``scan_en`` are high, and
+in capture (``test_mode`` high, ``scan_en`` low) only the functional
+pulses that its capture enable allows.
+
+8.4 Capture
+-----------
+
+There is one capture pulse generator for each functional clock. It
+synchronizes ``scan_en`` once, on its own functional clock, in two
+stages. ``CAPTURE_WAIT`` (8) cycles after the synchronized fall it raises
+its enable for two cycles, launch and capture. The enable reaches every
+controller of that clock through a pipeline of ``CAPTURE_PIPE`` (2) flops,
+equal for all, so every root of one clock pulses in the same two cycles.
+The generators, the controllers and the Johnson counter are not scanned.
+
+The tester stops ``test_clk`` low before ``scan_en`` falls and raises
+``scan_en`` again only after both capture pulses. In capture, ``scan_en``
+is live: it is timed from its port into every scan-enable and test-enable
+pin and bounded by ``set_max_delay`` (section 13.3).
+
+8.5 Modes
+---------
+
+The modes are ``func`` (``test_mode`` 0 and ``scan_en`` 0 by case
+analysis), ``shift`` (``test_mode`` 1 and ``scan_en`` 1) and ``capture``
+(``test_mode`` 1, each domain on its functional clock, ``scan_en`` live).
+Every SDC exists once for each mode and level.
+
+9 Resets
+========
+
+Two resets enter the block, ``rst_sample_n`` and ``rst_fabric_n``, both
+active low. Each is asserted asynchronously in a ``cdeq_reset_sync`` of its
+own domain and released through its two stages. Two plain flip-flops of the
+same domain follow, and every synchronous reset of that domain is taken
+from the last, so both assertion and release reach the logic timed from
+the clock. A reset pulse therefore acts on the logic from the third rising
+edge after it starts, and for at least one cycle however short it is. In
+test mode the reset port replaces the synchronizer output.
+
+The scanned logic has synchronous resets, because no ASAP7 scan flop has an
+asynchronous one. Only the reset synchronizers, the clock controllers and
+the shift-phase control use asynchronous-reset flip-flops. The partition
+reset ``rst_n`` is synchronous to the partition ``clk`` and is driven by a
+register of the top sample domain.
+
+The outcome of each reset alone is listed in the following table.
+
+================ ==============================================================
+Reset            Outcome
+================ ==============================================================
+``rst_sample_n`` Sample-domain registers, the loader, the sweep and every
+                 partition return to their reset values. Words in flight are
+                 dropped, both banks count as empty, and words are taken as
+                 zero until the first swap. ``rx_valid`` is ignored. An AHB
+                 access that needs the sample domain gets ERROR while it is
+                 in reset. The fabric domain runs on. SRAM contents survive.
+``rst_fabric_n`` The AHB slave and the fabric side of the bridge return to
+                 idle and no transfer is accepted. The sample domain runs on:
+                 a bridged access that it had already taken completes on the
+                 sample side, and the fabric side takes no new bridged access
+                 until the sample side reports idle (doc/interface.rst).
+                 SRAM contents survive.
+``rst_n``        The partition's valid pipeline, combiner, bank role and
+                 swap state return to their reset values.
+================ ==============================================================
+
+10 Floorplan and clocking
+=========================
+
+The four partitions are stacked south to north (``u_stream0`` to
+``u_stream3``), all in R0, between a west column of input port registers
+and an east column of output port registers. Samples enter at the west
+edge and leave at the east edge without crossing another partition. The
+south strip holds the AHB and test pins, the register file, the bridge,
+the loader, the shift-phase control and the two library SRAMs. The channel
+below each partition holds its clock controller beside its ``clk`` pin and
+the pipeline flops of its bank and tap buses.
+
+ASAP7 is a FinFET process with one fin direction, so every SRAM is placed
+in R0, MX, MY or R180, never rotated by 90 degrees. A ``fakeram_256x128``
+is 16.72 um wide and 84 um tall with its pins on the west edge, so the
+library SRAMs stand upright in the south strip, with their pin edges
+facing the loader.
+
+Inside a partition data flows west to east: input register, pre-add,
+subfilters, post-add, output register. The two bank SRAMs stand at the
+south edge with their pin edge toward the tap combiner, and the
+coefficient registers lie between the combiner and the subfilters.
+Partitions use M1 to M6 for signals and power. The top routes signals on
+M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry power only.
+
+The outlines are derived in section 13.
+
+11 Power
+========
+
+Supply enters from bumps on a 50 um grid whose first bump is 25 um from
+the die's south-west corner, alternating VDD and VSS in a checkerboard. A
+bump is modelled as the M9 straps of its rail inside a 20 um square
+centred on it, and those points are the only feed points. The top grid runs
+M9 (vertical) and M8 (horizontal) under the bumps and M7 straps over the
+partitions, which land on the partitions' M6 straps. The partition grid
+runs M1 and M2 rails and M5 and M6 straps, with M6 straps as its supply
+pins.
+
+The static IR limit of 3% per rail at 1.25 times the workload's power is
+2.4% at the workload's power, shared as 1.8% for the top (bumps to
+partition pins and top cells) and 0.6% for the partition (pins to cells).
+Each SRAM counts at no less than 1.5 mW (128x64) or 4 mW (256x128). The
+same limits hold for shift, with every chain shifting random patterns.
+
+12 Scan
+=======
+
+Every flop except the reset synchronizers, the clock controllers, the
+capture pulse generators and the shift-phase control is a scan flop
+(SDFH, which has only QN, so chains invert). Each partition has
+``STREAM_CHAINS`` (12) chains and the top ``TOP_CHAINS`` (6), so the block
+has ``SCAN_CHAINS`` (54) scan inputs and outputs. Partition k's chains are
+``scan_in[12k+11:12k]``; the top's are ``scan_in[53:48]``. Chains stay
+within one partition or the top, are stitched by placement and clock-tree
+leaf, and all lengths lie within 10% of each other. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells with their test
+enable on ``scan_en``. The scan ports stand in the RTL with outputs tied
+low, and chains are inserted after synthesis.
+
+13 Sizes and margins
+====================
+
+13.1 Equalizer length
+---------------------
+
+The first synthesis of the partition with ``EQ_TAPS`` = 6 sets the choice.
+The counts are recorded in runs/.
+
+13.2 Partition port budgets
+---------------------------
+
+The partition's inputs come from top registers one column or channel away,
+and its outputs go to top registers likewise. The budgets, counted from
+the mean clock arrival at the registers, are listed in the following
+table.
+
+============================ ======== ========== ============================
+Pins                         Input    Output     Reason
+============================ ======== ========== ============================
+``din_*``                    250 ps              top stage-2 register, 6 um column
+``dout_*``                            300 ps     top stage-1 register, 6 um column
+``bank_*``, ``tap_*``,       400 ps   400 ps     channel pipeline flops
+``cfg_*``
+``rst_n``                    400 ps              top reset register in the channel
+``scan_en`` (capture)        see 13.3
+``scan_in``, ``scan_out``    1.6 ns   1.6 ns     shift at 4 ns
+============================ ======== ========== ============================
+
+13.3 Asynchronous inputs and crossings
+--------------------------------------
+
+In capture, the first capture pulse follows the fall of ``scan_en`` at
+the port by at least 2 (synchronizer) + 8 (``CAPTURE_WAIT``) + 2
+(``CAPTURE_PIPE``) - 1 = 11 sample cycles, 10.0 ns. ``scan_en`` is bounded
+by ``set_max_delay`` 5.0 ns from the port to every scan-enable and
+test-enable pin, which leaves half of that for the uncertainty of the
+tester's edge and the synchronizer.
+
+Each bridge crossing carries a payload that is held for at least two
+cycles of the receiving clock before the synchronized handshake samples
+it, so payload paths are bounded by one sample period (909 ps) and the
+handshake's first stages by the same value. Reset ports are bounded by
+one period of their own clock.
