@@ -171,6 +171,12 @@ output depends on a register that reset does not clear. Until the first
 swap after reset (section 5), every valid word is also taken as zero, so
 ``dout_data`` is zero while ``dout_valid`` follows ``din_valid``.
 
+Because the rule acts on registers, a gap is not always the same as a word
+of zero samples. With ``EQ_TAPS`` = 8, lane 0 of the first valid word after
+an invalid word lacks the h(7) product of the last sample before the gap,
+which reached it through the cleared transposed state. With 6 or 7 taps a
+gap equals a word of zeros.
+
 5 Tap combiner
 ==============
 
@@ -198,9 +204,10 @@ state and the block delays. Output word i of the new frame (i = 0 for the
 swap word) is exactly the result of the structure of section 3 in which
 every product carries the coefficients that were active when its input
 word was multiplied. Words i >= ``SUB_TAPS`` contain only new products.
-Word 0 contains old products through D(P4 - P1 - P2), D(P2) and D(Ub2),
-and, with ``SUB_TAPS`` = 2, word 1 contains the old c1 product of word 0's
-predecessor through those delays. The reference model reproduces these
+Word 0 contains old products through D(P4 - P1 - P2), D(P2) and D(Ub2).
+With ``EQ_TAPS`` = 8, word 1 also contains the old c1 product of word 0's
+predecessor through those delays. With 7 taps the c1 taps of the groups
+that reach word 1 are zero, so only word 0 is mixed. The reference model reproduces these
 transition words, and the benches check them bit for bit.
 
 6 Tap banks
@@ -217,6 +224,10 @@ cycle in which ``tap_busy`` is low and ``rst_n`` is high, so the roles
 change only when the combiner is idle. An accepted ``tap_load`` reads the
 bank named by ``cfg_bank_select`` in its own cycle. A bank write in a
 cycle goes to the bank that ``bank_active`` does not name in that cycle.
+If a bank write, a role change and an accepted ``tap_load`` fall in one
+cycle, the write goes to the bank that is about to become active, and the
+set read in cycles 1 and 2 includes it. The loader never does this,
+because it writes only after every partition reports the commanded role.
 While ``scan_en`` is high both SRAMs are disabled.
 
 7 Top

@@ -1,0 +1,84 @@
+=====================================
+Rishi-CDEQ design review
+=====================================
+
+1 First review of the plan
+==========================
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. Each finding and its fix is listed
+in the following table, with the test or run that covers it. A run marked
+"first full pass" belongs to the routed, scan-stitched design and has not
+been made yet.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R1    serious  50% duty shift phases: two phases  each phase is one ``test_clk``     top bench ``testmode`` run; clock
+               are high when ``test_clk`` stops,  pulse gated in counter state k,    controller assertions count two
+               so three roots miss capture        all low with ``test_clk`` low      capture pulses at every root
+R2    serious  five controllers synchronize       one capture pulse generator per    assertion that all sample roots
+               ``scan_en`` alone and resolve its  functional clock, equal-depth      pulse in the same cycles; scan
+               fall a cycle apart                 pipelines to every controller      shift simulation (first full pass)
+R3    serious  ``scan_en`` untimed in every mode  live in capture, bounded by        sign-off slack and constrained in
+                                                  ``set_max_delay`` against the      capture (first full pass); bench
+                                                  generator's wait                   assertion on the wait
+R4    serious  Johnson counter powers up in any   counter held in state 0 until the  four-state reset simulation (first
+               of four states                     synchronized ``test_mode`` rises   full pass); bench check of the
+                                                                                     phase order through ``scan_phase``
+R5    serious  fabric reset clears the bridge     payload registers without reset,   top bench ``library`` run: each
+               payload mid-write, zeros written   loaded only while idle             reset at every cycle offset across
+               to library word 0                                                     one write, then a read-back
+R6    serious  refill starts before a busy        ``bank_active`` reported; refill   partition bench ``pingpong`` run;
+               partition has changed role         waits for every partition          top bench ``sweep`` run
+R7    serious  configuration held in both         sample configuration only in the   top bench ``resets`` run
+               domains disagrees after one reset  sample domain; ERROR while it is
+                                                  in reset
+R8    serious  partition outline too small for    first outline from the synthesized first synthesis area in runs/;
+               its flops and multipliers          area at 48%                        utilization script at placement
+R9    minor    cell ceilings at twice the         none: ``EQ_TAPS`` is chosen at     cell counts in runs/
+               estimate                           the first synthesis
+R10   minor    short frames copy a half-written   swap only with ``tap_pending``     partition bench ``swaps`` run;
+               shadow set                                                            top bench ``swaps`` run
+R11   minor    sample reset in mid-refill leaves  reset marks both banks empty; the  partition bench ``reset`` run; top
+               a mix of batches                   sweep waits for a refill           bench ``resets`` run
+R12   minor    transition words undefined with    transposed subfilters; the         partition bench ``swaps`` run
+               two-tap subfilters                 specification defines them         against the model
+R13   minor    block-delay history from an        invalid words and words before     gate simulation from random starts
+               uninitialized register             reset count as zero                and all ones (sign-off gatesim)
+R14   minor    pipeline fill lowers the           count from the first valid output  ``FIGURE`` lines of both workload
+               throughput figure below 6          to the last                        runs
+R15   minor    250 MHz test clock cannot give     1 GHz ``test_clk``, each phase at  shift-mode constraints; scan shift
+               phases 1 ns apart                  250 MHz                            simulation (first full pass)
+R16   minor    multiply stage at ``EQ_TAPS`` 7    tenth stage for ``SUB_TAPS`` = 2   placed timing at SS (runs/)
+               or 8 misses 909 ps
+===== ======== ================================== ================================== ====================================
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements found the cases in the
+following table. Each was settled in the specification before the RTL was
+written.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+S1    serious  an asynchronously asserted reset   two plain flops after each reset   reset ports and the reset flops
+               reaches synchronous-reset logic    synchronizer; every synchronous    timed in every mode (constrained,
+               untimed, so flops reset on         reset is taken from the last, so   slack); top bench ``library`` and
+               different edges mid-write          assertion is timed too             ``resets`` runs
+S2    serious  library SRAMs planned in R90,      every SRAM in R0, MX, MY or R180;  floorplan check rejects any
+               which a FinFET process does not    upright library SRAMs in the       rotated macro
+               allow                              south strip
+S3    serious  AHB library access and a refill    library access has priority for    top bench ``sweep`` and ``library``
+               meet on one single-port SRAM       one cycle; the loader holds that   runs
+                                                  cycle
+S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run
+               takes the old access's             fabric side; no bridged access
+               acknowledge                        starts until it is low
+S5    serious  scan ports timed to divided        ``scan_phase`` port marks phase 0;  top bench ``testmode`` run;
+               phases that no port shows, and     ``test_mode`` synchronized to      shift-mode constraints
+               the counter released               ``test_clk`` before it releases
+               asynchronously                     the counter
+===== ======== ================================== ================================== ====================================
