@@ -223,7 +223,8 @@ so a write never meets a combiner read on one SRAM.
 cycle in which ``tap_busy`` is low and ``rst_n`` is high, so the roles
 change only when the combiner is idle. An accepted ``tap_load`` reads the
 bank named by ``cfg_bank_select`` in its own cycle. A bank write in a
-cycle goes to the bank that ``bank_active`` does not name in that cycle.
+cycle goes to the bank that ``bank_active`` does not name in that cycle,
+and a bank write while ``rst_n`` is low is ignored.
 If a bank write, a role change and an accepted ``tap_load`` fall in one
 cycle, the write goes to the bank that is about to become active, and the
 set read in cycles 1 and 2 includes it. The loader never does this,
