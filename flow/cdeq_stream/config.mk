@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : flow settings of the cdeq_stream partition
+# ============================================================================
+
+# ------------------------------------------------------------ design
+export DESIGN_NAME            = cdeq_stream
+export VERILOG_FILES          = rtl/cdeq_pkg.sv \
+                                rtl/cdeq_clock_gate.sv \
+                                rtl/cdeq_sram_128x64.sv \
+                                rtl/cdeq_tap_bank.sv \
+                                rtl/cdeq_tap_combiner.sv \
+                                rtl/cdeq_input_reg.sv \
+                                rtl/cdeq_preadd.sv \
+                                rtl/cdeq_subfilter.sv \
+                                rtl/cdeq_postadd.sv \
+                                rtl/cdeq_output_reg.sv \
+                                rtl/cdeq_stream.sv
+export SDC_FILE               = constraints/cdeq_stream.func.sdc
+export CLOCK_PORT             = clk
+export NUM_CORES              = 8
+
+# ------------------------------------------------------------ platform
+# Slow corner (SS) only, in three Vt flavours.
+FLOW_HOME                    ?= /opt/orfs/flow
+export PLATFORM               = asap7
+export PLATFORM_DIR           = $(FLOW_HOME)/platforms/$(PLATFORM)
+export ASAP7_USE_VT           = LVT RVT SLVT
+
+LIB_DIR                       = $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS                       = $(foreach vt,$(ASAP7_USE_VT),\
+                                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+export TECH_LEF               = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF                 = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                                $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS        = $(LIB_DIR)/fakeram7_128x64.lib
+export LIB_FILES              = $(SS_LIBS) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------ synthesis
+# Flops come from the first Vt only. DFFHQx4 has no scan twin, and the
+# flow puts the scan flops in itself.
+export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* \
+                                DFFHQx4_ASAP7_75t_* \
+                                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
+                                DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
+                                DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+export SYNTH_BLACKBOXES       =
+export SIGNOFF_SDC_DIR        = /opt/signoff
+
+# ------------------------------------------------------------ floorplan
+# Outline from the first synthesis (EQ_TAPS 6): 3,004 um2 of cells with
+# 20% growth for scan, clock tree, repair, hold buffers and taps, plus
+# 722 um2 of SRAM, at 48% of a core of 176 rows by 3,514 sites (3.99:1).
+export DIE_AREA               = 0 0 191.916 49.680
+export CORE_AREA              = 1.080 1.080 190.836 48.600
+export PLACE_SITE             = asap7sc7p5t
+export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
+
+# ------------------------------------------------------------ pins
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+
+# ------------------------------------------------------------ macros
+export BANK_SRAM              = fakeram7_128x64
+export BANK_GAP               = 24.0
+export MACRO_ORIENTATIONS     = R0 MY
+export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_Y      = 2.16
+
+# ------------------------------------------------------------ taps
+export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE       = 25
+
+# ------------------------------------------------------------ power grid
+export PDN_TCL                = flow/common/pdn.tcl
+
+# ------------------------------------------------------------ scan
+export SCAN_CHAINS            = 12
+export SCAN_ENABLE            = scan_en
+export SCAN_IN                = scan_in
+export SCAN_OUT               = scan_out
+export SCAN_EXCLUDE           =
+export FLOP_CELL              = DFFHQN
+export SCAN_CELL              = SDFH
+
+# ------------------------------------------------------------ placement
+export PLACE_DENSITY          = 0.60
+export PORT_BUFFER            = BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------ routing
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+export MIN_CLK_ROUTING_LAYER  = M4

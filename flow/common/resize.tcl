@@ -1,0 +1,34 @@
+# ============================================================================
+# resize.tcl : port buffers and electrical repair
+# ============================================================================
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------ port buffers
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports passes over inputs under case analysis, such as the scan
+# enable, which still switches in capture.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+      [$bterm getName] eq $::env(CLOCK_PORT)} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 &&
+      [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+    continue
+  }
+  set pin      [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+                     [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -location $location -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+}
+
+# ------------------------------------------------------------ repair
+repair_design
+
+report_worst_slack -max
+report_tns
