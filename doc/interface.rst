@@ -42,8 +42,14 @@ Port                 Dir   Width   Clock          Budget and function
 ``scan_en``          in    1       clk_fabric     input 1.25 ns, live in capture
 ``scan_in``          in    54      shift phase    input 1.6 ns
 ``scan_out``         out   54      shift phase    output 1.6 ns
-``scan_phase``       out   1       test_clk       output 1.6 ns, phase marker
+``scan_phase``       out   1       test_clk       output 400 ps, phase marker
 ==================== ===== ======= ============== ==================================
+
+``scan_phase`` changes after every rising ``test_clk`` edge, so its budget
+is taken from the 1 ns ``test_clk`` period and not from the 4 ns phase
+period. After ``scan_en`` rises at the end of a capture, the tester
+restarts ``test_clk`` no earlier than 5.0 ns later (specification, section
+13.3).
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and not used, because the
 slave treats every beat alike. ``scan_in[12k+11:12k]`` and
@@ -154,7 +160,10 @@ other sample-domain access                  OKAY, after the bridge round trip
 =========================================== ==================================
 
 ERROR is the two-cycle AHB-Lite response. ``ahb_hreadyout`` is high in
-every cycle in which no transfer is waiting, and after ``rst_fabric_n``.
+every cycle in which no transfer is waiting and while ``rst_fabric_n`` is
+low. From the release of ``rst_fabric_n`` until the fabric logic leaves
+reset, four ``clk_fabric`` edges later, it is low, so a transfer presented
+in that window is held in its address phase and served afterwards.
 
 5 Domain bridge
 ===============

@@ -379,8 +379,15 @@ own domain and released through its two stages. Two plain flip-flops of the
 same domain follow, and every synchronous reset of that domain is taken
 from the last, so both assertion and release reach the logic timed from
 the clock. A reset pulse therefore acts on the logic from the third rising
-edge after it starts, and for at least one cycle however short it is. In
-test mode the reset port replaces the synchronizer output.
+edge after it starts (the fourth when it reaches the synchronizer just
+after an edge), and for at least one cycle however short it is. The
+logic leaves reset at the fourth rising edge of its clock after the port
+is released, and the first sample or AHB transfer that it takes is the one
+presented in the cycle after that edge. ``ahb_hreadyout`` is high while
+``rst_fabric_n`` is low, as AHB-Lite requires, and low from the release
+until the fabric logic leaves reset, so a transfer presented in the first
+cycle after the release waits and is then served. In test mode the reset
+port replaces the synchronizer output.
 
 The scanned logic has synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Only the reset synchronizers, the clock controllers and
@@ -482,34 +489,193 @@ The counts are recorded in runs/.
 ---------------------------
 
 The partition's inputs come from top registers one column or channel away,
-and its outputs go to top registers likewise. The budgets, counted from
-the mean clock arrival at the registers, are listed in the following
-table.
+and its outputs go to top registers likewise. A budget is the part of the
+period that is spent outside the partition, counted from the mean clock
+arrival at the partition's registers, and every minimum delay is zero. The
+budgets are listed in the following table. They are taken against
+``clk_shift`` in shift and against ``clk_sample`` in the other modes.
 
-============================ ======== ========== ============================
-Pins                         Input    Output     Reason
-============================ ======== ========== ============================
-``din_*``                    250 ps              top stage-2 register, 6 um column
-``dout_*``                            300 ps     top stage-1 register, 6 um column
-``bank_*``, ``tap_*``,       400 ps   400 ps     channel pipeline flops
+======================== ============== ======== ======== ==================================
+Pins                     Modes          Input    Output   Other end at the top
+======================== ============== ======== ======== ==================================
+``din_*``                func, capture  250 ps            stage-2 input register, west column
+``dout_*``               func, capture           300 ps   stage-1 output register, east column
+``bank_*``, ``tap_*``,   func, capture  400 ps   400 ps   pipeline flops in the channel
 ``cfg_*``
-``rst_n``                    400 ps              top reset register in the channel
-``scan_en`` (capture)        see 13.3
-``scan_in``, ``scan_out``    1.6 ns   1.6 ns     shift at 4 ns
-============================ ======== ========== ============================
+``rst_n``                func, capture  400 ps            reset register in the channel
+``din_*``                shift          3.25 ns           as above, 3 ns later
+``dout_*``               shift                   3.30 ns  as above, 3 ns later
+``bank_*``, ``tap_*``,   shift          3.40 ns  3.40 ns  as above, 3 ns later
+``cfg_*``, ``rst_n``
+``scan_in``,             shift          2.0 ns   2.0 ns   block scan ports
+``scan_out``
+``scan_in``,             func, capture  600 ps   600 ps   block scan ports
+``scan_out``
+``scan_en``              capture        bounded           block port, section 13.3
+======================== ============== ======== ======== ==================================
+
+The ``din_`` budget holds the clock-to-output delay of the top register
+(about 65 ps for ``DFFHQNx1`` in the slow-corner Liberty), a buffered
+route across the 6 um column and the difference between the top
+register's clock arrival and the partition's mean. It leaves 629 ps of the period, after 30 ps of
+uncertainty, for the route from the pin to the input register. The
+``dout_`` budget holds the route and the setup time of the top register,
+and leaves 579 ps from the output register to the pin. The south-edge pins
+get 400 ps, because the channel flops sit below the partition while its
+pins spread along the whole 200 um edge.
+
+In shift the top's registers run on phase 0 and partition k's on phase k,
+so a path from a top register to partition 1, or from partition 3 to a
+top register, has 1 ns of the 4 ns period. The shift budgets of these pins
+therefore add 3 ns to the functional ones. They leave 720 ps inside the
+partition on the west edge, 670 ps on the east edge and 570 ps on the
+south edge, more than the functional budgets leave, so functional timing
+covers these paths.
+
+The scan ports of a partition are wired to block ports on the south edge.
+In shift the tester takes 1.6 ns of the 4.0 ns phase period, and the route
+from the block edge, up to about 200 um for ``u_stream3``, gets 0.4 ns, so
+the partition budget is 2.0 ns. No scan data moves in the other modes, but
+the ports are still timed, against ``clk_sample``, so that they need no
+exception. The block budgets of 320 ps and 410 ps (section 13.4) plus
+280 ps and 190 ps of route give 600 ps.
+
+These figures are estimates until flat timing across both levels confirms
+them.
 
 13.3 Asynchronous inputs and crossings
 --------------------------------------
 
-In capture, the first capture pulse follows the fall of ``scan_en`` at
-the port by at least 2 (synchronizer) + 8 (``CAPTURE_WAIT``) + 2
-(``CAPTURE_PIPE``) - 1 = 11 sample cycles, 10.0 ns. ``scan_en`` is bounded
-by ``set_max_delay`` 5.0 ns from the port to every scan-enable and
-test-enable pin, which leaves half of that for the uncertainty of the
-tester's edge and the synchronizer.
+Every path between ``clk_sample`` and ``clk_fabric`` and every path from an
+asynchronous input is bounded by ``set_max_delay -ignore_clock_latency``,
+and its hold is not checked. No clock groups are used, and no path is cut
+for setup. The bounds are listed in the following table.
 
-Each bridge crossing carries a payload that is held for at least two
-cycles of the receiving clock before the synchronized handshake samples
-it, so payload paths are bounded by one sample period (909 ps) and the
-handshake's first stages by the same value. Reset ports are bounded by
-one period of their own clock.
+=========================================== =================== =================
+Paths                                       Bound               Derived from
+=========================================== =================== =================
+``clk_fabric`` to ``clk_sample``            909 ps              sample period
+``clk_sample`` to ``clk_fabric``            2.5 ns              fabric period
+``rst_sample_n``                            909 ps              sample period
+``rst_fabric_n``                            2.5 ns              fabric period
+``scan_en`` in capture, block               5.0 ns              capture wait
+``scan_en`` in capture, each partition      2.5 ns              capture wait
+``test_mode`` in shift                      1.0 ns              ``test_clk`` period
+=========================================== =================== =================
+
+The bridge request enters a two-stage synchronizer in the sample domain.
+The sample side takes the payload with the synchronized request, at the
+second sample edge after the edge that first samples the request, so a
+payload path shorter than two sample periods less the setup time is safe
+whatever the delay of the request. One sample period bounds both and
+leaves a full period of margin. Acknowledge, busy, the sample domain reset
+and the interrupt enter two-stage synchronizers in the fabric domain, and
+the fabric side takes the result at the second fabric edge after the edge
+that first samples the acknowledge, so one fabric period bounds them in
+the same way. The clock bounds also hold scan paths between the domains.
+
+Each reset port clears its synchronizer asynchronously and, in test mode,
+drives the domain reset register through the bypass. With a bound of one
+period of its own clock, the domain reset register takes the assertion by
+the second rising edge after the pulse starts. A reset therefore acts on
+the logic from the third rising edge after it starts, or from the fourth
+when it reaches the synchronizer only after the first edge.
+
+In capture, the sample capture pulse generator takes the fall of
+``scan_en`` into its first synchronizer stage at some rising edge e1 after
+the fall reaches it. Its enable rises ``CAPTURE_WAIT`` + 1 cycles after
+the synchronized fall, passes the ``CAPTURE_PIPE`` pipeline and opens the
+clock gates, so the launch pulse comes at e1 + 12 periods, at least 10.9 ns
+after the fall at the port. The fabric generator takes 12 fabric periods,
+30 ns. ``scan_en`` is bounded by 5.0 ns from the fabric edge that launches
+it, which includes its 1.25 ns port budget, so every scan-enable and
+test-enable pin and every SRAM enable settles at least 5.9 ns before the
+launch pulse. Of the 3.75 ns inside the block, the top takes up to 1.25 ns
+to the partition pins and each partition 2.5 ns from its pin, so the
+partition pins are due 2.5 ns after the launching edge.
+
+No clock root pulses near either edge of ``scan_en``, so its hold is not
+checked. The roots pass no functional pulse before the launch pulse, and
+the tester raises ``scan_en`` only after the capture pulse. It must then
+restart ``test_clk`` no earlier than 5.0 ns after the fabric edge that
+launches the rise. The assertions ``sample_capture_wait`` and
+``fabric_capture_wait`` in ``cdeq_shift_clock`` and
+``capture_pulse_count`` in ``cdeq_clock_ctrl`` check the wait and the two
+pulses in the testbench. The same argument covers the paths from
+``scan_en`` into fabric-domain registers, which are timed against the same
+clock as its port.
+
+``test_mode`` is static in a test, but in shift it is left free, so that
+its paths into the shift-phase synchronizer, the clock gates and the reset
+bypass are timed. The shift-phase control takes ``test_mode`` through two
+stages on ``test_clk``, and the first phase pulse comes two ``test_clk``
+periods after the edge that first samples it. A bound of one ``test_clk``
+period therefore leaves a period of margin on every other path from the
+port.
+
+13.4 Block port budgets in test modes
+-------------------------------------
+
+The block budgets of section 5 hold in func and capture. The budgets of
+the test modes are listed in the following table.
+
+================================== ============== ==================== ===============
+Ports                              Modes          Clock                Budget
+================================== ============== ==================== ===============
+``rx_*``                           shift          ``clk_shift0``       320 ps
+``eq_*``                           shift          ``clk_shift0``       410 ps
+``ahb_*``, ``irq``                 shift          ``clk_shift0``       1.25 ns
+``scan_in[47:0]``,                 shift          ``clk_shift<k>``     1.6 ns
+``scan_out[47:0]``
+``scan_in[53:48]``,                shift          ``clk_shift0``       1.6 ns
+``scan_out[53:48]``
+``scan_in``, ``scan_out``          func, capture  ``clk_sample``       320 ps, 410 ps
+``scan_phase``                     all            ``test_clk``         400 ps
+``test_mode``, ``scan_en``         func, capture  ``clk_fabric``       1.25 ns
+================================== ============== ==================== ===============
+
+In shift every functional port register of the top shifts on
+``clk_shift0``, so the functional ports keep their budgets against that
+phase. Chain k of a partition (bits 12k to 12k + 11) is timed against
+``clk_shift<k>``. ``scan_phase`` changes at every ``test_clk`` edge, so the
+tester must strobe it within the same 1.0 ns cycle. It gets 400 ps, the
+share of the period that the scan ports have in shift. The 1.6 ns that
+Rishi-CDEQ ports and registers, section 1, gives for ``scan_phase`` can't
+be met at 1 GHz.
+
+13.5 Clocks and exceptions by mode
+----------------------------------
+
+Each mode keeps every clock that reaches a register in it, so that no
+register is unclocked. The clocks and held values are listed in the
+following table.
+
+======== ============================================== ===================== ==========================
+Mode     Clocks                                         Held by case analysis Free and bounded
+======== ============================================== ===================== ==========================
+func     ``clk_sample``, ``clk_fabric``, ``test_clk``   ``test_mode`` = 0,    resets
+                                                        ``scan_en`` = 0
+shift    ``test_clk``, ``clk_shift0`` to                ``scan_en`` = 1       resets, ``test_mode``
+         ``clk_shift3``, ``clk_sample``, ``clk_fabric``
+capture  ``clk_sample``, ``clk_fabric``, ``test_clk``   ``test_mode`` = 1     resets, ``scan_en``
+======== ============================================== ===================== ==========================
+
+The phases ``clk_shift0`` to ``clk_shift3`` are generated from
+``test_clk`` on the outputs of the controllers' merge gates, phase k on
+the controller of partition k and phase 0 also on the top sample and
+fabric controllers. There they replace the functional clocks, which in
+shift reach only the capture pulse generators. In func and capture,
+``test_clk`` times only the shift-phase registers, and the clock arcs of
+the shift gates are cut. In func the gates can't open, since their enable
+needs ``test_mode`` high. In capture they open only while ``scan_en`` is
+high, and the tester stops ``test_clk`` low before ``scan_en`` falls and
+restarts it only after ``scan_en`` rises, so no phase pulse reaches a root
+between the two shifts. ``capture_pulse_count`` checks that every root
+gives exactly the two capture pulses there. Section 8.5 holds
+``test_mode`` high in shift, and the constraints leave it free there
+(section 13.3), which times more paths and removes none.
+
+Every mode derates cell and net delays by 5% early and late. The SRAMs
+have typical views only, so their arcs and setup checks are derated by
+10%. Every input is driven by ``BUFx2_ASAP7_75t_R``, outputs are loaded
+with 5 fF and the ``eq_`` outputs with 10 fF.
