@@ -146,8 +146,9 @@ the following table.
 ======= ==================================================================
 Cycle   Stage
 ======= ==================================================================
-1       input register (invalid words and words before the first swap load zero)
-2       pre-add network, 2x2 level then 3x3 level
+1       2x2 level of the pre-add network ahead of the input register (invalid
+        words and words before the first swap load zero)
+2       pre-add network, 3x3 level
 3       four real products per subfilter tap
 4       complex sums, transposed state; with ``SUB_TAPS`` 2 the tap sum is a fifth cycle
 5, 6, 7 post-add: 3x3 recombination, 2x2 recombination, block delays

@@ -13,9 +13,9 @@ module cdeq_input_reg
   input  logic [DIN_WIDTH-1:0] din_data,
   input  logic                 set_ready,
 
-  output logic                 word_valid,
-  output logic                 word_sof,
-  output logic [DIN_WIDTH-1:0] word_data
+  output logic                   word_valid,
+  output logic                   word_sof,
+  output logic [PHASE_WIDTH-1:0] word_data
 );
 
   // ------------------------------------------------------------ valid and frame
@@ -30,7 +30,27 @@ module cdeq_input_reg
     end
   end
 
-  // ------------------------------------------------------------ samples
+  // ------------------------------------------------------------ 2x2 level
+  // Group a takes the even samples, b the odd ones and s their sum. The sum
+  // is formed ahead of this register, so that the pre-add stage holds only
+  // the 3x3 level.
+  logic [PHASE_WIDTH-1:0] phase_data;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    for (genvar j = 0; j < 3; j++) begin : g_phase
+      logic signed [DIN_BITS-1:0] even;
+      logic signed [DIN_BITS-1:0] odd;
+
+      assign even = din_data[(4 * j + part) * DIN_BITS +: DIN_BITS];
+      assign odd  = din_data[(4 * j + 2 + part) * DIN_BITS +: DIN_BITS];
+
+      assign phase_data[phase_position(part, 0, j) +: DIN_BITS]     = even;
+      assign phase_data[phase_position(part, 1, j) +: DIN_BITS]     = odd;
+      assign phase_data[phase_position(part, 2, j) +: DIN_BITS + 1] = (DIN_BITS + 1)'(even) + (DIN_BITS + 1)'(odd);
+    end
+  end
+
+  // ------------------------------------------------------------ phases
   // Invalid words, words in reset and words before the first swap enter as
   // zero, so the block-delay history downstream starts clean.
   logic take_data;
@@ -39,7 +59,7 @@ module cdeq_input_reg
 
   always_ff @(posedge clk) begin
     if (take_data)
-      word_data <= din_data;
+      word_data <= phase_data;
     else
       word_data <= '0;
   end

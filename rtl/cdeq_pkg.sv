@@ -23,6 +23,20 @@ package cdeq_pkg;
   localparam int DIN_WIDTH    = LANES * 2 * DIN_BITS;
   localparam int DOUT_WIDTH   = LANES * 2 * DOUT_BITS;
 
+  // ------------------------------------------------------------ 2x2 level
+  // Per part (I, Q): three phases of group a, of group b, then of group s,
+  // the last one bit wider.
+  localparam int PHASE_PART   = 6 * DIN_BITS + 3 * (DIN_BITS + 1);
+  localparam int PHASE_WIDTH  = 2 * PHASE_PART;
+
+  function automatic int phase_bits(int group);
+    return (group == 2) ? DIN_BITS + 1 : DIN_BITS;
+  endfunction
+
+  function automatic int phase_position(int part, int group, int phase);
+    return part * PHASE_PART + group * 3 * DIN_BITS + phase * phase_bits(group);
+  endfunction
+
   // ------------------------------------------------------------ latency
   localparam int STREAM_LATENCY = 8 + SUB_TAPS;
   localparam int PORT_STAGES    = 2;

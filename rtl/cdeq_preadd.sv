@@ -10,7 +10,7 @@ module cdeq_preadd
 
   input  logic                                  word_valid,
   input  logic                                  word_sof,
-  input  logic [DIN_WIDTH-1:0]                  word_data,
+  input  logic [PHASE_WIDTH-1:0]                word_data,
 
   output logic                                  preadd_valid,
   output logic                                  preadd_sof,
@@ -79,21 +79,20 @@ module cdeq_preadd
     end
   end
 
-  // ------------------------------------------------------------ 2x2 level
-  // Group a takes the even samples, b the odd ones, s their sum
+  // ------------------------------------------------------------ phases
+  // The input register holds the 2x2 level: groups a, b and s
   logic signed [DIN_BITS:0] phase_value [2][3][3];
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    for (genvar j = 0; j < 3; j++) begin : g_phase
-      logic signed [DIN_BITS-1:0] even;
-      logic signed [DIN_BITS-1:0] odd;
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      for (genvar j = 0; j < 3; j++) begin : g_phase
+        localparam int BITS = phase_bits(group);
 
-      assign even = word_data[(4 * j + part) * DIN_BITS +: DIN_BITS];
-      assign odd  = word_data[(4 * j + 2 + part) * DIN_BITS +: DIN_BITS];
+        logic signed [BITS-1:0] value;
 
-      assign phase_value[part][0][j] = (DIN_BITS + 1)'(even);
-      assign phase_value[part][1][j] = (DIN_BITS + 1)'(odd);
-      assign phase_value[part][2][j] = (DIN_BITS + 1)'(even) + (DIN_BITS + 1)'(odd);
+        assign value                       = word_data[phase_position(part, group, j) +: BITS];
+        assign phase_value[part][group][j] = (DIN_BITS + 1)'(value);
+      end
     end
   end
 

@@ -158,7 +158,7 @@ module cdeq_stream
   // ------------------------------------------------------------ input register and pre-add
   logic                  word_valid;
   logic                  word_sof;
-  logic [DIN_WIDTH-1:0]  word_data;
+  logic [PHASE_WIDTH-1:0] word_data;
   logic                  preadd_valid;
   logic                  preadd_sof;
   logic [DATA_WIDTH-1:0] preadd_data;
