@@ -30,7 +30,8 @@
       "+test=pingpong",
       "+test=reset",
       "+test=saturation",
-      "+test=swaps"
+      "+test=swaps",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",
