@@ -33,8 +33,21 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# Late paths are timed with 5% more derate than layout uses, which leaves
+# room for what placement loses on the long adder chains.
+set_timing_derate -late 1.10
+
+# ------------------------------------------------------------ kept cells
+# Instances named here keep the cells that the RTL instantiates, such as
+# the clock controllers of the top.
+if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
+  foreach pattern $::env(SYNTH_DONT_TOUCH) {
+    set_dont_touch [get_cells $pattern]
+  }
+}
+
 # ------------------------------------------------------------ build
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 5 > $out_dir/$design.paths.rpt
 report_cell_usage > $out_dir/$design.usage.rpt
