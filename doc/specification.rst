@@ -156,6 +156,9 @@ Cycle   Stage
 9       output register
 ======= ==================================================================
 
+With ``SUB_TAPS`` = 2 the transposed sum takes cycle 5, and every later
+stage moves one cycle later.
+
 A word presented at the ``din_`` pins in cycle t appears at the ``dout_``
 pins in cycle t + ``STREAM_LATENCY``, which is 8 + ``SUB_TAPS`` (9 for
 ``EQ_TAPS`` = 6, 10 for 7 or 8). The limit is 10.
@@ -483,8 +486,20 @@ low, and chains are inserted after synthesis.
 13.1 Equalizer length
 ---------------------
 
-The first synthesis of the partition with ``EQ_TAPS`` = 6 sets the choice.
-The counts are recorded in runs/.
+The partition was synthesized at each allowed length with the same
+settings (run r01 in runs/). The counts are listed in the following table.
+
+=========== ======== ======= ============= ==================
+``EQ_TAPS`` Cells    Flops   Cell area     Off 27,000 cells
+=========== ======== ======= ============= ==================
+6           19,714   4,121   3,023 um2     -7,286
+7           25,752   5,703   3,994 um2     -1,248
+8           28,117   6,223   4,386 um2     +1,117
+=========== ======== ======= ============= ==================
+
+``EQ_TAPS`` = 8 comes nearest and is the design's length. It gives two
+taps to 9 of the 18 subfilters, a latency of 10 cycles at the partition
+and 14 at the block, both at their limits.
 
 13.2 Partition port budgets
 ---------------------------
@@ -680,3 +695,14 @@ Every mode derates cell and net delays by 5% early and late. The SRAMs
 have typical views only, so their arcs and setup checks are derated by
 10%. Every input is driven by ``BUFx2_ASAP7_75t_R``, outputs are loaded
 with 5 fF and the ``eq_`` outputs with 10 fF.
+
+13.6 Partition outline
+----------------------
+
+The trial outline is derived from the synthesized cell area of 4,386 um2,
+with 25% growth allowed for scan, the clock tree, repair, hold buffers and
+taps, plus 722 um2 of the two bank SRAMs, at 48% of the core. At an
+aspect of 4:1 this gives a core of 211 rows by 4,202 sites, 226.9 x 57.0
+um (12,927 um2), and a die of 229.1 x 59.1 um. Placement without the clock
+tree reaches 44.1% (run r03). The outline is derived again from the growth
+measured in the first full pass and fixed at RTL freeze.

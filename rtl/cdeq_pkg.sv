@@ -5,7 +5,7 @@
 package cdeq_pkg;
 
   // ------------------------------------------------------------ filter size
-  localparam int EQ_TAPS      = 6;
+  localparam int EQ_TAPS      = 8;
   localparam int SUB_TAPS     = (EQ_TAPS + 5) / 6;
   localparam int MAX_TAPS     = 8;
 
