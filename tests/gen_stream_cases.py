@@ -476,6 +476,16 @@ def reset():
     case.until_swap(every, load=7)
     case.run(traffic, 16)
 
+    # one-cycle resets in each cycle of a load, from the first bank read to
+    # the first pending cycle
+    for offset in range(1, 6):
+        case.until_idle(traffic)
+        case.cycle(**traffic.next(), load=offset)
+        case.run(traffic, offset - 1)
+        case.reset(1)
+        case.run(traffic, 8)
+        case.expect(not case.peek()["tap_busy"], "load survived a one-cycle reset")
+
     # back-to-back resets, and one before any load
     case.reset(1)
     case.cycle(**every.next())

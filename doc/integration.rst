@@ -1,0 +1,85 @@
+=====================================
+Rishi-CDEQ integration notes
+=====================================
+
+1 Placement in the DSP
+======================
+
+Each block equalizes two subcarriers in both polarizations. Streams 0 and
+1 are the two polarizations of the first subcarrier and use library SRAM
+0, streams 2 and 3 those of the second and use SRAM 1. Samples enter on
+the west edge, where the front end abuts, and leave on the east edge
+toward the MIMO equalizer across a channel. AHB-Lite, test, scan, clock
+and reset pins are on the south edge.
+
+2 Clocks
+========
+
+The clocks that the block expects are listed in the following table.
+
+================ ============ ===================================================
+Clock            Frequency    Note
+================ ============ ===================================================
+``clk_sample``   1.1 GHz      every stream takes a word in every cycle
+``clk_fabric``   400 MHz      asynchronous to ``clk_sample``
+``test_clk``     1 GHz        shift only; each partition shifts at 250 MHz
+================ ============ ===================================================
+
+The test clock runs at 1 GHz and not at the 250 MHz that the shift rate
+suggests. Partition k shifts on the ``test_clk`` pulse of counter state k,
+so the four partitions shift one nanosecond apart at 250 MHz each, and the
+top shifts with partition 0. Four phases 1 ns apart cannot be made from a
+250 MHz clock with flip-flops.
+
+3 Test sequence
+===============
+
+A scan test runs as follows.
+
+1. Raise ``test_mode`` and ``scan_en`` with ``test_clk`` stopped low, and
+   start ``test_clk``. The phase counter is released through a two-stage
+   synchronizer on ``test_clk``, and ``scan_phase`` shows its state.
+2. Shift. ``scan_phase`` is high in the ``test_clk`` cycle in which phase 0
+   pulses. Drive and strobe the scan ports of partition k against the
+   rising ``test_clk`` edge k cycles after that cycle, and those of the top
+   (``scan_in[53:48]``, ``scan_out[53:48]``) against phase 0.
+3. Stop ``test_clk`` low, then drop ``scan_en``. Every clock root gives
+   exactly two functional pulses, launch and capture: the sample roots
+   12 ``clk_sample`` cycles after the fall, the fabric root 12
+   ``clk_fabric`` cycles after it. Keep ``scan_en`` low for at least 13
+   ``clk_fabric`` cycles.
+4. Raise ``scan_en`` and restart ``test_clk`` no earlier than 5.0 ns later.
+
+4 Resets
+========
+
+``rst_sample_n`` and ``rst_fabric_n`` can be asserted at any time, alone
+or together. Each domain leaves reset at the fourth rising edge of its
+clock after its port is released. ``ahb_hreadyout`` is high while
+``rst_fabric_n`` is low and low from the release until the fabric logic
+leaves reset, so a transfer presented right after the release is held and
+then served. Samples are taken from the cycle after the sample domain
+leaves reset. An AHB access that needs the sample domain gets ERROR while
+that domain is in reset, and ``BRIDGE.SAMPLE_RESET`` shows it. The tap
+library keeps its contents through every reset, but the partition banks
+count as empty after a sample reset, so software must start a refill.
+
+5 Software
+==========
+
+A typical bring-up writes the tap sets of each setting into the library
+(``LIB_DATA0`` to ``LIB_DATA3``, ``LIB_ADDR``, ``LIB_CMD`` = 1), starts a
+refill (``REFILL``), waits for ``IRQ_STATUS.REFILL_DONE``, and then either
+loads one set with ``TAP_SELECT`` or runs the sweep (``SWEEP_CFG``,
+``CTRL.SWEEP_ENABLE``). A new set takes effect at the next start of frame
+of each stream.
+
+6 Physical hand-off
+===================
+
+The partition ``cdeq_stream`` is hardened once and placed four times in
+R0. Its views are a LEF abstract with supply pins on M6, a Liberty view
+for each corner written from constraints without a driving cell, and its
+netlist. The top routes over the partitions on M7 only, and M8 and M9
+carry power only. Of the static IR budget of 2.4% at the workload's power,
+1.8% belongs to the top and 0.6% to the partition.
