@@ -55,11 +55,11 @@ SDC_SOURCES     = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))common/$(DESIGN_NAME)
 # ------------------------------------------------------------ synthesis
 SYNTH_NETLIST   = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_SETTINGS  = DESIGN_NAME VERILOG_FILES LIB_FILES DONT_USE_CELLS TECH_LEF \
-                  SC_LEF ADDITIONAL_LEFS SYNTH_BLACKBOXES NUM_CORES
+                  SC_LEF ADDITIONAL_LEFS SYNTH_BLACKBOXES NUM_CORES $(SYNTH_EXTRA_SETTINGS)
 
 $(eval $(call settings_stamp,synth,$(SYNTH_SETTINGS)))
 
-$(SYNTH_NETLIST): $(call stamps,$(VERILOG_FILES) $(SDC_SOURCES) tools/synth.tcl) \
+$(SYNTH_NETLIST): $(call stamps,$(VERILOG_FILES) $(SDC_SOURCES) $(VIEW_FILES) tools/synth.tcl) \
                   $(STAMP_DIR)/synth.vars
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/synth.run.json
@@ -73,16 +73,28 @@ $(SYNTH_NETLIST): $(call stamps,$(VERILOG_FILES) $(SDC_SOURCES) tools/synth.tcl)
 synth: $(SYNTH_NETLIST)
 
 # ------------------------------------------------------------ layout stages
-# $(1) stage, $(2) step script, $(3) input design, $(4) settings read
+# $(1) stage, $(2) step script, $(3) input design, $(4) settings read.
+# A level may name its own script for a step; VIEW_FILES are the views of
+# hardened blocks that it reads, whose content counts like an input.
 STAGE_COMMON    = $(FLOW_DIR)/common/stage.tcl $(FLOW_DIR)/common/open.tcl \
                   $(FLOW_DIR)/common/save.tcl
+
+FLOORPLAN_TCL     ?= $(FLOW_DIR)/common/floorplan.tcl
+PINS_TCL          ?= $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
+MACROS_TCL        ?= $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
+TAPS_TCL          ?= $(FLOW_DIR)/common/taps.tcl
+SCAN_SWAP_TCL     ?= $(FLOW_DIR)/common/scan_swap.tcl
+GLOBAL_PLACE_TCL  ?= $(FLOW_DIR)/common/global_place.tcl
+SCAN_STITCH_TCL   ?= $(FLOW_DIR)/common/scan_stitch.tcl
+RESIZE_TCL        ?= $(FLOW_DIR)/common/resize.tcl
+DETAIL_PLACE_TCL  ?= $(FLOW_DIR)/common/detail_place.tcl
 STAGE_SETTINGS  = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES MIN_ROUTING_LAYER \
                   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS SET_RC_TCL NUM_CORES
 
 define stage
 $(eval $(call settings_stamp,$(1),$(STAGE_SETTINGS) $(4)))
 
-$(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(STAGE_COMMON)) \
+$(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(STAGE_COMMON) $(VIEW_FILES)) \
                          $(STAMP_DIR)/$(1).vars
 	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	@echo "stage $(1)"
@@ -96,25 +108,25 @@ endef
 FLOORPLAN_STEPS = 2_1_floorplan 2_2_pins 2_3_macros 2_4_taps 2_5_pdn 2_6_scan_swap
 PLACE_STEPS     = 3_1_global_place 3_2_scan_stitch 3_3_resize 3_4_detail_place
 
-$(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/common/floorplan.tcl,$(SYNTH_NETLIST),\
-  DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS))
-$(eval $(call stage,2_2_pins,$(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl,$(RESULTS_DIR)/2_1_floorplan.odb,\
-  IO_PLACER_H IO_PLACER_V CLOCK_PORT SCAN_CHAINS SCAN_IN SCAN_OUT BANK_GAP))
-$(eval $(call stage,2_3_macros,$(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl,$(RESULTS_DIR)/2_2_pins.odb,\
-  BANK_SRAM BANK_GAP))
-$(eval $(call stage,2_4_taps,$(FLOW_DIR)/common/taps.tcl,$(RESULTS_DIR)/2_3_macros.odb,\
+$(eval $(call stage,2_1_floorplan,$(FLOORPLAN_TCL),$(SYNTH_NETLIST),\
+  DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS $(FLOORPLAN_SETTINGS)))
+$(eval $(call stage,2_2_pins,$(PINS_TCL),$(RESULTS_DIR)/2_1_floorplan.odb,\
+  IO_PLACER_H IO_PLACER_V CLOCK_PORT SCAN_CHAINS SCAN_IN SCAN_OUT BANK_GAP $(PINS_SETTINGS)))
+$(eval $(call stage,2_3_macros,$(MACROS_TCL),$(RESULTS_DIR)/2_2_pins.odb,\
+  BANK_SRAM BANK_GAP $(MACROS_SETTINGS)))
+$(eval $(call stage,2_4_taps,$(TAPS_TCL),$(RESULTS_DIR)/2_3_macros.odb,\
   TAP_CELL_NAME TAPCELL_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
 $(eval $(call stage,2_5_pdn,$(PDN_TCL),$(RESULTS_DIR)/2_4_taps.odb,\
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
-$(eval $(call stage,2_6_scan_swap,$(FLOW_DIR)/common/scan_swap.tcl,$(RESULTS_DIR)/2_5_pdn.odb,\
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y $(PDN_SETTINGS)))
+$(eval $(call stage,2_6_scan_swap,$(SCAN_SWAP_TCL),$(RESULTS_DIR)/2_5_pdn.odb,\
   FLOP_CELL SCAN_CELL SCAN_ENABLE SCAN_EXCLUDE))
-$(eval $(call stage,3_1_global_place,$(FLOW_DIR)/common/global_place.tcl,$(RESULTS_DIR)/2_6_scan_swap.odb,\
+$(eval $(call stage,3_1_global_place,$(GLOBAL_PLACE_TCL),$(RESULTS_DIR)/2_6_scan_swap.odb,\
   PLACE_DENSITY))
-$(eval $(call stage,3_2_scan_stitch,$(FLOW_DIR)/common/scan_stitch.tcl,$(RESULTS_DIR)/3_1_global_place.odb,\
-  SCAN_CELL SCAN_CHAINS SCAN_IN SCAN_OUT))
-$(eval $(call stage,3_3_resize,$(FLOW_DIR)/common/resize.tcl,$(RESULTS_DIR)/3_2_scan_stitch.odb,\
-  PORT_BUFFER CLOCK_PORT))
-$(eval $(call stage,3_4_detail_place,$(FLOW_DIR)/common/detail_place.tcl,$(RESULTS_DIR)/3_3_resize.odb,))
+$(eval $(call stage,3_2_scan_stitch,$(SCAN_STITCH_TCL),$(RESULTS_DIR)/3_1_global_place.odb,\
+  SCAN_CELL SCAN_CHAINS SCAN_IN SCAN_OUT $(SCAN_STITCH_SETTINGS)))
+$(eval $(call stage,3_3_resize,$(RESIZE_TCL),$(RESULTS_DIR)/3_2_scan_stitch.odb,\
+  PORT_BUFFER CLOCK_PORT $(RESIZE_SETTINGS)))
+$(eval $(call stage,3_4_detail_place,$(DETAIL_PLACE_TCL),$(RESULTS_DIR)/3_3_resize.odb,))
 
 .PHONY: floorplan place
 floorplan: $(RESULTS_DIR)/2_6_scan_swap.odb
@@ -152,6 +164,53 @@ $(PLACE_IMAGE): $(call stamps,$(RESULTS_DIR)/3_4_detail_place.def $(FLOW_DIR)/co
 .PHONY: place-report
 place-report: $(PLACE_REPORT) $(PLACE_IMAGE) $(BUILD_DIR)/place/$(DESIGN_NAME).def
 
+# ------------------------------------------------------------ block views
+# LEF abstract, netlist and a Liberty view for each corner, written from
+# the latest placed database for the level above. Each corner has a session
+# of its own, or every view takes the slow clock-to-output. The SDC is a
+# copy without set_driving_cell, which would count the port driver into
+# every arc. Clocks are still ideal, so these are trial views. The typical
+# view serves sign-off's power and drop at the level above.
+VIEW_DIR        = $(BUILD_DIR)/views
+VIEW_STAGE      = 3_4_detail_place
+VIEW_CORNERS    = ss ff tt
+VIEW_SDC        = $(VIEW_DIR)/sdc/$(notdir $(SDC_FILE))
+VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/timing_view.tcl
+LIB_FILES_ss    = $(LIB_FILES)
+LIB_FILES_ff    = $(subst _SS_,_FF_,$(LIB_FILES))
+LIB_FILES_tt    = $(subst _SS_,_TT_,$(LIB_FILES))
+
+$(VIEW_SDC): $(call stamps,$(SDC_SOURCES))
+	@mkdir -p $(@D)
+	@for source in $(SDC_SOURCES); do \
+	  copy=$(VIEW_DIR)/sdc/$${source#$(dir $(SDC_FILE))}; mkdir -p $$(dirname $$copy); \
+	  sed '/^[[:space:]]*set_driving_cell\b/d' $$source > $$copy; \
+	done
+	@if grep -rn set_driving_cell $(VIEW_DIR)/sdc; then \
+	  echo "set_driving_cell left in the view SDC"; rm -f $@; exit 1; fi
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS)) \
+                                $(STAMP_DIR)/$(VIEW_STAGE).vars
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "view $(notdir $@)"
+	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/abstract.tcl \
+	  > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) \
+                                  $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS)) \
+                                  $(STAMP_DIR)/$(VIEW_STAGE).vars
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "view $(notdir $@)"
+	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
+	  VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$(LIB_FILES_$*)" \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/timing_view.tcl \
+	  > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+.PHONY: views
+views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
+
 # ------------------------------------------------------------ continuous integration
 # The CI stage is checked afresh on every call: constraints, macros and
 # supplies by the router's timer and database, then the floorplan and scan
@@ -159,8 +218,9 @@ place-report: $(PLACE_REPORT) $(PLACE_IMAGE) $(BUILD_DIR)/place/$(DESIGN_NAME).d
 CI_STAGE        = 3_4_detail_place
 CI_INPUT       ?= $(RESULTS_DIR)/$(CI_STAGE).odb
 
-.PHONY: ci ci-checks floorplan-check
+.PHONY: ci ci-layout ci-checks floorplan-check
 ci: ci-checks floorplan-check equivalence
+ci-layout: ci-checks floorplan-check
 
 ci-checks: $(CI_INPUT)
 	STAGE=$(CI_STAGE) STAGE_INPUT=$< \
@@ -171,7 +231,7 @@ ci-checks: $(CI_INPUT)
 
 floorplan-check: $(CI_INPUT)
 	$(PYTHON_EXE) $(FLOW_DIR)/check_floorplan.py $(basename $<).def \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FLOORPLAN_CHECK_ARGS)
 
 # ------------------------------------------------------------ equivalence
 # eqcheck refuses a path through a link and inputs in its working folder,

@@ -38,8 +38,8 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 set_timing_derate -late 1.10
 
 # ------------------------------------------------------------ kept cells
-# Instances named here keep the cells that the RTL instantiates, such as
-# the clock controllers of the top.
+# Cells named here stay as the RTL instantiates them, such as the clock
+# gates and merge gates of the top's clock controllers.
 if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
   foreach pattern $::env(SYNTH_DONT_TOUCH) {
     set_dont_touch [get_cells $pattern]
