@@ -3,9 +3,10 @@
 # ============================================================================
 
 STREAM = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
+TOP    = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
 
 # ------------------------------------------------------------ partition
-.PHONY: synth-stream place-stream ci-flow equivalence-stream
+.PHONY: synth-stream place-stream ci-flow equivalence-stream views-stream
 
 synth-stream:
 	$(STREAM) synth
@@ -13,8 +14,26 @@ synth-stream:
 place-stream:
 	$(STREAM) place-report
 
+# The top is laid out on the partition's views and held to its floorplan,
+# scan and constraint checks, also when a check of the partition fails; it
+# adds under a minute.
 ci-flow:
-	$(STREAM) -k ci
+	@status=0; \
+	$(STREAM) -k ci || status=1; \
+	{ $(STREAM) views && $(TOP) -k ci-layout; } || status=1; \
+	exit $$status
 
 equivalence-stream:
 	$(STREAM) equivalence
+
+views-stream:
+	$(STREAM) views
+
+# ------------------------------------------------------------ top
+.PHONY: synth-top place-top
+
+synth-top: views-stream
+	$(TOP) synth
+
+place-top: views-stream
+	$(TOP) place-report

@@ -22,6 +22,14 @@ ROTATED = {"W", "E", "FW", "FE"}
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
+# top level, from the same sections: channels of 10 um at most, M1 to M7
+# for signals, M8 and M9 for power only, supply pins on M9
+CHANNEL_LIMIT_UM = 10.0
+TOP_TOP_LAYER = 7
+TOP_SUPPLY_STRAP_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
+TOP_SUPPLY_PIN_LAYER = "M9"
+TOP_SIDES = (("rx_", "west"), ("eq_", "east"))
+
 SIDES = (
     ("din_", "west"),
     ("dout_", "east"),
@@ -389,24 +397,366 @@ def check_layers(design, misses):
     print(f"layers signal M{LOWEST_LAYER} to {setting('MAX_ROUTING_LAYER')}, supply {supply}")
 
 
+# ------------------------------------------------------------ top level
+def top_blocks(design, classes):
+    partitions = []
+    srams = []
+    others = []
+    for name, component in design["components"].items():
+        if not classes.get(component["master"], "").startswith("BLOCK"):
+            continue
+        if component["master"] == setting("PARTITION_CELL"):
+            partitions.append(name)
+        elif component["master"] == setting("LIBRARY_SRAM"):
+            srams.append(name)
+        else:
+            others.append(name)
+    return sorted(partitions), sorted(srams), others
+
+
+def outline(design, sizes, name):
+    component = design["components"][name]
+    width, height = sizes[component["master"]]
+    dbu = design["dbu"]
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    x, y = component["x"], component["y"]
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def check_top_utilization(design, sizes):
+    dbu = design["dbu"]
+    lx, ly, ux, uy = design["die"]
+    rows = [(int(words[3]), int(words[4])) for words in design["rows"]]
+    area = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    die_area = (ux - lx) * (uy - ly) / dbu**2
+    print(f"utilization {100.0 * area / die_area:.1f}% of the die ({die_area:.1f} um2), "
+          f"{len(rows)} rows; the specification sets no limit at the top")
+
+
+def check_top_macros(design, sizes, classes, partitions, srams, others, misses):
+    dbu = design["dbu"]
+    allowed = {DEF_ORIENT[o] for o in setting("MACRO_ORIENTATIONS").split()}
+    for name in others:
+        misses.append(f"macro {name} ({design['components'][name]['master']}) has no place in the floorplan")
+    for name in partitions + srams:
+        component = design["components"][name]
+        if component["status"] != "FIXED":
+            misses.append(f"macro {name} is {component['status']}, not FIXED")
+        if component["orient"] in ROTATED:
+            misses.append(f"macro {name} turned by 90 degrees ({component['orient']})")
+        elif name in partitions and component["orient"] != "N":
+            misses.append(f"partition {name} in {component['orient']}, not R0")
+        elif component["orient"] not in allowed:
+            misses.append(f"macro {name} in {component['orient']}, not one of {sorted(allowed)}")
+
+    # stacked south to north in name order, with narrow channels
+    boxes = [outline(design, sizes, name) for name in partitions]
+    gaps = []
+    for (below, box_below), (above, box_above) in zip(zip(partitions, boxes), zip(partitions[1:], boxes[1:])):
+        gap = (box_above[1] - box_below[3]) / dbu
+        gaps.append(gap)
+        if box_above[0] != box_below[0]:
+            misses.append(f"partitions {below} and {above} are not stacked on one x")
+        if gap < 0:
+            misses.append(f"partition {above} is not north of {below}")
+        elif gap > CHANNEL_LIMIT_UM:
+            misses.append(f"channel between {below} and {above} is {gap:.3f} um, over {CHANNEL_LIMIT_UM} um")
+    print(f"macros {len(partitions)} partitions in {sorted({design['components'][n]['orient'] for n in partitions})}, "
+          f"channels {' '.join(f'{gap:.3f}' for gap in gaps)} um; "
+          f"{len(srams)} SRAMs in {[design['components'][n]['orient'] for n in srams]}")
+    return boxes
+
+
+def check_top_keepouts(design, sizes, classes, misses):
+    dbu = design["dbu"]
+    halo_x = float(setting("MACRO_ROWS_HALO_X")) * dbu
+    halo_y = float(setting("MACRO_ROWS_HALO_Y")) * dbu
+    keepouts = []
+    for name, component in design["components"].items():
+        if classes.get(component["master"], "").startswith("BLOCK"):
+            x0, y0, x1, y1 = outline(design, sizes, name)
+            keepouts.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
+    inside = 0
+    for name, component in design["components"].items():
+        if classes.get(component["master"], "").startswith("BLOCK"):
+            continue
+        if component["status"] not in ("PLACED", "FIXED"):
+            misses.append(f"cell {name} is not placed")
+            continue
+        width, height = sizes[component["master"]]
+        x0, y0 = component["x"], component["y"]
+        x1, y1 = x0 + width * dbu, y0 + height * dbu
+        for macro, kx0, ky0, kx1, ky1 in keepouts:
+            if x0 < kx1 and kx0 < x1 and y0 < ky1 and ky0 < y1:
+                inside += 1
+                if inside <= 5:
+                    misses.append(f"cell {name} inside the keep-out of {macro}")
+    if inside > 5:
+        misses.append(f"{inside - 5} more cells inside macro keep-outs")
+    print(f"keep-outs {len(keepouts)} macros, halo {halo_x / dbu} x {halo_y / dbu} um, {inside} cells inside")
+
+
+def check_top_pins(design, partitions, boxes, misses):
+    lx, ly, ux, uy = design["die"]
+    dbu = design["dbu"]
+    horizontal = setting("IO_PLACER_H")
+    vertical = setting("IO_PLACER_V")
+    counts = {"west": 0, "east": 0, "south": 0}
+    widths = {}
+    for name in design["pins"]:
+        base = name.split("[")[0]
+        widths[base] = widths.get(base, 0) + 1
+    beside = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["status"] is None:
+            misses.append(f"pin {name} is not placed")
+            continue
+        if pin["x"] <= lx + dbu:
+            side = "west"
+        elif pin["x"] >= ux - dbu:
+            side = "east"
+        elif pin["y"] <= ly + dbu:
+            side = "south"
+        elif pin["y"] >= uy - dbu:
+            side = "north"
+        else:
+            side = "inside"
+        wanted = "south"
+        for prefix, edge in TOP_SIDES:
+            if name.startswith(prefix):
+                wanted = edge
+        if side != wanted:
+            misses.append(f"pin {name} on the {side} edge, not {wanted}")
+            continue
+        counts[side] += 1
+        layer = horizontal if side in ("west", "east") else vertical
+        if pin["layers"] != [layer] * len(pin["layers"]) or not pin["layers"]:
+            misses.append(f"pin {name} on {pin['layers']}, not {layer}")
+        # a stream's sample pins lie beside its own partition
+        if wanted in ("west", "east"):
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+            if not match:
+                misses.append(f"pin {name} is no bit of a stream bus")
+                continue
+            per_stream = widths[match.group(1)] // len(partitions)
+            stream = int(match.group(2)) // per_stream
+            _, y0, _, y1 = boxes[stream]
+            if not y0 <= pin["y"] <= y1:
+                misses.append(f"pin {name} at y {pin['y'] / dbu:.3f} um is not beside {partitions[stream]}")
+            else:
+                beside += 1
+    print(f"pins west {counts['west']}, east {counts['east']}, south {counts['south']}; "
+          f"{beside} sample pins beside their partition")
+
+
+def net_graph(design):
+    sinks = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if owner != "PIN" and pin in ("QN", "Y"):
+                drivers[(owner, pin)] = net
+            else:
+                sinks.setdefault(net, []).append((owner, pin))
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if owner != "PIN" and pin.startswith(setting("SCAN_OUT") + "["):
+                drivers[(owner, pin)] = net
+    return sinks, drivers
+
+
+def reached(design, sinks, drivers, net, seen=None):
+    """Cell pins and ports that a net reaches through buffers and inverters."""
+    seen = set() if seen is None else seen
+    found = []
+    for owner, pin in sinks.get(net, []):
+        if owner == "PIN":
+            found.append((owner, pin))
+            continue
+        master = design["components"][owner]["master"]
+        if pin == "A" and PASS_THROUGH.match(master) and (owner, "Y") in drivers:
+            if owner not in seen:
+                seen.add(owner)
+                found += reached(design, sinks, drivers, drivers[(owner, "Y")], seen)
+        else:
+            found.append((owner, pin))
+    return found
+
+
+def check_top_chains(design, partitions, misses):
+    scan_cell = setting("SCAN_CELL")
+    scan_in = setting("SCAN_IN")
+    scan_out = setting("SCAN_OUT")
+    first_stage = re.compile(setting("SYNC_FIRST_STAGE"))
+    sinks, drivers = net_graph(design)
+
+    # partition chains pass straight between the block ports and partition k
+    chains = 1 + max((int(pin[len(scan_in) + 1:-1]) for connections in design["nets"].values()
+                      for owner, pin in connections if owner in partitions and pin.startswith(scan_in + "[")),
+                     default=-1)
+    for stream, partition in enumerate(partitions):
+        for chain in range(chains):
+            port = stream * chains + chain
+            net = design["pins"].get(f"{scan_in}[{port}]", {}).get("net")
+            if (partition, f"{scan_in}[{chain}]") not in reached(design, sinks, drivers, net):
+                misses.append(f"{scan_in}[{port}] does not reach {partition}/{scan_in}[{chain}]")
+            net = drivers.get((partition, f"{scan_out}[{chain}]"))
+            if ("PIN", f"{scan_out}[{port}]") not in reached(design, sinks, drivers, net):
+                misses.append(f"{partition}/{scan_out}[{chain}] does not reach {scan_out}[{port}]")
+
+    # the top's own chains on the ports above
+    flops = {name for name, c in design["components"].items() if c["master"].startswith(scan_cell)}
+    chained = set()
+    lengths = []
+    ends = []
+    port = len(partitions) * chains
+    while f"{scan_in}[{port}]" in design["pins"]:
+        net = design["pins"][f"{scan_in}[{port}]"]["net"]
+        length = 0
+        last = None
+        while True:
+            found = reached(design, sinks, drivers, net)
+            flops_reached = [owner for owner, pin in found if owner != "PIN" and pin == "SI" and owner in flops]
+            strays = [owner for owner, pin in found if owner in partitions and pin.startswith(scan_in + "[")]
+            if strays:
+                misses.append(f"chain {port} enters partition {strays[0]}")
+                break
+            if len(flops_reached) > 1:
+                misses.append(f"chain {port}: fork after {length} flops")
+                break
+            if flops_reached:
+                flop = flops_reached[0]
+                if flop in chained:
+                    misses.append(f"chain {port}: {flop} is in two chains or a loop")
+                    break
+                chained.add(flop)
+                length += 1
+                last = flop
+                net = drivers.get((flop, "QN"))
+                if net is None:
+                    misses.append(f"chain {port}: {flop} drives nothing")
+                    break
+                continue
+            if ("PIN", f"{scan_out}[{port}]") not in found:
+                misses.append(f"chain {port}: ends after {length} flops short of {scan_out}[{port}]")
+            elif last is not None and first_stage.search(last):
+                misses.append(f"chain {port} ends on the synchronizer first stage {last}")
+            break
+        lengths.append(length)
+        ends.append(last)
+        port += 1
+
+    missing = flops - chained
+    if missing:
+        misses.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
+    if not lengths:
+        misses.append("no top chain")
+    elif min(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        if spread > CHAIN_SPREAD_LIMIT:
+            misses.append(f"top chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%")
+    print(f"chains {len(partitions)} x {chains} partition chains, {len(lengths)} top chains of lengths "
+          f"{min(lengths, default=0)} to {max(lengths, default=0)}, {len(chained)} of {len(flops)} scan flops")
+
+    enable_net = design["pins"].get(setting("SCAN_ENABLE"), {}).get("net")
+    enabled = {owner for owner, pin in reached(design, sinks, drivers, enable_net) if pin == "SE"}
+    if flops - enabled:
+        misses.append(f"{len(flops - enabled)} scan flops without {setting('SCAN_ENABLE')} on SE")
+
+
+def check_top_controllers(design, partitions, boxes, misses):
+    """The driver of each partition's clk pin stands in the channel under it,
+    near the middle of its south edge, where the partition has its clk."""
+    dbu = design["dbu"]
+    channel = float(setting("CHANNEL_HEIGHT")) * dbu
+    reach = (float(setting("CONTROLLER_REACH")) + 1.0) * dbu
+    clock_pin = setting("PARTITION_CLOCK")
+    sinks, drivers = net_graph(design)
+    floors = [boxes[0][1] - channel] + [box[3] for box in boxes[:-1]]
+    for partition, (x0, y0, x1, y1), floor in zip(partitions, boxes, floors):
+        driver = [owner for (owner, pin), net in drivers.items()
+                  if any(sink == (partition, clock_pin) for sink in sinks.get(net, []))]
+        if len(driver) != 1:
+            misses.append(f"{partition}/{clock_pin} has {len(driver)} drivers")
+            continue
+        component = design["components"][driver[0]]
+        if not (x0 <= component["x"] < x1 and floor <= component["y"] < y0):
+            misses.append(f"clock controller {driver[0]} of {partition} is not in the channel under it")
+        elif abs(component["x"] - (x0 + x1) / 2) > reach:
+            misses.append(f"clock controller {driver[0]} of {partition} is "
+                          f"{abs(component['x'] - (x0 + x1) / 2) / dbu:.1f} um from its clk pin")
+    print(f"controllers of {len(partitions)} partitions checked in their channels")
+
+
+def check_top_layers(design, misses):
+    top = layer_level(setting("MAX_ROUTING_LAYER"))
+    if top > TOP_TOP_LAYER or layer_level(setting("MIN_ROUTING_LAYER")) < LOWEST_LAYER:
+        misses.append(f"routing layers {setting('MIN_ROUTING_LAYER')} to {setting('MAX_ROUTING_LAYER')} "
+                      f"beyond M{LOWEST_LAYER} to M{TOP_TOP_LAYER}")
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if set(pin["layers"]) != {TOP_SUPPLY_PIN_LAYER}:
+                misses.append(f"supply pin {name} on {sorted(set(pin['layers']))}, not {TOP_SUPPLY_PIN_LAYER}")
+            continue
+        for layer in pin["layers"]:
+            if layer_level(layer) > top:
+                misses.append(f"pin {name} on {layer}, above {setting('MAX_ROUTING_LAYER')}")
+    for net, layer in sorted(design["special_layers"]):
+        if net == "signal":
+            if re.fullmatch(r"M\d+", layer) and layer_level(layer) > top:
+                misses.append(f"signal wires on {layer}, above {setting('MAX_ROUTING_LAYER')}")
+        elif re.fullmatch(r"M\d+", layer) and layer not in TOP_SUPPLY_STRAP_LAYERS:
+            misses.append(f"supply {net} has wires on {layer}")
+    supply = sorted({layer for net, layer in design["special_layers"] if net != "signal" and re.fullmatch(r"M\d+", layer)})
+    print(f"layers signal M{LOWEST_LAYER} to {setting('MAX_ROUTING_LAYER')}, supply {supply}")
+
+
+def check_top(design, sizes, classes, misses):
+    partitions, srams, others = top_blocks(design, classes)
+    if not partitions:
+        raise Unreadable(f"no {setting('PARTITION_CELL')} in the DEF")
+    check_top_utilization(design, sizes)
+    boxes = check_top_macros(design, sizes, classes, partitions, srams, others, misses)
+    check_top_keepouts(design, sizes, classes, misses)
+    check_top_pins(design, partitions, boxes, misses)
+    check_top_controllers(design, partitions, boxes, misses)
+    check_top_chains(design, partitions, misses)
+    check_top_layers(design, misses)
+
+
 # ------------------------------------------------------------ main
 def main():
     parser = argparse.ArgumentParser(description="placed design against floorplan and scan targets")
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--level", choices=("partition", "top"), default="partition")
     args = parser.parse_args()
 
     misses = []
     try:
         sizes, classes = read_lef_sizes(args.lef)
         design = read_def(args.def_file)
-        core = check_utilization(design, sizes, misses)
-        check_keepouts(design, sizes, classes, misses)
-        check_macros(design, sizes, classes, core, misses)
-        check_pins(design, misses)
-        check_chains(design, misses)
-        check_layers(design, misses)
-    except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
+        if args.level == "top":
+            check_top(design, sizes, classes, misses)
+        else:
+            core = check_utilization(design, sizes, misses)
+            check_keepouts(design, sizes, classes, misses)
+            check_macros(design, sizes, classes, core, misses)
+            check_pins(design, misses)
+            check_chains(design, misses)
+            check_layers(design, misses)
+    except (Unreadable, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")
         return 2
 

@@ -82,7 +82,7 @@ export TAPCELL_DISTANCE       = 25
 export PDN_TCL                = flow/common/pdn.tcl
 
 # ------------------------------------------------------------ scan
-export SCAN_CHAINS            = 12
+export SCAN_CHAINS            = 16
 export SCAN_ENABLE            = scan_en
 export SCAN_IN                = scan_in
 export SCAN_OUT               = scan_out

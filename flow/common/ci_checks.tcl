@@ -21,10 +21,30 @@ foreach line [split $::sdc_messages "\n"] {
 utl::teeStringBegin
 set constrained [check_setup -verbose]
 set setup_messages [utl::teeStringEnd]
+
+# Asynchronous inputs have a set_max_delay and no input delay, so they are
+# taken off the list of inputs without one.
+set asynchronous {}
+if {[info exists ::env(ASYNC_INPUTS)]} {
+  set asynchronous $::env(ASYNC_INPUTS)
+}
 if {!$constrained} {
-  foreach line [split $setup_messages "\n"] {
+  set warning ""
+  set items   {}
+  set listed  0
+  foreach line [concat [split $setup_messages "\n"] {"Warning: end"}] {
     if {[string match "Warning:*" $line]} {
-      lappend failures "constraint: $line"
+      if {$warning ne "" && ([llength $items] > 0 || $listed == 0)} {
+        lappend failures "constraint: $warning [join $items]"
+      }
+      set warning $line
+      set items   {}
+      set listed  0
+    } elseif {[regexp {^\s+(\S+)} $line -> item]} {
+      incr listed
+      if {!([string match "*missing set_input_delay*" $warning] && $item in $asynchronous)} {
+        lappend items $item
+      }
     }
   }
 }

@@ -1,0 +1,171 @@
+# ============================================================================
+# config.mk : flow settings of the rishi_cdeq top
+# ============================================================================
+
+# ------------------------------------------------------------ design
+export DESIGN_NAME            = rishi_cdeq
+export VERILOG_FILES          = rtl/cdeq_pkg.sv \
+                                rtl/cdeq_clock_gate.sv \
+                                rtl/cdeq_sync.sv \
+                                rtl/cdeq_reset_sync.sv \
+                                rtl/cdeq_clock_ctrl.sv \
+                                rtl/cdeq_shift_clock.sv \
+                                rtl/cdeq_sram_256x128.sv \
+                                rtl/cdeq_ahb_regs.sv \
+                                rtl/cdeq_domain_bridge.sv \
+                                rtl/cdeq_tap_library.sv \
+                                rtl/cdeq_loader.sv \
+                                rtl/cdeq_port_regs.sv \
+                                rtl/cdeq_stream.sv \
+                                rtl/rishi_cdeq.sv
+export SDC_FILE               = constraints/rishi_cdeq.func.sdc
+# Reset ports are bounded by set_max_delay and carry no input delay.
+export ASYNC_INPUTS           = rst_sample_n rst_fabric_n
+export CLOCK_PORT             = clk_sample
+export CLOCK_PORTS            = clk_sample clk_fabric test_clk
+export NUM_CORES              = 8
+
+# ------------------------------------------------------------ platform
+# Slow corner (SS) only, in three Vt flavours.
+FLOW_HOME                    ?= /opt/orfs/flow
+export PLATFORM               = asap7
+export PLATFORM_DIR           = $(FLOW_HOME)/platforms/$(PLATFORM)
+export ASAP7_USE_VT           = LVT RVT SLVT
+
+LIB_DIR                       = $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS                       = $(foreach vt,$(ASAP7_USE_VT),\
+                                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# ------------------------------------------------------------ partition views
+# Trial views of the placed partition (make views-stream); their content
+# counts like an input of every step.
+export PARTITION_CELL         = cdeq_stream
+PARTITION_VIEWS               = build/$(PARTITION_CELL)/views
+export VIEW_FILES             = $(PARTITION_VIEWS)/$(PARTITION_CELL).lef \
+                                $(PARTITION_VIEWS)/$(PARTITION_CELL)_ss.lib
+
+export TECH_LEF               = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF                 = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                                $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                $(PARTITION_VIEWS)/$(PARTITION_CELL).lef
+export ADDITIONAL_LIBS        = $(LIB_DIR)/fakeram_256x128.lib \
+                                $(PARTITION_VIEWS)/$(PARTITION_CELL)_ss.lib
+export LIB_FILES              = $(SS_LIBS) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------ synthesis
+# The partition is a black box with the arcs of its view. The cells of the
+# clock controllers are instantiated by hand and stay as written.
+export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* \
+                                DFFHQx4_ASAP7_75t_* \
+                                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
+                                DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
+                                DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+export SYNTH_BLACKBOXES       = $(PARTITION_CELL)
+export SYNTH_DONT_TOUCH       = u_shift_clock.u_ctrl_*.u_func_gate \
+                                u_shift_clock.u_ctrl_*.u_shift_gate \
+                                u_shift_clock.u_ctrl_*.u_merge
+export SYNTH_EXTRA_SETTINGS   = SYNTH_DONT_TOUCH
+export SIGNOFF_SDC_DIR        = /opt/signoff
+
+# ------------------------------------------------------------ floorplan
+# The die follows from the partition's outline, the library SRAM and the
+# synthesized area (flow/rishi_cdeq/floorplan.tcl). A channel is at least
+# CHANNEL_HEIGHT and grows to the grid of the partition's pins. The column
+# between the SRAMs and the partitions takes the 269 pins of each SRAM and
+# is wider for it, since at 6 um global routing overflowed there by some
+# hundreds of tracks. The cell area grew by 1.57 from synthesis to detailed
+# placement in the first pass, taps aside.
+export FLOORPLAN_TCL          = flow/rishi_cdeq/floorplan.tcl
+export LIBRARY_SRAM           = fakeram_256x128
+export SRAM_ORIENTATION       = R180
+export PORT_REGISTERS         = ^u_(rx|eq)_port
+export CORE_MARGIN            = 1.08
+export COLUMN_WIDTH           = 6.0
+export SRAM_COLUMN_WIDTH      = 8.64
+export CHANNEL_HEIGHT         = 4.32
+export STRIP_UTILIZATION      = 0.40
+export TOP_CELL_GROWTH        = 1.60
+export PLACE_SITE             = asap7sc7p5t
+export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
+export FLOORPLAN_SETTINGS     = PARTITION_CELL LIBRARY_SRAM SRAM_ORIENTATION PORT_REGISTERS \
+                                CORE_MARGIN COLUMN_WIDTH SRAM_COLUMN_WIDTH CHANNEL_HEIGHT \
+                                STRIP_UTILIZATION TOP_CELL_GROWTH MACRO_ROWS_HALO_Y \
+                                IO_PLACER_H IO_PLACER_V
+
+# ------------------------------------------------------------ pins
+# Sample pins face the partition pins; control pins stand under its clk.
+export PINS_TCL               = flow/rishi_cdeq/pins.tcl
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PARTITION_CLOCK        = clk
+export CONTROL_PORTS          = clk_sample test_clk clk_fabric rst_sample_n rst_fabric_n \
+                                test_mode scan_en scan_phase
+export SCAN_IN                = scan_in
+export SCAN_OUT               = scan_out
+export PINS_SETTINGS          = PARTITION_CELL PARTITION_CLOCK CONTROL_PORTS
+
+# ------------------------------------------------------------ channels
+# Regions keep the flops on each partition's south pins and its clock
+# controller in the channel under it; the pins named are the kit's.
+export MACROS_TCL             = flow/rishi_cdeq/channels.tcl
+export CLOCK_GATE_CLOCK       = CLK
+export CLOCK_GATE_ENABLE      = ENA
+export FLOP_DATA              = D
+export CONTROLLER_REACH       = 3.0
+export MACROS_SETTINGS        = PARTITION_CELL PARTITION_CLOCK CHANNEL_HEIGHT CLOCK_GATE_CLOCK \
+                                CLOCK_GATE_ENABLE FLOP_DATA CONTROLLER_REACH
+
+# ------------------------------------------------------------ macros
+export MACRO_ORIENTATIONS     = R0 MX MY R180
+export MACRO_ROWS_HALO_X      = 1.08
+export MACRO_ROWS_HALO_Y      = 0.54
+
+# ------------------------------------------------------------ taps
+export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE       = 25
+
+# ------------------------------------------------------------ power grid
+# Bumps on a 50 um grid from 25 um at the south-west corner; sign-off
+# feeds each at the M9 straps of its rail within a 20 um square.
+export PDN_TCL                = flow/rishi_cdeq/pdn.tcl
+export BUMP_PITCH             = 50.0
+export BUMP_OFFSET            = 25.0
+export BUMP_SIDE              = 20.0
+export PDN_SETTINGS           = PARTITION_CELL LIBRARY_SRAM BUMP_PITCH BUMP_OFFSET BUMP_SIDE
+
+# ------------------------------------------------------------ scan
+# Every flop but those with an asynchronous pin becomes a scan flop. The
+# top's chains take the scan ports above the partitions'.
+export SCAN_SWAP_TCL          = flow/rishi_cdeq/scan_swap.tcl
+export SCAN_STITCH_TCL        = flow/rishi_cdeq/scan_stitch.tcl
+export ASYNC_PINS             = SETN RESETN
+export SCAN_ENABLE            = scan_en
+export SCAN_EXCLUDE           =
+export FLOP_CELL              = DFFHQN
+export SCAN_CELL              = SDFH
+export SYNC_FIRST_STAGE       = \.stage\[0\]
+export SCAN_STITCH_SETTINGS   = PARTITION_CELL SYNC_FIRST_STAGE
+
+# ------------------------------------------------------------ placement
+export RESIZE_TCL             = flow/rishi_cdeq/resize.tcl
+export DETAIL_PLACE_TCL       = flow/rishi_cdeq/detail_place.tcl
+export PLACE_DENSITY          = 0.60
+export PORT_BUFFER            = BUFx4_ASAP7_75t_L
+export RESIZE_SETTINGS        = CLOCK_PORTS
+
+# ------------------------------------------------------------ checks
+export FLOORPLAN_CHECK_ARGS   = --level top
+
+# ------------------------------------------------------------ routing
+# The top routes on M1 to M7 and crosses the partitions on M7 alone, since
+# their abstracts close M1 to M6. M8 and M9 carry power only.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M4

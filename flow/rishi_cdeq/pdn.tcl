@@ -1,0 +1,122 @@
+# ============================================================================
+# pdn.tcl : top power grid from the bumps to every rail
+# ============================================================================
+
+# Bumps sit on a square grid from BUMP_OFFSET at the die's south-west
+# corner, VDD and VSS alternating in a checkerboard. M9 (vertical) and M8
+# (horizontal) run in groups of four straps, two of each rail, under every
+# bump column and row, so that each bump has straps of its own rail under
+# it. M7 straps cross the whole die and land on the partitions' M6 supply
+# pins, and on the M6 straps of the top's own cells.
+
+set block   [ord::get_db_block]
+set core    [$block getCoreArea]
+set die     [$block getDieArea]
+set core_x  [ord::dbu_to_microns [$core xMin]]
+set core_y  [ord::dbu_to_microns [$core yMin]]
+
+set bump_pitch   $::env(BUMP_PITCH)
+set bump_offset  $::env(BUMP_OFFSET)
+set bump_strap   1.600
+set bump_space   2.400
+
+# ------------------------------------------------------------ supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------ top grid
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe  -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 1.080
+add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 3.776 -pitch 8.640 -offset 2.160
+
+# two pairs of straps centred on each bump column and row
+set group [expr {$bump_strap + $bump_space}]
+foreach first [list [expr {-1.5 * $group}] [expr {0.5 * $group}]] {
+  add_pdn_stripe -grid top -layer M9 -width $bump_strap -spacing $bump_space -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $first - $core_x}]
+  add_pdn_stripe -grid top -layer M8 -width $bump_strap -spacing $bump_space -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $first - $core_y}]
+}
+
+# Vias above M6 stand further apart than pdngen puts them, by the spacing
+# of the kit's rules for V6 to V8.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.080
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.080
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------ partitions
+# Their supply pins are M6 straps; the top's M7 straps land on them.
+define_pdn_grid -name partitions -macro -cells $::env(PARTITION_CELL) -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.080
+
+# ------------------------------------------------------------ library SRAMs
+# Their supply pins run across them on M4; M5 straps over them reach the
+# pins and meet the M6 straps of the top grid.
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+               $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name srams -macro -cells $::env(LIBRARY_SRAM) -voltage_domains CORE -halo $halo
+
+add_pdn_stripe  -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------ bump feed points
+# A bump is taken as the M9 straps of its own rail inside a square of
+# BUMP_SIDE centred on it. Each strap inside the square gives points every
+# 2 um along its middle, which sign-off takes as power sources.
+set half   [expr {$::env(BUMP_SIDE) / 2.0}]
+set points [dict create VDD {} VSS {}]
+set bumps  [dict create VDD 0 VSS 0]
+set column 0
+for {set x $bump_offset} {$x < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+  set row 0
+  for {set y $bump_offset} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set low    [expr {max($y - $half, [ord::dbu_to_microns [$box yMin]])}]
+        set high   [expr {min($y + $half, [ord::dbu_to_microns [$box yMax]])}]
+        if {abs($middle - $x) > $half || $low > $high} {
+          continue
+        }
+        for {set along $low} {$along <= $high} {set along [expr {$along + 2.0}]} {
+          dict lappend points $net [format {["M9", %.3f, %.3f]} $middle $along]
+        }
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error [format "bump %s at %.1f %.1f has no M9 strap of its rail" $net $x $y]
+    }
+    dict incr bumps $net
+    incr row
+  }
+  incr column
+}
+
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $sources "# Bump feed points of $::env(DESIGN_NAME), written by flow/rishi_cdeq/pdn.tcl"
+puts $sources "\[power.sources\]"
+dict for {net list} $points {
+  puts $sources "$net = \[\n  [join $list ",\n  "],\n\]"
+}
+close $sources
+puts "bumps VDD [dict get $bumps VDD], VSS [dict get $bumps VSS];\
+      feed points VDD [llength [dict get $points VDD]], VSS [llength [dict get $points VSS]]"

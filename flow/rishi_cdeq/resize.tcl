@@ -1,0 +1,43 @@
+# ============================================================================
+# resize.tcl : top port buffers and electrical repair
+# ============================================================================
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------ port buffers
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports passes over inputs under case analysis, such as the scan
+# enable and test mode, which still switch in the test modes. The clock
+# ports are left to the clock tree.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+      [$bterm getName] in $::env(CLOCK_PORTS) || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 &&
+      [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+    continue
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set pin      [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+                     [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -location $location -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+  puts "port buffer on [$bterm getName]"
+}
+
+# ------------------------------------------------------------ repair
+# Long routes from the strip to the channels and from the partitions to
+# the south edge leave repair_design's chains of small buffers; timing
+# repair builds them again for speed.
+repair_design
+repair_timing -setup
+
+report_worst_slack -max
+report_tns
