@@ -51,11 +51,11 @@ set_false_path -hold                     -from [get_ports test_mode]
 # partition k's chains on phase k, the top's on phase 0
 #         phase        first  last
 set chain_phases {
-          clk_shift0    0     11
-          clk_shift1   12     23
-          clk_shift2   24     35
-          clk_shift3   36     47
-          clk_shift0   48     53
+          clk_shift0    0     15
+          clk_shift1   16     31
+          clk_shift2   32     47
+          clk_shift3   48     63
+          clk_shift0   64     69
 }
 foreach {phase first last} $chain_phases {
   set scan_inputs  {}

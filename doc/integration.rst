@@ -42,7 +42,7 @@ A scan test runs as follows.
 2. Shift. ``scan_phase`` is high in the ``test_clk`` cycle in which phase 0
    pulses. Drive and strobe the scan ports of partition k against the
    rising ``test_clk`` edge k cycles after that cycle, and those of the top
-   (``scan_in[53:48]``, ``scan_out[53:48]``) against phase 0.
+   (``scan_in[69:64]``, ``scan_out[69:64]``) against phase 0.
 3. Stop ``test_clk`` low, then drop ``scan_en``. Every clock root gives
    exactly two functional pulses, launch and capture: the sample roots
    12 ``clk_sample`` cycles after the fall, the fabric root 12

@@ -40,8 +40,8 @@ Port                 Dir   Width   Clock          Budget and function
 ``irq``              out   1       clk_fabric     output 1.25 ns, level
 ``test_mode``        in    1       clk_fabric     input 1.25 ns, static in a test
 ``scan_en``          in    1       clk_fabric     input 1.25 ns, live in capture
-``scan_in``          in    54      shift phase    input 1.6 ns
-``scan_out``         out   54      shift phase    output 1.6 ns
+``scan_in``          in    70      shift phase    input 1.6 ns
+``scan_out``         out   70      shift phase    output 1.6 ns
 ``scan_phase``       out   1       test_clk       output 400 ps, phase marker
 ==================== ===== ======= ============== ==================================
 
@@ -52,9 +52,9 @@ restarts ``test_clk`` no earlier than 5.0 ns later (specification, section
 13.3).
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and not used, because the
-slave treats every beat alike. ``scan_in[12k+11:12k]`` and
-``scan_out[12k+11:12k]`` belong to partition k and shift on
-``clk_shift<k>``; ``scan_in[53:48]`` and ``scan_out[53:48]`` belong to the
+slave treats every beat alike. ``scan_in[16k+15:16k]`` and
+``scan_out[16k+15:16k]`` belong to partition k and shift on
+``clk_shift<k>``; ``scan_in[69:64]`` and ``scan_out[69:64]`` belong to the
 top and shift on ``clk_shift0``.
 
 2 Partition ports

@@ -471,9 +471,11 @@ same limits hold for shift, with every chain shifting random patterns.
 Every flop except the reset synchronizers, the clock controllers, the
 capture pulse generators and the shift-phase control is a scan flop
 (SDFH, which has only QN, so chains invert). Each partition has
-``STREAM_CHAINS`` (12) chains and the top ``TOP_CHAINS`` (6), so the block
-has ``SCAN_CHAINS`` (54) scan inputs and outputs. Partition k's chains are
-``scan_in[12k+11:12k]``; the top's are ``scan_in[53:48]``. Chains stay
+``STREAM_CHAINS`` (16) chains and the top ``TOP_CHAINS`` (6), so the block
+has ``SCAN_CHAINS`` (70) scan inputs and outputs. Partition k's chains are
+``scan_in[16k+15:16k]``; the top's are ``scan_in[69:64]``. With
+``EQ_TAPS`` = 8 the partition has 6,223 scan flops, 389 a chain, and the
+top 2,244, 374 a chain, so all lengths lie within 4% of each other. Chains stay
 within one partition or the top, are stitched by placement and clock-tree
 leaf, and all lengths lie within 10% of each other. No chain ends on a
 synchronizer's first stage. Clock gates are ICG cells with their test
@@ -641,10 +643,10 @@ Ports                              Modes          Clock                Budget
 ``rx_*``                           shift          ``clk_shift0``       320 ps
 ``eq_*``                           shift          ``clk_shift0``       410 ps
 ``ahb_*``, ``irq``                 shift          ``clk_shift0``       1.25 ns
-``scan_in[47:0]``,                 shift          ``clk_shift<k>``     1.6 ns
-``scan_out[47:0]``
-``scan_in[53:48]``,                shift          ``clk_shift0``       1.6 ns
-``scan_out[53:48]``
+``scan_in[63:0]``,                 shift          ``clk_shift<k>``     1.6 ns
+``scan_out[63:0]``
+``scan_in[69:64]``,                shift          ``clk_shift0``       1.6 ns
+``scan_out[69:64]``
 ``scan_in``, ``scan_out``          func, capture  ``clk_sample``       320 ps, 410 ps
 ``scan_phase``                     all            ``test_clk``         400 ps
 ``test_mode``, ``scan_en``         func, capture  ``clk_fabric``       1.25 ns
@@ -652,7 +654,7 @@ Ports                              Modes          Clock                Budget
 
 In shift every functional port register of the top shifts on
 ``clk_shift0``, so the functional ports keep their budgets against that
-phase. Chain k of a partition (bits 12k to 12k + 11) is timed against
+phase. The chains of partition k (bits 16k to 16k + 15) are timed against
 ``clk_shift<k>``. ``scan_phase`` changes at every ``test_clk`` edge, so the
 tester must strobe it within the same 1.0 ns cycle. It gets 400 ps, the
 share of the period that the scan ports have in shift. The 1.6 ns that

@@ -55,7 +55,7 @@ package cdeq_pkg;
 
   // ------------------------------------------------------------ block
   localparam int STREAMS      = 4;
-  localparam int STREAM_CHAINS = 12;
+  localparam int STREAM_CHAINS = 16;
   localparam int TOP_CHAINS   = 6;
   localparam int SCAN_CHAINS  = STREAMS * STREAM_CHAINS + TOP_CHAINS;
 

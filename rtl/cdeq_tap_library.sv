@@ -33,6 +33,7 @@ module cdeq_tap_library
 
   logic [LIB_ADDR:0]   library_address;
   logic [LIB_BITS-1:0] library_data;
+  logic [31:0]         library_word [LIB_BITS / 32];
   logic                command_valid;
   logic                command_write;
   logic                read_pending;
@@ -58,7 +59,7 @@ module cdeq_tap_library
   assign hit   = address_hit || command_hit || data_hit;
   assign error = command_hit && !(request_write && command_known);
   assign rdata = address_hit ? 32'(library_address)
-               : data_hit    ? library_data[32*data_word +: 32]
+               : data_hit    ? library_word[data_word]
                :               '0;
 
   // ------------------------------------------------------------ registers
@@ -70,14 +71,21 @@ module cdeq_tap_library
   end
 
   // SRAM read data arrives one cycle after the SRAM access.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      library_data <= '0;
-    end else if (read_pending) begin
-      library_data <= library_address[LIB_ADDR] ? sram1_data : sram0_data;
-    end else if (request_valid && request_write && data_hit) begin
-      library_data[32*data_word +: 32] <= request_wdata;
+  logic [LIB_BITS-1:0] read_data;
+
+  assign read_data = library_address[LIB_ADDR] ? sram1_data : sram0_data;
+
+  for (genvar w = 0; w < LIB_BITS / 32; w++) begin : g_word
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        library_word[w] <= '0;
+      else if (read_pending)
+        library_word[w] <= read_data[32 * w +: 32];
+      else if (request_valid && request_write && data_hit && data_word == w)
+        library_word[w] <= request_wdata;
     end
+
+    assign library_data[32 * w +: 32] = library_word[w];
   end
 
   // ------------------------------------------------------------ SRAM access

@@ -99,7 +99,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "cdeq_stream"
 lef  = "$stream_views/cdeq_stream.lef"
 gds  = "$stream_views/cdeq_stream.gds"
-lib  = { slow = "$stream_views/cdeq_stream_SS.lib", typical = "$stream_views/cdeq_stream_TT.lib", fast = "$stream_views/cdeq_stream_FF.lib" }
+lib  = { slow = "$stream_views/cdeq_stream_ss.lib", typical = "$stream_views/cdeq_stream_tt.lib", fast = "$stream_views/cdeq_stream_ff.lib" }
 
 # ------------------------------------------------------------ scan
 [[inserted]]
