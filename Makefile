@@ -37,3 +37,9 @@ synth-top: views-stream
 
 place-top: views-stream
 	$(TOP) place-report
+
+# ------------------------------------------------------------ checks
+.PHONY: ci
+
+ci:
+	tests/ci_steps.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh : checks that every landing must pass
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $out/$name.log:"
+    tail -15 $out/$name.log | sed 's/^/    /'
+  fi
+}
+
+block_cases() {
+  rm -rf $out/block_cases
+  python3 tests/gen_block_cases.py --output $out/block_cases &&
+  diff -r -q $out/block_cases tests/cases/block
+}
+
+# ------------------------------------------------------------ model and vectors
+step model         python3 -m pytest -q tests/test_model.py
+step stream-cases  python3 tests/gen_stream_cases.py --check
+step block-cases   block_cases
+
+# ------------------------------------------------------------ function
+step stream-function signoff run signoff/cdeq_stream.toml --only lock,design,bench,mutants \
+                     --out $out/stream-function -j 8
+step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,bench,mutants \
+                     --out $out/top-function -j 8
+
+# ------------------------------------------------------------ layout
+step flow          make ci-flow
+step stream-early  signoff run signoff/cdeq_stream.toml --early build/cdeq_stream/place/cdeq_stream.def \
+                   --out $out/stream-early -j 8
+step top-early     signoff run signoff/rishi_cdeq.toml --early build/rishi_cdeq/place/rishi_cdeq.def \
+                   --out $out/top-early -j 8
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
