@@ -41,8 +41,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold                     -from [get_ports scan_en]
 
 # The partitions take 2.5 ns of that bound inside, so their pins are due
-# 2.5 ns after the launching edge.
-set_max_delay 2500 -ignore_clock_latency -to [get_pins u_stream*/scan_en]
+# 2.5 ns after the launching edge. The port is named too, because a bound
+# from the port alone takes precedence over one to the pins alone. The
+# paths end at the pins, where the partition's view has no arc.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_stream*/scan_en]
 
 # ------------------------------------------------------------ scan ports
 # Scan data moves only in shift. Here the ports are timed on the sample
