@@ -164,18 +164,126 @@ $(PLACE_IMAGE): $(call stamps,$(RESULTS_DIR)/3_4_detail_place.def $(FLOW_DIR)/co
 .PHONY: place-report
 place-report: $(PLACE_REPORT) $(PLACE_IMAGE) $(BUILD_DIR)/place/$(DESIGN_NAME).def
 
+# ------------------------------------------------------------ clocked stages
+# From the clock tree on, a step loads the slow corner for setup and the
+# fast one for hold, and reads the SDC with the tree in place once it is
+# built, so that the port budgets follow the mean clock arrival.
+# $(1) stage, $(2) step script, $(3) input design, $(4) settings read,
+# $(5) 1 once the input has a clock tree.
+CLOCKED_COMMON  = $(FLOW_DIR)/common/stage_corners.tcl $(FLOW_DIR)/common/open_corners.tcl \
+                  $(FLOW_DIR)/common/save.tcl
+
+CTS_TCL           ?= $(FLOW_DIR)/common/cts.tcl
+POST_CTS_TCL      ?= $(FLOW_DIR)/common/post_cts.tcl
+GLOBAL_ROUTE_TCL  ?= $(FLOW_DIR)/common/global_route.tcl
+DETAIL_ROUTE_TCL  ?= $(FLOW_DIR)/common/detail_route.tcl
+FILL_TCL          ?= $(FLOW_DIR)/common/fill.tcl
+FINAL_TCL         ?= $(FLOW_DIR)/common/final.tcl
+
+# The tree builder's own limits; without a bound on skew it spends skew on
+# timing.
+export CTS_ARGS     = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+define clocked_stage
+$(eval $(call settings_stamp,$(1),$(STAGE_SETTINGS) FAST_LIB_FILES $(4)))
+
+$(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(CLOCKED_COMMON) $(VIEW_FILES)) \
+                         $(STAMP_DIR)/$(1).vars
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage $(1)"
+	@STAGE=$(1) STAGE_INPUT=$(3) STAGE_TCL=$(2) CLOCK_TREE_BUILT=$(5) \
+	  /usr/bin/time -f "$(1) %e s %M kB" -o $(LOG_DIR)/$(1).time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
+	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
+	  > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+CTS_STEPS       = 4_1_cts 4_2_post_cts
+ROUTE_STEPS     = 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
+
+$(eval $(call clocked_stage,4_1_cts,$(CTS_TCL),$(RESULTS_DIR)/3_4_detail_place.odb,\
+  CLOCK_PORT SCAN_CELL CTS_BUF_CELL CTS_WIRE_LAYER CTS_ARGS,0))
+$(eval $(call clocked_stage,4_2_post_cts,$(POST_CTS_TCL),$(RESULTS_DIR)/4_1_cts.odb,\
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,1))
+$(eval $(call clocked_stage,5_1_global_route,$(GLOBAL_ROUTE_TCL),$(RESULTS_DIR)/4_2_post_cts.odb,\
+  ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN,1))
+$(eval $(call clocked_stage,5_2_detail_route,$(DETAIL_ROUTE_TCL),$(RESULTS_DIR)/5_1_global_route.odb,\
+  ROUTE_SETUP_LIMIT,1))
+$(eval $(call clocked_stage,5_3_fill,$(FILL_TCL),$(RESULTS_DIR)/5_2_detail_route.odb,\
+  FILL_CELLS,1))
+$(eval $(call clocked_stage,6_1_final,$(FINAL_TCL),$(RESULTS_DIR)/5_3_fill.odb,,1))
+
+.PHONY: cts route
+cts: $(RESULTS_DIR)/4_2_post_cts.odb
+route: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+
+# routed design under the names that sign-off reads
+$(BUILD_DIR)/final/$(DESIGN_NAME).def: $(RESULTS_DIR)/6_1_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/6_1_final.def $@
+	cp $(RESULTS_DIR)/6_1_final.v $(@D)/$(DESIGN_NAME).v
+
+# ------------------------------------------------------------ routed reports
+# Timing on extracted wires at both corners, written from the final
+# database in a session that saves nothing, since extraction drops the
+# router's patches.
+ROUTE_REPORT    = $(REPORTS_DIR)/6_1_final.rpt
+ROUTE_IMAGE     = $(REPORTS_DIR)/6_1_final.png
+
+$(ROUTE_REPORT): $(call stamps,$(RESULTS_DIR)/6_1_final.odb $(SDC_SOURCES) $(CLOCKED_COMMON) \
+                  $(FLOW_DIR)/common/report_route.tcl)
+	@mkdir -p $(REPORTS_DIR)
+	STAGE=6_1_final STAGE_INPUT=$(RESULTS_DIR)/6_1_final.odb CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  $(FLOW_DIR)/common/report_route.tcl > $(LOG_DIR)/6_1_report.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/6_1_report.log; exit 1; }
+	@cat $(wildcard $(foreach s,$(CTS_STEPS) $(ROUTE_STEPS),$(LOG_DIR)/$(s).time)) \
+	  > $(REPORTS_DIR)/route_times.txt
+	@cat $@ $(REPORTS_DIR)/route_times.txt
+
+$(ROUTE_IMAGE): $(call stamps,$(RESULTS_DIR)/6_1_final.def $(FLOW_DIR)/common/picture.tcl)
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $@
+	STAGE_INPUT=$(RESULTS_DIR)/6_1_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
+	  > $(LOG_DIR)/6_1_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; tail -5 $(LOG_DIR)/6_1_picture.log; exit 1; }
+
+.PHONY: route-report
+route-report: $(ROUTE_REPORT) $(ROUTE_IMAGE) $(BUILD_DIR)/final/$(DESIGN_NAME).def
+
+# ------------------------------------------------------------ GDS
+# The final DEF streamed with the platform's layer map and merged with the
+# cell layouts; cells without a layout (GDS_ALLOW_EMPTY) stay empty.
+GDS_FILE        = $(BUILD_DIR)/final/$(DESIGN_NAME).gds
+
+$(eval $(call settings_stamp,gds,TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY))
+
+$(GDS_FILE): $(call stamps,$(RESULTS_DIR)/6_1_final.def $(FLOW_DIR)/common/gds.py $(KLAYOUT_TECH_FILE) \
+               $(GDS_FILES)) $(STAMP_DIR)/gds.vars
+	@mkdir -p $(@D) $(LOG_DIR)
+	/usr/bin/time -f "gds %e s %M kB" -o $(LOG_DIR)/gds.time \
+	  $(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(RESULTS_DIR)/6_1_final.def \
+	  --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(GDS_FILES) --allow-empty $(GDS_ALLOW_EMPTY) --output $@ \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -3 $(LOG_DIR)/gds.log
+
+.PHONY: gds
+gds: $(GDS_FILE)
+
 # ------------------------------------------------------------ block views
-# LEF abstract, netlist and a Liberty view for each corner, written from
-# the latest placed database for the level above. Each corner has a session
-# of its own, or every view takes the slow clock-to-output. The SDC is a
-# copy without set_driving_cell, which would count the port driver into
-# every arc. Clocks are still ideal, so these are trial views. The typical
+# LEF abstract, netlist, GDS and a Liberty view for each corner, written
+# from the final routed database for the level above. Each corner has a
+# session of its own, or every view takes the slow clock-to-output. The SDC
+# is a copy without set_driving_cell, which would count the port driver
+# into every arc. Clocks are propagated and wires extracted. The typical
 # view serves sign-off's power and drop at the level above.
 VIEW_DIR        = $(BUILD_DIR)/views
-VIEW_STAGE      = 3_4_detail_place
+VIEW_STAGE      = 6_1_final
 VIEW_CORNERS    = ss ff tt
 VIEW_SDC        = $(VIEW_DIR)/sdc/$(notdir $(SDC_FILE))
-VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/timing_view.tcl
+VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/routed_view.tcl
 LIB_FILES_ss    = $(LIB_FILES)
 LIB_FILES_ff    = $(subst _SS_,_FF_,$(LIB_FILES))
 LIB_FILES_tt    = $(subst _SS_,_TT_,$(LIB_FILES))
@@ -204,12 +312,78 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) \
 	@echo "view $(notdir $@)"
 	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
 	  VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$(LIB_FILES_$*)" \
-	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/timing_view.tcl \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/routed_view.tcl \
 	  > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: views
-views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+       $(VIEW_DIR)/$(DESIGN_NAME).gds
 	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
+
+# ------------------------------------------------------------ timing by mode
+# Placed timing of every mode at the slow and the fast corner, one session
+# each, with ideal clocks and wires estimated from placement. The SRAMs
+# have a typical view only, which both corners read. Hardened blocks are
+# read through their view of the corner.
+MODES           = func shift capture
+MODE_CORNERS    = ss ff
+MODE_STAGE      = 3_4_detail_place
+MODE_THREADS    = 4
+MODES_DIR       = $(REPORTS_DIR)/modes
+MODES_REPORT    = $(REPORTS_DIR)/modes.txt
+MODE_RUNS       = $(foreach mode,$(MODES),$(foreach corner,$(MODE_CORNERS),$(mode)_$(corner)))
+MODE_SDC        = $(dir $(SDC_FILE))$(DESIGN_NAME).$(1).sdc
+MODE_LIBS_ss    = $(LIB_FILES)
+MODE_LIBS_ff    = $(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(LIB_FILES)))
+MODE_VIEWS_ss   = $(VIEW_FILES)
+MODE_VIEWS_ff   = $(subst _ss.lib,_ff.lib,$(VIEW_FILES))
+
+define mode_run
+$(MODES_DIR)/$(1)_$(2).row: $(call stamps,$(RESULTS_DIR)/$(MODE_STAGE).odb $(call MODE_SDC,$(1)) \
+                              $(wildcard $(dir $(SDC_FILE))common/$(DESIGN_NAME).sdc) \
+                              $(FLOW_DIR)/common/report_modes.tcl $(MODE_VIEWS_$(2))) \
+                            $(STAMP_DIR)/$(MODE_STAGE).vars
+	@mkdir -p $$(@D) $(LOG_DIR)
+	@rm -f $(MODES_DIR)/$(1)_$(2).*
+	@echo "timing $(1) $(2)"
+	@STAGE_INPUT=$(RESULTS_DIR)/$(MODE_STAGE).odb MODE=$(1) CORNER=$(2) MODES_DIR=$(MODES_DIR) \
+	  MODE_SDC=$(call MODE_SDC,$(1)) MODE_LIB_FILES="$(MODE_LIBS_$(2))" \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(MODE_THREADS) -exit \
+	  $(FLOW_DIR)/common/report_modes.tcl > $(LOG_DIR)/modes_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/modes_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(MODE_CORNERS),$(eval $(call mode_run,$(mode),$(corner)))))
+
+MODE_COLUMNS    = "%-8s %-6s %10s %10s %6s %10s %10s %6s %6s %8s %6s\n"
+
+$(MODES_REPORT): $(foreach run,$(MODE_RUNS),$(MODES_DIR)/$(run).row)
+	@{ echo "$(DESIGN_NAME): placed timing by mode and corner, stage $(MODE_STAGE)"; \
+	   md5sum $(RESULTS_DIR)/$(MODE_STAGE).odb; \
+	   echo "Clocks are ideal, since no clock tree is built yet, and wires are"; \
+	   echo "estimated from placement. Hold is not repaired yet. The SRAM views"; \
+	   echo "are typical only and derated by the SDC at both corners."; \
+	   $(if $(VIEW_FILES),echo "Hardened blocks are timed through these views:"; \
+	     md5sum $(MODE_VIEWS_ss) $(filter %.lib,$(MODE_VIEWS_ff));) \
+	   echo "Times are in ps, and ends counts the failing endpoints. Ports counts"; \
+	   echo "ports with neither a delay nor a set_max_delay, untimed the endpoints"; \
+	   echo "that no check or bound reaches, and other the warnings of read_sdc"; \
+	   echo "and the remaining ones of check_setup. The paths of each run are in"; \
+	   echo "$(MODES_DIR)."; \
+	   echo; \
+	   printf $(MODE_COLUMNS) mode corner setup_wns setup_tns ends hold_wns hold_tns ends ports untimed other; \
+	   cat $(foreach run,$(MODE_RUNS),$(MODES_DIR)/$(run).row); \
+	   echo; \
+	   echo "worst path of each run: slack, launch clock, capture clock, start -> end"; \
+	   cat $(foreach run,$(MODE_RUNS),$(MODES_DIR)/$(run).ends); } > $@
+	@cat $@
+
+.PHONY: timing-modes
+timing-modes: $(MODES_REPORT)
 
 # ------------------------------------------------------------ continuous integration
 # The CI stage is checked afresh on every call: constraints, macros and
