@@ -6,13 +6,19 @@ STREAM = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/cdeq_s
 TOP    = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
 
 # ------------------------------------------------------------ partition
-.PHONY: synth-stream place-stream ci-flow equivalence-stream views-stream
+.PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
 
 synth-stream:
 	$(STREAM) synth
 
 place-stream:
 	$(STREAM) place-report
+
+route-stream:
+	$(STREAM) route-report
+
+gds-stream:
+	$(STREAM) gds
 
 # The top is laid out on the partition's views and held to its floorplan,
 # scan and constraint checks, also when a check of the partition fails; it
@@ -37,6 +43,13 @@ synth-top: views-stream
 
 place-top: views-stream
 	$(TOP) place-report
+
+# ------------------------------------------------------------ timing by mode
+.PHONY: timing-modes
+
+timing-modes: views-stream
+	$(STREAM) timing-modes
+	$(TOP) timing-modes
 
 # ------------------------------------------------------------ checks
 .PHONY: ci

@@ -7,7 +7,8 @@ design  = "designs/cdeq_stream.json"
 
 [files]
 synth = "build/cdeq_stream/synth/cdeq_stream.v"
-def   = "build/cdeq_stream/place/cdeq_stream.def"
+def   = "build/cdeq_stream/final/cdeq_stream.def"
+gds   = "build/cdeq_stream/final/cdeq_stream.gds"
 
 # ------------------------------------------------------------ port budgets
 [[timing.port]]

@@ -42,6 +42,9 @@ export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.
 export ADDITIONAL_LIBS        = $(LIB_DIR)/fakeram7_128x64.lib
 export LIB_FILES              = $(SS_LIBS) $(ADDITIONAL_LIBS)
 
+# Fast corner (FF) for hold, loaded from the clock tree on.
+export FAST_LIB_FILES         = $(subst _SS_,_FF_,$(SS_LIBS)) $(ADDITIONAL_LIBS)
+
 # ------------------------------------------------------------ synthesis
 # Flops come from the first Vt only. DFFHQx4 has no scan twin, and the
 # flow puts the scan flops in itself.
@@ -62,6 +65,7 @@ export CORE_AREA              = 1.080 1.080 227.988 58.050
 export PLACE_SITE             = asap7sc7p5t
 export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ------------------------------------------------------------ pins
 export IO_PLACER_H            = M4
@@ -94,7 +98,38 @@ export SCAN_CELL              = SDFH
 export PLACE_DENSITY          = 0.60
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 
+# ------------------------------------------------------------ clock tree
+# BUFx12 throughout, on the resistance of M5. Skew and slew are bounded in
+# ps; the slew aim at the slow corner keeps the clock pins under the
+# typical-corner limit of 60 ps.
+export CTS_BUF_CELL           = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER         = M5
+export CTS_MAX_SKEW           = 20
+export CTS_MAX_SLEW           = 50
+
+# ------------------------------------------------------------ timing repair
+# Margins in ps, at the slow corner for setup and both corners for hold.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
 # ------------------------------------------------------------ routing
+# Hold is repaired again on the global routes with ROUTE_HOLD_MARGIN (ps),
+# which leaves room for flat timing at the top. Detailed routing starts
+# only on global routes without overflow and with setup no worse than
+# ROUTE_SETUP_LIMIT (ps).
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export MIN_CLK_ROUTING_LAYER  = M4
+export ROUTING_ADJUSTMENT     = 0.25
+export ROUTE_HOLD_MARGIN      = 10
+export ROUTE_SETUP_LIMIT      = -20
+
+# ------------------------------------------------------------ fill
+# The placer fills next to each cell with fill of the same Vt.
+export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------ GDS
+# The bank SRAMs have no layout in the platform and stay empty cells.
+export KLAYOUT_TECH_FILE      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES              = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY        = $(BANK_SRAM)
