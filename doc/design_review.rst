@@ -77,7 +77,7 @@ S3    serious  AHB library access and a refill    library access has priority fo
 S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run
                takes the old access's             fabric side; no bridged access
                acknowledge                        starts until it is low
-S5    serious  scan ports timed to divided        ``scan_phase`` port marks phase 0;  top bench ``testmode`` run;
+S5    serious  scan ports timed to divided        ``scan_phase`` marks phase 0;      top bench ``testmode`` run;
                phases that no port shows, and     ``test_mode`` synchronized to      shift-mode constraints
                the counter released               ``test_clk`` before it releases
                asynchronously                     the counter

@@ -27,18 +27,18 @@ high effort (commit 024adae), for 1.6% more cells. The outline was then
 derived again from the new area with 25% growth (commit d4d814a), and the
 chains became 16 (commit 36c86b4). The result (r03c):
 
-============================ =========== ===========
-Figure                       r03a        r03c
-============================ =========== ===========
-cells (synthesis)            27,937      28,119
-die                          228.1 x 58.9 229.1 x 59.1 um
-utilization                  44.3%       44.1%
-setup WNS (SS, func)         -45.8 ps    +20.0 ps
-setup TNS                    -90.4 ps    0
-hold WNS (SS)                -11.1 ps    -11.0 ps
-SLVT share                   12.1%       10.3%
-scan chains                  12 x 519    16 x 389
-============================ =========== ===========
+============================ ============= ================
+Figure                       r03a          r03c
+============================ ============= ================
+cells (synthesis)            27,937        28,119
+die                          228.1 x 58.9  229.1 x 59.1 um
+utilization                  44.3%         44.1%
+setup WNS (SS, func)         -45.8 ps      +20.0 ps
+setup TNS                    -90.4 ps      0
+hold WNS (SS)                -11.1 ps      -11.0 ps
+SLVT share                   12.1%         10.3%
+scan chains                  12 x 519      16 x 389
+============================ ============= ================
 
 .. image:: r03_stream_place.png
 

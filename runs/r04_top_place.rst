@@ -1,6 +1,6 @@
-=====================================
+======================================
 r04: top placed on the partition views
-=====================================
+======================================
 
 The top (commit 36c86b4) was synthesized with the partition as a box,
 floorplanned, given its power grid and scan chains, and placed on the
