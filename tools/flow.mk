@@ -187,7 +187,8 @@ export CTS_ARGS     = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 define clocked_stage
 $(eval $(call settings_stamp,$(1),$(STAGE_SETTINGS) FAST_LIB_FILES $(4)))
 
-$(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(CLOCKED_COMMON) $(VIEW_FILES)) \
+$(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(CLOCKED_COMMON) $(VIEW_FILES) \
+                           $(CLOCKED_INPUTS)) \
                          $(STAMP_DIR)/$(1).vars
 	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	@echo "stage $(1)"
@@ -202,11 +203,11 @@ CTS_STEPS       = 4_1_cts 4_2_post_cts
 ROUTE_STEPS     = 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
 
 $(eval $(call clocked_stage,4_1_cts,$(CTS_TCL),$(RESULTS_DIR)/3_4_detail_place.odb,\
-  CLOCK_PORT SCAN_CELL CTS_BUF_CELL CTS_WIRE_LAYER CTS_ARGS,0))
+  CLOCK_PORT SCAN_CELL CTS_BUF_CELL CTS_WIRE_LAYER CTS_ARGS $(CTS_SETTINGS),0))
 $(eval $(call clocked_stage,4_2_post_cts,$(POST_CTS_TCL),$(RESULTS_DIR)/4_1_cts.odb,\
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,1))
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(POST_CTS_SETTINGS),1))
 $(eval $(call clocked_stage,5_1_global_route,$(GLOBAL_ROUTE_TCL),$(RESULTS_DIR)/4_2_post_cts.odb,\
-  ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN,1))
+  ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN $(GLOBAL_ROUTE_SETTINGS),1))
 $(eval $(call clocked_stage,5_2_detail_route,$(DETAIL_ROUTE_TCL),$(RESULTS_DIR)/5_1_global_route.odb,\
   ROUTE_SETUP_LIMIT,1))
 $(eval $(call clocked_stage,5_3_fill,$(FILL_TCL),$(RESULTS_DIR)/5_2_detail_route.odb,\
