@@ -36,13 +36,19 @@ views-stream:
 	$(STREAM) views
 
 # ------------------------------------------------------------ top
-.PHONY: synth-top place-top
+.PHONY: synth-top place-top route-top gds-top
 
 synth-top: views-stream
 	$(TOP) synth
 
 place-top: views-stream
 	$(TOP) place-report
+
+route-top: views-stream
+	$(TOP) route-report
+
+gds-top: views-stream
+	$(TOP) gds
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes

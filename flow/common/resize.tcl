@@ -23,8 +23,11 @@ foreach bterm [$block getBTerms] {
   set pin      [$bterm getBBox]
   set location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
                      [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+  # Brackets of a bus bit stay out of the new names, which extraction would
+  # escape where the layout does not.
+  set stem [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
-    -location $location -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+    -location $location -buffer_name ${stem}_buffer -net_name ${stem}_buffered
 }
 
 # ------------------------------------------------------------ repair

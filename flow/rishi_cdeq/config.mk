@@ -58,6 +58,12 @@ export ADDITIONAL_LIBS        = $(LIB_DIR)/fakeram_256x128.lib \
                                 $(PARTITION_VIEWS)/$(PARTITION_CELL)_ss.lib
 export LIB_FILES              = $(SS_LIBS) $(ADDITIONAL_LIBS)
 
+# Fast corner (FF) for hold, loaded from the clock tree on, with the
+# partition's fast view. The library SRAM has one view for both corners.
+export FAST_LIB_FILES         = $(subst _SS_,_FF_,$(SS_LIBS)) \
+                                $(LIB_DIR)/fakeram_256x128.lib \
+                                $(PARTITION_VIEWS)/$(PARTITION_CELL)_ff.lib
+
 # ------------------------------------------------------------ synthesis
 # The partition is a black box with the arcs of its view. The cells of the
 # clock controllers are instantiated by hand and stay as written.
@@ -94,6 +100,7 @@ export TOP_CELL_GROWTH        = 1.60
 export PLACE_SITE             = asap7sc7p5t
 export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 export FLOORPLAN_SETTINGS     = PARTITION_CELL LIBRARY_SRAM SRAM_ORIENTATION PORT_REGISTERS \
                                 CORE_MARGIN COLUMN_WIDTH SRAM_COLUMN_WIDTH CHANNEL_HEIGHT \
                                 STRIP_UTILIZATION TOP_CELL_GROWTH MACRO_ROWS_HALO_Y \
@@ -163,9 +170,54 @@ export RESIZE_SETTINGS        = CLOCK_PORTS
 # ------------------------------------------------------------ checks
 export FLOORPLAN_CHECK_ARGS   = --level top
 
+# ------------------------------------------------------------ clock tree
+# BUFx12 throughout, on the resistance of M5, as in the partition. A tree
+# for each region of the top sample registers, balanced from the merge
+# gate of its controller; the partitions' clk pins are delayed to meet it.
+export CTS_TCL                = flow/rishi_cdeq/cts.tcl
+export CTS_BUF_CELL           = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER         = M5
+export CTS_MAX_SKEW           = 20
+export CTS_MAX_SLEW           = 50
+export CLOCK_MERGE_CELLS      = u_shift_clock.u_ctrl_*.u_merge
+export CLOCK_MERGE_OUTPUT     = Y
+export CTS_BUF_OUTPUT         = Y
+export CTS_SETTINGS           = LIBRARY_SRAM PARTITION_CELL PARTITION_CLOCK CLOCK_PORTS \
+                                CLOCK_MERGE_CELLS CLOCK_MERGE_OUTPUT CTS_BUF_OUTPUT
+
+# ------------------------------------------------------------ modes
+# The test modes are timed and repaired beside func from the clock tree
+# on; their constraints and the partition's fast view count like inputs.
+export TEST_MODES             = shift capture
+export CLOCKED_INPUTS         = $(PARTITION_VIEWS)/$(PARTITION_CELL)_ff.lib \
+                                $(foreach mode,$(TEST_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
+
+# ------------------------------------------------------------ timing repair
+# Margins in ps, at the slow corner for setup and both corners for hold.
+export POST_CTS_TCL           = flow/rishi_cdeq/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
+export POST_CTS_SETTINGS      = TEST_MODES
+
 # ------------------------------------------------------------ routing
 # The top routes on M1 to M7 and crosses the partitions on M7 alone, since
 # their abstracts close M1 to M6. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M4
+export GLOBAL_ROUTE_TCL       = flow/rishi_cdeq/global_route.tcl
+export ROUTING_ADJUSTMENT     = 0.25
+export ROUTE_HOLD_MARGIN      = 5
+export ROUTE_SETUP_LIMIT      = -20
+export GLOBAL_ROUTE_SETTINGS  = TEST_MODES
+
+# ------------------------------------------------------------ fill
+export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------ GDS
+# The partition's own GDS is merged with the cells; the library SRAM has
+# no layout in the platform and stays an empty cell.
+export KLAYOUT_TECH_FILE      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES              = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                                $(PARTITION_VIEWS)/$(PARTITION_CELL).gds
+export GDS_ALLOW_EMPTY        = $(LIBRARY_SRAM)
