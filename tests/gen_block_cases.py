@@ -45,6 +45,7 @@ OP_STEADY       = 0x0E
 OP_REFILL_LOOP  = 0x0F
 OP_IRQ          = 0x10
 OP_CALL         = 0x11
+OP_WRITE_BEFORE = 0x12
 OP_END          = 0xFF
 
 # refill completion
@@ -62,6 +63,9 @@ CALL_LIBRARY_SAMPLE_RESET = 6
 CALL_LIBRARY_WALK         = 7
 CALL_AHB                  = 8
 CALL_TEST_MODE            = 9
+CALL_CAPTURE_FREEZE       = 10
+CALL_FABRIC_RESET_RESTART = 11
+CALL_FABRIC_RESET_EDGES   = 12
 
 # row flags
 FLAG_VALID   = 0x01
@@ -101,6 +105,9 @@ SWEEP_FRAME = 20
 # idle words between traffic segments, more than the history of any word
 IDLE_WORDS = 3
 
+# testmode traffic row at which the roots are stopped for capture
+CAPTURE_TRIGGER = 30
+
 QAM16 = (-30, -10, 10, 30)
 
 
@@ -118,6 +125,10 @@ def field_status_pending(mask):
 
 def library_address(setting, stream):
     return ((stream >> 1) << 8) | (setting << 1) | (stream & 1)
+
+
+def refill_read_index(first, setting, stream):
+    return 2 * (setting - first) + (stream & 1)
 
 
 def sweep_config(first, last, dwell):
@@ -629,31 +640,46 @@ def build_sweep(eq_taps):
     # the role changes while the combiner of stream 2 is busy (Rishi-CDEQ
     # design review, R6)
     scenario.select(7, 0x4)
-    scenario.write(REG_LIB_ADDR, library_address(8 + 47, 0))
+
+    # Library writes meet the refill (same document, S3). The refill reads
+    # word r of its run no earlier than r cycles after the REFILL write, so
+    # a LIB_CMD write that has ended before then reaches that read; the
+    # bench checks the time. Words of sets already read are written only
+    # after STATUS shows the new role, when every read is done.
     late_taps = random_taps(rng)
     late_word = set_to_library_word(late_taps)
+    scenario.write(REG_LIB_ADDR, library_address(8 + 47, 0))
     for index in range(4):
         scenario.write(REG_LIB_DATA + 4 * index, (late_word >> (32 * index)) & 0xFFFFFFFF)
     scenario.op(OP_REFILL, 8, REFILL_START)
-    # a library write just after the start reaches the last set read; one
-    # made after the first reads does not, and reads of the other SRAM meet it
-    scenario.write(REG_LIB_CMD, 1)
+    scenario.op(OP_WRITE_BEFORE, REG_LIB_CMD, 1, 0, refill_read_index(8, 8 + 47, 0))
     scenario.library[library_address(8 + 47, 0)] = late_taps
+    scenario.write(REG_LIB_ADDR, library_address(8 + 47, 3))
+    scenario.op(OP_WRITE_BEFORE, REG_LIB_CMD, 1, 0, refill_read_index(8, 8 + 47, 3))
+    scenario.library[library_address(8 + 47, 3)] = late_taps
+    scenario.refill_banks(8)
+    new_role = scenario.role
+    lagging = field_status_active(0xF if new_role else 0x0) ^ field_status_active(0x4)
+    scenario.poll(REG_STATUS, STATUS_REFILL_BUSY | (new_role << 16) | lagging,
+                  STATUS_REFILL_BUSY | STATUS_ROLE | field_status_active(0xF))
+
     scenario.write(REG_LIB_ADDR, library_address(8 + 0, 1))
     early_taps = random_taps(rng)
     early_word = set_to_library_word(early_taps)
     for index in range(4):
         scenario.write(REG_LIB_DATA + 4 * index, (early_word >> (32 * index)) & 0xFFFFFFFF)
     scenario.write(REG_LIB_CMD, 1)
-    scenario.write(REG_LIB_ADDR, library_address(20, 2))
-    for _ in range(3):
-        scenario.write(REG_LIB_CMD, 2)
-    scenario.refill_banks(8)
     scenario.library[library_address(8 + 0, 1)] = early_taps
-    new_role = scenario.role
-    lagging = field_status_active(0xF if new_role else 0x0) ^ field_status_active(0x4)
-    scenario.poll(REG_STATUS, STATUS_REFILL_BUSY | (new_role << 16) | lagging,
-                  STATUS_REFILL_BUSY | STATUS_ROLE | field_status_active(0xF))
+    scenario.write(REG_LIB_ADDR, library_address(8 + 1, 2))
+    scenario.write(REG_LIB_CMD, 1)
+    scenario.library[library_address(8 + 1, 2)] = early_taps
+
+    # the library holds the new word while the bank keeps the old one
+    for index in range(4):
+        scenario.write(REG_LIB_DATA + 4 * index, 0)
+    scenario.write(REG_LIB_CMD, 2)
+    for index in range(4):
+        scenario.read(REG_LIB_DATA + 4 * index, (early_word >> (32 * index)) & 0xFFFFFFFF)
     scenario.steady(REG_STATUS, STATUS_REFILL_BUSY | field_status_pending(0x4),
                     STATUS_REFILL_BUSY | field_status_pending(0xF), 20)
     rows = [aligned_row(rng, 0) for _ in range(2)] + frame_rows(rng, [3, 5, 2])
@@ -746,6 +772,7 @@ def build_resets(eq_taps):
     scenario.op(OP_TRAFFIC_WAIT)
     scenario.read(REG_SWEEP_CFG, sweep_config(9, 33, 5))
     scenario.call(CALL_FABRIC_RESET_BRIDGE)
+    scenario.call(CALL_FABRIC_RESET_RESTART)
 
     # sample reset while traffic runs; irq high before it
     scenario.write(REG_IRQ_ENABLE, 1)
@@ -777,6 +804,16 @@ def build_resets(eq_taps):
 
     scenario.call(CALL_SAMPLE_RESET_BRIDGE)
     scenario.sample_reset()
+    return scenario
+
+
+# ============================================================================
+# reset_edges: fabric resets at the edges of an AHB transfer
+# ============================================================================
+
+def build_reset_edges(eq_taps):
+    scenario = Scenario("reset_edges", 909, eq_taps)
+    scenario.call(CALL_FABRIC_RESET_EDGES)
     return scenario
 
 
@@ -878,12 +915,30 @@ def build_saturation(eq_taps):
 
 
 # ============================================================================
-# testmode: shift, capture, then functional again
+# testmode: capture in mid-traffic, shift, capture, then functional again
 # ============================================================================
 
 def build_testmode(eq_taps):
     scenario = Scenario("testmode", 808, eq_taps)
     rng = scenario.rng
+
+    # The roots stop in mid-traffic and pulse only for capture, so every
+    # captured word must differ from the one before it.
+    scenario.fill_library(range(0, 2))
+    scenario.refill(0)
+    scenario.select(1, ALL_STREAMS)
+    rows = [aligned_row(rng, 0)] + frame_rows(rng, [20] * 4)
+    rows[CAPTURE_TRIGGER].trigger = True
+    first = len(scenario.rows)
+    scenario.traffic(rows, wait=False, note="roots stopped for two captures")
+    for stream in range(STREAMS):
+        values = [entries[stream][2] for _, entries in scenario.rows[first + CAPTURE_TRIGGER:]]
+        if any(value == following for value, following in zip(values, values[1:])):
+            raise RuntimeError("consecutive output words must differ around the captures")
+    scenario.op(OP_TRIGGER)
+    scenario.call(CALL_CAPTURE_FREEZE)
+    scenario.op(OP_TRAFFIC_WAIT)
+
     scenario.call(CALL_TEST_MODE)
     scenario.sample_reset()
     scenario.forget_library()
@@ -896,14 +951,15 @@ def build_testmode(eq_taps):
 
 
 BUILDERS = {
-    "workload":   build_workload,
-    "swaps":      build_swaps,
-    "sweep":      build_sweep,
-    "ahb":        build_ahb,
-    "library":    build_library,
-    "resets":     build_resets,
-    "saturation": build_saturation,
-    "testmode":   build_testmode,
+    "workload":    build_workload,
+    "swaps":       build_swaps,
+    "sweep":       build_sweep,
+    "ahb":         build_ahb,
+    "library":     build_library,
+    "resets":      build_resets,
+    "saturation":  build_saturation,
+    "testmode":    build_testmode,
+    "reset_edges": build_reset_edges,
 }
 
 
