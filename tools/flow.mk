@@ -184,6 +184,11 @@ FINAL_TCL         ?= $(FLOW_DIR)/common/final.tcl
 # timing.
 export CTS_ARGS     = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
+# Hold repair also keeps slack in hand at ends that already meet the
+# margin unless told not to. On the top's global routes that took 2,315
+# cells for 142 failing ends, against 106 with the option (run r09).
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 define clocked_stage
 $(eval $(call settings_stamp,$(1),$(STAGE_SETTINGS) FAST_LIB_FILES $(4)))
 
