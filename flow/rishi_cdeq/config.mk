@@ -85,15 +85,16 @@ export SIGNOFF_SDC_DIR        = /opt/signoff
 # CHANNEL_HEIGHT and grows to the grid of the partition's pins. The column
 # between the SRAMs and the partitions takes the 269 pins of each SRAM and
 # is wider for it, since at 6 um global routing overflowed there by some
-# hundreds of tracks. The cell area grew by 1.57 from synthesis to detailed
-# placement in the first pass, taps aside.
+# hundreds of tracks, and at 8.64 um by 55 to 61 tracks over the loader's
+# read logic and bank bus buffers (run r08). The cell area grew by 1.57
+# from synthesis to detailed placement in the first pass, taps aside.
 export FLOORPLAN_TCL          = flow/rishi_cdeq/floorplan.tcl
 export LIBRARY_SRAM           = fakeram_256x128
 export SRAM_ORIENTATION       = R180
 export PORT_REGISTERS         = ^u_(rx|eq)_port
 export CORE_MARGIN            = 1.08
 export COLUMN_WIDTH           = 6.0
-export SRAM_COLUMN_WIDTH      = 8.64
+export SRAM_COLUMN_WIDTH      = 12.96
 export CHANNEL_HEIGHT         = 4.32
 export STRIP_UTILIZATION      = 0.40
 export TOP_CELL_GROWTH        = 1.60
@@ -174,6 +175,8 @@ export FLOORPLAN_CHECK_ARGS   = --level top
 # BUFx12 throughout, on the resistance of M5, as in the partition. A tree
 # for each region of the top sample registers, balanced from the merge
 # gate of its controller; the partitions' clk pins are delayed to meet it.
+# The domain controllers stand at the clock ports with the cells named
+# after each pattern, and the channels' sinks get branches of their own.
 export CTS_TCL                = flow/rishi_cdeq/cts.tcl
 export CTS_BUF_CELL           = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER         = M5
@@ -182,8 +185,15 @@ export CTS_MAX_SLEW           = 50
 export CLOCK_MERGE_CELLS      = u_shift_clock.u_ctrl_*.u_merge
 export CLOCK_MERGE_OUTPUT     = Y
 export CTS_BUF_OUTPUT         = Y
+export CTS_ROOT_CELL          = BUFx16f_ASAP7_75t_L
+export CTS_BUF_DISTANCE       = 60
+export CONTROLLER_SPACING     = 1.62
+export CONTROLLER_ROOT_CELLS  = ICG* ICGx6p67DC_ASAP7_75t_L \
+                                OR2* OR2x6_ASAP7_75t_L
 export CTS_SETTINGS           = LIBRARY_SRAM PARTITION_CELL PARTITION_CLOCK CLOCK_PORTS \
-                                CLOCK_MERGE_CELLS CLOCK_MERGE_OUTPUT CTS_BUF_OUTPUT
+                                CLOCK_MERGE_CELLS CLOCK_MERGE_OUTPUT CTS_BUF_OUTPUT \
+                                CTS_ROOT_CELL CTS_BUF_DISTANCE CONTROLLER_SPACING \
+                                CONTROLLER_ROOT_CELLS
 
 # ------------------------------------------------------------ modes
 # The test modes are timed and repaired beside func from the clock tree
@@ -194,10 +204,14 @@ export CLOCKED_INPUTS         = $(PARTITION_VIEWS)/$(PARTITION_CELL)_ff.lib \
 
 # ------------------------------------------------------------ timing repair
 # Margins in ps, at the slow corner for setup and both corners for hold.
+# The platform's dont-use list bars the kit's delay cells with every *xp*
+# cell. Hold repair alone may use them.
 export POST_CTS_TCL           = flow/rishi_cdeq/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
-export POST_CTS_SETTINGS      = TEST_MODES
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 
 # ------------------------------------------------------------ routing
 # The top routes on M1 to M7 and crosses the partitions on M7 alone, since
@@ -206,18 +220,28 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M4
 export GLOBAL_ROUTE_TCL       = flow/rishi_cdeq/global_route.tcl
-export ROUTING_ADJUSTMENT     = 0.25
-export ROUTE_HOLD_MARGIN      = 5
+# The adjustment holds back a share of every layer's tracks for the
+# detailed router. With a quarter held back, one gcell edge at the west end
+# of a channel, where the loader's bank bus turns in, stayed a track over
+# with free tracks under it (run r09), while the top used 9% of its tracks
+# and detailed routing cleared its violations in seconds. A fifth is held.
+export ROUTING_ADJUSTMENT     = 0.20
+# Sign-off read hold 5.4 ps worse on the extracted layout than the global
+# routes did (run r09, shift at FF), so the margin there is 10 ps, as in
+# the partition.
+export ROUTE_HOLD_MARGIN      = 10
 export ROUTE_SETUP_LIMIT      = -20
-export GLOBAL_ROUTE_SETTINGS  = TEST_MODES
+export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 
 # ------------------------------------------------------------ fill
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ------------------------------------------------------------ GDS
-# The partition's own GDS is merged with the cells; the library SRAM has
-# no layout in the platform and stays an empty cell.
+# The partition's own GDS is merged with the cells. The library SRAM and
+# the partition's bank SRAM have no layout in the platform and stay empty
+# cells.
+export PARTITION_SRAM         = fakeram7_128x64
 export KLAYOUT_TECH_FILE      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES              = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                                 $(PARTITION_VIEWS)/$(PARTITION_CELL).gds
-export GDS_ALLOW_EMPTY        = $(LIBRARY_SRAM)
+export GDS_ALLOW_EMPTY        = $(LIBRARY_SRAM) $(PARTITION_SRAM)

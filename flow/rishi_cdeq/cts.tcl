@@ -9,7 +9,8 @@
 # of these regions gets a tree of its own under one driver, and the
 # drivers are balanced from the merge gate. The partitions' clk pins are
 # then delayed until their registers, at the insertion that the view
-# gives, meet the top registers that talk to them.
+# gives, meet the top registers that talk to them, and the fabric domain
+# is delayed to meet the sample domain.
 
 estimate_parasitics -placement
 
@@ -22,6 +23,26 @@ proc pin_center {iterm} {
 
 proc pin_of {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# mean location of pins, in microns
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_center $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  list [ord::dbu_to_microns [expr {$x / [llength $iterms]}]] [ord::dbu_to_microns [expr {$y / [llength $iterms]}]]
 }
 
 set partitions {}
@@ -87,6 +108,56 @@ foreach merge [get_cells $::env(CLOCK_MERGE_CELLS)] {
   }
 }
 
+# register clock pins of each top domain, before the trees take them
+set domain_registers [dict create]
+foreach net $domain_nets {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match "$::env(SCAN_CELL)*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [pin_of $iterm]
+    }
+  }
+  dict set domain_registers [driver_of $net] $pins
+}
+
+# ------------------------------------------------------------ domain controllers
+# The controllers of the top domains stand beside the clock ports, at the
+# root of their trees, so that no top register waits for the wire from the
+# ports to the strip's far end.
+set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set root_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y   [[$block getCoreArea] yMin]
+set step_x   [ord::microns_to_dbu $::env(CONTROLLER_SPACING)]
+set offset   [expr {-[llength $domain_nets]}]
+set root_cells {}
+foreach net $domain_nets {
+  set merge [driver_of $net]
+  set cells [list $merge]
+  foreach iterm [$merge getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend cells [driver_of [$iterm getNet]]
+    }
+  }
+  foreach cell $cells {
+    $cell setLocation [expr {$root_x + $offset * $step_x}] $root_y
+    $cell setPlacementStatus PLACED
+    incr offset
+  }
+  lappend root_cells {*}$cells
+}
+
+# The written cells are the smallest of their kind, and no tree above them
+# sizes them, so they get the drive of a tree root here.
+foreach cell $root_cells {
+  set master [[$cell getMaster] getName]
+  foreach {kind root} $::env(CONTROLLER_ROOT_CELLS) {
+    if {[string match $kind $master]} {
+      replace_cell [$cell getName] $root
+    }
+  }
+}
+detailed_placement
+
 # ------------------------------------------------------------ regions
 # A sink belongs to the strip below the first partition, to a side column
 # beside partition k (with the channel under it), or to the channel under
@@ -126,15 +197,7 @@ foreach net $domain_nets {
     continue
   }
   dict for {region iterms} $groups {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [pin_center $iterm] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $iterms]}]] \
-                       [ord::dbu_to_microns [expr {$y / [llength $iterms]}]]]
+    set location [centroid $iterms]
     set driver [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins [lmap iterm $iterms {pin_of $iterm}] \
       -location $location -buffer_name clkbuf_region_$region -net_name clknet_region_$region]
     lappend region_drivers $driver
@@ -143,13 +206,56 @@ foreach net $domain_nets {
   }
 }
 
+# ------------------------------------------------------------ port roots
+# A clock buffer at each pin drives the controllers and branch drivers,
+# which the port's driving cell would reach with a slow edge.
+set port_nets $root_nets
+set root_nets {}
+foreach net $port_nets {
+  set box  [[lindex [$net getBTerms] 0] getBBox]
+  set root [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $root_y]] \
+    -buffer_name clkbuf_port_[$net getName] -net_name clknet_port_[$net getName]]
+  set_dont_touch $root
+  lappend root_nets [[[$block findInst [get_full_name $root]] findITerm $::env(CTS_BUF_OUTPUT)] getNet]
+}
+
+# ------------------------------------------------------------ port branches
+# A balanced tree on a clock port would clock the domain controllers as
+# late as the channel of the last partition, 200 um north, and every top
+# register would carry that time. The domain controllers stay on the port
+# alone. The other sinks of the strip and of each channel get a driver
+# beside the port and a tree of their own, which is not balanced against
+# the controllers.
+set branch_nets {}
+set port_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+foreach net $root_nets {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $root_cells} {
+      dict lappend groups [region_of {*}[pin_center $iterm]] $iterm
+    }
+  }
+  dict for {region iterms} $groups {
+    set location $port_location
+    set driver [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins [lmap iterm $iterms {pin_of $iterm}] \
+      -location $location -buffer_name clkbuf_branch_[$net getName]_$region \
+      -net_name clknet_branch_[$net getName]_$region]
+    set_dont_touch $driver
+    lappend branch_nets [[[$block findInst [get_full_name $driver]] findITerm $::env(CTS_BUF_OUTPUT)] getNet]
+    puts [format "cts: %s %-10s %4d sinks on a branch of their own" [$net getName] $region [llength $iterms]]
+  }
+}
+
 # ------------------------------------------------------------ trees
 # The platform estimates clock wires at 51 ohm/um; the trees run on M5,
 # which has 19. The region trees come first and their drivers are then
 # kept, so that the tree on each merge gate balances them with the time
-# behind them. The trees on the ports balance the controllers and the
-# capture pipelines as plain sinks, since the partitions are balanced
-# below.
+# behind them. The trees on the merge gates and the port branches cross
+# the die. With open runs of over 100 um a stage took up to 86 ps, so they
+# get a buffer at least every CTS_BUF_DISTANCE.
+# The branches balance the controllers and capture pipelines of a channel
+# as plain sinks, since the partitions are balanced below.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 proc build_trees {nets args} {
@@ -162,8 +268,9 @@ proc build_trees {nets args} {
 
 build_trees $region_nets
 set_dont_touch $region_drivers
-build_trees $domain_nets
-build_trees $root_nets -no_insertion_delay
+build_trees $domain_nets -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+build_trees $branch_nets -no_insertion_delay -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+repair_clock_nets
 
 # ------------------------------------------------------------ SRAMs on the leaves
 foreach sram_clock $sram_clocks {
@@ -252,6 +359,35 @@ proc boundary_clock_pins {partition} {
   return $pins
 }
 
+# ------------------------------------------------------------ domain latency
+# In shift both top domains run on the first phase, and the bridge's
+# crossings and the AHB outputs are timed between them. The earlier domain
+# is delayed behind its merge gate until its registers meet the later one.
+set latest 0.0
+dict for {merge pins} $domain_registers {
+  set latest [expr {max($latest, [mean_arrival $pins ss])}]
+}
+dict for {merge pins} $domain_registers {
+  set output   [$merge findITerm $::env(CLOCK_MERGE_OUTPUT)]
+  set location [centroid [list $output]]
+  set loads    [lmap iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {pin_of $iterm} else {continue}}]
+  set latency  [mean_arrival $pins ss]
+  set step     0.0
+  set count    0
+  while {$latency + $step / 2 < $latest} {
+    set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins $loads -location $location \
+      -buffer_name clkbuf_delay_[$merge getName] -net_name clknet_delay_[$merge getName]]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    set later   [mean_arrival $pins ss]
+    set step    [expr {$later - $latency}]
+    set latency $later
+    incr count
+  }
+  puts [format "cts: %s delayed by %d buffers to %.1f ps, against %.1f ps" [$merge getName] $count $latency $latest]
+}
+
 set boundary [dict create]
 foreach partition $partitions {
   set clock_pin [get_pins [$partition getName]/$::env(PARTITION_CLOCK)]
@@ -297,7 +433,11 @@ foreach corner {ss ff} {
       $corner [$partition getName] $pin_arrival $insertion [expr {$pin_arrival + $insertion}] \
       [mean_arrival [dict get $boundary $partition] $corner]]
   }
-  foreach {group pins} [list "sample registers" $sample_registers "library SRAMs" $sram_pins] {
+  set groups [list "sample registers" $sample_registers "library SRAMs" $sram_pins]
+  dict for {merge pins} $domain_registers {
+    lappend groups [lindex [split [$merge getName] .] end-1] $pins
+  }
+  foreach {group pins} $groups {
     set values [lmap pin $pins {arrival $pin $corner}]
     puts $file [format "%s %-16s %4d pins  min %6.1f  mean %6.1f  max %6.1f" $corner $group \
       [llength $values] [tcl::mathfunc::min {*}$values] [mean_arrival $pins $corner] \

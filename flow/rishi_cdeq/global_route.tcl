@@ -2,11 +2,39 @@
 # global_route.tcl : top global routes with hold repair in every mode
 # ============================================================================
 
+source $::env(FLOW_DIR)/rishi_cdeq/modes.tcl
+
 set congestion $::env(REPORTS_DIR)/$::env(STAGE).congestion.rpt
 file delete -force $congestion
 
-source $::env(FLOW_DIR)/rishi_cdeq/modes.tcl
-source $::env(FLOW_DIR)/common/global_route.tcl
+# ------------------------------------------------------------ global routes
+set_global_routing_layer_adjustment \
+  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+global_route -congestion_report_file $congestion -verbose
+
+# ------------------------------------------------------------ hold on global routes
+# The global routes foretell the extracted wires better than placement,
+# so hold is repaired once more on them, with the delay cells let in, and
+# only at the ends that miss the margin.
+estimate_parasitics -global_routing
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $::env(HOLD_DELAY_CELLS)
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_report_file $congestion -verbose
+
+# ------------------------------------------------------------ timing
+estimate_parasitics -global_routing
+
+foreach scene {ss ff ss_shift ff_shift ss_capture ff_capture} {
+  puts [format "global route %-10s setup %7.1f ps, tns %7.1f ps, hold %7.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ------------------------------------------------------------ overflow
 # The router ends its rounds with an overflow left over and no error, so

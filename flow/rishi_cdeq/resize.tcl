@@ -30,8 +30,11 @@ foreach bterm [$block getBTerms] {
   # Brackets of a bus bit stay out of the new names, which extraction would
   # escape where the layout does not.
   set stem [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
-    -location $location -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+  # Setup repair below takes out buffers that it finds of no use, these
+  # too (ahb_haddr[2] in run r09), so they are kept.
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+    -location $location -buffer_name ${stem}_buffer -net_name ${stem}_buffered]
+  set_dont_touch $buffer
   puts "port buffer on [$bterm getName]"
 }
 
