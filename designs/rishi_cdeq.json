@@ -48,7 +48,8 @@
       "+test=library",
       "+test=resets",
       "+test=saturation",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

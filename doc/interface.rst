@@ -169,8 +169,11 @@ in that window is held in its address phase and served afterwards.
 ===============
 
 A sample-domain access is carried by a four-phase request and acknowledge
-handshake. The fabric side loads the payload registers (address, write
-data, direction) and raises the request. The sample side sees the
+handshake. The fabric side takes the write data in the first cycle of the
+data phase, loads the payload registers (address, write data, direction)
+two cycles later and raises the request. A fabric reset asserted before
+the data phase, when the master may no longer drive valid data, reaches
+the domain reset within those cycles, so such an access is never started. The sample side sees the
 synchronized request, performs the access, loads its result registers
 (read data, error) and raises the acknowledge. The fabric side sees the
 synchronized acknowledge, ends the AHB transfer with the result, and drops

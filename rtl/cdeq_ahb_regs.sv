@@ -6,6 +6,7 @@ module cdeq_ahb_regs (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_port_n,
+  input  logic        release_n,
 
   input  logic        ahb_hsel,
   input  logic [9:0]  ahb_haddr,
@@ -55,6 +56,8 @@ module cdeq_ahb_regs (
   logic [31:0] fabric_rdata;
   logic [5:0]  data_address;
   logic        data_write;
+  logic [31:0] data_wdata;
+  logic [1:0]  settle;
 
   // ------------------------------------------------------------ address phase
   assign transfer     = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -77,10 +80,26 @@ module cdeq_ahb_regs (
   end
 
   // ------------------------------------------------------------ bridged access
-  assign bridge_start   = state == AHB_START && bridge_ready;
+  // The write data is taken in the first cycle of the data phase, and the
+  // request waits two more cycles. A fabric reset asserted before that
+  // first edge, when the master may no longer drive valid data, reaches
+  // the domain reset by then, so the access is not started at all.
+  always_ff @(posedge clk) begin
+    if (state != AHB_START)
+      settle <= 2'd0;
+    else if (settle != 2'd2)
+      settle <= settle + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == AHB_START && settle == 2'd0)
+      data_wdata <= ahb_hwdata;
+  end
+
+  assign bridge_start   = state == AHB_START && settle == 2'd2 && bridge_ready;
   assign bridge_address = data_address;
   assign bridge_write   = data_write;
-  assign bridge_wdata   = ahb_hwdata;
+  assign bridge_wdata   = data_wdata;
 
   // ------------------------------------------------------------ response
   always_comb begin
@@ -114,7 +133,7 @@ module cdeq_ahb_regs (
         if (sample_reset) begin
           state_next = AHB_ERROR;
           hresp_next = 1'b1;
-        end else if (bridge_ready) begin
+        end else if (bridge_start) begin
           state_next = AHB_WAIT;
         end
       end
@@ -149,7 +168,9 @@ module cdeq_ahb_regs (
   // ------------------------------------------------------------ ready
   // HREADYOUT is high while the reset port is asserted, as AHB-Lite asks,
   // and low from its release until the domain reset ends, so a transfer
-  // presented in that window waits instead of being dropped.
-  assign ahb_hreadyout = !reset_port_n || (reset_n && hreadyout_q);
+  // presented in that window waits instead of being dropped. The release
+  // stage falls with the port at once, so even a pulse shorter than the
+  // synchronizer keeps it low until the domain reset it causes has ended.
+  assign ahb_hreadyout = !reset_port_n || (release_n && reset_n && hreadyout_q);
 
 endmodule

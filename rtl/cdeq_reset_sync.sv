@@ -6,11 +6,11 @@ module cdeq_reset_sync (
   input  logic clk,
   input  logic reset_port_n,
   input  logic test_mode,
+  output logic release_n,
   output logic reset_n
 );
 
   logic [1:0] release_stage;
-  logic       release_n;
   logic [1:0] domain_stage;
 
   // ------------------------------------------------------------ release synchronizer

@@ -45,6 +45,7 @@ module rishi_cdeq
   logic               clk_top_fabric;
   logic               sample_reset_n;
   logic               fabric_reset_n;
+  logic               fabric_release_n;
 
   // ------------------------------------------------------------ register access
   logic        bridge_start;
@@ -113,6 +114,7 @@ module rishi_cdeq
     .clk          (clk_top_sample),
     .reset_port_n (rst_sample_n),
     .test_mode    (test_mode),
+    .release_n    (),
     .reset_n      (sample_reset_n)
   );
 
@@ -120,6 +122,7 @@ module rishi_cdeq
     .clk          (clk_top_fabric),
     .reset_port_n (rst_fabric_n),
     .test_mode    (test_mode),
+    .release_n    (fabric_release_n),
     .reset_n      (fabric_reset_n)
   );
 
@@ -128,6 +131,7 @@ module rishi_cdeq
     .clk            (clk_top_fabric),
     .reset_n        (fabric_reset_n),
     .reset_port_n   (rst_fabric_n),
+    .release_n      (fabric_release_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

@@ -644,8 +644,11 @@ def build_sweep(eq_taps):
     # Library writes meet the refill (same document, S3). The refill reads
     # word r of its run no earlier than r cycles after the REFILL write, so
     # a LIB_CMD write that has ended before then reaches that read; the
-    # bench checks the time. Words of sets already read are written only
-    # after STATUS shows the new role, when every read is done.
+    # bench checks the time. Only the write staged before the REFILL ends
+    # in time: a second one needs a LIB_ADDR write first, and two bridged
+    # accesses take longer than the 96 reads. Words of sets already read
+    # are written only after STATUS shows the new role, when every read is
+    # done.
     late_taps = random_taps(rng)
     late_word = set_to_library_word(late_taps)
     scenario.write(REG_LIB_ADDR, library_address(8 + 47, 0))
@@ -654,9 +657,6 @@ def build_sweep(eq_taps):
     scenario.op(OP_REFILL, 8, REFILL_START)
     scenario.op(OP_WRITE_BEFORE, REG_LIB_CMD, 1, 0, refill_read_index(8, 8 + 47, 0))
     scenario.library[library_address(8 + 47, 0)] = late_taps
-    scenario.write(REG_LIB_ADDR, library_address(8 + 47, 3))
-    scenario.op(OP_WRITE_BEFORE, REG_LIB_CMD, 1, 0, refill_read_index(8, 8 + 47, 3))
-    scenario.library[library_address(8 + 47, 3)] = late_taps
     scenario.refill_banks(8)
     new_role = scenario.role
     lagging = field_status_active(0xF if new_role else 0x0) ^ field_status_active(0x4)
