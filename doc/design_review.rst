@@ -71,12 +71,16 @@ S1    serious  an asynchronously asserted reset   two plain flops after each res
 S2    serious  library SRAMs planned in R90,      every SRAM in R0, MX, MY or R180;  floorplan check rejects any
                which a FinFET process does not    upright library SRAMs in the       rotated macro
                allow                              south strip
-S3    serious  AHB library access and a refill    library access has priority for    top bench ``sweep`` and ``library``
-               meet on one single-port SRAM       one cycle; the loader holds that   runs
-                                                  cycle
-S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run
-               takes the old access's             fabric side; no bridged access
-               acknowledge                        starts until it is low
+S3    serious  AHB library access and a refill    library access has priority for    top bench ``sweep`` run: one write
+               meet on one single-port SRAM       one cycle; the loader holds that   ahead of the refill's reads and two
+                                                  cycle                              behind them, checked through the
+                                                                                     outputs
+S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run cuts a
+               takes the old access's             fabric side; no bridged access     bridged write at every offset; at
+               acknowledge                        starts until it is low             the specified clocks the old
+                                                                                     acknowledge is gone before a new
+                                                                                     request, so the guard is not seen
+                                                                                     at the ports (a surviving mutant)
 S5    serious  scan ports timed to divided        ``scan_phase`` marks phase 0;      top bench ``testmode`` run;
                phases that no port shows, and     ``test_mode`` synchronized to      shift-mode constraints
                the counter released               ``test_clk`` before it releases

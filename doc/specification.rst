@@ -706,5 +706,20 @@ with 25% growth allowed for scan, the clock tree, repair, hold buffers and
 taps, plus 722 um2 of the two bank SRAMs, at 48% of the core. At an
 aspect of 4:1 this gives a core of 211 rows by 4,202 sites, 226.9 x 57.0
 um (12,927 um2), and a die of 229.1 x 59.1 um. Placement without the clock
-tree reaches 44.1% (run r03). The outline is derived again from the growth
-measured in the first full pass and fixed at RTL freeze.
+tree reaches 44.1% (run r03). After the clock tree, repair, hold buffers
+and routing the cell area is 5,133 um2, 17% over synthesis, and the
+routed partition fills 45.7% of its core (run r10). At the measured
+growth a core about 5% smaller would reach 48%; the outline is derived
+again at RTL freeze.
+
+13.7 Die
+--------
+
+The die is derived by the top's floorplan script from the partition's
+outline, 5.67 um channels (the planned 4.32 um rounded up to the grid that
+keeps the partitions' pins on the top's tracks), 6 um port register
+columns, a 9.72 um south strip and the two library SRAMs. Upright SRAMs
+in a taller south strip would give 243.2 x 341.3 um; standing them in
+R180 at the south end of a widened west column gives the smaller die
+(run r04). With the SRAM pin column widened to 12.96 um to clear routing
+congestion (run r09) the die is 273.3 x 269.7 um.
