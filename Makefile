@@ -62,3 +62,10 @@ timing-modes: views-stream
 
 ci:
 	tests/ci_steps.sh
+
+# ------------------------------------------------------------ four-state reset simulation
+# RTL, then the synthesized netlists of both levels
+.PHONY: reset-sim
+
+reset-sim:
+	python3 tests/reset_sim.py
