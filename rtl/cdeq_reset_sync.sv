@@ -11,6 +11,7 @@ module cdeq_reset_sync (
 );
 
   logic [1:0] release_stage;
+  logic       domain_release_n;
   logic [1:0] domain_stage;
 
   // ------------------------------------------------------------ release synchronizer
@@ -21,14 +22,16 @@ module cdeq_reset_sync (
       release_stage <= {release_stage[0], 1'b1};
   end
 
+  assign release_n = release_stage[1];
+
   // Scan drives the reset from the port in test mode.
-  assign release_n = test_mode ? reset_port_n : release_stage[1];
+  assign domain_release_n = test_mode ? reset_port_n : release_stage[1];
 
   // ------------------------------------------------------------ domain reset
   // Two plain stages retime assertion as well as release, so every
   // synchronous reset of the domain is timed from the clock.
   always_ff @(posedge clk) begin
-    domain_stage <= {domain_stage[0], release_n};
+    domain_stage <= {domain_stage[0], domain_release_n};
   end
 
   assign reset_n = domain_stage[1];

@@ -112,8 +112,8 @@ reason = "scan flops are swapped in and the chains stitched during placement"
 # ------------------------------------------------------------ structure
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "the slave treats every beat alike, so burst and protection attributes are accepted and not used"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave treats every beat alike, so burst and protection attributes, and the difference between NONSEQ and SEQ, are accepted and not used"
 
 # ------------------------------------------------------------ crossings
 [[crossing]]
