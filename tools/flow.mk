@@ -37,6 +37,10 @@ $(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(@D)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
+# A stage writes its DEF and netlist with its database, so a step that
+# reads them waits for the database.
+$(RESULTS_DIR)/%.def $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
+
 # A settings stamp holds the values of the variables that a step reads.
 define settings_stamp
 $(STAMP_DIR)/$(1).vars: FORCE
