@@ -40,6 +40,7 @@ $(STAMP_DIR)/%.md5: % FORCE
 # A stage writes its DEF and netlist with its database, so a step that
 # reads them waits for the database.
 $(RESULTS_DIR)/%.def $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
+.PRECIOUS: $(RESULTS_DIR)/%.def $(RESULTS_DIR)/%.v
 
 # A settings stamp holds the values of the variables that a step reads.
 define settings_stamp
