@@ -281,7 +281,7 @@ $(GDS_FILE): $(call stamps,$(RESULTS_DIR)/6_1_final.def $(FLOW_DIR)/common/gds.p
 	@tail -3 $(LOG_DIR)/gds.log
 
 .PHONY: gds
-gds: $(GDS_FILE)
+gds: $(BUILD_DIR)/final/$(DESIGN_NAME).def $(GDS_FILE)
 
 # ------------------------------------------------------------ block views
 # LEF abstract, netlist, GDS and a Liberty view for each corner, written
