@@ -69,3 +69,9 @@ ci:
 
 reset-sim:
 	python3 tests/reset_sim.py
+
+# ------------------------------------------------------------ scan shift
+.PHONY: scan-sim
+
+scan-sim:
+	python3 tests/scan_shift.py --work build/scan_sim --threads 4

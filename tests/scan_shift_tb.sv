@@ -1,0 +1,255 @@
+// ============================================================================
+// scan_shift_tb.sv : shifts every scan chain of a final netlist
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+`ifdef TOP_LEVEL
+  localparam int  WIDTH         = 70;
+  localparam int  GROUPS        = 4;
+  localparam int  GROUP_CHAINS  = 16;
+`else
+  localparam int  WIDTH         = 16;
+  localparam int  GROUPS        = 1;
+  localparam int  GROUP_CHAINS  = 16;
+`endif
+  localparam int  PULSES        = `PULSES;
+  localparam real SAMPLE_PERIOD = 0.909;
+  localparam real FABRIC_PERIOD = 2.5;
+  localparam real TEST_PERIOD   = 1.0;
+  localparam real SHIFT_PERIOD  = 4.0;
+
+  // ------------------------------------------------------------ ports
+  logic             clk_sample;
+  logic             clk_fabric;
+  logic             test_clk;
+  logic             test_mode;
+  logic             scan_en;
+  logic             rst_sample_n;
+  logic             rst_fabric_n;
+  logic [WIDTH-1:0] scan_in;
+  wire  [WIDTH-1:0] scan_out;
+  wire              scan_phase;
+
+  // ------------------------------------------------------------ vectors
+  logic [WIDTH-1:0] first_load  [PULSES];
+  logic [WIDTH-1:0] second_load [PULSES];
+  int               strobes;
+  bit               test_clk_run;
+
+  // ------------------------------------------------------------ design
+`ifdef TOP_LEVEL
+  rishi_cdeq dut (
+    .clk_sample   (clk_sample),
+    .clk_fabric   (clk_fabric),
+    .test_clk     (test_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_phase   (scan_phase),
+    .rst_sample_n (rst_sample_n),
+    .rst_fabric_n (rst_fabric_n),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .rx_data      ('0),
+    .rx_sof       ('0),
+    .rx_valid     ('0),
+    .eq_data      (),
+    .eq_sof       (),
+    .eq_valid     (),
+    .ahb_hsel     (1'b0),
+    .ahb_hready   (1'b1),
+    .ahb_hwrite   (1'b0),
+    .ahb_haddr    ('0),
+    .ahb_hburst   ('0),
+    .ahb_hprot    ('0),
+    .ahb_hsize    ('0),
+    .ahb_htrans   ('0),
+    .ahb_hwdata   ('0),
+    .ahb_hrdata   (),
+    .ahb_hreadyout(),
+    .ahb_hresp    (),
+    .irq          ()
+  );
+`else
+  cdeq_stream dut (
+    .clk             (test_clk),
+    .rst_n           (rst_sample_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .din_data        ('0),
+    .din_sof         (1'b0),
+    .din_valid       (1'b0),
+    .dout_data       (),
+    .dout_sof        (),
+    .dout_valid      (),
+    .bank_wr_en      (1'b0),
+    .bank_wr_addr    ('0),
+    .bank_wr_data    ('0),
+    .cfg_bank_select (1'b0),
+    .bank_active     (),
+    .tap_load        (1'b0),
+    .tap_set         ('0),
+    .tap_busy        (),
+    .tap_pending     ()
+  );
+
+  assign scan_phase = 1'b1;
+`endif
+
+  // ------------------------------------------------------------ SRAM contents
+  // The arrays and read registers start cleared. A tester can't know them
+  // either, so captures of SRAM data would need masking there.
+  `define CLEAR_SRAM(path) \
+    foreach (path .memory[i]) path .memory[i] = '0; \
+    path .rd_out = '0;
+
+  initial begin
+`ifdef TOP_LEVEL
+    `CLEAR_SRAM(dut.\u_tap_library.u_sram0.u_ram )
+    `CLEAR_SRAM(dut.\u_tap_library.u_sram1.u_ram )
+    `CLEAR_SRAM(dut.u_stream0.\u_tap_bank.u_bank0.u_ram )
+    `CLEAR_SRAM(dut.u_stream0.\u_tap_bank.u_bank1.u_ram )
+    `CLEAR_SRAM(dut.u_stream1.\u_tap_bank.u_bank0.u_ram )
+    `CLEAR_SRAM(dut.u_stream1.\u_tap_bank.u_bank1.u_ram )
+    `CLEAR_SRAM(dut.u_stream2.\u_tap_bank.u_bank0.u_ram )
+    `CLEAR_SRAM(dut.u_stream2.\u_tap_bank.u_bank1.u_ram )
+    `CLEAR_SRAM(dut.u_stream3.\u_tap_bank.u_bank0.u_ram )
+    `CLEAR_SRAM(dut.u_stream3.\u_tap_bank.u_bank1.u_ram )
+`else
+    `CLEAR_SRAM(dut.\u_tap_bank.u_bank0.u_ram )
+    `CLEAR_SRAM(dut.\u_tap_bank.u_bank1.u_ram )
+`endif
+  end
+
+  // ------------------------------------------------------------ clocks
+  initial begin
+    clk_sample = 1'b0;
+    clk_fabric = 1'b0;
+    test_clk   = 1'b0;
+    fork
+      forever #(SAMPLE_PERIOD / 2.0) clk_sample = ~clk_sample;
+      forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+      forever begin
+        wait (test_clk_run);
+`ifdef TOP_LEVEL
+        #(TEST_PERIOD / 2.0) test_clk = 1'b1;
+        #(TEST_PERIOD / 2.0) test_clk = 1'b0;
+`else
+        #(SHIFT_PERIOD / 2.0) test_clk = 1'b1;
+        #(SHIFT_PERIOD / 2.0) test_clk = 1'b0;
+`endif
+      end
+    join_none
+  end
+
+  // ------------------------------------------------------------ shift
+  // Group k holds the chains of partition k, and group 0 also those of the
+  // top. A group shifts on the test_clk pulse k cycles after the cycle in
+  // which scan_phase is high; its scan ports are strobed and driven at the
+  // falling edge of that cycle.
+  function automatic bit in_group(input int bit_index, input int group);
+`ifdef TOP_LEVEL
+    if (bit_index >= GROUPS * GROUP_CHAINS)
+      return group == 0;
+`endif
+    return bit_index / GROUP_CHAINS == group;
+  endfunction
+
+  task automatic shift(input int load, ref logic [WIDTH-1:0] vectors [PULSES], inout int phase);
+    int pulses [GROUPS];
+
+    foreach (pulses[g])
+      pulses[g] = 0;
+    for (int i = 0; i < WIDTH; i++)
+      scan_in[i] = vectors[0][i];
+
+    test_clk_run = 1'b1;
+    while (pulses[GROUPS-1] < PULSES) begin
+      @(negedge test_clk);
+      if (scan_phase === 1'b1)
+        phase = 0;
+      else if (phase >= 0)
+        phase = (phase + 1) % GROUPS;
+      if (phase >= 0) begin
+        pulses[phase]++;
+        $fdisplay(strobes, "%0d %0d %0d %h", load, phase, pulses[phase], scan_out);
+        if (pulses[phase] < PULSES) begin
+          for (int i = 0; i < WIDTH; i++) begin
+            if (in_group(i, phase))
+              scan_in[i] = vectors[pulses[phase]][i];
+          end
+        end
+      end
+    end
+    test_clk_run = 1'b0;
+    #(TEST_PERIOD);
+  endtask
+
+  // ------------------------------------------------------------ capture
+  // The block takes its launch and capture pulses 12 cycles of each clock
+  // after scan_en falls; the partition gets one clk pulse.
+  task automatic capture();
+    #(TEST_PERIOD);
+    scan_en = 1'b0;
+`ifdef TOP_LEVEL
+    repeat (30) @(posedge clk_fabric);
+`else
+    #(SHIFT_PERIOD);
+    test_clk = 1'b1;
+    #(SHIFT_PERIOD / 2.0);
+    test_clk = 1'b0;
+    #(SHIFT_PERIOD);
+`endif
+    scan_en = 1'b1;
+    #(10.0);
+  endtask
+
+  // ------------------------------------------------------------ flop states
+  // The generated task probe_chains prints the QN of every chain's flops in
+  // the order of the chain report.
+  `include "probes.svh"
+
+  // ------------------------------------------------------------ sequence
+  initial begin
+    string vector_folder;
+    int    phase;
+
+    if (!$value$plusargs("vectors=%s", vector_folder))
+      $fatal(1, "no +vectors= folder");
+    $readmemh({vector_folder, "/first_load.hex"}, first_load);
+    $readmemh({vector_folder, "/second_load.hex"}, second_load);
+    strobes = $fopen({vector_folder, "/strobes.txt"}, "w");
+
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    rst_sample_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    test_clk_run = 1'b0;
+    phase        = -1;
+
+    // resets and the shift-phase control leave their reset states
+    repeat (8) @(posedge clk_fabric);
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    repeat (8) @(posedge clk_fabric);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_fabric);
+    scan_en = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+
+    shift(1, first_load, phase);
+    probe_chains(1);
+    capture();
+    probe_chains(2);
+    $fdisplay(strobes, "0 0 0 %h", scan_out);
+    shift(2, second_load, phase);
+
+    $fclose(strobes);
+    $finish;
+  end
+
+endmodule
