@@ -49,6 +49,9 @@ A scan test runs as follows.
    ``clk_fabric`` cycles after it. Keep ``scan_en`` low for at least 13
    ``clk_fabric`` cycles.
 4. Raise ``scan_en`` and restart ``test_clk`` no earlier than 5.0 ns later.
+5. To leave test mode, stop ``test_clk`` low and drop ``scan_en`` before
+   ``test_mode``, so that no functional clock edge reaches a scan flop
+   while its scan enable is high.
 
 4 Resets
 ========

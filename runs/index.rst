@@ -28,10 +28,11 @@ r07  0be15b8 both        detailed placement -7.8     -7.8     -34.1     not run 
 r08  cba7e8f rishi_cdeq  global route       -7.0     -45      +8.1      55       not run n/a            hold buffers 24.5%, overflow
 r10  cba7e8f cdeq_stream sign-off           +31.4    0        +8.7      0        0       5,133          SIGNOFF PASS
 r09  43e4966 rishi_cdeq  GDS                +30.0    0        +1.5      0        0       1,626          hold cells 4.1%, no overflow
+r11  328dbc5 rishi_cdeq  sign-off           -463     n/a      -3.5      0        0       1,700          24 passed, 6 failed
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
 r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
-r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst and
-r10_stream_signoff.rst. Runs r07 and
-r08 give the worst figure over all modes; their records list each mode.
+r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst,
+r10_stream_signoff.rst and r11_top_signoff.rst. Runs r07, r08 and r11
+give the worst figure over all modes; their records list each mode.
