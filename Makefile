@@ -75,3 +75,20 @@ reset-sim:
 
 scan-sim:
 	python3 tests/scan_shift.py --work build/scan_sim --threads 4
+# ------------------------------------------------------------ flat timing
+.PHONY: flat-timing
+
+flat-timing:
+	python3 tests/flat_timing.py --build build/flat_timing --jobs 4
+
+
+# ------------------------------------------------------------ sign-off
+# Both levels from a clean checkout to GDS, the partition's views, the
+# sign-off of each level (partition first, since the top's levels check
+# reads its run) and the project's own checks.
+.PHONY: signoff
+
+signoff: gds-stream views-stream gds-top
+	signoff run signoff/cdeq_stream.toml
+	signoff run signoff/rishi_cdeq.toml
+	$(MAKE) reset-sim scan-sim flat-timing
