@@ -22,6 +22,10 @@ did not, so their nets had no parasitics. Port buffers are now named from
 the port with the brackets replaced (commit cba7e8f), and the layout is
 otherwise the same.
 
+A clean clone of commit 893bfeb rebuilt the partition with ``make
+gds-stream`` to the same final DEF, byte for byte, and sign-off gave
+SIGNOFF PASS on it again with the same figures.
+
 The main figures are listed in the following table, and runs/signoff.csv
 holds those that sign-off records.
 
