@@ -49,22 +49,35 @@ set_false_path -hold                     -from [get_ports test_mode]
 
 # ------------------------------------------------------------ scan ports
 # partition k's chains on phase k, the top's on phase 0
-#         phase        first  last
+#         phase        first  last   reference
 set chain_phases {
-          clk_shift0    0     15
-          clk_shift1   16     31
-          clk_shift2   32     47
-          clk_shift3   48     63
-          clk_shift0   64     69
+          clk_shift0    0     15    mean
+          clk_shift1   16     31    u_stream1/clk
+          clk_shift2   32     47    u_stream2/clk
+          clk_shift3   48     63    u_stream3/clk
+          clk_shift0   64     69    mean
 }
-foreach {phase first last} $chain_phases {
+
+# Phases 1 to 3 reach no top register, and at_mean_arrival leaves the
+# partitions out, so it gives these phases no reference. Their budgets would
+# then count from the controller's merge gate, and hold at the partition
+# pins would ask the port path to cover the whole tree behind it. They
+# count from the partition's clock pin instead, the nearest point to its
+# registers that the top can see. This is earlier than their mean arrival
+# by the partition's own insertion, which makes hold harder and setup
+# easier by that much, inside a 4 ns phase period.
+foreach {phase first last reference} $chain_phases {
   set scan_inputs  {}
   set scan_outputs {}
   for {set chain $first} {$chain <= $last} {incr chain} {
     lappend scan_inputs  scan_in\[$chain\]
     lappend scan_outputs scan_out\[$chain\]
   }
-  set outside [at_mean_arrival $phase]
+  if {$reference eq "mean"} {
+    set outside [at_mean_arrival $phase]
+  } else {
+    set outside [list -clock $phase -reference_pin [get_pins $reference]]
+  }
   set_input_delay  {*}$outside -max 1600 [get_ports $scan_inputs]
   set_input_delay  {*}$outside -min    0 [get_ports $scan_inputs]
   set_output_delay {*}$outside -max 1600 [get_ports $scan_outputs]

@@ -454,10 +454,10 @@ Supply enters from bumps on a 50 um grid whose first bump is 25 um from
 the die's south-west corner, alternating VDD and VSS in a checkerboard. A
 bump is modelled as the M9 straps of its rail inside a 20 um square
 centred on it, and those points are the only feed points. The top grid runs
-M9 (vertical) and M8 (horizontal) under the bumps and M7 straps over the
-partitions, which land on the partitions' M6 straps. The partition grid
-runs M1 and M2 rails and M5 and M6 straps, with M6 straps as its supply
-pins.
+M9 (vertical) and M8 (horizontal) as a full mesh of both rails, and M7
+straps every 2.88 um across the die, which land on the partitions' M6
+straps. The partition grid runs M1 and M2 rails and M5 and M6 straps,
+with M6 straps as its supply pins.
 
 The static IR limit of 3% per rail at 1.25 times the workload's power is
 2.4% at the workload's power, shared as 1.8% for the top (bumps to

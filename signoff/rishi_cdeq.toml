@@ -174,556 +174,996 @@ reason = "test_mode is raised before shifting starts and holds through the test;
 # and copied again whenever the power grid changes.
 [power.sources]
 VDD = [
-  ["M9", 31.000, 15.000],
-  ["M9", 31.000, 17.000],
-  ["M9", 31.000, 19.000],
-  ["M9", 31.000, 21.000],
-  ["M9", 31.000, 23.000],
-  ["M9", 31.000, 25.000],
-  ["M9", 31.000, 27.000],
-  ["M9", 31.000, 29.000],
-  ["M9", 31.000, 31.000],
-  ["M9", 31.000, 33.000],
-  ["M9", 31.000, 35.000],
-  ["M9", 23.000, 15.000],
-  ["M9", 23.000, 17.000],
-  ["M9", 23.000, 19.000],
-  ["M9", 23.000, 21.000],
-  ["M9", 23.000, 23.000],
-  ["M9", 23.000, 25.000],
-  ["M9", 23.000, 27.000],
-  ["M9", 23.000, 29.000],
-  ["M9", 23.000, 31.000],
-  ["M9", 23.000, 33.000],
-  ["M9", 23.000, 35.000],
-  ["M9", 31.000, 115.000],
-  ["M9", 31.000, 117.000],
-  ["M9", 31.000, 119.000],
-  ["M9", 31.000, 121.000],
-  ["M9", 31.000, 123.000],
-  ["M9", 31.000, 125.000],
-  ["M9", 31.000, 127.000],
-  ["M9", 31.000, 129.000],
-  ["M9", 31.000, 131.000],
-  ["M9", 31.000, 133.000],
-  ["M9", 31.000, 135.000],
-  ["M9", 23.000, 115.000],
-  ["M9", 23.000, 117.000],
-  ["M9", 23.000, 119.000],
-  ["M9", 23.000, 121.000],
-  ["M9", 23.000, 123.000],
-  ["M9", 23.000, 125.000],
-  ["M9", 23.000, 127.000],
-  ["M9", 23.000, 129.000],
-  ["M9", 23.000, 131.000],
-  ["M9", 23.000, 133.000],
-  ["M9", 23.000, 135.000],
-  ["M9", 31.000, 215.000],
-  ["M9", 31.000, 217.000],
-  ["M9", 31.000, 219.000],
-  ["M9", 31.000, 221.000],
-  ["M9", 31.000, 223.000],
-  ["M9", 31.000, 225.000],
-  ["M9", 31.000, 227.000],
-  ["M9", 31.000, 229.000],
-  ["M9", 31.000, 231.000],
-  ["M9", 31.000, 233.000],
-  ["M9", 31.000, 235.000],
-  ["M9", 23.000, 215.000],
-  ["M9", 23.000, 217.000],
-  ["M9", 23.000, 219.000],
-  ["M9", 23.000, 221.000],
-  ["M9", 23.000, 223.000],
-  ["M9", 23.000, 225.000],
-  ["M9", 23.000, 227.000],
-  ["M9", 23.000, 229.000],
-  ["M9", 23.000, 231.000],
-  ["M9", 23.000, 233.000],
-  ["M9", 23.000, 235.000],
-  ["M9", 81.000, 65.000],
-  ["M9", 81.000, 67.000],
-  ["M9", 81.000, 69.000],
-  ["M9", 81.000, 71.000],
-  ["M9", 81.000, 73.000],
-  ["M9", 81.000, 75.000],
-  ["M9", 81.000, 77.000],
-  ["M9", 81.000, 79.000],
-  ["M9", 81.000, 81.000],
-  ["M9", 81.000, 83.000],
-  ["M9", 81.000, 85.000],
-  ["M9", 73.000, 65.000],
-  ["M9", 73.000, 67.000],
-  ["M9", 73.000, 69.000],
-  ["M9", 73.000, 71.000],
-  ["M9", 73.000, 73.000],
-  ["M9", 73.000, 75.000],
-  ["M9", 73.000, 77.000],
-  ["M9", 73.000, 79.000],
-  ["M9", 73.000, 81.000],
-  ["M9", 73.000, 83.000],
-  ["M9", 73.000, 85.000],
-  ["M9", 81.000, 165.000],
-  ["M9", 81.000, 167.000],
-  ["M9", 81.000, 169.000],
-  ["M9", 81.000, 171.000],
-  ["M9", 81.000, 173.000],
-  ["M9", 81.000, 175.000],
-  ["M9", 81.000, 177.000],
-  ["M9", 81.000, 179.000],
-  ["M9", 81.000, 181.000],
-  ["M9", 81.000, 183.000],
-  ["M9", 81.000, 185.000],
-  ["M9", 73.000, 165.000],
-  ["M9", 73.000, 167.000],
-  ["M9", 73.000, 169.000],
-  ["M9", 73.000, 171.000],
-  ["M9", 73.000, 173.000],
-  ["M9", 73.000, 175.000],
-  ["M9", 73.000, 177.000],
-  ["M9", 73.000, 179.000],
-  ["M9", 73.000, 181.000],
-  ["M9", 73.000, 183.000],
-  ["M9", 73.000, 185.000],
-  ["M9", 131.000, 15.000],
-  ["M9", 131.000, 17.000],
-  ["M9", 131.000, 19.000],
-  ["M9", 131.000, 21.000],
-  ["M9", 131.000, 23.000],
-  ["M9", 131.000, 25.000],
-  ["M9", 131.000, 27.000],
-  ["M9", 131.000, 29.000],
-  ["M9", 131.000, 31.000],
-  ["M9", 131.000, 33.000],
-  ["M9", 131.000, 35.000],
-  ["M9", 123.000, 15.000],
-  ["M9", 123.000, 17.000],
-  ["M9", 123.000, 19.000],
-  ["M9", 123.000, 21.000],
-  ["M9", 123.000, 23.000],
-  ["M9", 123.000, 25.000],
-  ["M9", 123.000, 27.000],
-  ["M9", 123.000, 29.000],
-  ["M9", 123.000, 31.000],
-  ["M9", 123.000, 33.000],
-  ["M9", 123.000, 35.000],
-  ["M9", 131.000, 115.000],
-  ["M9", 131.000, 117.000],
-  ["M9", 131.000, 119.000],
-  ["M9", 131.000, 121.000],
-  ["M9", 131.000, 123.000],
-  ["M9", 131.000, 125.000],
-  ["M9", 131.000, 127.000],
-  ["M9", 131.000, 129.000],
-  ["M9", 131.000, 131.000],
-  ["M9", 131.000, 133.000],
-  ["M9", 131.000, 135.000],
-  ["M9", 123.000, 115.000],
-  ["M9", 123.000, 117.000],
-  ["M9", 123.000, 119.000],
-  ["M9", 123.000, 121.000],
-  ["M9", 123.000, 123.000],
-  ["M9", 123.000, 125.000],
-  ["M9", 123.000, 127.000],
-  ["M9", 123.000, 129.000],
-  ["M9", 123.000, 131.000],
-  ["M9", 123.000, 133.000],
-  ["M9", 123.000, 135.000],
-  ["M9", 131.000, 215.000],
-  ["M9", 131.000, 217.000],
-  ["M9", 131.000, 219.000],
-  ["M9", 131.000, 221.000],
-  ["M9", 131.000, 223.000],
-  ["M9", 131.000, 225.000],
-  ["M9", 131.000, 227.000],
-  ["M9", 131.000, 229.000],
-  ["M9", 131.000, 231.000],
-  ["M9", 131.000, 233.000],
-  ["M9", 131.000, 235.000],
-  ["M9", 123.000, 215.000],
-  ["M9", 123.000, 217.000],
-  ["M9", 123.000, 219.000],
-  ["M9", 123.000, 221.000],
-  ["M9", 123.000, 223.000],
-  ["M9", 123.000, 225.000],
-  ["M9", 123.000, 227.000],
-  ["M9", 123.000, 229.000],
-  ["M9", 123.000, 231.000],
-  ["M9", 123.000, 233.000],
-  ["M9", 123.000, 235.000],
-  ["M9", 181.000, 65.000],
-  ["M9", 181.000, 67.000],
-  ["M9", 181.000, 69.000],
-  ["M9", 181.000, 71.000],
-  ["M9", 181.000, 73.000],
-  ["M9", 181.000, 75.000],
-  ["M9", 181.000, 77.000],
-  ["M9", 181.000, 79.000],
-  ["M9", 181.000, 81.000],
-  ["M9", 181.000, 83.000],
-  ["M9", 181.000, 85.000],
-  ["M9", 173.000, 65.000],
-  ["M9", 173.000, 67.000],
-  ["M9", 173.000, 69.000],
-  ["M9", 173.000, 71.000],
-  ["M9", 173.000, 73.000],
-  ["M9", 173.000, 75.000],
-  ["M9", 173.000, 77.000],
-  ["M9", 173.000, 79.000],
-  ["M9", 173.000, 81.000],
-  ["M9", 173.000, 83.000],
-  ["M9", 173.000, 85.000],
-  ["M9", 181.000, 165.000],
-  ["M9", 181.000, 167.000],
-  ["M9", 181.000, 169.000],
-  ["M9", 181.000, 171.000],
-  ["M9", 181.000, 173.000],
-  ["M9", 181.000, 175.000],
-  ["M9", 181.000, 177.000],
-  ["M9", 181.000, 179.000],
-  ["M9", 181.000, 181.000],
-  ["M9", 181.000, 183.000],
-  ["M9", 181.000, 185.000],
-  ["M9", 173.000, 165.000],
-  ["M9", 173.000, 167.000],
-  ["M9", 173.000, 169.000],
-  ["M9", 173.000, 171.000],
-  ["M9", 173.000, 173.000],
-  ["M9", 173.000, 175.000],
-  ["M9", 173.000, 177.000],
-  ["M9", 173.000, 179.000],
-  ["M9", 173.000, 181.000],
-  ["M9", 173.000, 183.000],
-  ["M9", 173.000, 185.000],
-  ["M9", 231.000, 15.000],
-  ["M9", 231.000, 17.000],
-  ["M9", 231.000, 19.000],
-  ["M9", 231.000, 21.000],
-  ["M9", 231.000, 23.000],
-  ["M9", 231.000, 25.000],
-  ["M9", 231.000, 27.000],
-  ["M9", 231.000, 29.000],
-  ["M9", 231.000, 31.000],
-  ["M9", 231.000, 33.000],
-  ["M9", 231.000, 35.000],
-  ["M9", 223.000, 15.000],
-  ["M9", 223.000, 17.000],
-  ["M9", 223.000, 19.000],
-  ["M9", 223.000, 21.000],
-  ["M9", 223.000, 23.000],
-  ["M9", 223.000, 25.000],
-  ["M9", 223.000, 27.000],
-  ["M9", 223.000, 29.000],
-  ["M9", 223.000, 31.000],
-  ["M9", 223.000, 33.000],
-  ["M9", 223.000, 35.000],
-  ["M9", 231.000, 115.000],
-  ["M9", 231.000, 117.000],
-  ["M9", 231.000, 119.000],
-  ["M9", 231.000, 121.000],
-  ["M9", 231.000, 123.000],
-  ["M9", 231.000, 125.000],
-  ["M9", 231.000, 127.000],
-  ["M9", 231.000, 129.000],
-  ["M9", 231.000, 131.000],
-  ["M9", 231.000, 133.000],
-  ["M9", 231.000, 135.000],
-  ["M9", 223.000, 115.000],
-  ["M9", 223.000, 117.000],
-  ["M9", 223.000, 119.000],
-  ["M9", 223.000, 121.000],
-  ["M9", 223.000, 123.000],
-  ["M9", 223.000, 125.000],
-  ["M9", 223.000, 127.000],
-  ["M9", 223.000, 129.000],
-  ["M9", 223.000, 131.000],
-  ["M9", 223.000, 133.000],
-  ["M9", 223.000, 135.000],
-  ["M9", 231.000, 215.000],
-  ["M9", 231.000, 217.000],
-  ["M9", 231.000, 219.000],
-  ["M9", 231.000, 221.000],
-  ["M9", 231.000, 223.000],
-  ["M9", 231.000, 225.000],
-  ["M9", 231.000, 227.000],
-  ["M9", 231.000, 229.000],
-  ["M9", 231.000, 231.000],
-  ["M9", 231.000, 233.000],
-  ["M9", 231.000, 235.000],
-  ["M9", 223.000, 215.000],
-  ["M9", 223.000, 217.000],
-  ["M9", 223.000, 219.000],
-  ["M9", 223.000, 221.000],
-  ["M9", 223.000, 223.000],
-  ["M9", 223.000, 225.000],
-  ["M9", 223.000, 227.000],
-  ["M9", 223.000, 229.000],
-  ["M9", 223.000, 231.000],
-  ["M9", 223.000, 233.000],
-  ["M9", 223.000, 235.000],
+  ["M9", 33.080, 15.000],
+  ["M9", 33.080, 17.000],
+  ["M9", 33.080, 19.000],
+  ["M9", 33.080, 21.000],
+  ["M9", 33.080, 23.000],
+  ["M9", 33.080, 25.000],
+  ["M9", 33.080, 27.000],
+  ["M9", 33.080, 29.000],
+  ["M9", 33.080, 31.000],
+  ["M9", 33.080, 33.000],
+  ["M9", 33.080, 35.000],
+  ["M9", 27.480, 15.000],
+  ["M9", 27.480, 17.000],
+  ["M9", 27.480, 19.000],
+  ["M9", 27.480, 21.000],
+  ["M9", 27.480, 23.000],
+  ["M9", 27.480, 25.000],
+  ["M9", 27.480, 27.000],
+  ["M9", 27.480, 29.000],
+  ["M9", 27.480, 31.000],
+  ["M9", 27.480, 33.000],
+  ["M9", 27.480, 35.000],
+  ["M9", 21.880, 15.000],
+  ["M9", 21.880, 17.000],
+  ["M9", 21.880, 19.000],
+  ["M9", 21.880, 21.000],
+  ["M9", 21.880, 23.000],
+  ["M9", 21.880, 25.000],
+  ["M9", 21.880, 27.000],
+  ["M9", 21.880, 29.000],
+  ["M9", 21.880, 31.000],
+  ["M9", 21.880, 33.000],
+  ["M9", 21.880, 35.000],
+  ["M9", 16.280, 15.000],
+  ["M9", 16.280, 17.000],
+  ["M9", 16.280, 19.000],
+  ["M9", 16.280, 21.000],
+  ["M9", 16.280, 23.000],
+  ["M9", 16.280, 25.000],
+  ["M9", 16.280, 27.000],
+  ["M9", 16.280, 29.000],
+  ["M9", 16.280, 31.000],
+  ["M9", 16.280, 33.000],
+  ["M9", 16.280, 35.000],
+  ["M9", 33.080, 115.000],
+  ["M9", 33.080, 117.000],
+  ["M9", 33.080, 119.000],
+  ["M9", 33.080, 121.000],
+  ["M9", 33.080, 123.000],
+  ["M9", 33.080, 125.000],
+  ["M9", 33.080, 127.000],
+  ["M9", 33.080, 129.000],
+  ["M9", 33.080, 131.000],
+  ["M9", 33.080, 133.000],
+  ["M9", 33.080, 135.000],
+  ["M9", 27.480, 115.000],
+  ["M9", 27.480, 117.000],
+  ["M9", 27.480, 119.000],
+  ["M9", 27.480, 121.000],
+  ["M9", 27.480, 123.000],
+  ["M9", 27.480, 125.000],
+  ["M9", 27.480, 127.000],
+  ["M9", 27.480, 129.000],
+  ["M9", 27.480, 131.000],
+  ["M9", 27.480, 133.000],
+  ["M9", 27.480, 135.000],
+  ["M9", 21.880, 115.000],
+  ["M9", 21.880, 117.000],
+  ["M9", 21.880, 119.000],
+  ["M9", 21.880, 121.000],
+  ["M9", 21.880, 123.000],
+  ["M9", 21.880, 125.000],
+  ["M9", 21.880, 127.000],
+  ["M9", 21.880, 129.000],
+  ["M9", 21.880, 131.000],
+  ["M9", 21.880, 133.000],
+  ["M9", 21.880, 135.000],
+  ["M9", 16.280, 115.000],
+  ["M9", 16.280, 117.000],
+  ["M9", 16.280, 119.000],
+  ["M9", 16.280, 121.000],
+  ["M9", 16.280, 123.000],
+  ["M9", 16.280, 125.000],
+  ["M9", 16.280, 127.000],
+  ["M9", 16.280, 129.000],
+  ["M9", 16.280, 131.000],
+  ["M9", 16.280, 133.000],
+  ["M9", 16.280, 135.000],
+  ["M9", 33.080, 215.000],
+  ["M9", 33.080, 217.000],
+  ["M9", 33.080, 219.000],
+  ["M9", 33.080, 221.000],
+  ["M9", 33.080, 223.000],
+  ["M9", 33.080, 225.000],
+  ["M9", 33.080, 227.000],
+  ["M9", 33.080, 229.000],
+  ["M9", 33.080, 231.000],
+  ["M9", 33.080, 233.000],
+  ["M9", 33.080, 235.000],
+  ["M9", 27.480, 215.000],
+  ["M9", 27.480, 217.000],
+  ["M9", 27.480, 219.000],
+  ["M9", 27.480, 221.000],
+  ["M9", 27.480, 223.000],
+  ["M9", 27.480, 225.000],
+  ["M9", 27.480, 227.000],
+  ["M9", 27.480, 229.000],
+  ["M9", 27.480, 231.000],
+  ["M9", 27.480, 233.000],
+  ["M9", 27.480, 235.000],
+  ["M9", 21.880, 215.000],
+  ["M9", 21.880, 217.000],
+  ["M9", 21.880, 219.000],
+  ["M9", 21.880, 221.000],
+  ["M9", 21.880, 223.000],
+  ["M9", 21.880, 225.000],
+  ["M9", 21.880, 227.000],
+  ["M9", 21.880, 229.000],
+  ["M9", 21.880, 231.000],
+  ["M9", 21.880, 233.000],
+  ["M9", 21.880, 235.000],
+  ["M9", 16.280, 215.000],
+  ["M9", 16.280, 217.000],
+  ["M9", 16.280, 219.000],
+  ["M9", 16.280, 221.000],
+  ["M9", 16.280, 223.000],
+  ["M9", 16.280, 225.000],
+  ["M9", 16.280, 227.000],
+  ["M9", 16.280, 229.000],
+  ["M9", 16.280, 231.000],
+  ["M9", 16.280, 233.000],
+  ["M9", 16.280, 235.000],
+  ["M9", 83.480, 65.000],
+  ["M9", 83.480, 67.000],
+  ["M9", 83.480, 69.000],
+  ["M9", 83.480, 71.000],
+  ["M9", 83.480, 73.000],
+  ["M9", 83.480, 75.000],
+  ["M9", 83.480, 77.000],
+  ["M9", 83.480, 79.000],
+  ["M9", 83.480, 81.000],
+  ["M9", 83.480, 83.000],
+  ["M9", 83.480, 85.000],
+  ["M9", 77.880, 65.000],
+  ["M9", 77.880, 67.000],
+  ["M9", 77.880, 69.000],
+  ["M9", 77.880, 71.000],
+  ["M9", 77.880, 73.000],
+  ["M9", 77.880, 75.000],
+  ["M9", 77.880, 77.000],
+  ["M9", 77.880, 79.000],
+  ["M9", 77.880, 81.000],
+  ["M9", 77.880, 83.000],
+  ["M9", 77.880, 85.000],
+  ["M9", 72.280, 65.000],
+  ["M9", 72.280, 67.000],
+  ["M9", 72.280, 69.000],
+  ["M9", 72.280, 71.000],
+  ["M9", 72.280, 73.000],
+  ["M9", 72.280, 75.000],
+  ["M9", 72.280, 77.000],
+  ["M9", 72.280, 79.000],
+  ["M9", 72.280, 81.000],
+  ["M9", 72.280, 83.000],
+  ["M9", 72.280, 85.000],
+  ["M9", 66.680, 65.000],
+  ["M9", 66.680, 67.000],
+  ["M9", 66.680, 69.000],
+  ["M9", 66.680, 71.000],
+  ["M9", 66.680, 73.000],
+  ["M9", 66.680, 75.000],
+  ["M9", 66.680, 77.000],
+  ["M9", 66.680, 79.000],
+  ["M9", 66.680, 81.000],
+  ["M9", 66.680, 83.000],
+  ["M9", 66.680, 85.000],
+  ["M9", 83.480, 165.000],
+  ["M9", 83.480, 167.000],
+  ["M9", 83.480, 169.000],
+  ["M9", 83.480, 171.000],
+  ["M9", 83.480, 173.000],
+  ["M9", 83.480, 175.000],
+  ["M9", 83.480, 177.000],
+  ["M9", 83.480, 179.000],
+  ["M9", 83.480, 181.000],
+  ["M9", 83.480, 183.000],
+  ["M9", 83.480, 185.000],
+  ["M9", 77.880, 165.000],
+  ["M9", 77.880, 167.000],
+  ["M9", 77.880, 169.000],
+  ["M9", 77.880, 171.000],
+  ["M9", 77.880, 173.000],
+  ["M9", 77.880, 175.000],
+  ["M9", 77.880, 177.000],
+  ["M9", 77.880, 179.000],
+  ["M9", 77.880, 181.000],
+  ["M9", 77.880, 183.000],
+  ["M9", 77.880, 185.000],
+  ["M9", 72.280, 165.000],
+  ["M9", 72.280, 167.000],
+  ["M9", 72.280, 169.000],
+  ["M9", 72.280, 171.000],
+  ["M9", 72.280, 173.000],
+  ["M9", 72.280, 175.000],
+  ["M9", 72.280, 177.000],
+  ["M9", 72.280, 179.000],
+  ["M9", 72.280, 181.000],
+  ["M9", 72.280, 183.000],
+  ["M9", 72.280, 185.000],
+  ["M9", 66.680, 165.000],
+  ["M9", 66.680, 167.000],
+  ["M9", 66.680, 169.000],
+  ["M9", 66.680, 171.000],
+  ["M9", 66.680, 173.000],
+  ["M9", 66.680, 175.000],
+  ["M9", 66.680, 177.000],
+  ["M9", 66.680, 179.000],
+  ["M9", 66.680, 181.000],
+  ["M9", 66.680, 183.000],
+  ["M9", 66.680, 185.000],
+  ["M9", 133.880, 15.000],
+  ["M9", 133.880, 17.000],
+  ["M9", 133.880, 19.000],
+  ["M9", 133.880, 21.000],
+  ["M9", 133.880, 23.000],
+  ["M9", 133.880, 25.000],
+  ["M9", 133.880, 27.000],
+  ["M9", 133.880, 29.000],
+  ["M9", 133.880, 31.000],
+  ["M9", 133.880, 33.000],
+  ["M9", 133.880, 35.000],
+  ["M9", 128.280, 15.000],
+  ["M9", 128.280, 17.000],
+  ["M9", 128.280, 19.000],
+  ["M9", 128.280, 21.000],
+  ["M9", 128.280, 23.000],
+  ["M9", 128.280, 25.000],
+  ["M9", 128.280, 27.000],
+  ["M9", 128.280, 29.000],
+  ["M9", 128.280, 31.000],
+  ["M9", 128.280, 33.000],
+  ["M9", 128.280, 35.000],
+  ["M9", 122.680, 15.000],
+  ["M9", 122.680, 17.000],
+  ["M9", 122.680, 19.000],
+  ["M9", 122.680, 21.000],
+  ["M9", 122.680, 23.000],
+  ["M9", 122.680, 25.000],
+  ["M9", 122.680, 27.000],
+  ["M9", 122.680, 29.000],
+  ["M9", 122.680, 31.000],
+  ["M9", 122.680, 33.000],
+  ["M9", 122.680, 35.000],
+  ["M9", 117.080, 15.000],
+  ["M9", 117.080, 17.000],
+  ["M9", 117.080, 19.000],
+  ["M9", 117.080, 21.000],
+  ["M9", 117.080, 23.000],
+  ["M9", 117.080, 25.000],
+  ["M9", 117.080, 27.000],
+  ["M9", 117.080, 29.000],
+  ["M9", 117.080, 31.000],
+  ["M9", 117.080, 33.000],
+  ["M9", 117.080, 35.000],
+  ["M9", 133.880, 115.000],
+  ["M9", 133.880, 117.000],
+  ["M9", 133.880, 119.000],
+  ["M9", 133.880, 121.000],
+  ["M9", 133.880, 123.000],
+  ["M9", 133.880, 125.000],
+  ["M9", 133.880, 127.000],
+  ["M9", 133.880, 129.000],
+  ["M9", 133.880, 131.000],
+  ["M9", 133.880, 133.000],
+  ["M9", 133.880, 135.000],
+  ["M9", 128.280, 115.000],
+  ["M9", 128.280, 117.000],
+  ["M9", 128.280, 119.000],
+  ["M9", 128.280, 121.000],
+  ["M9", 128.280, 123.000],
+  ["M9", 128.280, 125.000],
+  ["M9", 128.280, 127.000],
+  ["M9", 128.280, 129.000],
+  ["M9", 128.280, 131.000],
+  ["M9", 128.280, 133.000],
+  ["M9", 128.280, 135.000],
+  ["M9", 122.680, 115.000],
+  ["M9", 122.680, 117.000],
+  ["M9", 122.680, 119.000],
+  ["M9", 122.680, 121.000],
+  ["M9", 122.680, 123.000],
+  ["M9", 122.680, 125.000],
+  ["M9", 122.680, 127.000],
+  ["M9", 122.680, 129.000],
+  ["M9", 122.680, 131.000],
+  ["M9", 122.680, 133.000],
+  ["M9", 122.680, 135.000],
+  ["M9", 117.080, 115.000],
+  ["M9", 117.080, 117.000],
+  ["M9", 117.080, 119.000],
+  ["M9", 117.080, 121.000],
+  ["M9", 117.080, 123.000],
+  ["M9", 117.080, 125.000],
+  ["M9", 117.080, 127.000],
+  ["M9", 117.080, 129.000],
+  ["M9", 117.080, 131.000],
+  ["M9", 117.080, 133.000],
+  ["M9", 117.080, 135.000],
+  ["M9", 133.880, 215.000],
+  ["M9", 133.880, 217.000],
+  ["M9", 133.880, 219.000],
+  ["M9", 133.880, 221.000],
+  ["M9", 133.880, 223.000],
+  ["M9", 133.880, 225.000],
+  ["M9", 133.880, 227.000],
+  ["M9", 133.880, 229.000],
+  ["M9", 133.880, 231.000],
+  ["M9", 133.880, 233.000],
+  ["M9", 133.880, 235.000],
+  ["M9", 128.280, 215.000],
+  ["M9", 128.280, 217.000],
+  ["M9", 128.280, 219.000],
+  ["M9", 128.280, 221.000],
+  ["M9", 128.280, 223.000],
+  ["M9", 128.280, 225.000],
+  ["M9", 128.280, 227.000],
+  ["M9", 128.280, 229.000],
+  ["M9", 128.280, 231.000],
+  ["M9", 128.280, 233.000],
+  ["M9", 128.280, 235.000],
+  ["M9", 122.680, 215.000],
+  ["M9", 122.680, 217.000],
+  ["M9", 122.680, 219.000],
+  ["M9", 122.680, 221.000],
+  ["M9", 122.680, 223.000],
+  ["M9", 122.680, 225.000],
+  ["M9", 122.680, 227.000],
+  ["M9", 122.680, 229.000],
+  ["M9", 122.680, 231.000],
+  ["M9", 122.680, 233.000],
+  ["M9", 122.680, 235.000],
+  ["M9", 117.080, 215.000],
+  ["M9", 117.080, 217.000],
+  ["M9", 117.080, 219.000],
+  ["M9", 117.080, 221.000],
+  ["M9", 117.080, 223.000],
+  ["M9", 117.080, 225.000],
+  ["M9", 117.080, 227.000],
+  ["M9", 117.080, 229.000],
+  ["M9", 117.080, 231.000],
+  ["M9", 117.080, 233.000],
+  ["M9", 117.080, 235.000],
+  ["M9", 184.280, 65.000],
+  ["M9", 184.280, 67.000],
+  ["M9", 184.280, 69.000],
+  ["M9", 184.280, 71.000],
+  ["M9", 184.280, 73.000],
+  ["M9", 184.280, 75.000],
+  ["M9", 184.280, 77.000],
+  ["M9", 184.280, 79.000],
+  ["M9", 184.280, 81.000],
+  ["M9", 184.280, 83.000],
+  ["M9", 184.280, 85.000],
+  ["M9", 178.680, 65.000],
+  ["M9", 178.680, 67.000],
+  ["M9", 178.680, 69.000],
+  ["M9", 178.680, 71.000],
+  ["M9", 178.680, 73.000],
+  ["M9", 178.680, 75.000],
+  ["M9", 178.680, 77.000],
+  ["M9", 178.680, 79.000],
+  ["M9", 178.680, 81.000],
+  ["M9", 178.680, 83.000],
+  ["M9", 178.680, 85.000],
+  ["M9", 173.080, 65.000],
+  ["M9", 173.080, 67.000],
+  ["M9", 173.080, 69.000],
+  ["M9", 173.080, 71.000],
+  ["M9", 173.080, 73.000],
+  ["M9", 173.080, 75.000],
+  ["M9", 173.080, 77.000],
+  ["M9", 173.080, 79.000],
+  ["M9", 173.080, 81.000],
+  ["M9", 173.080, 83.000],
+  ["M9", 173.080, 85.000],
+  ["M9", 167.480, 65.000],
+  ["M9", 167.480, 67.000],
+  ["M9", 167.480, 69.000],
+  ["M9", 167.480, 71.000],
+  ["M9", 167.480, 73.000],
+  ["M9", 167.480, 75.000],
+  ["M9", 167.480, 77.000],
+  ["M9", 167.480, 79.000],
+  ["M9", 167.480, 81.000],
+  ["M9", 167.480, 83.000],
+  ["M9", 167.480, 85.000],
+  ["M9", 184.280, 165.000],
+  ["M9", 184.280, 167.000],
+  ["M9", 184.280, 169.000],
+  ["M9", 184.280, 171.000],
+  ["M9", 184.280, 173.000],
+  ["M9", 184.280, 175.000],
+  ["M9", 184.280, 177.000],
+  ["M9", 184.280, 179.000],
+  ["M9", 184.280, 181.000],
+  ["M9", 184.280, 183.000],
+  ["M9", 184.280, 185.000],
+  ["M9", 178.680, 165.000],
+  ["M9", 178.680, 167.000],
+  ["M9", 178.680, 169.000],
+  ["M9", 178.680, 171.000],
+  ["M9", 178.680, 173.000],
+  ["M9", 178.680, 175.000],
+  ["M9", 178.680, 177.000],
+  ["M9", 178.680, 179.000],
+  ["M9", 178.680, 181.000],
+  ["M9", 178.680, 183.000],
+  ["M9", 178.680, 185.000],
+  ["M9", 173.080, 165.000],
+  ["M9", 173.080, 167.000],
+  ["M9", 173.080, 169.000],
+  ["M9", 173.080, 171.000],
+  ["M9", 173.080, 173.000],
+  ["M9", 173.080, 175.000],
+  ["M9", 173.080, 177.000],
+  ["M9", 173.080, 179.000],
+  ["M9", 173.080, 181.000],
+  ["M9", 173.080, 183.000],
+  ["M9", 173.080, 185.000],
+  ["M9", 167.480, 165.000],
+  ["M9", 167.480, 167.000],
+  ["M9", 167.480, 169.000],
+  ["M9", 167.480, 171.000],
+  ["M9", 167.480, 173.000],
+  ["M9", 167.480, 175.000],
+  ["M9", 167.480, 177.000],
+  ["M9", 167.480, 179.000],
+  ["M9", 167.480, 181.000],
+  ["M9", 167.480, 183.000],
+  ["M9", 167.480, 185.000],
+  ["M9", 234.680, 15.000],
+  ["M9", 234.680, 17.000],
+  ["M9", 234.680, 19.000],
+  ["M9", 234.680, 21.000],
+  ["M9", 234.680, 23.000],
+  ["M9", 234.680, 25.000],
+  ["M9", 234.680, 27.000],
+  ["M9", 234.680, 29.000],
+  ["M9", 234.680, 31.000],
+  ["M9", 234.680, 33.000],
+  ["M9", 234.680, 35.000],
+  ["M9", 229.080, 15.000],
+  ["M9", 229.080, 17.000],
+  ["M9", 229.080, 19.000],
+  ["M9", 229.080, 21.000],
+  ["M9", 229.080, 23.000],
+  ["M9", 229.080, 25.000],
+  ["M9", 229.080, 27.000],
+  ["M9", 229.080, 29.000],
+  ["M9", 229.080, 31.000],
+  ["M9", 229.080, 33.000],
+  ["M9", 229.080, 35.000],
+  ["M9", 223.480, 15.000],
+  ["M9", 223.480, 17.000],
+  ["M9", 223.480, 19.000],
+  ["M9", 223.480, 21.000],
+  ["M9", 223.480, 23.000],
+  ["M9", 223.480, 25.000],
+  ["M9", 223.480, 27.000],
+  ["M9", 223.480, 29.000],
+  ["M9", 223.480, 31.000],
+  ["M9", 223.480, 33.000],
+  ["M9", 223.480, 35.000],
+  ["M9", 217.880, 15.000],
+  ["M9", 217.880, 17.000],
+  ["M9", 217.880, 19.000],
+  ["M9", 217.880, 21.000],
+  ["M9", 217.880, 23.000],
+  ["M9", 217.880, 25.000],
+  ["M9", 217.880, 27.000],
+  ["M9", 217.880, 29.000],
+  ["M9", 217.880, 31.000],
+  ["M9", 217.880, 33.000],
+  ["M9", 217.880, 35.000],
+  ["M9", 234.680, 115.000],
+  ["M9", 234.680, 117.000],
+  ["M9", 234.680, 119.000],
+  ["M9", 234.680, 121.000],
+  ["M9", 234.680, 123.000],
+  ["M9", 234.680, 125.000],
+  ["M9", 234.680, 127.000],
+  ["M9", 234.680, 129.000],
+  ["M9", 234.680, 131.000],
+  ["M9", 234.680, 133.000],
+  ["M9", 234.680, 135.000],
+  ["M9", 229.080, 115.000],
+  ["M9", 229.080, 117.000],
+  ["M9", 229.080, 119.000],
+  ["M9", 229.080, 121.000],
+  ["M9", 229.080, 123.000],
+  ["M9", 229.080, 125.000],
+  ["M9", 229.080, 127.000],
+  ["M9", 229.080, 129.000],
+  ["M9", 229.080, 131.000],
+  ["M9", 229.080, 133.000],
+  ["M9", 229.080, 135.000],
+  ["M9", 223.480, 115.000],
+  ["M9", 223.480, 117.000],
+  ["M9", 223.480, 119.000],
+  ["M9", 223.480, 121.000],
+  ["M9", 223.480, 123.000],
+  ["M9", 223.480, 125.000],
+  ["M9", 223.480, 127.000],
+  ["M9", 223.480, 129.000],
+  ["M9", 223.480, 131.000],
+  ["M9", 223.480, 133.000],
+  ["M9", 223.480, 135.000],
+  ["M9", 217.880, 115.000],
+  ["M9", 217.880, 117.000],
+  ["M9", 217.880, 119.000],
+  ["M9", 217.880, 121.000],
+  ["M9", 217.880, 123.000],
+  ["M9", 217.880, 125.000],
+  ["M9", 217.880, 127.000],
+  ["M9", 217.880, 129.000],
+  ["M9", 217.880, 131.000],
+  ["M9", 217.880, 133.000],
+  ["M9", 217.880, 135.000],
+  ["M9", 234.680, 215.000],
+  ["M9", 234.680, 217.000],
+  ["M9", 234.680, 219.000],
+  ["M9", 234.680, 221.000],
+  ["M9", 234.680, 223.000],
+  ["M9", 234.680, 225.000],
+  ["M9", 234.680, 227.000],
+  ["M9", 234.680, 229.000],
+  ["M9", 234.680, 231.000],
+  ["M9", 234.680, 233.000],
+  ["M9", 234.680, 235.000],
+  ["M9", 229.080, 215.000],
+  ["M9", 229.080, 217.000],
+  ["M9", 229.080, 219.000],
+  ["M9", 229.080, 221.000],
+  ["M9", 229.080, 223.000],
+  ["M9", 229.080, 225.000],
+  ["M9", 229.080, 227.000],
+  ["M9", 229.080, 229.000],
+  ["M9", 229.080, 231.000],
+  ["M9", 229.080, 233.000],
+  ["M9", 229.080, 235.000],
+  ["M9", 223.480, 215.000],
+  ["M9", 223.480, 217.000],
+  ["M9", 223.480, 219.000],
+  ["M9", 223.480, 221.000],
+  ["M9", 223.480, 223.000],
+  ["M9", 223.480, 225.000],
+  ["M9", 223.480, 227.000],
+  ["M9", 223.480, 229.000],
+  ["M9", 223.480, 231.000],
+  ["M9", 223.480, 233.000],
+  ["M9", 223.480, 235.000],
+  ["M9", 217.880, 215.000],
+  ["M9", 217.880, 217.000],
+  ["M9", 217.880, 219.000],
+  ["M9", 217.880, 221.000],
+  ["M9", 217.880, 223.000],
+  ["M9", 217.880, 225.000],
+  ["M9", 217.880, 227.000],
+  ["M9", 217.880, 229.000],
+  ["M9", 217.880, 231.000],
+  ["M9", 217.880, 233.000],
+  ["M9", 217.880, 235.000],
 ]
 VSS = [
-  ["M9", 27.000, 65.000],
-  ["M9", 27.000, 67.000],
-  ["M9", 27.000, 69.000],
-  ["M9", 27.000, 71.000],
-  ["M9", 27.000, 73.000],
-  ["M9", 27.000, 75.000],
-  ["M9", 27.000, 77.000],
-  ["M9", 27.000, 79.000],
-  ["M9", 27.000, 81.000],
-  ["M9", 27.000, 83.000],
-  ["M9", 27.000, 85.000],
-  ["M9", 19.000, 65.000],
-  ["M9", 19.000, 67.000],
-  ["M9", 19.000, 69.000],
-  ["M9", 19.000, 71.000],
-  ["M9", 19.000, 73.000],
-  ["M9", 19.000, 75.000],
-  ["M9", 19.000, 77.000],
-  ["M9", 19.000, 79.000],
-  ["M9", 19.000, 81.000],
-  ["M9", 19.000, 83.000],
-  ["M9", 19.000, 85.000],
-  ["M9", 27.000, 165.000],
-  ["M9", 27.000, 167.000],
-  ["M9", 27.000, 169.000],
-  ["M9", 27.000, 171.000],
-  ["M9", 27.000, 173.000],
-  ["M9", 27.000, 175.000],
-  ["M9", 27.000, 177.000],
-  ["M9", 27.000, 179.000],
-  ["M9", 27.000, 181.000],
-  ["M9", 27.000, 183.000],
-  ["M9", 27.000, 185.000],
-  ["M9", 19.000, 165.000],
-  ["M9", 19.000, 167.000],
-  ["M9", 19.000, 169.000],
-  ["M9", 19.000, 171.000],
-  ["M9", 19.000, 173.000],
-  ["M9", 19.000, 175.000],
-  ["M9", 19.000, 177.000],
-  ["M9", 19.000, 179.000],
-  ["M9", 19.000, 181.000],
-  ["M9", 19.000, 183.000],
-  ["M9", 19.000, 185.000],
-  ["M9", 77.000, 15.000],
-  ["M9", 77.000, 17.000],
-  ["M9", 77.000, 19.000],
-  ["M9", 77.000, 21.000],
-  ["M9", 77.000, 23.000],
-  ["M9", 77.000, 25.000],
-  ["M9", 77.000, 27.000],
-  ["M9", 77.000, 29.000],
-  ["M9", 77.000, 31.000],
-  ["M9", 77.000, 33.000],
-  ["M9", 77.000, 35.000],
-  ["M9", 69.000, 15.000],
-  ["M9", 69.000, 17.000],
-  ["M9", 69.000, 19.000],
-  ["M9", 69.000, 21.000],
-  ["M9", 69.000, 23.000],
-  ["M9", 69.000, 25.000],
-  ["M9", 69.000, 27.000],
-  ["M9", 69.000, 29.000],
-  ["M9", 69.000, 31.000],
-  ["M9", 69.000, 33.000],
-  ["M9", 69.000, 35.000],
-  ["M9", 77.000, 115.000],
-  ["M9", 77.000, 117.000],
-  ["M9", 77.000, 119.000],
-  ["M9", 77.000, 121.000],
-  ["M9", 77.000, 123.000],
-  ["M9", 77.000, 125.000],
-  ["M9", 77.000, 127.000],
-  ["M9", 77.000, 129.000],
-  ["M9", 77.000, 131.000],
-  ["M9", 77.000, 133.000],
-  ["M9", 77.000, 135.000],
-  ["M9", 69.000, 115.000],
-  ["M9", 69.000, 117.000],
-  ["M9", 69.000, 119.000],
-  ["M9", 69.000, 121.000],
-  ["M9", 69.000, 123.000],
-  ["M9", 69.000, 125.000],
-  ["M9", 69.000, 127.000],
-  ["M9", 69.000, 129.000],
-  ["M9", 69.000, 131.000],
-  ["M9", 69.000, 133.000],
-  ["M9", 69.000, 135.000],
-  ["M9", 77.000, 215.000],
-  ["M9", 77.000, 217.000],
-  ["M9", 77.000, 219.000],
-  ["M9", 77.000, 221.000],
-  ["M9", 77.000, 223.000],
-  ["M9", 77.000, 225.000],
-  ["M9", 77.000, 227.000],
-  ["M9", 77.000, 229.000],
-  ["M9", 77.000, 231.000],
-  ["M9", 77.000, 233.000],
-  ["M9", 77.000, 235.000],
-  ["M9", 69.000, 215.000],
-  ["M9", 69.000, 217.000],
-  ["M9", 69.000, 219.000],
-  ["M9", 69.000, 221.000],
-  ["M9", 69.000, 223.000],
-  ["M9", 69.000, 225.000],
-  ["M9", 69.000, 227.000],
-  ["M9", 69.000, 229.000],
-  ["M9", 69.000, 231.000],
-  ["M9", 69.000, 233.000],
-  ["M9", 69.000, 235.000],
-  ["M9", 127.000, 65.000],
-  ["M9", 127.000, 67.000],
-  ["M9", 127.000, 69.000],
-  ["M9", 127.000, 71.000],
-  ["M9", 127.000, 73.000],
-  ["M9", 127.000, 75.000],
-  ["M9", 127.000, 77.000],
-  ["M9", 127.000, 79.000],
-  ["M9", 127.000, 81.000],
-  ["M9", 127.000, 83.000],
-  ["M9", 127.000, 85.000],
-  ["M9", 119.000, 65.000],
-  ["M9", 119.000, 67.000],
-  ["M9", 119.000, 69.000],
-  ["M9", 119.000, 71.000],
-  ["M9", 119.000, 73.000],
-  ["M9", 119.000, 75.000],
-  ["M9", 119.000, 77.000],
-  ["M9", 119.000, 79.000],
-  ["M9", 119.000, 81.000],
-  ["M9", 119.000, 83.000],
-  ["M9", 119.000, 85.000],
-  ["M9", 127.000, 165.000],
-  ["M9", 127.000, 167.000],
-  ["M9", 127.000, 169.000],
-  ["M9", 127.000, 171.000],
-  ["M9", 127.000, 173.000],
-  ["M9", 127.000, 175.000],
-  ["M9", 127.000, 177.000],
-  ["M9", 127.000, 179.000],
-  ["M9", 127.000, 181.000],
-  ["M9", 127.000, 183.000],
-  ["M9", 127.000, 185.000],
-  ["M9", 119.000, 165.000],
-  ["M9", 119.000, 167.000],
-  ["M9", 119.000, 169.000],
-  ["M9", 119.000, 171.000],
-  ["M9", 119.000, 173.000],
-  ["M9", 119.000, 175.000],
-  ["M9", 119.000, 177.000],
-  ["M9", 119.000, 179.000],
-  ["M9", 119.000, 181.000],
-  ["M9", 119.000, 183.000],
-  ["M9", 119.000, 185.000],
-  ["M9", 177.000, 15.000],
-  ["M9", 177.000, 17.000],
-  ["M9", 177.000, 19.000],
-  ["M9", 177.000, 21.000],
-  ["M9", 177.000, 23.000],
-  ["M9", 177.000, 25.000],
-  ["M9", 177.000, 27.000],
-  ["M9", 177.000, 29.000],
-  ["M9", 177.000, 31.000],
-  ["M9", 177.000, 33.000],
-  ["M9", 177.000, 35.000],
-  ["M9", 169.000, 15.000],
-  ["M9", 169.000, 17.000],
-  ["M9", 169.000, 19.000],
-  ["M9", 169.000, 21.000],
-  ["M9", 169.000, 23.000],
-  ["M9", 169.000, 25.000],
-  ["M9", 169.000, 27.000],
-  ["M9", 169.000, 29.000],
-  ["M9", 169.000, 31.000],
-  ["M9", 169.000, 33.000],
-  ["M9", 169.000, 35.000],
-  ["M9", 177.000, 115.000],
-  ["M9", 177.000, 117.000],
-  ["M9", 177.000, 119.000],
-  ["M9", 177.000, 121.000],
-  ["M9", 177.000, 123.000],
-  ["M9", 177.000, 125.000],
-  ["M9", 177.000, 127.000],
-  ["M9", 177.000, 129.000],
-  ["M9", 177.000, 131.000],
-  ["M9", 177.000, 133.000],
-  ["M9", 177.000, 135.000],
-  ["M9", 169.000, 115.000],
-  ["M9", 169.000, 117.000],
-  ["M9", 169.000, 119.000],
-  ["M9", 169.000, 121.000],
-  ["M9", 169.000, 123.000],
-  ["M9", 169.000, 125.000],
-  ["M9", 169.000, 127.000],
-  ["M9", 169.000, 129.000],
-  ["M9", 169.000, 131.000],
-  ["M9", 169.000, 133.000],
-  ["M9", 169.000, 135.000],
-  ["M9", 177.000, 215.000],
-  ["M9", 177.000, 217.000],
-  ["M9", 177.000, 219.000],
-  ["M9", 177.000, 221.000],
-  ["M9", 177.000, 223.000],
-  ["M9", 177.000, 225.000],
-  ["M9", 177.000, 227.000],
-  ["M9", 177.000, 229.000],
-  ["M9", 177.000, 231.000],
-  ["M9", 177.000, 233.000],
-  ["M9", 177.000, 235.000],
-  ["M9", 169.000, 215.000],
-  ["M9", 169.000, 217.000],
-  ["M9", 169.000, 219.000],
-  ["M9", 169.000, 221.000],
-  ["M9", 169.000, 223.000],
-  ["M9", 169.000, 225.000],
-  ["M9", 169.000, 227.000],
-  ["M9", 169.000, 229.000],
-  ["M9", 169.000, 231.000],
-  ["M9", 169.000, 233.000],
-  ["M9", 169.000, 235.000],
-  ["M9", 227.000, 65.000],
-  ["M9", 227.000, 67.000],
-  ["M9", 227.000, 69.000],
-  ["M9", 227.000, 71.000],
-  ["M9", 227.000, 73.000],
-  ["M9", 227.000, 75.000],
-  ["M9", 227.000, 77.000],
-  ["M9", 227.000, 79.000],
-  ["M9", 227.000, 81.000],
-  ["M9", 227.000, 83.000],
-  ["M9", 227.000, 85.000],
-  ["M9", 219.000, 65.000],
-  ["M9", 219.000, 67.000],
-  ["M9", 219.000, 69.000],
-  ["M9", 219.000, 71.000],
-  ["M9", 219.000, 73.000],
-  ["M9", 219.000, 75.000],
-  ["M9", 219.000, 77.000],
-  ["M9", 219.000, 79.000],
-  ["M9", 219.000, 81.000],
-  ["M9", 219.000, 83.000],
-  ["M9", 219.000, 85.000],
-  ["M9", 227.000, 165.000],
-  ["M9", 227.000, 167.000],
-  ["M9", 227.000, 169.000],
-  ["M9", 227.000, 171.000],
-  ["M9", 227.000, 173.000],
-  ["M9", 227.000, 175.000],
-  ["M9", 227.000, 177.000],
-  ["M9", 227.000, 179.000],
-  ["M9", 227.000, 181.000],
-  ["M9", 227.000, 183.000],
-  ["M9", 227.000, 185.000],
-  ["M9", 219.000, 165.000],
-  ["M9", 219.000, 167.000],
-  ["M9", 219.000, 169.000],
-  ["M9", 219.000, 171.000],
-  ["M9", 219.000, 173.000],
-  ["M9", 219.000, 175.000],
-  ["M9", 219.000, 177.000],
-  ["M9", 219.000, 179.000],
-  ["M9", 219.000, 181.000],
-  ["M9", 219.000, 183.000],
-  ["M9", 219.000, 185.000],
+  ["M9", 30.280, 65.000],
+  ["M9", 30.280, 67.000],
+  ["M9", 30.280, 69.000],
+  ["M9", 30.280, 71.000],
+  ["M9", 30.280, 73.000],
+  ["M9", 30.280, 75.000],
+  ["M9", 30.280, 77.000],
+  ["M9", 30.280, 79.000],
+  ["M9", 30.280, 81.000],
+  ["M9", 30.280, 83.000],
+  ["M9", 30.280, 85.000],
+  ["M9", 24.680, 65.000],
+  ["M9", 24.680, 67.000],
+  ["M9", 24.680, 69.000],
+  ["M9", 24.680, 71.000],
+  ["M9", 24.680, 73.000],
+  ["M9", 24.680, 75.000],
+  ["M9", 24.680, 77.000],
+  ["M9", 24.680, 79.000],
+  ["M9", 24.680, 81.000],
+  ["M9", 24.680, 83.000],
+  ["M9", 24.680, 85.000],
+  ["M9", 19.080, 65.000],
+  ["M9", 19.080, 67.000],
+  ["M9", 19.080, 69.000],
+  ["M9", 19.080, 71.000],
+  ["M9", 19.080, 73.000],
+  ["M9", 19.080, 75.000],
+  ["M9", 19.080, 77.000],
+  ["M9", 19.080, 79.000],
+  ["M9", 19.080, 81.000],
+  ["M9", 19.080, 83.000],
+  ["M9", 19.080, 85.000],
+  ["M9", 30.280, 165.000],
+  ["M9", 30.280, 167.000],
+  ["M9", 30.280, 169.000],
+  ["M9", 30.280, 171.000],
+  ["M9", 30.280, 173.000],
+  ["M9", 30.280, 175.000],
+  ["M9", 30.280, 177.000],
+  ["M9", 30.280, 179.000],
+  ["M9", 30.280, 181.000],
+  ["M9", 30.280, 183.000],
+  ["M9", 30.280, 185.000],
+  ["M9", 24.680, 165.000],
+  ["M9", 24.680, 167.000],
+  ["M9", 24.680, 169.000],
+  ["M9", 24.680, 171.000],
+  ["M9", 24.680, 173.000],
+  ["M9", 24.680, 175.000],
+  ["M9", 24.680, 177.000],
+  ["M9", 24.680, 179.000],
+  ["M9", 24.680, 181.000],
+  ["M9", 24.680, 183.000],
+  ["M9", 24.680, 185.000],
+  ["M9", 19.080, 165.000],
+  ["M9", 19.080, 167.000],
+  ["M9", 19.080, 169.000],
+  ["M9", 19.080, 171.000],
+  ["M9", 19.080, 173.000],
+  ["M9", 19.080, 175.000],
+  ["M9", 19.080, 177.000],
+  ["M9", 19.080, 179.000],
+  ["M9", 19.080, 181.000],
+  ["M9", 19.080, 183.000],
+  ["M9", 19.080, 185.000],
+  ["M9", 80.680, 15.000],
+  ["M9", 80.680, 17.000],
+  ["M9", 80.680, 19.000],
+  ["M9", 80.680, 21.000],
+  ["M9", 80.680, 23.000],
+  ["M9", 80.680, 25.000],
+  ["M9", 80.680, 27.000],
+  ["M9", 80.680, 29.000],
+  ["M9", 80.680, 31.000],
+  ["M9", 80.680, 33.000],
+  ["M9", 80.680, 35.000],
+  ["M9", 75.080, 15.000],
+  ["M9", 75.080, 17.000],
+  ["M9", 75.080, 19.000],
+  ["M9", 75.080, 21.000],
+  ["M9", 75.080, 23.000],
+  ["M9", 75.080, 25.000],
+  ["M9", 75.080, 27.000],
+  ["M9", 75.080, 29.000],
+  ["M9", 75.080, 31.000],
+  ["M9", 75.080, 33.000],
+  ["M9", 75.080, 35.000],
+  ["M9", 69.480, 15.000],
+  ["M9", 69.480, 17.000],
+  ["M9", 69.480, 19.000],
+  ["M9", 69.480, 21.000],
+  ["M9", 69.480, 23.000],
+  ["M9", 69.480, 25.000],
+  ["M9", 69.480, 27.000],
+  ["M9", 69.480, 29.000],
+  ["M9", 69.480, 31.000],
+  ["M9", 69.480, 33.000],
+  ["M9", 69.480, 35.000],
+  ["M9", 80.680, 115.000],
+  ["M9", 80.680, 117.000],
+  ["M9", 80.680, 119.000],
+  ["M9", 80.680, 121.000],
+  ["M9", 80.680, 123.000],
+  ["M9", 80.680, 125.000],
+  ["M9", 80.680, 127.000],
+  ["M9", 80.680, 129.000],
+  ["M9", 80.680, 131.000],
+  ["M9", 80.680, 133.000],
+  ["M9", 80.680, 135.000],
+  ["M9", 75.080, 115.000],
+  ["M9", 75.080, 117.000],
+  ["M9", 75.080, 119.000],
+  ["M9", 75.080, 121.000],
+  ["M9", 75.080, 123.000],
+  ["M9", 75.080, 125.000],
+  ["M9", 75.080, 127.000],
+  ["M9", 75.080, 129.000],
+  ["M9", 75.080, 131.000],
+  ["M9", 75.080, 133.000],
+  ["M9", 75.080, 135.000],
+  ["M9", 69.480, 115.000],
+  ["M9", 69.480, 117.000],
+  ["M9", 69.480, 119.000],
+  ["M9", 69.480, 121.000],
+  ["M9", 69.480, 123.000],
+  ["M9", 69.480, 125.000],
+  ["M9", 69.480, 127.000],
+  ["M9", 69.480, 129.000],
+  ["M9", 69.480, 131.000],
+  ["M9", 69.480, 133.000],
+  ["M9", 69.480, 135.000],
+  ["M9", 80.680, 215.000],
+  ["M9", 80.680, 217.000],
+  ["M9", 80.680, 219.000],
+  ["M9", 80.680, 221.000],
+  ["M9", 80.680, 223.000],
+  ["M9", 80.680, 225.000],
+  ["M9", 80.680, 227.000],
+  ["M9", 80.680, 229.000],
+  ["M9", 80.680, 231.000],
+  ["M9", 80.680, 233.000],
+  ["M9", 80.680, 235.000],
+  ["M9", 75.080, 215.000],
+  ["M9", 75.080, 217.000],
+  ["M9", 75.080, 219.000],
+  ["M9", 75.080, 221.000],
+  ["M9", 75.080, 223.000],
+  ["M9", 75.080, 225.000],
+  ["M9", 75.080, 227.000],
+  ["M9", 75.080, 229.000],
+  ["M9", 75.080, 231.000],
+  ["M9", 75.080, 233.000],
+  ["M9", 75.080, 235.000],
+  ["M9", 69.480, 215.000],
+  ["M9", 69.480, 217.000],
+  ["M9", 69.480, 219.000],
+  ["M9", 69.480, 221.000],
+  ["M9", 69.480, 223.000],
+  ["M9", 69.480, 225.000],
+  ["M9", 69.480, 227.000],
+  ["M9", 69.480, 229.000],
+  ["M9", 69.480, 231.000],
+  ["M9", 69.480, 233.000],
+  ["M9", 69.480, 235.000],
+  ["M9", 131.080, 65.000],
+  ["M9", 131.080, 67.000],
+  ["M9", 131.080, 69.000],
+  ["M9", 131.080, 71.000],
+  ["M9", 131.080, 73.000],
+  ["M9", 131.080, 75.000],
+  ["M9", 131.080, 77.000],
+  ["M9", 131.080, 79.000],
+  ["M9", 131.080, 81.000],
+  ["M9", 131.080, 83.000],
+  ["M9", 131.080, 85.000],
+  ["M9", 125.480, 65.000],
+  ["M9", 125.480, 67.000],
+  ["M9", 125.480, 69.000],
+  ["M9", 125.480, 71.000],
+  ["M9", 125.480, 73.000],
+  ["M9", 125.480, 75.000],
+  ["M9", 125.480, 77.000],
+  ["M9", 125.480, 79.000],
+  ["M9", 125.480, 81.000],
+  ["M9", 125.480, 83.000],
+  ["M9", 125.480, 85.000],
+  ["M9", 119.880, 65.000],
+  ["M9", 119.880, 67.000],
+  ["M9", 119.880, 69.000],
+  ["M9", 119.880, 71.000],
+  ["M9", 119.880, 73.000],
+  ["M9", 119.880, 75.000],
+  ["M9", 119.880, 77.000],
+  ["M9", 119.880, 79.000],
+  ["M9", 119.880, 81.000],
+  ["M9", 119.880, 83.000],
+  ["M9", 119.880, 85.000],
+  ["M9", 131.080, 165.000],
+  ["M9", 131.080, 167.000],
+  ["M9", 131.080, 169.000],
+  ["M9", 131.080, 171.000],
+  ["M9", 131.080, 173.000],
+  ["M9", 131.080, 175.000],
+  ["M9", 131.080, 177.000],
+  ["M9", 131.080, 179.000],
+  ["M9", 131.080, 181.000],
+  ["M9", 131.080, 183.000],
+  ["M9", 131.080, 185.000],
+  ["M9", 125.480, 165.000],
+  ["M9", 125.480, 167.000],
+  ["M9", 125.480, 169.000],
+  ["M9", 125.480, 171.000],
+  ["M9", 125.480, 173.000],
+  ["M9", 125.480, 175.000],
+  ["M9", 125.480, 177.000],
+  ["M9", 125.480, 179.000],
+  ["M9", 125.480, 181.000],
+  ["M9", 125.480, 183.000],
+  ["M9", 125.480, 185.000],
+  ["M9", 119.880, 165.000],
+  ["M9", 119.880, 167.000],
+  ["M9", 119.880, 169.000],
+  ["M9", 119.880, 171.000],
+  ["M9", 119.880, 173.000],
+  ["M9", 119.880, 175.000],
+  ["M9", 119.880, 177.000],
+  ["M9", 119.880, 179.000],
+  ["M9", 119.880, 181.000],
+  ["M9", 119.880, 183.000],
+  ["M9", 119.880, 185.000],
+  ["M9", 181.480, 15.000],
+  ["M9", 181.480, 17.000],
+  ["M9", 181.480, 19.000],
+  ["M9", 181.480, 21.000],
+  ["M9", 181.480, 23.000],
+  ["M9", 181.480, 25.000],
+  ["M9", 181.480, 27.000],
+  ["M9", 181.480, 29.000],
+  ["M9", 181.480, 31.000],
+  ["M9", 181.480, 33.000],
+  ["M9", 181.480, 35.000],
+  ["M9", 175.880, 15.000],
+  ["M9", 175.880, 17.000],
+  ["M9", 175.880, 19.000],
+  ["M9", 175.880, 21.000],
+  ["M9", 175.880, 23.000],
+  ["M9", 175.880, 25.000],
+  ["M9", 175.880, 27.000],
+  ["M9", 175.880, 29.000],
+  ["M9", 175.880, 31.000],
+  ["M9", 175.880, 33.000],
+  ["M9", 175.880, 35.000],
+  ["M9", 170.280, 15.000],
+  ["M9", 170.280, 17.000],
+  ["M9", 170.280, 19.000],
+  ["M9", 170.280, 21.000],
+  ["M9", 170.280, 23.000],
+  ["M9", 170.280, 25.000],
+  ["M9", 170.280, 27.000],
+  ["M9", 170.280, 29.000],
+  ["M9", 170.280, 31.000],
+  ["M9", 170.280, 33.000],
+  ["M9", 170.280, 35.000],
+  ["M9", 181.480, 115.000],
+  ["M9", 181.480, 117.000],
+  ["M9", 181.480, 119.000],
+  ["M9", 181.480, 121.000],
+  ["M9", 181.480, 123.000],
+  ["M9", 181.480, 125.000],
+  ["M9", 181.480, 127.000],
+  ["M9", 181.480, 129.000],
+  ["M9", 181.480, 131.000],
+  ["M9", 181.480, 133.000],
+  ["M9", 181.480, 135.000],
+  ["M9", 175.880, 115.000],
+  ["M9", 175.880, 117.000],
+  ["M9", 175.880, 119.000],
+  ["M9", 175.880, 121.000],
+  ["M9", 175.880, 123.000],
+  ["M9", 175.880, 125.000],
+  ["M9", 175.880, 127.000],
+  ["M9", 175.880, 129.000],
+  ["M9", 175.880, 131.000],
+  ["M9", 175.880, 133.000],
+  ["M9", 175.880, 135.000],
+  ["M9", 170.280, 115.000],
+  ["M9", 170.280, 117.000],
+  ["M9", 170.280, 119.000],
+  ["M9", 170.280, 121.000],
+  ["M9", 170.280, 123.000],
+  ["M9", 170.280, 125.000],
+  ["M9", 170.280, 127.000],
+  ["M9", 170.280, 129.000],
+  ["M9", 170.280, 131.000],
+  ["M9", 170.280, 133.000],
+  ["M9", 170.280, 135.000],
+  ["M9", 181.480, 215.000],
+  ["M9", 181.480, 217.000],
+  ["M9", 181.480, 219.000],
+  ["M9", 181.480, 221.000],
+  ["M9", 181.480, 223.000],
+  ["M9", 181.480, 225.000],
+  ["M9", 181.480, 227.000],
+  ["M9", 181.480, 229.000],
+  ["M9", 181.480, 231.000],
+  ["M9", 181.480, 233.000],
+  ["M9", 181.480, 235.000],
+  ["M9", 175.880, 215.000],
+  ["M9", 175.880, 217.000],
+  ["M9", 175.880, 219.000],
+  ["M9", 175.880, 221.000],
+  ["M9", 175.880, 223.000],
+  ["M9", 175.880, 225.000],
+  ["M9", 175.880, 227.000],
+  ["M9", 175.880, 229.000],
+  ["M9", 175.880, 231.000],
+  ["M9", 175.880, 233.000],
+  ["M9", 175.880, 235.000],
+  ["M9", 170.280, 215.000],
+  ["M9", 170.280, 217.000],
+  ["M9", 170.280, 219.000],
+  ["M9", 170.280, 221.000],
+  ["M9", 170.280, 223.000],
+  ["M9", 170.280, 225.000],
+  ["M9", 170.280, 227.000],
+  ["M9", 170.280, 229.000],
+  ["M9", 170.280, 231.000],
+  ["M9", 170.280, 233.000],
+  ["M9", 170.280, 235.000],
+  ["M9", 231.880, 65.000],
+  ["M9", 231.880, 67.000],
+  ["M9", 231.880, 69.000],
+  ["M9", 231.880, 71.000],
+  ["M9", 231.880, 73.000],
+  ["M9", 231.880, 75.000],
+  ["M9", 231.880, 77.000],
+  ["M9", 231.880, 79.000],
+  ["M9", 231.880, 81.000],
+  ["M9", 231.880, 83.000],
+  ["M9", 231.880, 85.000],
+  ["M9", 226.280, 65.000],
+  ["M9", 226.280, 67.000],
+  ["M9", 226.280, 69.000],
+  ["M9", 226.280, 71.000],
+  ["M9", 226.280, 73.000],
+  ["M9", 226.280, 75.000],
+  ["M9", 226.280, 77.000],
+  ["M9", 226.280, 79.000],
+  ["M9", 226.280, 81.000],
+  ["M9", 226.280, 83.000],
+  ["M9", 226.280, 85.000],
+  ["M9", 220.680, 65.000],
+  ["M9", 220.680, 67.000],
+  ["M9", 220.680, 69.000],
+  ["M9", 220.680, 71.000],
+  ["M9", 220.680, 73.000],
+  ["M9", 220.680, 75.000],
+  ["M9", 220.680, 77.000],
+  ["M9", 220.680, 79.000],
+  ["M9", 220.680, 81.000],
+  ["M9", 220.680, 83.000],
+  ["M9", 220.680, 85.000],
+  ["M9", 215.080, 65.000],
+  ["M9", 215.080, 67.000],
+  ["M9", 215.080, 69.000],
+  ["M9", 215.080, 71.000],
+  ["M9", 215.080, 73.000],
+  ["M9", 215.080, 75.000],
+  ["M9", 215.080, 77.000],
+  ["M9", 215.080, 79.000],
+  ["M9", 215.080, 81.000],
+  ["M9", 215.080, 83.000],
+  ["M9", 215.080, 85.000],
+  ["M9", 231.880, 165.000],
+  ["M9", 231.880, 167.000],
+  ["M9", 231.880, 169.000],
+  ["M9", 231.880, 171.000],
+  ["M9", 231.880, 173.000],
+  ["M9", 231.880, 175.000],
+  ["M9", 231.880, 177.000],
+  ["M9", 231.880, 179.000],
+  ["M9", 231.880, 181.000],
+  ["M9", 231.880, 183.000],
+  ["M9", 231.880, 185.000],
+  ["M9", 226.280, 165.000],
+  ["M9", 226.280, 167.000],
+  ["M9", 226.280, 169.000],
+  ["M9", 226.280, 171.000],
+  ["M9", 226.280, 173.000],
+  ["M9", 226.280, 175.000],
+  ["M9", 226.280, 177.000],
+  ["M9", 226.280, 179.000],
+  ["M9", 226.280, 181.000],
+  ["M9", 226.280, 183.000],
+  ["M9", 226.280, 185.000],
+  ["M9", 220.680, 165.000],
+  ["M9", 220.680, 167.000],
+  ["M9", 220.680, 169.000],
+  ["M9", 220.680, 171.000],
+  ["M9", 220.680, 173.000],
+  ["M9", 220.680, 175.000],
+  ["M9", 220.680, 177.000],
+  ["M9", 220.680, 179.000],
+  ["M9", 220.680, 181.000],
+  ["M9", 220.680, 183.000],
+  ["M9", 220.680, 185.000],
+  ["M9", 215.080, 165.000],
+  ["M9", 215.080, 167.000],
+  ["M9", 215.080, 169.000],
+  ["M9", 215.080, 171.000],
+  ["M9", 215.080, 173.000],
+  ["M9", 215.080, 175.000],
+  ["M9", 215.080, 177.000],
+  ["M9", 215.080, 179.000],
+  ["M9", 215.080, 181.000],
+  ["M9", 215.080, 183.000],
+  ["M9", 215.080, 185.000],
 ]

@@ -4,21 +4,16 @@
 
 # Bumps sit on a square grid from BUMP_OFFSET at the die's south-west
 # corner, VDD and VSS alternating in a checkerboard. M9 (vertical) and M8
-# (horizontal) run in groups of four straps, two of each rail, under every
-# bump column and row, so that each bump has straps of its own rail under
-# it. M7 straps cross the whole die and land on the partitions' M6 supply
-# pins, and on the M6 straps of the top's own cells.
+# (horizontal) form a full mesh of both rails, so that every bump square
+# holds straps of its own rail. M7 straps cross the whole die and land on
+# the partitions' M6 supply pins, and on the M6 straps of the top's own
+# cells.
 
 set block   [ord::get_db_block]
-set core    [$block getCoreArea]
 set die     [$block getDieArea]
-set core_x  [ord::dbu_to_microns [$core xMin]]
-set core_y  [ord::dbu_to_microns [$core yMin]]
 
 set bump_pitch   $::env(BUMP_PITCH)
 set bump_offset  $::env(BUMP_OFFSET)
-set bump_strap   1.600
-set bump_space   2.400
 
 # ------------------------------------------------------------ supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -34,16 +29,18 @@ add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 1.080
-add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 3.776 -pitch 8.640 -offset 2.160
 
-# two pairs of straps centred on each bump column and row
-set group [expr {$bump_strap + $bump_space}]
-foreach first [list [expr {-1.5 * $group}] [expr {0.5 * $group}]] {
-  add_pdn_stripe -grid top -layer M9 -width $bump_strap -spacing $bump_space -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $first - $core_x}]
-  add_pdn_stripe -grid top -layer M8 -width $bump_strap -spacing $bump_space -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $first - $core_y}]
-}
+# The partitions draw their current through the M6 pins under these
+# straps, and M7 is the top's only signal layer over them. A pair every
+# 45 tracks still leaves the router about half of M7.
+add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.896 -pitch 2.880 -offset 2.160
+
+# M8 and M9 carry power only. Groups under the bump rows and columns
+# alone fed the partitions over 25 um of 1.6 um strap from the nearest
+# bump, which took most of a 6.5% drop (run r11), so both layers are a
+# full mesh.
+add_pdn_stripe  -grid top -layer M8 -width 1.600 -spacing 1.200 -pitch 5.600 -offset 1.200
+add_pdn_stripe  -grid top -layer M9 -width 1.600 -spacing 1.200 -pitch 5.600 -offset 1.200
 
 # Vias above M6 stand further apart than pdngen puts them, by the spacing
 # of the kit's rules for V6 to V8.
