@@ -12,25 +12,25 @@ wires are estimated from placement; r06 gives sign-off's figures on the
 routed partition. Overflow is that of global routing and DRC the router's
 violations.
 
-==== =========== =========== ================== ======== ======== ========= ======== ======= ============== ===============================
-Run  Commit      Level       Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Cell area um2  Decided
-==== =========== =========== ================== ======== ======== ========= ======== ======= ============== ===============================
-r01  024adae     cdeq_stream synthesis          n/a      n/a      n/a       not run  not run 3,023 to 4,386 ``EQ_TAPS`` = 8
-r02  fd33bde     cdeq_stream detailed placement +4.8     0        -10.8     not run  not run 3,421          flow accepted at 6 taps
-r03a d4d814a     cdeq_stream detailed placement -45.8    -90.4    -11.1     not run  not run 4,957          pre-add level moved
-r03b d4d814a     cdeq_stream detailed placement -70.9    n/a      n/a       not run  not run n/a            synthesis margin added
-r03c 36c86b4     cdeq_stream detailed placement +20.0    0        -11.0     not run  not run 4,976          trial partition
-r04  36c86b4     rishi_cdeq  detailed placement +7.9     0        +15.6     not run  not run 1,671          die and SRAM placement
-r05  36c86b4     both        sign-off function  n/a      n/a      n/a       n/a      n/a     n/a            benches and mutants
-r06a 1617c6a     cdeq_stream GDS                +33.2    0        +6.2      0        0       5,083          hold repaired after the tree
-r06b 1617c6a     cdeq_stream GDS                +31.4    0        +8.7      0        0       5,133          hold repaired on global routes
-r07  0be15b8     both        detailed placement -7.8     -7.8     -34.1     not run  not run n/a            every mode; capture bound fixed
-r08  cba7e8f     rishi_cdeq  global route       -7.0     -45      +8.1      55       not run n/a            hold buffers 24.5%, overflow
-r10  cba7e8f     cdeq_stream sign-off           +31.4    0        +8.7      0        0       5,133          SIGNOFF PASS
-r09  43e4966     rishi_cdeq  GDS                +30.0    0        +1.5      0        0       1,626          hold cells 4.1%, no overflow
-r11  328dbc5     rishi_cdeq  sign-off           -463     n/a      -3.5      0        0       1,700          24 passed, 6 failed
-r12  this commit rishi_cdeq  GDS, part sign-off +74.6    0        -1.3      0        0       n/a            grid mesh; VSS IR 2.10%
-==== =========== =========== ================== ======== ======== ========= ======== ======= ============== ===============================
+==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
+Run  Commit  Level       Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC     Cell area um2  Decided
+==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
+r01  024adae cdeq_stream synthesis          n/a      n/a      n/a       not run  not run 3,023 to 4,386 ``EQ_TAPS`` = 8
+r02  fd33bde cdeq_stream detailed placement +4.8     0        -10.8     not run  not run 3,421          flow accepted at 6 taps
+r03a d4d814a cdeq_stream detailed placement -45.8    -90.4    -11.1     not run  not run 4,957          pre-add level moved
+r03b d4d814a cdeq_stream detailed placement -70.9    n/a      n/a       not run  not run n/a            synthesis margin added
+r03c 36c86b4 cdeq_stream detailed placement +20.0    0        -11.0     not run  not run 4,976          trial partition
+r04  36c86b4 rishi_cdeq  detailed placement +7.9     0        +15.6     not run  not run 1,671          die and SRAM placement
+r05  36c86b4 both        sign-off function  n/a      n/a      n/a       n/a      n/a     n/a            benches and mutants
+r06a 1617c6a cdeq_stream GDS                +33.2    0        +6.2      0        0       5,083          hold repaired after the tree
+r06b 1617c6a cdeq_stream GDS                +31.4    0        +8.7      0        0       5,133          hold repaired on global routes
+r07  0be15b8 both        detailed placement -7.8     -7.8     -34.1     not run  not run n/a            every mode; capture bound fixed
+r08  cba7e8f rishi_cdeq  global route       -7.0     -45      +8.1      55       not run n/a            hold buffers 24.5%, overflow
+r10  cba7e8f cdeq_stream sign-off           +31.4    0        +8.7      0        0       5,133          SIGNOFF PASS
+r09  43e4966 rishi_cdeq  GDS                +30.0    0        +1.5      0        0       1,626          hold cells 4.1%, no overflow
+r11  328dbc5 rishi_cdeq  sign-off           -463     n/a      -3.5      0        0       1,700          24 passed, 6 failed
+r12  96ad4de rishi_cdeq  GDS, part sign-off +74.6    0        -1.3      0        0       n/a            grid mesh; VSS IR 2.10%
+==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
 r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
