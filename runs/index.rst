@@ -30,10 +30,12 @@ r10  cba7e8f cdeq_stream sign-off           +31.4    0        +8.7      0       
 r09  43e4966 rishi_cdeq  GDS                +30.0    0        +1.5      0        0       1,626          hold cells 4.1%, no overflow
 r11  328dbc5 rishi_cdeq  sign-off           -463     n/a      -3.5      0        0       1,700          24 passed, 6 failed
 r12  96ad4de rishi_cdeq  GDS, part sign-off +74.6    0        -1.3      0        0       n/a            grid mesh; VSS IR 2.10%
+r13  fd9e3e1 rishi_cdeq  sign-off           +74.6    0        -1.3      0        0       1,675          24 passed; 4 open, 1 failed
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
 r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
 r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst,
-r10_stream_signoff.rst, r11_top_signoff.rst and r12_top_grid.rst. Runs r07, r08 and r11
+r10_stream_signoff.rst, r11_top_signoff.rst, r12_top_grid.rst and
+r13_top_signoff.rst. Runs r07, r08, r11 and r13
 give the worst figure over all modes; their records list each mode.
