@@ -224,41 +224,64 @@ $(eval $(call clocked_stage,5_3_fill,$(FILL_TCL),$(RESULTS_DIR)/5_2_detail_route
   FILL_CELLS,1))
 $(eval $(call clocked_stage,6_1_final,$(FINAL_TCL),$(RESULTS_DIR)/5_3_fill.odb,,1))
 
+# ------------------------------------------------------------ ECO
+# A level that names ECO_TCL gets one more stage on the routed database,
+# timed on wires extracted in a session of their own, and hands on its
+# result in place of 6_1_final.
+ifneq ($(ECO_TCL),)
+FINAL_STAGE     = 6_2_eco
+ECO_SPEF        = $(RESULTS_DIR)/6_1_final.extracted.spef
+ROUTE_STEPS    += 6_2_eco
+export ECO_SPEF
+
+$(ECO_SPEF): $(call stamps,$(RESULTS_DIR)/6_1_final.odb $(FLOW_DIR)/common/extract.tcl)
+	@echo "extract 6_1_final"
+	@STAGE_INPUT=$(RESULTS_DIR)/6_1_final.odb SPEF_OUTPUT=$@ \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/extract.tcl \
+	  > $(LOG_DIR)/6_1_extract.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_extract.log; exit 1; }
+
+$(eval $(call clocked_stage,6_2_eco,$(ECO_TCL),$(RESULTS_DIR)/6_1_final.odb,\
+  ECO_HOLD_MARGIN FILL_CELLS $(ECO_SETTINGS),1))
+$(RESULTS_DIR)/6_2_eco.odb: $(call stamps,$(ECO_SPEF))
+else
+FINAL_STAGE     = 6_1_final
+endif
+
 .PHONY: cts route
 cts: $(RESULTS_DIR)/4_2_post_cts.odb
 route: $(BUILD_DIR)/final/$(DESIGN_NAME).def
 
 # routed design under the names that sign-off reads
-$(BUILD_DIR)/final/$(DESIGN_NAME).def: $(RESULTS_DIR)/6_1_final.odb
+$(BUILD_DIR)/final/$(DESIGN_NAME).def: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_1_final.def $@
-	cp $(RESULTS_DIR)/6_1_final.v $(@D)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/$(FINAL_STAGE).def $@
+	cp $(RESULTS_DIR)/$(FINAL_STAGE).v $(@D)/$(DESIGN_NAME).v
 
 # ------------------------------------------------------------ routed reports
 # Timing on extracted wires at both corners, written from the final
 # database in a session that saves nothing, since extraction drops the
 # router's patches.
-ROUTE_REPORT    = $(REPORTS_DIR)/6_1_final.rpt
-ROUTE_IMAGE     = $(REPORTS_DIR)/6_1_final.png
+ROUTE_REPORT    = $(REPORTS_DIR)/$(FINAL_STAGE).rpt
+ROUTE_IMAGE     = $(REPORTS_DIR)/$(FINAL_STAGE).png
 
-$(ROUTE_REPORT): $(call stamps,$(RESULTS_DIR)/6_1_final.odb $(SDC_SOURCES) $(CLOCKED_COMMON) \
+$(ROUTE_REPORT): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).odb $(SDC_SOURCES) $(CLOCKED_COMMON) \
                   $(FLOW_DIR)/common/report_route.tcl)
 	@mkdir -p $(REPORTS_DIR)
-	STAGE=6_1_final STAGE_INPUT=$(RESULTS_DIR)/6_1_final.odb CLOCK_TREE_BUILT=1 \
+	STAGE=$(FINAL_STAGE) STAGE_INPUT=$(RESULTS_DIR)/$(FINAL_STAGE).odb CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  $(FLOW_DIR)/common/report_route.tcl > $(LOG_DIR)/6_1_report.log 2>&1 \
-	  || { tail -30 $(LOG_DIR)/6_1_report.log; exit 1; }
+	  $(FLOW_DIR)/common/report_route.tcl > $(LOG_DIR)/$(FINAL_STAGE)_report.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/$(FINAL_STAGE)_report.log; exit 1; }
 	@cat $(wildcard $(foreach s,$(CTS_STEPS) $(ROUTE_STEPS),$(LOG_DIR)/$(s).time)) \
 	  > $(REPORTS_DIR)/route_times.txt
 	@cat $@ $(REPORTS_DIR)/route_times.txt
 
-$(ROUTE_IMAGE): $(call stamps,$(RESULTS_DIR)/6_1_final.def $(FLOW_DIR)/common/picture.tcl)
+$(ROUTE_IMAGE): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/common/picture.tcl)
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $@
-	STAGE_INPUT=$(RESULTS_DIR)/6_1_final.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	STAGE_INPUT=$(RESULTS_DIR)/$(FINAL_STAGE).def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
-	  > $(LOG_DIR)/6_1_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_picture.log; exit 1; }
-	@test -s $@ || { echo "no picture written"; tail -5 $(LOG_DIR)/6_1_picture.log; exit 1; }
+	  > $(LOG_DIR)/$(FINAL_STAGE)_picture.log 2>&1 || { tail -20 $(LOG_DIR)/$(FINAL_STAGE)_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; tail -5 $(LOG_DIR)/$(FINAL_STAGE)_picture.log; exit 1; }
 
 .PHONY: route-report
 route-report: $(ROUTE_REPORT) $(ROUTE_IMAGE) $(BUILD_DIR)/final/$(DESIGN_NAME).def
@@ -270,11 +293,11 @@ GDS_FILE        = $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 
 $(eval $(call settings_stamp,gds,TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY))
 
-$(GDS_FILE): $(call stamps,$(RESULTS_DIR)/6_1_final.def $(FLOW_DIR)/common/gds.py $(KLAYOUT_TECH_FILE) \
+$(GDS_FILE): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/common/gds.py $(KLAYOUT_TECH_FILE) \
                $(GDS_FILES)) $(STAMP_DIR)/gds.vars
 	@mkdir -p $(@D) $(LOG_DIR)
 	/usr/bin/time -f "gds %e s %M kB" -o $(LOG_DIR)/gds.time \
-	  $(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(RESULTS_DIR)/6_1_final.def \
+	  $(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(RESULTS_DIR)/$(FINAL_STAGE).def \
 	  --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(GDS_FILES) --allow-empty $(GDS_ALLOW_EMPTY) --output $@ \
 	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
@@ -291,7 +314,7 @@ gds: $(BUILD_DIR)/final/$(DESIGN_NAME).def $(GDS_FILE)
 # into every arc. Clocks are propagated and wires extracted. The typical
 # view serves sign-off's power and drop at the level above.
 VIEW_DIR        = $(BUILD_DIR)/views
-VIEW_STAGE      = 6_1_final
+VIEW_STAGE      = $(FINAL_STAGE)
 VIEW_CORNERS    = ss ff tt
 VIEW_SDC        = $(VIEW_DIR)/sdc/$(notdir $(SDC_FILE))
 VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/routed_view.tcl
@@ -308,8 +331,10 @@ $(VIEW_SDC): $(call stamps,$(SDC_SOURCES))
 	@if grep -rn set_driving_cell $(VIEW_DIR)/sdc; then \
 	  echo "set_driving_cell left in the view SDC"; rm -f $@; exit 1; fi
 
+$(eval $(call settings_stamp,abstract,SUPPLY_FEED_LAYER))
+
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS)) \
-                                $(STAMP_DIR)/$(VIEW_STAGE).vars
+                                $(STAMP_DIR)/$(VIEW_STAGE).vars $(STAMP_DIR)/abstract.vars
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "view $(notdir $@)"
 	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) \
