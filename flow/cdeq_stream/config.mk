@@ -85,6 +85,10 @@ export TAPCELL_DISTANCE       = 25
 # ------------------------------------------------------------ power grid
 export PDN_TCL                = flow/common/pdn.tcl
 
+# The abstract cuts each supply pin into one segment per strap of this
+# layer, where the current enters the pin straps from below.
+export SUPPLY_FEED_LAYER      = M5
+
 # ------------------------------------------------------------ scan
 export SCAN_CHAINS            = 16
 export SCAN_ENABLE            = scan_en

@@ -26,6 +26,57 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# ------------------------------------------------------------ supply pin segments
+# The level above takes a block's current at the middle of each pin
+# shape. One shape per strap put all of a strap's current at the block's
+# middle, 114 um from its ends, and the top's drop at the nearest via of
+# each rail (2.10% VSS in run r13). Each supply pin is therefore written
+# as abutting segments, one around each M5 strap of its net, where the
+# current enters the M6 strap from below. The metal is unchanged.
+proc strap_centres {net layer} {
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  lsort -integer -unique $centres
+}
+
+set segments 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set centres [strap_centres [$bterm getNet] $::env(SUPPLY_FEED_LAYER)]
+  foreach bpin [$bterm getBPins] {
+    set shapes [lmap box [$bpin getBoxes] {
+      list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus $status
+    foreach shape $shapes {
+      lassign $shape layer x_min y_min x_max y_max
+      set cuts {}
+      foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+        set cut [expr {($left + $right) / 2}]
+        if {$cut > $x_min && $cut < $x_max} {
+          lappend cuts $cut
+        }
+      }
+      foreach start [concat $x_min $cuts] end [concat $cuts $x_max] {
+        odb::dbBox_create $bpin $layer $start $y_min $end $y_max
+        incr segments
+      }
+    }
+  }
+}
+puts "abstract: supply pins written as $segments segments"
+
 # ------------------------------------------------------------ views
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 write_verilog -remove_cells {TAPCELL*} $::env(VIEW_DIR)/$name.v
