@@ -159,7 +159,10 @@ export SCAN_EXCLUDE           =
 export FLOP_CELL              = DFFHQN
 export SCAN_CELL              = SDFH
 export SYNC_FIRST_STAGE       = \.stage\[0\]
-export SCAN_STITCH_SETTINGS   = PARTITION_CELL SYNC_FIRST_STAGE
+# The clock that times the scan outputs in the functional and capture
+# modes; every top chain ends on one of its registers.
+export SCAN_PORT_CLOCK        = clk_sample
+export SCAN_STITCH_SETTINGS   = PARTITION_CELL SYNC_FIRST_STAGE SCAN_PORT_CLOCK
 
 # ------------------------------------------------------------ placement
 export RESIZE_TCL             = flow/rishi_cdeq/resize.tcl
@@ -190,10 +193,18 @@ export CTS_BUF_DISTANCE       = 60
 export CONTROLLER_SPACING     = 1.62
 export CONTROLLER_ROOT_CELLS  = ICG* ICGx6p67DC_ASAP7_75t_L \
                                 OR2* OR2x6_ASAP7_75t_L
+# A port register further than this (ps) ahead of its clock's mean
+# arrival at the slow corner gets clock buffers of its own. Sign-off allows
+# 5% of the period, 45 ps at clk_sample. The static test controls have no
+# port budget.
+export PORT_REGISTER_WINDOW   = 20
+export TEST_MODE_PORT         = test_mode
+export STATIC_TEST_PORTS      = test_mode scan_en
 export CTS_SETTINGS           = LIBRARY_SRAM PARTITION_CELL PARTITION_CLOCK CLOCK_PORTS \
                                 CLOCK_MERGE_CELLS CLOCK_MERGE_OUTPUT CTS_BUF_OUTPUT \
                                 CTS_ROOT_CELL CTS_BUF_DISTANCE CONTROLLER_SPACING \
-                                CONTROLLER_ROOT_CELLS
+                                CONTROLLER_ROOT_CELLS PORT_REGISTER_WINDOW \
+                                TEST_MODE_PORT STATIC_TEST_PORTS
 
 # ------------------------------------------------------------ modes
 # The test modes are timed and repaired beside func from the clock tree
@@ -232,6 +243,15 @@ export ROUTING_ADJUSTMENT     = 0.20
 export ROUTE_HOLD_MARGIN      = 10
 export ROUTE_SETUP_LIMIT      = -20
 export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
+
+# ------------------------------------------------------------ ECO
+# Hold on the routed top is padded where it misses ECO_HOLD_MARGIN (ps) on
+# the flow's extracted wires. Sign-off read the fast corner 4.7 ps worse
+# than the flow on the layout of run r13 (-1.3 against +3.4 ps in func),
+# so the margin is 8 ps.
+export ECO_TCL                = flow/rishi_cdeq/eco.tcl
+export ECO_HOLD_MARGIN        = 8
+export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 
 # ------------------------------------------------------------ fill
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -414,6 +414,61 @@ foreach partition $partitions {
     [$partition getName] $count $target [llength $pins]]
 }
 
+# ------------------------------------------------------------ port registers
+# Sign-off holds every register on a port path within 5% of the period
+# of its clock's mean arrival. The scan_phase register sits on the
+# test_clk branch beside the port, 63 ps ahead of the test_clk registers
+# in the channels (run r13). A port register more than PORT_REGISTER_WINDOW
+# ahead of its clock's mean is delayed behind clock buffers of its own.
+proc is_top_register {pin} {
+  expr {[get_property [get_cells -of_objects $pin] ref_name] ni [list $::env(PARTITION_CELL) $::env(LIBRARY_SRAM)]}
+}
+
+# The functional constraints hold test_mode low, which cuts the scan_phase
+# path, so the port registers are found with it high, as in shift and
+# capture. The static test controls have no port budget.
+set_case_analysis 1 [get_ports $::env(TEST_MODE_PORT)]
+set budget_inputs [lmap port [all_inputs -no_clocks] {
+  if {[get_name $port] in $::env(STATIC_TEST_PORTS)} {continue} else {set port}}]
+set port_cells [lsort -unique [concat \
+  [get_fanout -from $budget_inputs -endpoints_only -only_cells] \
+  [get_fanin  -to   [all_outputs]  -startpoints_only -only_cells]]]
+set port_names [lmap cell $port_cells {get_full_name $cell}]
+set_case_analysis 0 [get_ports $::env(TEST_MODE_PORT)]
+
+foreach clock [all_clocks] {
+  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+    if {[is_top_register $pin]} {set pin} else {continue}}]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set mean [mean_arrival $pins ss]
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell ni $port_names || [arrival $pin ss] > $mean - $::env(PORT_REGISTER_WINDOW)} {
+      continue
+    }
+    set inst     [$block findInst $cell]
+    set location [centroid [list [$inst findITerm [get_property $pin lib_pin_name]]]]
+    set before   [arrival $pin ss]
+    set latency  $before
+    set step     0.0
+    set count    0
+    while {$latency + $step / 2 < $mean} {
+      set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins $pin -location $location \
+        -buffer_name clkbuf_port_register -net_name clknet_port_register]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set later   [arrival $pin ss]
+      set step    [expr {$later - $latency}]
+      set latency $later
+      incr count
+    }
+    puts [format "cts: %s port register %s delayed by %d buffers from %.1f to %.1f ps, mean %.1f ps" \
+      [get_name $clock] $cell $count $before $latency $mean]
+  }
+}
+
 # ------------------------------------------------------------ legalize
 detailed_placement
 check_placement -verbose

@@ -7,9 +7,11 @@
 # each runs north through the western half of its group and back south
 # through the eastern half, so both ends lie near the south edge. A chain
 # never ends on a synchronizer's first stage, whose output would then
-# reach a port: such a flop gives the last place to the chain's latest
-# other member. The scan outputs were tied low in the netlist; their
-# constant drivers are removed.
+# reach a port, nor on a register of another clock than the one that
+# times the scan outputs in the functional and capture modes (a fabric
+# register there reached scan_out[66] and [67] across domains in run r13).
+# The chain's latest member that meets both takes the last place. The scan
+# outputs were tied low in the netlist; their constant drivers are removed.
 
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -75,6 +77,12 @@ if {$chains == 0 || $count < $chains} {
   error "$count scan flops for $chains chains"
 }
 
+# ------------------------------------------------------------ chain ends
+set port_clock_registers [dict create]
+foreach cell [all_registers -clock [get_clocks $::env(SCAN_PORT_CLOCK)] -cells] {
+  dict set port_clock_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
 # ------------------------------------------------------------ stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set first  0
@@ -89,14 +97,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set south   [lsort -integer -index 1 -decreasing [lrange $members $half end]]
   set order   [lmap member [concat $north $south] {lindex $member 2}]
 
-  # last place to the latest flop that is no synchronizer's first stage
+  # last place to the latest flop of the port clock that is no
+  # synchronizer's first stage
   for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
-    if {![regexp $::env(SYNC_FIRST_STAGE) [[lindex $order $last] getName]]} {
+    # the database escapes the brackets of bus bits in its names
+    set name [[lindex $order $last] getName]
+    set bare [string map {\\ {}} $name]
+    if {![regexp $::env(SYNC_FIRST_STAGE) $bare] && [dict exists $port_clock_registers $name]} {
       break
     }
   }
   if {$last < 0} {
-    error "chain $chain holds only synchronizer first stages"
+    error "chain $chain holds no register of $::env(SCAN_PORT_CLOCK) that may end it"
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
