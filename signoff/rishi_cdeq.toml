@@ -149,13 +149,6 @@ from   = ["u_bridge.result_rdata", "u_bridge.result_error"]
 reason = "bridge result, loaded with the acknowledge and taken by the fabric side only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["scan_en"]
-to     = ["u_shift_clock.sample_scan_stage", "u_shift_clock.fabric_scan_stage"]
-modes  = ["capture"]
-reason = "each capture pulse generator synchronizes scan_en once on its own functional clock"
-
-[[crossing]]
 scheme = "static"
 from   = ["scan_en"]
 modes  = ["capture"]
