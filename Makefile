@@ -81,6 +81,14 @@ scan-sim:
 flat-timing:
 	python3 tests/flat_timing.py --build build/flat_timing --jobs 4
 
+# ------------------------------------------------------------ cell and floorplan targets
+# SLVT share, hold-buffer area, utilization, channels and pin sides of the
+# routed levels
+.PHONY: targets
+
+targets:
+	python3 tests/targets.py
+
 
 # ------------------------------------------------------------ sign-off
 # Both levels from a clean checkout to GDS, the partition's views, the
