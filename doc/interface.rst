@@ -84,8 +84,8 @@ Port                    Dir   Width   Function
 ``tap_busy``            out   1       combiner busy, from load to swap
 ``tap_pending``         out   1       shadow set complete, waiting for a frame start
 ``scan_en``             in    1       scan enable
-``scan_in``             in    12      scan chain inputs
-``scan_out``            out   12      scan chain outputs, low until chains are inserted
+``scan_in``             in    16      scan chain inputs
+``scan_out``            out   16      scan chain outputs, low until chains are inserted
 ======================= ===== ======= ==============================================
 
 The timing of ``tap_load``, ``tap_busy``, ``tap_pending``, the swap and

@@ -37,9 +37,9 @@ step stream-cases  python3 tests/gen_stream_cases.py --check
 step block-cases   block_cases
 
 # ------------------------------------------------------------ function
-step stream-function signoff run signoff/cdeq_stream.toml --only lock,design,bench,mutants \
+step stream-function signoff run signoff/cdeq_stream.toml --only lock,design,bench,coverage,mutants \
                      --out $out/stream-function -j 8
-step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,bench,mutants \
+step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,bench,coverage,mutants \
                      --out $out/top-function -j 8
 
 # ------------------------------------------------------------ layout
