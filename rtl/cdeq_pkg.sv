@@ -1,5 +1,5 @@
 // ============================================================================
-// cdeq_pkg.sv : shared sizes of the equalizer
+// cdeq_pkg.sv : shared sizes and word layouts of the equalizer
 // ============================================================================
 
 package cdeq_pkg;
@@ -35,6 +35,84 @@ package cdeq_pkg;
 
   function automatic int phase_position(int part, int group, int phase);
     return part * PHASE_PART + group * 3 * DIN_BITS + phase * phase_bits(group);
+  endfunction
+
+  // ------------------------------------------------------------ 3x3 level
+  // Subfilter f = 6g + c adds phases first_phase to last_phase of group g
+  // (a even samples, b odd, s both), and its tap m adds raw taps
+  // 6m + 2j + k over those phases j and the members k of group g.
+  function automatic int first_phase(int f);
+    case (f % 6)
+      1, 4:    return 1;
+      2:       return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int last_phase(int f);
+    case (f % 6)
+      0:       return 0;
+      1, 3:    return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int first_member(int f);
+    return (f / 6 == 1) ? 1 : 0;
+  endfunction
+
+  function automatic int last_member(int f);
+    return (f / 6 == 0) ? 0 : 1;
+  endfunction
+
+  // ------------------------------------------------------------ subfilter words
+  // Sums grow to exact widths. Raw taps from EQ_TAPS on are zero and build
+  // nothing, so an empty coefficient has no width. Data and coefficients
+  // are packed I below Q, from subfilter 0 up, tap 0 first.
+  function automatic int sum_bits(int bits, int terms);
+    int width;
+    width = bits;
+    while ((1 << (width - bits)) < terms)
+      width++;
+    return width;
+  endfunction
+
+  function automatic int data_bits(int f);
+    int terms;
+    terms = (last_phase(f) - first_phase(f) + 1) * (last_member(f) - first_member(f) + 1);
+    return sum_bits(DIN_BITS, terms);
+  endfunction
+
+  function automatic int data_position(int f);
+    int position;
+    position = 0;
+    for (int k = 0; k < f; k++)
+      position += 2 * data_bits(k);
+    return position;
+  endfunction
+
+  function automatic int coef_terms(int f, int m);
+    int terms;
+    terms = 0;
+    for (int j = first_phase(f); j <= last_phase(f); j++) begin
+      for (int k = first_member(f); k <= last_member(f); k++) begin
+        if (6 * m + 2 * j + k < EQ_TAPS)
+          terms++;
+      end
+    end
+    return terms;
+  endfunction
+
+  function automatic int coef_bits(int f, int m);
+    return (coef_terms(f, m) > 0) ? sum_bits(TAP_BITS, coef_terms(f, m)) : 0;
+  endfunction
+
+  function automatic int coef_position(int f, int m);
+    int position;
+    position = 0;
+    for (int k = 0; k < f * SUB_TAPS + m; k++)
+      position += 2 * coef_bits(k / SUB_TAPS, k % SUB_TAPS);
+    return position;
   endfunction
 
   // ------------------------------------------------------------ latency

@@ -17,56 +17,6 @@ module cdeq_preadd
   output logic [data_position(SUBFILTERS)-1:0]  preadd_data
 );
 
-  // ------------------------------------------------------------ subfilter layout
-  // Subfilter f = 6g + c adds phases first_phase to last_phase of group g
-  // (a even samples, b odd, s both). I and Q sit at exact widths, packed
-  // from subfilter 0 up.
-  function automatic int first_phase(int f);
-    case (f % 6)
-      1, 4:    return 1;
-      2:       return 2;
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic int last_phase(int f);
-    case (f % 6)
-      0:       return 0;
-      1, 3:    return 1;
-      default: return 2;
-    endcase
-  endfunction
-
-  function automatic int first_member(int f);
-    return (f / 6 == 1) ? 1 : 0;
-  endfunction
-
-  function automatic int last_member(int f);
-    return (f / 6 == 0) ? 0 : 1;
-  endfunction
-
-  function automatic int sum_bits(int bits, int terms);
-    int width;
-    width = bits;
-    while ((1 << (width - bits)) < terms)
-      width++;
-    return width;
-  endfunction
-
-  function automatic int data_bits(int f);
-    int terms;
-    terms = (last_phase(f) - first_phase(f) + 1) * (last_member(f) - first_member(f) + 1);
-    return sum_bits(DIN_BITS, terms);
-  endfunction
-
-  function automatic int data_position(int f);
-    int position;
-    position = 0;
-    for (int k = 0; k < f; k++)
-      position += 2 * data_bits(k);
-    return position;
-  endfunction
-
   // ------------------------------------------------------------ valid and frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin

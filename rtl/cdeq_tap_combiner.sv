@@ -26,67 +26,6 @@ module cdeq_tap_combiner
 );
 
   // ------------------------------------------------------------ coefficient layout
-  // Tap m of subfilter f = 6g + c adds raw taps 6m + 2j + k for phases j
-  // from first_phase to last_phase and members k of group g (a even, b odd,
-  // s both). Raw taps from EQ_TAPS on are zero and build nothing, so an
-  // empty coefficient has no width. Each I and Q is packed at its exact
-  // width, subfilter by subfilter, tap 0 first.
-  function automatic int first_phase(int f);
-    case (f % 6)
-      1, 4:    return 1;
-      2:       return 2;
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic int last_phase(int f);
-    case (f % 6)
-      0:       return 0;
-      1, 3:    return 1;
-      default: return 2;
-    endcase
-  endfunction
-
-  function automatic int first_member(int f);
-    return (f / 6 == 1) ? 1 : 0;
-  endfunction
-
-  function automatic int last_member(int f);
-    return (f / 6 == 0) ? 0 : 1;
-  endfunction
-
-  function automatic int coef_terms(int f, int m);
-    int terms;
-    terms = 0;
-    for (int j = first_phase(f); j <= last_phase(f); j++) begin
-      for (int k = first_member(f); k <= last_member(f); k++) begin
-        if (6 * m + 2 * j + k < EQ_TAPS)
-          terms++;
-      end
-    end
-    return terms;
-  endfunction
-
-  function automatic int sum_bits(int bits, int terms);
-    int width;
-    width = bits;
-    while ((1 << (width - bits)) < terms)
-      width++;
-    return width;
-  endfunction
-
-  function automatic int coef_bits(int f, int m);
-    return (coef_terms(f, m) > 0) ? sum_bits(TAP_BITS, coef_terms(f, m)) : 0;
-  endfunction
-
-  function automatic int coef_position(int f, int m);
-    int position;
-    position = 0;
-    for (int k = 0; k < f * SUB_TAPS + m; k++)
-      position += 2 * coef_bits(k / SUB_TAPS, k % SUB_TAPS);
-    return position;
-  endfunction
-
   localparam int COEF_WIDTH = coef_position(SUBFILTERS, 0);
   localparam int WORD_TAPS  = BANK_BITS / (2 * TAP_BITS);
   localparam int HIGH_BITS  = (EQ_TAPS - WORD_TAPS) * 2 * TAP_BITS;
