@@ -17,10 +17,18 @@ CELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/a
 SRAM_MODELS = [ROOT / "tb/models/fakeram7_128x64.sv", ROOT / "tb/models/fakeram_256x128.sv"]
 TESTBENCH = ROOT / "tests/scan_shift_tb.sv"
 
-STREAMS = 4
-STREAM_CHAINS = 16
 SEEDS = (11, 29)
 MISMATCH_LINES = 8
+
+# Launch and capture edge of each capture clock, counted from the first
+# edge after scan_en falls (Rishi-CDEQ chromatic dispersion equalizer,
+# sections 8.4 and 13.3). The partition testbench gives its two pulses
+# itself.
+CAPTURE_EDGES = {
+    "clk":        (0, 1),
+    "clk_sample": (12, 13),
+    "clk_fabric": (12, 13),
+}
 
 # Cells without pins, dropped from the simulated copy
 EMPTY_CELL = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*\s+\S+\s*\(\);\s*$")
@@ -28,61 +36,150 @@ EMPTY_CELL = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*\s+\S+\s*\(\);\
 # The kit's cell models exist in RVT only; the other Vt have the same function.
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)\b")
 
-# Flops whose output is delayed in the copy, with their pins
-FLOP_CELL = re.compile(r"\b((SDFH|DFFASRHQN|DFFHQN)x\d)_ASAP7_75t_(L|R|SL)\b")
-FLOP_PINS = {
-    "SDFH":      ["D", "SE", "SI", "CLK"],
-    "DFFASRHQN": ["D", "RESETN", "SETN", "CLK"],
-    "DFFHQN":    ["D", "CLK"],
+# ============================================================================
+# Sequential cell models
+# ============================================================================
+
+# The sequential cells get zero-delay models of their Liberty function. The
+# kit's models needed a clock-to-output delay on every flop against races
+# behind clock gates, and the timing that this takes kept the top from
+# building within 25 minutes. With registers updated by nonblocking
+# assignment and the gate's latch in the clock cone, the simulator settles
+# every gated clock before any register of that time step changes. The
+# scan flop model also inverts a toggle on every pulse, which the capture
+# check reads.
+SEQUENTIAL_CELL = re.compile(r"\b((SDFH|DFFASRHQN|DFFHQN|ICG)x\w+?)_ASAP7_75t_(L|R|SL)\b")
+
+CELL_MODEL = {
+    "SDFH": """\
+module model_{cell} (QN, D, SE, SI, CLK);
+  output reg QN;
+  input      D, SE, SI, CLK;
+  reg        toggle;
+
+  always @(posedge CLK) begin
+    QN     <= SE ? !SI : !D;
+    toggle <= !toggle;
+  end
+endmodule
+""",
+    "DFFHQN": """\
+module model_{cell} (QN, D, CLK);
+  output reg QN;
+  input      D, CLK;
+
+  always @(posedge CLK)
+    QN <= !D;
+endmodule
+""",
+    # SETN clears the state and wins over RESETN, which presets it
+    "DFFASRHQN": """\
+module model_{cell} (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input      D, RESETN, SETN, CLK;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!SETN)
+      QN <= 1'b0;
+    else if (!RESETN)
+      QN <= 1'b1;
+    else
+      QN <= !D;
+  end
+endmodule
+""",
+    "ICG": """\
+module model_{cell} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+  reg    enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
+""",
 }
 
-# The cell models have no delay, and a flop behind a clock gate is clocked
-# a delta later than one on the ungated tree, so it would take the new
-# value of an ungated neighbour on the chain. Every flop output therefore
-# gets a clock-to-output delay of 10 ps.
-CLOCK_TO_OUTPUT = 0.010
-
 
 # ============================================================================
-# Chains
+# Chain description
 # ============================================================================
+
+class Cell:
+    def __init__(self, name, load, unload, clock, design):
+        instance, _, flop = name.rpartition("/")
+        self.name = name
+        self.path = f"dut.{instance}." if instance else "dut."
+        self.flop = flop
+        self.root = (instance or design, clock)
+        self.load = load
+        self.unload = unload
+        self.clock = clock
+
+    def reference(self, signal):
+        return f"{self.path}\\{self.flop} .{signal}"
+
 
 class Chain:
-    def __init__(self, port, flops, group, prefix):
-        self.port = port
-        self.flops = flops
-        self.group = group
-        self.prefix = prefix
+    def __init__(self, index):
+        self.index = index
+        self.group = None
+        self.length = None
+        self.inverted = None
+        self.cells = []
 
 
-def read_chains(report):
+def read_description(path):
     chains = []
-    port = None
-    for line in report.read_text().splitlines():
-        header = re.fullmatch(r"chain (\d+) length (\d+)", line)
-        if header:
-            port = int(header.group(1))
-            chains.append((port, int(header.group(2)), []))
-        elif line.startswith("  ") and port is not None:
-            chains[-1][2].append(line.strip().replace("\\", ""))
-        elif line.strip():
-            sys.exit(f"scan_sim: unparsed line in {report}: {line}")
-    for port, length, flops in chains:
-        if len(flops) != length:
-            sys.exit(f"scan_sim: chain {port} lists {len(flops)} flops, header says {length}")
-    return [(port, flops) for port, length, flops in chains]
-
-
-def level_chains(level, build):
-    stream = read_chains(build / "cdeq_stream/reports/scan_chains.txt")
-    if level == "cdeq_stream":
-        return [Chain(port, flops, 0, "dut.") for port, flops in stream]
-    chains = []
-    for k in range(STREAMS):
-        for port, flops in stream:
-            chains.append(Chain(STREAM_CHAINS * k + port, flops, k, f"dut.u_stream{k}."))
-    for port, flops in read_chains(build / "rishi_cdeq/reports/scan_chains.txt"):
-        chains.append(Chain(port, flops, 0, "dut."))
+    chain = None
+    design = None
+    in_cells = False
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if chain is None:
+            if words[0] == "chain" and len(words) == 2 and design:
+                chain = Chain(int(words[1]))
+                in_cells = False
+            elif words[0] == "design":
+                design = words[1]
+            elif words[0] not in ("chains", "scan_enable", "flops", "lengths"):
+                sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
+            continue
+        if words == ["end"]:
+            if chain.length != len(chain.cells) or chain.group is None:
+                sys.exit(f"scan_sim: chain {chain.index} in {path} lists {len(chain.cells)} "
+                         f"cells, length {chain.length}, or no shift clock")
+            if any(cell.load ^ cell.unload != chain.inverted for cell in chain.cells):
+                sys.exit(f"scan_sim: chain {chain.index} in {path}: polarities disagree with its inversion")
+            chains.append(chain)
+            chain = None
+        elif in_cells and len(words) == 5 and words[1] in ("+", "-") and words[2] in ("+", "-"):
+            chain.cells.append(Cell(words[4], words[1] == "-", words[2] == "-", words[3], design))
+        elif words[0] == "shift_clock":
+            phase = re.fullmatch(r"clk(_shift(\d))?", words[1])
+            if not phase or words[2] != "rising":
+                sys.exit(f"scan_sim: chain {chain.index} shifts on {' '.join(words[1:])}")
+            chain.group = int(phase.group(2) or 0)
+        elif words[0] == "length":
+            chain.length = int(words[1])
+        elif words[0] == "cells":
+            in_cells = True
+        elif words[0] == "inverted" and words[1] in ("yes", "no"):
+            chain.inverted = words[1] == "yes"
+        elif words[0] in ("scan_in", "scan_out") and words[1] == f"{words[0]}[{chain.index}]":
+            continue
+        else:
+            sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
+    if chain is not None or not chains:
+        sys.exit(f"scan_sim: {path} ends inside a chain or holds none")
+    if [chain.index for chain in chains] != list(range(len(chains))):
+        sys.exit(f"scan_sim: chains in {path} are not numbered 0 to {len(chains) - 1}")
     return chains
 
 
@@ -90,37 +187,43 @@ def level_chains(level, build):
 # Simulation inputs
 # ============================================================================
 
-def copy_netlist(source, target, flops):
+def copy_netlist(source, target, cells):
     with open(source) as netlist, open(target, "w") as copy:
         for line in netlist:
             if EMPTY_CELL.match(line):
                 continue
-            for match in FLOP_CELL.finditer(line):
-                flops.add((match.group(1), match.group(2)))
-            line = FLOP_CELL.sub(r"delayed_\1", line)
+            for match in SEQUENTIAL_CELL.finditer(line):
+                cells.add((match.group(1), match.group(2)))
+            line = SEQUENTIAL_CELL.sub(r"model_\1", line)
             copy.write(VT_SUFFIX.sub("_ASAP7_75t_R", line))
 
 
-def write_flops(flops, target):
-    text = ["`timescale 1ns/1ps"]
-    for cell, family in sorted(flops):
-        inputs = FLOP_PINS[family]
-        connections = ", ".join(f".{pin}({pin})" for pin in inputs)
-        text += [f"module delayed_{cell} (QN, {', '.join(inputs)});",
-                 f"  output QN;",
-                 f"  input  {', '.join(inputs)};",
-                 f"  wire   settled;",
-                 f"  {cell}_ASAP7_75t_R u_cell (.QN(settled), {connections});",
-                 f"  assign #{CLOCK_TO_OUTPUT} QN = settled;",
-                 f"endmodule"]
-    target.write_text("\n".join(text) + "\n")
+def write_models(cells, target):
+    text = ["`timescale 1ps/1ps", ""]
+    for cell, family in sorted(cells):
+        text.append(CELL_MODEL[family].format(cell=cell))
+    target.write_text("\n".join(text))
+
+
+def write_groups(chains, width, groups, target):
+    masks = [sum(1 << chain.index for chain in chains if chain.group == group) for group in range(groups)]
+    values = ", ".join(f"{width}'h{mask:x}" for mask in masks)
+    target.write_text(f"localparam logic [WIDTH-1:0] GROUP_MASK [GROUPS] = '{{{values}}};\n")
 
 
 def write_probes(chains, target):
-    lines = ["task automatic probe_chains(input int stage);"]
+    def concatenation(chain, signal):
+        return "{" + ", ".join(cell.reference(signal) for cell in chain.cells) + "}"
+
+    lines = ["task automatic probe_toggles();"]
     for chain in chains:
-        terms = ", ".join(f"{chain.prefix}\\{name} .QN" for name in chain.flops)
-        lines.append(f'  $fdisplay(strobes, "probe %0d {chain.port} %b", stage, {{{terms}}});')
+        lines.append(f'  $fdisplay(strobes, "toggles %0d {chain.index} %b", $time, {concatenation(chain, "toggle")});')
+    lines += ["endtask", "", "task automatic probe_chains(input int stage);"]
+    for chain in chains:
+        lines.append(f'  $fdisplay(strobes, "state %0d {chain.index} %b", stage, {concatenation(chain, "QN")});')
+    lines += ["  probe_toggles();", "endtask", "", "task automatic probe_enables();"]
+    for chain in chains:
+        lines.append(f'  $fdisplay(strobes, "enables {chain.index} %b", {concatenation(chain, "SE")});')
     lines.append("endtask")
     target.write_text("\n".join(lines) + "\n")
 
@@ -130,121 +233,200 @@ def write_vectors(rows, width, target):
     target.write_text("".join(f"{row:0{digits}x}\n" for row in rows))
 
 
+def read_record(path, pulses, groups):
+    record = {"strobes": {}, "state": {}, "toggles": {}, "enables": {}, "edges": {},
+              "fall": None, "snapshot": None}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        try:
+            kind = fields[0]
+            if kind == "strobe":
+                record["strobes"][(int(fields[1]), int(fields[2]), int(fields[3]))] = int(fields[4], 16)
+            elif kind == "state":
+                record["state"][(int(fields[1]), int(fields[2]))] = [int(bit) for bit in fields[3]]
+            elif kind == "toggles":
+                record["toggles"].setdefault(int(fields[2]), []).append((int(fields[1]), int(fields[3], 2)))
+            elif kind == "enables":
+                record["enables"][int(fields[1])] = [int(bit) for bit in fields[2]]
+            elif kind == "edge":
+                record["edges"].setdefault(fields[1], []).append(int(fields[2]))
+            elif kind == "fall":
+                record["fall"] = int(fields[1])
+            elif kind == "snapshot":
+                record["snapshot"] = int(fields[1], 16)
+            else:
+                raise ValueError(kind)
+        except (IndexError, ValueError):
+            sys.exit(f"scan_sim: unparsed record line in {path}: {line[:120]}")
+    expected = 2 * pulses * groups
+    if len(record["strobes"]) != expected or record["snapshot"] is None or record["fall"] is None:
+        sys.exit(f"scan_sim: {path} holds {len(record['strobes'])} strobes of {expected}, "
+                 f"or no snapshot or scan_en fall")
+    return record
+
+
 # ============================================================================
-# Chain model
+# Checks
 # ============================================================================
 
-# A flop holds a known bit, a captured bit (flop index, inverted) or None.
-def invert(value):
-    if value is None:
-        return None
-    if value[0] == "known":
-        return ("known", 1 - value[1])
-    return ("captured", value[1], 1 - value[2])
-
-
-def shift(state, bit):
-    return [("known", bit)] + [invert(value) for value in state[:-1]]
-
-
+# Flop i (from 1) holds b(p - i + 1) ^ load(i) after p pulses that shifted
+# in b(1) to b(p), and scan_out shows its state ^ unload(i) when i is the
+# last. load ^ unload is the same for every cell of a chain.
 class Checker:
-    def __init__(self, chains):
+    def __init__(self, chains, first_load, second_load, pulses):
         self.chains = chains
+        self.first_load = first_load
+        self.second_load = second_load
+        self.pulses = pulses
         self.misses = []
         self.flush_bits = 0
         self.unload_bits = 0
+        self.capture_pulses = 0
         self.probe_bits = 0
-        self.changed = {}
         self.captured = {}
+        self.roots = {}
+        self.edges = {}
 
     def miss(self, text):
         self.misses.append(text)
 
-    # expected port value of the chain's last flop against the strobed bit
-    def compare(self, chain, value, strobed, where):
-        expected = invert(value)
-        if expected is None:
-            return None
-        if expected[0] == "known":
-            if expected[1] != strobed:
-                self.miss(f"chain {chain.port} {where}: scan_out {strobed}, expected {expected[1]}")
-            return "known"
-        captured = self.captured[chain.port][expected[1]] ^ expected[2]
-        if captured != strobed:
-            self.miss(f"chain {chain.port} {where}: scan_out {strobed}, flop {expected[1]} "
-                      f"({chain.flops[expected[1]]}) captured {captured}")
-        return "captured"
-
-    def run(self, record, first_load, second_load):
+    def run(self, record):
         for chain in self.chains:
-            length = len(chain.flops)
-            state = [None] * length
+            self.check_load(chain, record)
+            self.check_capture(chain, record)
+            self.check_unload(chain, record)
 
-            # load, with the head of the pattern flushed through
-            for pulse, row in enumerate(first_load, start=1):
-                state = shift(state, (row >> chain.port) & 1)
-                strobed = (record["strobes"][(1, chain.group, pulse)] >> chain.port) & 1
-                if self.compare(chain, state[-1], strobed, f"load pulse {pulse}"):
-                    self.flush_bits += 1
+    def bit(self, rows, pulse, chain):
+        return (rows[pulse - 1] >> chain.index) & 1
 
-            # flop states in report order, before and after the capture
-            loaded = [1 - record["probes"][(1, chain.port)][i] for i in range(length)]
-            for i, value in enumerate(state):
-                if value is None:
-                    self.miss(f"chain {chain.port}: flop {i} not loaded by {len(first_load)} pulses")
-                elif loaded[i] != value[1]:
-                    self.miss(f"chain {chain.port}: flop {i} ({chain.flops[i]}) holds {loaded[i]}, "
-                              f"loaded {value[1]}")
-                self.probe_bits += 1
-            captured = [1 - record["probes"][(2, chain.port)][i] for i in range(length)]
-            self.captured[chain.port] = captured
-            root = chain.group if chain.port < STREAMS * STREAM_CHAINS else "top"
-            counts = self.changed.setdefault(root, [0, 0])
-            counts[0] += sum(a != b for a, b in zip(loaded, captured))
-            counts[1] += length
+    def strobe(self, record, load, chain, pulse):
+        return (record["strobes"][(load, chain.group, pulse)] >> chain.index) & 1
 
-            # unload of the capture while the second pattern loads
-            state = [("captured", i, 0) for i in range(length)]
-            strobed = (record["snapshot"] >> chain.port) & 1
-            self.compare(chain, state[-1], strobed, "after capture")
-            for pulse, row in enumerate(second_load, start=1):
-                state = shift(state, (row >> chain.port) & 1)
-                strobed = (record["strobes"][(2, chain.group, pulse)] >> chain.port) & 1
-                kind = self.compare(chain, state[-1], strobed, f"unload pulse {pulse}")
-                if kind == "known":
-                    self.unload_bits += 1
+    # ------------------------------------------------------------ load
+    def check_load(self, chain, record):
+        length = len(chain.cells)
+        last = chain.cells[-1]
+        for pulse in range(length, self.pulses + 1):
+            expected = self.bit(self.first_load, pulse - length + 1, chain) ^ last.load ^ last.unload
+            strobed = self.strobe(record, 1, chain, pulse)
+            if strobed != expected:
+                self.miss(f"chain {chain.index} load pulse {pulse}: scan_out {strobed}, expected {expected}")
+            self.flush_bits += 1
+
+        loaded = [1 - bit for bit in record["state"][(1, chain.index)]]
+        for i, cell in enumerate(chain.cells, start=1):
+            expected = self.bit(self.first_load, self.pulses - i + 1, chain) ^ cell.load
+            if loaded[i - 1] != expected:
+                self.miss(f"chain {chain.index}: cell {i} ({cell.name}) holds {loaded[i - 1]}, "
+                          f"loaded {expected}")
+            self.probe_bits += 1
+
+    # ------------------------------------------------------------ capture
+    # Every cell pulses only on the launch and capture edges of its capture
+    # clock, with scan enable low. A functional clock gate may hold a cell,
+    # but every root must pulse on both edges. The toggles are probed after
+    # the load, 1 ps after every clock edge while scan_en is low, and after
+    # the capture, so a change between two probes is a pulse at the edges
+    # between them.
+    def check_capture(self, chain, record):
+        length = len(chain.cells)
+        loaded = [1 - bit for bit in record["state"][(1, chain.index)]]
+        captured = [1 - bit for bit in record["state"][(2, chain.index)]]
+        self.captured[chain.index] = captured
+        enables = record["enables"].get(chain.index, [])
+        probes = sorted(record["toggles"][chain.index])
+
+        pulses = [[] for _ in chain.cells]
+        for (start, before), (end, after) in zip(probes, probes[1:]):
+            changed = before ^ after
+            while changed:
+                bit = changed.bit_length() - 1
+                changed ^= 1 << bit
+                pulses[length - 1 - bit].append((start, end))
+
+        for i, cell in enumerate(chain.cells):
+            root = self.roots.setdefault(cell.root, {"cells": 0, "launch": 0, "capture": 0, "changed": 0})
+            root["cells"] += 1
+            root["changed"] += loaded[i] != captured[i]
+            where = f"chain {chain.index} cell {i + 1} ({cell.name})"
+            if len(enables) != length or enables[i]:
+                self.miss(f"{where}: scan enable high or not probed in capture")
+            edges = self.capture_edges(record, cell.clock)
+            if edges is None:
+                continue
+            for start, end in pulses[i]:
+                at = [edge for edge in edges if start < edge < end]
+                if not at:
+                    self.miss(f"{where}: pulse between {start} and {end} ps, off the {cell.clock} "
+                              f"edges {list(edges)}")
+                root["launch"] += edges[0] in at
+                root["capture"] += edges[1] in at
+                self.capture_pulses += 1
+
+    def capture_edges(self, record, clock):
+        if clock not in self.edges:
+            self.edges[clock] = self.find_edges(record, clock)
+        return self.edges[clock]
+
+    def find_edges(self, record, clock):
+        if clock not in CAPTURE_EDGES:
+            self.miss(f"no capture edges known for clock {clock}")
+            return None
+        fall = record["fall"]
+        edges = sorted(record["edges"].get(clock, []))
+        if fall in edges:
+            self.miss(f"scan_en fell on a {clock} edge at {fall} ps")
+            return None
+        later = [edge for edge in edges if edge > fall]
+        launch, capture = CAPTURE_EDGES[clock]
+        if len(later) <= capture:
+            self.miss(f"only {len(later)} {clock} edges after scan_en fell")
+            return None
+        return later[launch], later[capture]
+
+    # ------------------------------------------------------------ unload
+    def check_unload(self, chain, record):
+        length = len(chain.cells)
+        captured = self.captured[chain.index]
+        strobed = (record["snapshot"] >> chain.index) & 1
+        if strobed != captured[-1] ^ chain.cells[-1].unload:
+            self.miss(f"chain {chain.index} after capture: scan_out {strobed}, cell {length} captured "
+                      f"{captured[-1]}")
+        for pulse in range(1, self.pulses + 1):
+            strobed = self.strobe(record, 2, chain, pulse)
+            if pulse < length:
+                cell = chain.cells[length - pulse - 1]
+                expected = captured[length - pulse - 1] ^ cell.unload
+                if strobed != expected:
+                    self.miss(f"chain {chain.index} unload pulse {pulse}: scan_out {strobed}, "
+                              f"cell {length - pulse} ({cell.name}) captured {captured[length - pulse - 1]}")
+            else:
+                last = chain.cells[-1]
+                expected = self.bit(self.second_load, pulse - length + 1, chain) ^ last.load ^ last.unload
+                if strobed != expected:
+                    self.miss(f"chain {chain.index} unload pulse {pulse}: scan_out {strobed}, "
+                              f"expected {expected}")
+                self.unload_bits += 1
+
+    def check_roots(self):
+        for (instance, clock), counts in sorted(self.roots.items()):
+            if counts["launch"] == 0 or counts["capture"] == 0:
+                self.miss(f"root {instance} {clock}: {counts['launch']} cells pulsed at launch, "
+                          f"{counts['capture']} at capture")
+            if counts["changed"] == 0:
+                self.miss(f"root {instance} {clock}: capture changed no cell")
 
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-def read_record(path, width, pulses, groups):
-    record = {"strobes": {}, "probes": {}, "snapshot": None}
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        try:
-            if fields[0] == "probe":
-                bits = fields[3]
-                record["probes"][(int(fields[1]), int(fields[2]))] = [int(b) for b in bits]
-            elif fields[0] == "0":
-                record["snapshot"] = int(fields[3], 16)
-            else:
-                record["strobes"][(int(fields[0]), int(fields[1]), int(fields[2]))] = int(fields[3], 16)
-        except (IndexError, ValueError):
-            sys.exit(f"scan_sim: unparsed strobe line in {path}: {line}")
-    expected = 2 * pulses * groups
-    if len(record["strobes"]) != expected or record["snapshot"] is None:
-        sys.exit(f"scan_sim: {path} holds {len(record['strobes'])} strobes of {expected}")
-    return record
-
-
-def simulate(level, build, work, netlists, threads):
+def simulate(level, chains, work, netlists, threads):
     started = time.time()
-    chains = level_chains(level, build)
-    width = 70 if level == "rishi_cdeq" else STREAM_CHAINS
-    groups = STREAMS if level == "rishi_cdeq" else 1
-    longest = max(len(chain.flops) for chain in chains)
+    top = level == "rishi_cdeq"
+    width = len(chains)
+    groups = max(chain.group for chain in chains) + 1
+    longest = max(len(chain.cells) for chain in chains)
 
     # Each load shifts twice the longest chain, so the head of the first
     # pattern passes every flop before the capture and the tail of the
@@ -252,13 +434,14 @@ def simulate(level, build, work, netlists, threads):
     pulses = 2 * longest
 
     work.mkdir(parents=True, exist_ok=True)
-    sources = [work / "delayed_flops.v"]
-    flops = set()
+    sources = [work / "cell_models.v"]
+    cells = set()
     for name in netlists:
         copy = work / f"{name}.v"
-        copy_netlist(netlists[name], copy, flops)
+        copy_netlist(netlists[name], copy, cells)
         sources.append(copy)
-    write_flops(flops, sources[0])
+    write_models(cells, sources[0])
+    write_groups(chains, width, groups, work / "groups.svh")
     write_probes(chains, work / "probes.svh")
 
     generator = random.Random(f"{level}-patterns")
@@ -269,10 +452,11 @@ def simulate(level, build, work, netlists, threads):
     objects = work / "obj"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads),
-               "--top-module", "scan_shift_tb", f"+define+PULSES={pulses}", f"+incdir+{work}",
+               "--top-module", "scan_shift_tb", f"+define+PULSES={pulses}", f"+define+WIDTH={width}",
+               f"+define+GROUPS={groups}", f"+incdir+{work}",
                "--Mdir", str(objects), "-o", "scan_shift_tb",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
-    if level == "rishi_cdeq":
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"]
+    if top:
         command.append("+define+TOP_LEVEL")
     command += [str(TESTBENCH)] + sorted(str(p) for p in CELL_MODELS.glob("*.v"))
     command += [str(p) for p in SRAM_MODELS] + [str(p) for p in sources]
@@ -297,30 +481,29 @@ def simulate(level, build, work, netlists, threads):
         if status != 0:
             print(f"scan_sim {level}: FAIL, simulation with seed {seed} exited {status}")
             return False
-        record = read_record(run / "strobes.txt", width, pulses, groups)
-        checker = Checker(chains)
-        checker.run(record, first_load, second_load)
+        record = read_record(run / "strobes.txt", pulses, groups)
+        checker = Checker(chains, first_load, second_load, pulses)
+        checker.run(record)
+        checker.check_roots()
         captures.append(checker.captured)
         if checker.misses:
             break
 
     if not checker.misses and captures[0] != captures[1]:
-        differing = sum(a != b for port in captures[0] for a, b in zip(captures[0][port], captures[1][port]))
-        checker.miss(f"{differing} captured bits depend on the random start state (unknown)")
-    for group, (changed, flops) in sorted(checker.changed.items(), key=str):
-        if changed == 0:
-            checker.miss(f"capture changed no flop of {'the top' if group == 'top' else f'partition {group}'}")
+        differing = sum(a != b for index in captures[0] for a, b in zip(captures[0][index], captures[1][index]))
+        checker.miss(f"{differing} captured bits depend on the random start state")
 
     # result
-    flops = sum(len(chain.flops) for chain in chains)
-    lengths = sorted({len(chain.flops) for chain in chains})
-    changed = ", ".join(f"{'top' if group == 'top' else f'p{group}'} {c}/{n}"
-                        for group, (c, n) in sorted(checker.changed.items(), key=str))
+    flops = sum(len(chain.cells) for chain in chains)
+    lengths = sorted({len(chain.cells) for chain in chains})
     print(f"scan_sim {level}: {len(chains)} chains, {flops} flops, lengths {lengths[0]} to {lengths[-1]}, "
           f"{pulses} pulses a load")
     print(f"  flushed bits {checker.flush_bits}, unloaded pattern bits {checker.unload_bits}, "
-          f"probed flops {checker.probe_bits}")
-    print(f"  capture changed {changed}; seeds {SEEDS[0]} and {SEEDS[1]}")
+          f"probed flops {checker.probe_bits}, capture pulses {checker.capture_pulses}")
+    for (instance, clock), counts in sorted(checker.roots.items()):
+        print(f"  root {instance:<11} {clock:<11} cells {counts['cells']:>5}, pulsed at launch "
+              f"{counts['launch']:>5}, at capture {counts['capture']:>5}, changed {counts['changed']:>5}")
+    print(f"  seeds {' and '.join(str(seed) for seed in SEEDS[:len(captures)])}")
     print(f"  build {built - started:.0f} s, runs {time.time() - built:.0f} s")
     for text in checker.misses[:MISMATCH_LINES]:
         print(f"  miss: {text}")
@@ -338,24 +521,35 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of the final netlists")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--work", type=Path, default=ROOT / "build/scan_sim")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--level", choices=["cdeq_stream", "rishi_cdeq"], action="append")
     parser.add_argument("--stream-netlist", type=Path)
     parser.add_argument("--top-netlist", type=Path)
+    parser.add_argument("--stream-scan", type=Path)
+    parser.add_argument("--top-scan", type=Path)
     arguments = parser.parse_args()
 
     stream = arguments.stream_netlist or arguments.build / "cdeq_stream/final/cdeq_stream.v"
     top = arguments.top_netlist or arguments.build / "rishi_cdeq/final/rishi_cdeq.v"
-    for path in (stream, top, CELL_MODELS, *SRAM_MODELS):
+    descriptions = {
+        "cdeq_stream": arguments.stream_scan or arguments.build / "cdeq_stream/views/cdeq_stream.scan",
+        "rishi_cdeq":  arguments.top_scan or arguments.build / "rishi_cdeq/views/rishi_cdeq.scan",
+    }
+    levels = arguments.level or ["cdeq_stream", "rishi_cdeq"]
+    needed = [stream, CELL_MODELS, *SRAM_MODELS] + [descriptions[level] for level in levels]
+    if "rishi_cdeq" in levels:
+        needed.append(top)
+    for path in needed:
         if not path.exists():
             sys.exit(f"scan_sim: FAIL, missing {path}")
 
     passed = True
-    for level in arguments.level or ["cdeq_stream", "rishi_cdeq"]:
+    for level in levels:
         netlists = {"cdeq_stream": stream}
         if level == "rishi_cdeq":
             netlists["rishi_cdeq"] = top
-        passed &= simulate(level, arguments.build, arguments.work / level, netlists, arguments.threads)
+        chains = read_description(descriptions[level])
+        passed &= simulate(level, chains, arguments.work / level, netlists, arguments.threads)
     sys.exit(0 if passed else 1)
 
 

@@ -2,24 +2,22 @@
 // scan_shift_tb.sv : shifts every scan chain of a final netlist
 // ============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ps/1ps
 
 module scan_shift_tb;
 
-`ifdef TOP_LEVEL
-  localparam int  WIDTH         = 70;
-  localparam int  GROUPS        = 4;
-  localparam int  GROUP_CHAINS  = 16;
-`else
-  localparam int  WIDTH         = 16;
-  localparam int  GROUPS        = 1;
-  localparam int  GROUP_CHAINS  = 16;
-`endif
+  localparam int  WIDTH         = `WIDTH;
+  localparam int  GROUPS        = `GROUPS;
   localparam int  PULSES        = `PULSES;
-  localparam real SAMPLE_PERIOD = 0.909;
-  localparam real FABRIC_PERIOD = 2.5;
-  localparam real TEST_PERIOD   = 1.0;
-  localparam real SHIFT_PERIOD  = 4.0;
+  localparam real SAMPLE_PERIOD = 909.0;
+  localparam real FABRIC_PERIOD = 2500.0;
+  localparam real TEST_PERIOD   = 1000.0;
+  localparam real SHIFT_PERIOD  = 4000.0;
+`ifdef TOP_LEVEL
+  localparam real SHIFT_CYCLE   = TEST_PERIOD;
+`else
+  localparam real SHIFT_CYCLE   = SHIFT_PERIOD;
+`endif
 
   // ------------------------------------------------------------ ports
   logic             clk_sample;
@@ -37,7 +35,7 @@ module scan_shift_tb;
   logic [WIDTH-1:0] first_load  [PULSES];
   logic [WIDTH-1:0] second_load [PULSES];
   int               strobes;
-  bit               test_clk_run;
+  bit               capture_window;
 
   // ------------------------------------------------------------ design
 `ifdef TOP_LEVEL
@@ -125,6 +123,8 @@ module scan_shift_tb;
   end
 
   // ------------------------------------------------------------ clocks
+  // test_clk is driven by the shift and capture tasks alone. A free-running
+  // generator that they start and stop gave one pulse more after each load.
   initial begin
     clk_sample = 1'b0;
     clk_fabric = 1'b0;
@@ -132,31 +132,15 @@ module scan_shift_tb;
     fork
       forever #(SAMPLE_PERIOD / 2.0) clk_sample = ~clk_sample;
       forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
-      forever begin
-        wait (test_clk_run);
-`ifdef TOP_LEVEL
-        #(TEST_PERIOD / 2.0) test_clk = 1'b1;
-        #(TEST_PERIOD / 2.0) test_clk = 1'b0;
-`else
-        #(SHIFT_PERIOD / 2.0) test_clk = 1'b1;
-        #(SHIFT_PERIOD / 2.0) test_clk = 1'b0;
-`endif
-      end
     join_none
   end
 
   // ------------------------------------------------------------ shift
-  // Group k holds the chains of partition k, and group 0 also those of the
-  // top. A group shifts on the test_clk pulse k cycles after the cycle in
-  // which scan_phase is high; its scan ports are strobed and driven at the
-  // falling edge of that cycle.
-  function automatic bit in_group(input int bit_index, input int group);
-`ifdef TOP_LEVEL
-    if (bit_index >= GROUPS * GROUP_CHAINS)
-      return group == 0;
-`endif
-    return bit_index / GROUP_CHAINS == group;
-  endfunction
+  // Group k holds the chains that shift on phase k, as the chain
+  // description gives them in GROUP_MASK. A group shifts on the test_clk
+  // pulse k cycles after the cycle in which scan_phase is high, and its scan
+  // ports are strobed and driven at the falling edge of that cycle.
+  `include "groups.svh"
 
   task automatic shift(input int load, ref logic [WIDTH-1:0] vectors [PULSES], inout int phase);
     int pulses [GROUPS];
@@ -166,50 +150,92 @@ module scan_shift_tb;
     for (int i = 0; i < WIDTH; i++)
       scan_in[i] = vectors[0][i];
 
-    test_clk_run = 1'b1;
     while (pulses[GROUPS-1] < PULSES) begin
-      @(negedge test_clk);
+      #(SHIFT_CYCLE / 2.0);
+      test_clk = 1'b1;
+      #(SHIFT_CYCLE / 2.0);
+      test_clk = 1'b0;
       if (scan_phase === 1'b1)
         phase = 0;
       else if (phase >= 0)
         phase = (phase + 1) % GROUPS;
       if (phase >= 0) begin
         pulses[phase]++;
-        $fdisplay(strobes, "%0d %0d %0d %h", load, phase, pulses[phase], scan_out);
+        $fdisplay(strobes, "strobe %0d %0d %0d %h", load, phase, pulses[phase], scan_out);
         if (pulses[phase] < PULSES) begin
           for (int i = 0; i < WIDTH; i++) begin
-            if (in_group(i, phase))
+            if (GROUP_MASK[phase][i])
               scan_in[i] = vectors[pulses[phase]][i];
           end
         end
       end
     end
-    test_clk_run = 1'b0;
     #(TEST_PERIOD);
   endtask
 
   // ------------------------------------------------------------ capture
   // The block takes its launch and capture pulses 12 cycles of each clock
-  // after scan_en falls; the partition gets one clk pulse.
+  // after scan_en falls. The partition gets two clk pulses one sample period
+  // apart. scan_en falls a quarter period after a sample edge, so that no
+  // clock edge meets it.
   task automatic capture();
     #(TEST_PERIOD);
-    scan_en = 1'b0;
+`ifdef TOP_LEVEL
+    @(posedge clk_sample);
+`endif
+    #(SAMPLE_PERIOD / 4.0);
+    scan_en        = 1'b0;
+    capture_window = 1'b1;
+    $fdisplay(strobes, "fall %0d", $time);
 `ifdef TOP_LEVEL
     repeat (30) @(posedge clk_fabric);
 `else
     #(SHIFT_PERIOD);
-    test_clk = 1'b1;
-    #(SHIFT_PERIOD / 2.0);
-    test_clk = 1'b0;
+    repeat (2) begin
+      test_clk = 1'b1;
+      #(SAMPLE_PERIOD / 2.0);
+      test_clk = 1'b0;
+      #(SAMPLE_PERIOD / 2.0);
+    end
     #(SHIFT_PERIOD);
 `endif
-    scan_en = 1'b1;
-    #(10.0);
+    probe_enables();
+    capture_window = 1'b0;
+    scan_en        = 1'b1;
+    #(10.0 * TEST_PERIOD);
   endtask
 
+  // edges while scan_en is low, each probed 1 ps later
+`ifdef TOP_LEVEL
+  always @(posedge clk_sample) begin
+    if (capture_window)
+      $fdisplay(strobes, "edge clk_sample %0d", $time);
+  end
+
+  always @(posedge clk_fabric) begin
+    if (capture_window)
+      $fdisplay(strobes, "edge clk_fabric %0d", $time);
+  end
+
+  always @(posedge clk_sample or posedge clk_fabric) begin
+    if (capture_window) begin
+      #1;
+      probe_toggles();
+    end
+  end
+`else
+  always @(posedge test_clk) begin
+    if (capture_window) begin
+      $fdisplay(strobes, "edge clk %0d", $time);
+      #1;
+      probe_toggles();
+    end
+  end
+`endif
+
   // ------------------------------------------------------------ flop states
-  // The generated task probe_chains prints the QN of every chain's flops in
-  // the order of the chain report.
+  // The generated tasks print, for every chain's flops in shift order, QN,
+  // SE and the toggle that the flop models invert on every clock pulse.
   `include "probes.svh"
 
   // ------------------------------------------------------------ sequence
@@ -223,13 +249,13 @@ module scan_shift_tb;
     $readmemh({vector_folder, "/second_load.hex"}, second_load);
     strobes = $fopen({vector_folder, "/strobes.txt"}, "w");
 
-    test_mode    = 1'b0;
-    scan_en      = 1'b0;
-    scan_in      = '0;
-    rst_sample_n = 1'b0;
-    rst_fabric_n = 1'b0;
-    test_clk_run = 1'b0;
-    phase        = -1;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    rst_sample_n   = 1'b0;
+    rst_fabric_n   = 1'b0;
+    capture_window = 1'b0;
+    phase          = -1;
 
     // resets and the shift-phase control leave their reset states
     repeat (8) @(posedge clk_fabric);
@@ -245,7 +271,7 @@ module scan_shift_tb;
     probe_chains(1);
     capture();
     probe_chains(2);
-    $fdisplay(strobes, "0 0 0 %h", scan_out);
+    $fdisplay(strobes, "snapshot %h", scan_out);
     shift(2, second_load, phase);
 
     $fclose(strobes);
