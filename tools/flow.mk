@@ -331,6 +331,10 @@ $(VIEW_SDC): $(call stamps,$(SDC_SOURCES))
 	@if grep -rn set_driving_cell $(VIEW_DIR)/sdc; then \
 	  echo "set_driving_cell left in the view SDC"; rm -f $@; exit 1; fi
 
+# A level fed only from bumps names no feed layer and keeps whole pins.
+SUPPLY_FEED_LAYER ?=
+export SUPPLY_FEED_LAYER
+
 $(eval $(call settings_stamp,abstract,SUPPLY_FEED_LAYER))
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS)) \
