@@ -36,7 +36,7 @@ views-stream:
 	$(STREAM) views
 
 # ------------------------------------------------------------ top
-.PHONY: synth-top place-top route-top gds-top
+.PHONY: synth-top place-top route-top gds-top views-top
 
 synth-top: views-stream
 	$(TOP) synth
@@ -49,6 +49,29 @@ route-top: views-stream
 
 gds-top: views-stream
 	$(TOP) gds
+
+views-top: views-stream
+	$(TOP) views
+
+# ------------------------------------------------------------ hand-off views
+# Each level's GDS, LEF, Liberty and SPEF for every corner, netlist, the
+# constraints of every mode and the scan chain description, gathered in
+# build/handoff/LEVEL.
+.PHONY: handoff
+
+handoff: views-stream views-top scan-description
+	@for level in cdeq_stream rishi_cdeq; do \
+	  views=build/$$level/views; out=build/handoff/$$level; \
+	  rm -rf $$out; mkdir -p $$out/sdc/common; \
+	  cp $$views/$$level.gds $$views/$$level.lef $$views/$$level.v $$views/$$level.scan \
+	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib \
+	     $$views/extracted/$${level}_ss.spef $$views/extracted/$${level}_ff.spef \
+	     $$views/extracted/$${level}_tt.spef $$out/ || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.capture.sdc \
+	     $$out/sdc/ || exit 1; \
+	  cp constraints/common/$$level.sdc $$out/sdc/common/ || exit 1; \
+	  echo "handoff $$level: $$(ls $$out | tr '\n' ' ')"; \
+	done
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
@@ -70,11 +93,23 @@ ci:
 reset-sim:
 	python3 tests/reset_sim.py
 
+# ------------------------------------------------------------ scan chain description
+# Traced from each level's final DEF; the top's takes the partition's chains
+# from the partition's final DEF.
+.PHONY: scan-description
+
+scan-description: gds-top
+	python3 flow/common/scan_description.py build/cdeq_stream/final/cdeq_stream.def \
+	  -o build/cdeq_stream/views/cdeq_stream.scan
+	python3 flow/common/scan_description.py build/rishi_cdeq/final/rishi_cdeq.def \
+	  --partition build/cdeq_stream/final/cdeq_stream.def -o build/rishi_cdeq/views/rishi_cdeq.scan
+
 # ------------------------------------------------------------ scan shift
 .PHONY: scan-sim
 
-scan-sim:
-	python3 tests/scan_shift.py --work build/scan_sim --threads 4
+scan-sim: scan-description
+	python3 tests/scan_shift.py --work build/scan_sim --threads 3
+
 # ------------------------------------------------------------ flat timing
 .PHONY: flat-timing
 
@@ -89,14 +124,17 @@ flat-timing:
 targets:
 	python3 tests/targets.py
 
-
 # ------------------------------------------------------------ sign-off
-# Both levels from a clean checkout to GDS, the partition's views, the
+# Both levels from a clean checkout to GDS and their hand-off views, the
 # sign-off of each level (partition first, since the top's levels check
-# reads its run) and the project's own checks.
+# reads its run) and the project's own checks. Every step runs, and the
+# target fails if any of them failed. TOP_SIGNOFF_ARGS=--record renews
+# the top's row in runs/signoff.csv.
 .PHONY: signoff
 
-signoff: gds-stream views-stream gds-top
-	signoff run signoff/cdeq_stream.toml
-	signoff run signoff/rishi_cdeq.toml
-	$(MAKE) reset-sim scan-sim flat-timing
+signoff: handoff
+	@status=0; \
+	signoff run signoff/cdeq_stream.toml || status=1; \
+	signoff run signoff/rishi_cdeq.toml $(TOP_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets || status=1; \
+	exit $$status

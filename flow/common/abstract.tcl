@@ -32,7 +32,8 @@ foreach layer [$tech getLayers] {
 # middle, 114 um from its ends, and the top's drop at the nearest via of
 # each rail (2.10% VSS in run r13). Each supply pin is therefore written
 # as abutting segments, one around each M5 strap of its net, where the
-# current enters the M6 strap from below. The metal is unchanged.
+# current enters the M6 strap from below. The metal is unchanged. A level
+# fed only from bumps names no SUPPLY_FEED_LAYER and keeps whole pins.
 proc strap_centres {net layer} {
   set centres {}
   foreach swire [$net getSWires] {
@@ -47,7 +48,7 @@ proc strap_centres {net layer} {
 
 set segments 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
+  if {[$bterm getSigType] ni {POWER GROUND} || $::env(SUPPLY_FEED_LAYER) eq ""} {
     continue
   }
   set centres [strap_centres [$bterm getNet] $::env(SUPPLY_FEED_LAYER)]
