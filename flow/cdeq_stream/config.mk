@@ -57,11 +57,11 @@ export SYNTH_BLACKBOXES       =
 export SIGNOFF_SDC_DIR        = /opt/signoff
 
 # ------------------------------------------------------------ floorplan
-# Outline from the synthesis at EQ_TAPS 8: 4,386 um2 of cells with 25%
-# growth for scan, clock tree, repair, hold buffers and taps, plus 722 um2
-# of SRAM, at 48% of a core of 211 rows by 4,202 sites (4.0:1).
-export DIE_AREA               = 0 0 229.068 59.130
-export CORE_AREA              = 1.080 1.080 227.988 58.050
+# Outline frozen at RTL freeze: the routed cells, taps and bank SRAMs of
+# the trial outline (5,902 um2) at 48% of a core of 211 rows by 3,997
+# sites (run r15).
+export DIE_AREA               = 0 0 217.998 59.130
+export CORE_AREA              = 1.080 1.080 216.918 58.050
 export PLACE_SITE             = asap7sc7p5t
 export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl

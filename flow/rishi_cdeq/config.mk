@@ -198,12 +198,16 @@ export CONTROLLER_ROOT_CELLS  = ICG* ICGx6p67DC_ASAP7_75t_L \
 # 5% of the period, 45 ps at clk_sample. The static test controls have no
 # port budget.
 export PORT_REGISTER_WINDOW   = 20
+# A partition balanced at the slow corner is delayed further while its
+# registers come early at the fast one, up to this many ps past the slow
+# mean.
+export PARTITION_LATE_LIMIT   = 15
 export TEST_MODE_PORT         = test_mode
 export STATIC_TEST_PORTS      = test_mode scan_en
 export CTS_SETTINGS           = LIBRARY_SRAM PARTITION_CELL PARTITION_CLOCK CLOCK_PORTS \
                                 CLOCK_MERGE_CELLS CLOCK_MERGE_OUTPUT CTS_BUF_OUTPUT \
                                 CTS_ROOT_CELL CTS_BUF_DISTANCE CONTROLLER_SPACING \
-                                CONTROLLER_ROOT_CELLS PORT_REGISTER_WINDOW \
+                                CONTROLLER_ROOT_CELLS PORT_REGISTER_WINDOW PARTITION_LATE_LIMIT \
                                 TEST_MODE_PORT STATIC_TEST_PORTS
 
 # ------------------------------------------------------------ modes
@@ -237,10 +241,12 @@ export GLOBAL_ROUTE_TCL       = flow/rishi_cdeq/global_route.tcl
 # with free tracks under it (run r09), while the top used 9% of its tracks
 # and detailed routing cleared its violations in seconds. A fifth is held.
 export ROUTING_ADJUSTMENT     = 0.20
-# Sign-off read hold 5.4 ps worse on the extracted layout than the global
-# routes did (run r09, shift at FF), so the margin there is 10 ps, as in
-# the partition.
-export ROUTE_HOLD_MARGIN      = 10
+# Sign-off read hold up to 5.4 ps worse on the extracted layout than the
+# global routes did (run r09, shift at FF). The ECO stage now pads the
+# ends that miss on extracted wires, so the global routes keep 5 ps; at
+# 10 ps the hold cells took 8.95% of the top's cell area at the frozen
+# outline, and 6.3% at 5 ps (run r15).
+export ROUTE_HOLD_MARGIN      = 5
 export ROUTE_SETUP_LIMIT      = -20
 export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 

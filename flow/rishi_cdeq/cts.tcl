@@ -410,8 +410,31 @@ foreach partition $partitions {
     set latency $later
     incr count
   }
-  puts [format "cts: %s clk delayed by %d buffers toward %.1f ps, the mean of %d top registers" \
-    [$partition getName] $count $target [llength $pins]]
+
+  # The partition's own tree scales with the corner unlike the buffers
+  # ahead of its pin, so balanced at the slow corner its registers may
+  # still come early at the fast one, where the top's hold repair then
+  # pads every path out of it. Buffers are added while they do, as long as
+  # the registers stay within PARTITION_LATE_LIMIT of the slow mean.
+  set fast_target  [mean_arrival $pins ff]
+  set fast_latency [tcl::mathop::+ {*}[partition_latency $partition ff]]
+  set fast_step    0.0
+  set added        0
+  while {$fast_latency + $fast_step / 2 < $fast_target && $latency + $step < $target + $::env(PARTITION_LATE_LIMIT)} {
+    set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins $clock_pin -location $location \
+      -buffer_name clkbuf_delay_[$partition getName] -net_name clknet_delay_[$partition getName]]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    set later        [tcl::mathop::+ {*}[partition_latency $partition ss]]
+    set step         [expr {$later - $latency}]
+    set latency      $later
+    set fast_later   [tcl::mathop::+ {*}[partition_latency $partition ff]]
+    set fast_step    [expr {$fast_later - $fast_latency}]
+    set fast_latency $fast_later
+    incr added
+  }
+  puts [format "cts: %s clk delayed by %d + %d buffers: %.1f ps against %.1f ps (SS), %.1f ps against %.1f ps (FF), the mean of %d top registers" \
+    [$partition getName] $count $added $latency $target $fast_latency $fast_target [llength $pins]]
 }
 
 # ------------------------------------------------------------ port registers
