@@ -128,13 +128,13 @@ targets:
 # Both levels from a clean checkout to GDS and their hand-off views, the
 # sign-off of each level (partition first, since the top's levels check
 # reads its run) and the project's own checks. Every step runs, and the
-# target fails if any of them failed. TOP_SIGNOFF_ARGS=--record renews
-# the top's row in runs/signoff.csv.
+# target fails if any of them failed. SIGNOFF_ARGS=--record renews both
+# levels' rows in runs/signoff.csv.
 .PHONY: signoff
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/cdeq_stream.toml || status=1; \
-	signoff run signoff/rishi_cdeq.toml $(TOP_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cdeq_stream.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rishi_cdeq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets || status=1; \
 	exit $$status
