@@ -59,7 +59,7 @@ views-top: views-stream
 # build/handoff/LEVEL.
 .PHONY: handoff
 
-handoff: views-stream views-top scan-description
+handoff: gds-stream views-stream views-top scan-description
 	@for level in cdeq_stream rishi_cdeq; do \
 	  views=build/$$level/views; out=build/handoff/$$level; \
 	  rm -rf $$out; mkdir -p $$out/sdc/common; \
@@ -98,7 +98,7 @@ reset-sim:
 # from the partition's final DEF.
 .PHONY: scan-description
 
-scan-description: gds-top
+scan-description: gds-stream gds-top
 	python3 flow/common/scan_description.py build/cdeq_stream/final/cdeq_stream.def \
 	  -o build/cdeq_stream/views/cdeq_stream.scan
 	python3 flow/common/scan_description.py build/rishi_cdeq/final/rishi_cdeq.def \
