@@ -124,6 +124,13 @@ flat-timing:
 targets:
 	python3 tests/targets.py
 
+# ------------------------------------------------------------ shift IR
+# static drop of both levels at 1.25 times scan shift power
+.PHONY: shift-ir
+
+shift-ir:
+	python3 tests/shift_ir.py --work build/shift_ir
+
 # ------------------------------------------------------------ sign-off
 # Both levels from a clean checkout to GDS and their hand-off views, the
 # sign-off of each level (partition first, since the top's levels check
@@ -136,5 +143,5 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/cdeq_stream.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rishi_cdeq.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets || status=1; \
+	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets shift-ir || status=1; \
 	exit $$status

@@ -54,6 +54,34 @@ foreach line [split [read $annotation_file] "\n"] {
 close $annotation_file
 
 # ------------------------------------------------------------ constraints
+# The shift constraints name the partitions' clk pins as the reference of
+# their late-phase scan ports. Linked as netlists, those are hierarchical
+# pins, on which the timer has no vertex and ended with a segmentation
+# fault (run r14). A copy of the constraints beside the reports names the
+# leaf pin inside each partition that its clk drives.
+set constraints [file join [file dirname $prefix] constraints]
+file mkdir [file join $constraints common]
+file copy -force {*}[glob [file join [file dirname $::env(FLAT_SDC)] common *.sdc]] [file join $constraints common]
+set file [open $::env(FLAT_SDC)]
+set text [read $file]
+close $file
+foreach stream $streams {
+  set inside {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $stream/clk] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical] && [string match $stream/* [get_full_name $pin]]} {
+      lappend inside [get_full_name $pin]
+    }
+  }
+  if {[llength $inside] == 0} {
+    error "$stream/clk drives no leaf pin inside the partition"
+  }
+  set text [regsub -all "\\m$stream/clk\\M" $text [lindex [lsort $inside] 0]]
+}
+set sdc [file join $constraints [file tail $::env(FLAT_SDC)]]
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file
+
 # A clock gate whose enable is held at 1 by case analysis passes no rising
 # edge in OpenSTA, which leaves every register behind it untimed. Such an
 # enable is set to X, so that the gate passes the clock as an open gate
@@ -61,7 +89,7 @@ close $annotation_file
 # ideal clocks to find these enables, and again with the tree built, so
 # that the port budgets count from the mean arrival of all registers.
 set ::clock_tree_built 0
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 
 set released {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -75,7 +103,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The partition's own SDC, which is not read here, gives its bank SRAMs
