@@ -7,9 +7,8 @@ Rishi-CDEQ design review
 
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Each finding and its fix is listed
-in the following table, with the test or run that covers it. A run marked
-"first full pass" belongs to the routed, scan-stitched design and has not
-been made yet.
+in the following table, with the test or run that covers it. Runs r13 and
+r14 are the whole sign-off runs of the routed, scan-stitched design.
 
 ===== ======== ================================== ================================== ====================================
 Item  Severity Failing case                       Fix                                Covered by
@@ -19,12 +18,16 @@ R1    serious  50% duty shift phases: two phases  each phase is one ``test_clk``
                so three roots miss capture        all low with ``test_clk`` low      capture pulses at every root
 R2    serious  five controllers synchronize       one capture pulse generator per    assertion that all sample roots
                ``scan_en`` alone and resolve its  functional clock, equal-depth      pulse in the same cycles; scan
-               fall a cycle apart                 pipelines to every controller      shift simulation (first full pass)
+               fall a cycle apart                 pipelines to every controller      shift simulation of the top's
+                                                                                     final netlist: every root pulses
+                                                                                     on the launch and capture edges
+                                                                                     (r14)
 R3    serious  ``scan_en`` untimed in every mode  live in capture, bounded by        sign-off slack and constrained in
-                                                  ``set_max_delay`` against the      capture (first full pass); bench
+                                                  ``set_max_delay`` against the      capture (r13, r14); bench
                                                   generator's wait                   assertion on the wait
-R4    serious  Johnson counter powers up in any   counter held in state 0 until the  four-state reset simulation (first
-               of four states                     synchronized ``test_mode`` rises   full pass); bench check of the
+R4    serious  Johnson counter powers up in any   counter held in state 0 until the  four-state reset simulation of the
+               of four states                     synchronized ``test_mode`` rises   RTL and both netlists, test mode
+                                                                                     included; bench check of the
                                                                                      phase order through ``scan_phase``
 R5    serious  fabric reset clears the bridge     payload registers without reset,   top bench ``library`` run: each
                payload mid-write, zeros written   loaded only while idle             reset at every cycle offset across
@@ -35,7 +38,9 @@ R7    serious  configuration held in both         sample configuration only in t
                domains disagrees after one reset  sample domain; ERROR while it is
                                                   in reset
 R8    serious  partition outline too small for    first outline from the synthesized first synthesis area in runs/;
-               its flops and multipliers          area at 48%                        utilization script at placement
+               its flops and multipliers          area at 48%                        utilization check at placement
+                                                                                     (CI) and routed (r14); outline
+                                                                                     derived again at freeze (r15)
 R9    minor    cell ceilings at twice the         none: ``EQ_TAPS`` is chosen at     cell counts in runs/
                estimate                           the first synthesis
 R10   minor    short frames copy a half-written   swap only with ``tap_pending``     partition bench ``swaps`` run;
@@ -48,8 +53,9 @@ R13   minor    block-delay history from an        invalid words and words before
                uninitialized register             reset count as zero                and all ones (sign-off gatesim)
 R14   minor    pipeline fill lowers the           count from the first valid output  ``FIGURE`` lines of both workload
                throughput figure below 6          to the last                        runs
-R15   minor    250 MHz test clock cannot give     1 GHz ``test_clk``, each phase at  shift-mode constraints; scan shift
-               phases 1 ns apart                  250 MHz                            simulation (first full pass)
+R15   minor    250 MHz test clock cannot give     1 GHz ``test_clk``, each phase at  shift-mode sign-off at both levels
+               phases 1 ns apart                  250 MHz                            (r14); scan shift simulation of
+                                                                                     every chain on its phase (r14)
 R16   minor    multiply stage at ``EQ_TAPS`` 7    tenth stage for ``SUB_TAPS`` = 2   placed timing at SS (runs/)
                or 8 misses 909 ps
 ===== ======== ================================== ================================== ====================================

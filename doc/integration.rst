@@ -86,3 +86,32 @@ for each corner written from constraints without a driving cell, and its
 netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
+
+The views of both levels are written by ``make handoff`` into
+``build/handoff/cdeq_stream`` and ``build/handoff/rishi_cdeq``, as listed
+in the following table.
+
+===================== ===========================================================
+File                  Contents
+===================== ===========================================================
+``NAME.gds``          layout, the partition merged into the top's
+``NAME.lef``          abstract; the partition's supply pins in segments of one
+                      M5 strap pitch
+``NAME_ss.lib``,      timing view of each corner, with propagated clocks on
+``_ff.lib``,          extracted wires
+``_tt.lib``
+``NAME.v``            final netlist, without taps and fill
+``NAME_ss.spef``,     extracted wires of each corner
+``_ff.spef``,
+``_tt.spef``
+``sdc/``              constraints of the three modes and their common part
+``NAME.scan``         scan chain description
+===================== ===========================================================
+
+The scan chain description is traced from the final DEF. For each chain
+it gives the scan input and output, the shift clock (``clk`` at the
+partition; ``clk_shift0`` to ``clk_shift3`` at the top), the length, and
+whether a bit leaves inverted, followed by the cells in shift order with
+the polarity of load and unload at each and its capture clock. Every scan
+flop is an SDFH with only QN, so each cell inverts. The file's header
+explains its columns.

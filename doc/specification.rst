@@ -457,7 +457,10 @@ centred on it, and those points are the only feed points. The top grid runs
 M9 (vertical) and M8 (horizontal) as a full mesh of both rails, and M7
 straps every 2.88 um across the die, which land on the partitions' M6
 straps. The partition grid runs M1 and M2 rails and M5 and M6 straps,
-with M6 straps as its supply pins.
+with M6 straps as its supply pins. The partition's abstract gives each
+supply pin as segments of one M5 strap pitch, so that the level above
+takes the partition's current where it enters the M6 straps from below
+rather than at the middle of each strap (run r14).
 
 The static IR limit of 3% per rail at 1.25 times the workload's power is
 2.4% at the workload's power, shared as 1.8% for the top (bumps to
@@ -708,9 +711,24 @@ aspect of 4:1 this gives a core of 211 rows by 4,202 sites, 226.9 x 57.0
 um (12,927 um2), and a die of 229.1 x 59.1 um. Placement without the clock
 tree reaches 44.1% (run r03). After the clock tree, repair, hold buffers
 and routing the cell area is 5,133 um2, 17% over synthesis, and the
-routed partition fills 45.7% of its core (run r10). At the measured
-growth a core about 5% smaller would reach 48%; the outline is derived
-again at RTL freeze.
+routed partition fills 45.7% of its core (run r10).
+
+The outline frozen at RTL freeze is derived from that routed area. Cells,
+taps and bank SRAMs take 5,902 um2 after routing, so a core of 12,296 um2
+is at 48%. With the 211 rows kept, the core is 3,997 sites wide, and the
+outlines are listed in the following table.
+
+============================ ========================== ==========================
+Outline                      Trial (runs r03 to r14)    Frozen (runs r15, r16)
+============================ ========================== ==========================
+partition die                229.068 x 59.130 um        217.998 x 59.130 um
+partition core               226.908 x 56.970 um        215.838 x 56.970 um
+routed utilization           45.7%                      48.0%
+block die                    273.348 x 269.730 um       262.278 x 269.730 um
+============================ ========================== ==========================
+
+The block die follows from the partition's outline as section 13.7
+describes.
 
 13.7 Die
 --------
@@ -722,4 +740,5 @@ columns, a 9.72 um south strip and the two library SRAMs. Upright SRAMs
 in a taller south strip would give 243.2 x 341.3 um; standing them in
 R180 at the south end of a widened west column gives the smaller die
 (run r04). With the SRAM pin column widened to 12.96 um to clear routing
-congestion (run r09) the die is 273.3 x 269.7 um.
+congestion (run r09) the die was 273.3 x 269.7 um at the trial outline,
+and it is 262.3 x 269.7 um at the frozen one.
