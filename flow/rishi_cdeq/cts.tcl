@@ -286,8 +286,34 @@ foreach sram_clock $sram_clocks {
       set nearest  [$iterm getNet]
     }
   }
-  $sram_pin connect $nearest
-  puts [format "cts: %s on leaf %s, %.1f um from its nearest register" \
+
+  # The SRAM's clock pin is a large load 25 um from the registers, and on
+  # their leaf net it took the farthest register's clock slew to 61 ps at
+  # TT against sign-off's 60 (run r16). It gets a clock buffer of its own
+  # beside the pin, driven from the net ahead of that leaf's buffer, so it
+  # is clocked one stage down like the registers.
+  set leaf_buffer [driver_of $nearest]
+  set parent      ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  set name   [string map {. _ / _} [get_full_name [pin_of $sram_pin]]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_CELL)] clkbuf_sram_$name]
+  set net    [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $sram_pin connect $net
+  puts [format "cts: %s on its own buffer beside leaf %s, %.1f um from its nearest register" \
     [get_full_name [pin_of $sram_pin]] [$nearest getName] [ord::dbu_to_microns $distance]]
 }
 
