@@ -477,11 +477,16 @@ capture pulse generators and the shift-phase control is a scan flop
 ``STREAM_CHAINS`` (16) chains and the top ``TOP_CHAINS`` (6), so the block
 has ``SCAN_CHAINS`` (70) scan inputs and outputs. Partition k's chains are
 ``scan_in[16k+15:16k]``; the top's are ``scan_in[69:64]``. With
-``EQ_TAPS`` = 8 the partition has 6,223 scan flops, 389 a chain, and the
-top 2,244, 374 a chain, so all lengths lie within 4% of each other. Chains stay
-within one partition or the top, are stitched by placement and clock-tree
-leaf, and all lengths lie within 10% of each other. No chain ends on a
-synchronizer's first stage. Clock gates are ICG cells with their test
+``EQ_TAPS`` = 8 the partition has 6,223 scan flops, 388 or 389 a chain,
+and the top 2,278, 379 or 380 a chain, so all lengths lie within 3% of
+each other. Chains stay
+within one partition or the top, are stitched by placement after global
+placement (in strips of the core, north and back south), and all lengths
+lie within 10% of each other. The order within a chain does not follow
+the clock-tree leaves, which are built later. No chain ends on a
+synchronizer's first stage, and each top chain ends on a ``clk_sample``
+register, since the functional and capture constraints time the scan
+outputs on that clock. Clock gates are ICG cells with their test
 enable on ``scan_en``. The scan ports stand in the RTL with outputs tied
 low, and chains are inserted after synthesis.
 
@@ -719,7 +724,7 @@ is at 48%. With the 211 rows kept, the core is 3,997 sites wide, and the
 outlines are listed in the following table.
 
 ============================ ========================== ==========================
-Outline                      Trial (runs r03 to r14)    Frozen (runs r15, r16)
+Outline                      Trial (runs r03 to r14)    Frozen (runs r15 to r17)
 ============================ ========================== ==========================
 partition die                229.068 x 59.130 um        217.998 x 59.130 um
 partition core               226.908 x 56.970 um        215.838 x 56.970 um

@@ -31,11 +31,21 @@ r09  43e4966 rishi_cdeq  GDS                +30.0    0        +1.5      0       
 r11  328dbc5 rishi_cdeq  sign-off           -463     n/a      -3.5      0        0       1,700          24 passed, 6 failed
 r12  96ad4de rishi_cdeq  GDS, part sign-off +74.6    0        -1.3      0        0       n/a            grid mesh; VSS IR 2.10%
 r13  fd9e3e1 rishi_cdeq  sign-off           +74.6    0        -1.3      0        0       1,675          24 passed; 4 open, 1 failed
+r14  1070a01 both        sign-off           +77.3    0        +7.3      0        0       1,623          split pins, ECO; all checks met
+r15  1f52cc2 both        GDS                +41.2    0        +8.0      0        0       1,688          frozen outline, 48.0%
+r16  8c6883d both        sign-off           +55.1    0        +5.5      0        0       1,688          partition PASS; top clock slew
+r17  2b5c8e1 both        sign-off           +59.1    0        +4.4      0        0       1,678          SIGNOFF PASS at both levels
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
 r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
 r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst,
-r10_stream_signoff.rst, r11_top_signoff.rst, r12_top_grid.rst and
-r13_top_signoff.rst. Runs r07, r08, r11 and r13
-give the worst figure over all modes; their records list each mode.
+r10_stream_signoff.rst, r11_top_signoff.rst, r12_top_grid.rst,
+r13_top_signoff.rst, r14_top_eco.rst, r15_stream_outline.rst,
+r16_frozen_signoff.rst and r17_release.rst. Runs r07, r08, r11, r13 and
+later give the worst figure over all modes; their records list each mode.
+From r14 on, the figures of a row that names both levels are the top's.
+
+The pictures in the records are the layout pictures that the placement
+and routed report targets write (``flow/common/picture.tcl``), scaled to
+700 pixels with ImageMagick (``convert -resize 700x700 -colors 64``).
