@@ -189,6 +189,9 @@ FINAL_TCL         ?= $(FLOW_DIR)/common/final.tcl
 # timing.
 export CTS_ARGS     = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
+# The global router's summary of overflow, read by the top's route step.
+export ROUTE_OVERFLOW_TCL = tools/route_overflow.tcl
+
 # Hold repair also keeps slack in hand at ends that already meet the
 # margin unless told not to. On the top's global routes that took 2,315
 # cells for 142 failing ends, against 106 with the option (run r09).
@@ -218,6 +221,7 @@ $(eval $(call clocked_stage,4_2_post_cts,$(POST_CTS_TCL),$(RESULTS_DIR)/4_1_cts.
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(POST_CTS_SETTINGS),1))
 $(eval $(call clocked_stage,5_1_global_route,$(GLOBAL_ROUTE_TCL),$(RESULTS_DIR)/4_2_post_cts.odb,\
   ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN $(GLOBAL_ROUTE_SETTINGS),1))
+$(RESULTS_DIR)/5_1_global_route.odb: $(call stamps,$(ROUTE_OVERFLOW_TCL))
 $(eval $(call clocked_stage,5_2_detail_route,$(DETAIL_ROUTE_TCL),$(RESULTS_DIR)/5_1_global_route.odb,\
   ROUTE_SETUP_LIMIT,1))
 $(eval $(call clocked_stage,5_3_fill,$(FILL_TCL),$(RESULTS_DIR)/5_2_detail_route.odb,\
