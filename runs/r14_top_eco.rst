@@ -41,7 +41,7 @@ synchronizers was dropped, since sign-off holds ``scan_en`` at 0 in its
 crossing search and the entry could match nothing.
 
 Global routing ended one run with one gcell edge a track over the
-adjusted capacity and no edge short of tracks (the GRT-9038 summary). The
+adjusted capacity and no edge short of tracks (the router's summary). The
 stage now stops only on edges short of tracks and leaves the others to the
 detailed router, which finished with no violation.
 

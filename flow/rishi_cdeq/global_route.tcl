@@ -43,11 +43,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # adjustment leaves, with tracks still free on them, as at the west end of
 # the first channel in run r14 (22 of 21 tracks). Those are left to the
 # detailed router, which writes its violations to a report of its own.
-# An edge short of tracks stops the step here.
-if {![regexp {Overflow[^:]*: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks} \
-      [lindex [regexp -all -inline {Overflow[^:\n]*: [^\n]*} $route_messages] end] -> tracks edges short]} {
-  error "global route: no overflow summary in the router's messages"
-}
+# An edge short of tracks stops the step here. The router's summary is
+# read by a procedure of the tool notes (ROUTE_OVERFLOW_TCL).
+source $::env(ROUTE_OVERFLOW_TCL)
+lassign [route_overflow $route_messages] tracks edges short
 puts "global route: $tracks tracks over the adjusted capacity on $edges gcell edges, $short edges short of tracks"
 if {$short > 0} {
   error "global route: $short gcell edges short of tracks, listed in $congestion"
