@@ -179,6 +179,7 @@ CLOCKED_COMMON  = $(FLOW_DIR)/common/stage_corners.tcl $(FLOW_DIR)/common/open_c
                   $(FLOW_DIR)/common/save.tcl
 
 CTS_TCL           ?= $(FLOW_DIR)/common/cts.tcl
+SCAN_ORDER_TCL    ?= $(FLOW_DIR)/common/scan_order.tcl
 POST_CTS_TCL      ?= $(FLOW_DIR)/common/post_cts.tcl
 GLOBAL_ROUTE_TCL  ?= $(FLOW_DIR)/common/global_route.tcl
 DETAIL_ROUTE_TCL  ?= $(FLOW_DIR)/common/detail_route.tcl
@@ -212,14 +213,16 @@ $(RESULTS_DIR)/$(1).odb: $(call stamps,$(3) $(2) $(SDC_SOURCES) $(CLOCKED_COMMON
 	  > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-CTS_STEPS       = 4_1_cts 4_2_post_cts
+CTS_STEPS       = 4_1_cts 4_2_scan_order 4_3_post_cts
 ROUTE_STEPS     = 5_1_global_route 5_2_detail_route 5_3_fill 6_1_final
 
 $(eval $(call clocked_stage,4_1_cts,$(CTS_TCL),$(RESULTS_DIR)/3_4_detail_place.odb,\
   CLOCK_PORT SCAN_CELL CTS_BUF_CELL CTS_WIRE_LAYER CTS_ARGS $(CTS_SETTINGS),0))
-$(eval $(call clocked_stage,4_2_post_cts,$(POST_CTS_TCL),$(RESULTS_DIR)/4_1_cts.odb,\
+$(eval $(call clocked_stage,4_2_scan_order,$(SCAN_ORDER_TCL),$(RESULTS_DIR)/4_1_cts.odb,\
+  SCAN_CELL SCAN_IN,1))
+$(eval $(call clocked_stage,4_3_post_cts,$(POST_CTS_TCL),$(RESULTS_DIR)/4_2_scan_order.odb,\
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(POST_CTS_SETTINGS),1))
-$(eval $(call clocked_stage,5_1_global_route,$(GLOBAL_ROUTE_TCL),$(RESULTS_DIR)/4_2_post_cts.odb,\
+$(eval $(call clocked_stage,5_1_global_route,$(GLOBAL_ROUTE_TCL),$(RESULTS_DIR)/4_3_post_cts.odb,\
   ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN $(GLOBAL_ROUTE_SETTINGS),1))
 $(RESULTS_DIR)/5_1_global_route.odb: $(call stamps,$(ROUTE_OVERFLOW_TCL))
 $(eval $(call clocked_stage,5_2_detail_route,$(DETAIL_ROUTE_TCL),$(RESULTS_DIR)/5_1_global_route.odb,\
@@ -252,7 +255,7 @@ FINAL_STAGE     = 6_1_final
 endif
 
 .PHONY: cts route
-cts: $(RESULTS_DIR)/4_2_post_cts.odb
+cts: $(RESULTS_DIR)/4_3_post_cts.odb
 route: $(BUILD_DIR)/final/$(DESIGN_NAME).def
 
 # routed design under the names that sign-off reads
