@@ -95,14 +95,16 @@ reset-sim:
 
 # ------------------------------------------------------------ scan chain description
 # Traced from each level's final DEF; the top's takes the partition's chains
-# from the partition's final DEF.
+# from the partition's final DEF. Each fails unless every chain leaves each
+# clock-tree leaf only once.
 .PHONY: scan-description
 
 scan-description: gds-stream gds-top
 	python3 flow/common/scan_description.py build/cdeq_stream/final/cdeq_stream.def \
-	  -o build/cdeq_stream/views/cdeq_stream.scan
+	  --leaf-order -o build/cdeq_stream/views/cdeq_stream.scan
 	python3 flow/common/scan_description.py build/rishi_cdeq/final/rishi_cdeq.def \
-	  --partition build/cdeq_stream/final/cdeq_stream.def -o build/rishi_cdeq/views/rishi_cdeq.scan
+	  --partition build/cdeq_stream/final/cdeq_stream.def --leaf-order \
+	  -o build/rishi_cdeq/views/rishi_cdeq.scan
 
 # ------------------------------------------------------------ scan shift
 .PHONY: scan-sim

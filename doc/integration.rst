@@ -111,7 +111,9 @@ File                  Contents
 The scan chain description is traced from the final DEF. For each chain
 it gives the scan input and output, the shift clock (``clk`` at the
 partition; ``clk_shift0`` to ``clk_shift3`` at the top), the length, and
-whether a bit leaves inverted, followed by the cells in shift order with
+whether a bit leaves inverted, the count of its runs of flops on one
+clock-tree leaf against the count of its leaves (each leaf is left once),
+followed by the cells in shift order with
 the polarity of load and unload at each and its capture clock. Every scan
 flop is an SDFH with only QN, so each cell inverts. The file's header
 explains its columns.

@@ -482,8 +482,14 @@ and the top 2,278, 379 or 380 a chain, so all lengths lie within 3% of
 each other. Chains stay
 within one partition or the top, are stitched by placement after global
 placement (in strips of the core, north and back south), and all lengths
-lie within 10% of each other. The order within a chain does not follow
-the clock-tree leaves, which are built later. No chain ends on a
+lie within 10% of each other. Once the clock tree is built, each chain
+keeps its members, its ports and its last flop, and its other flops are
+ordered by clock-tree leaf: the leaves in nearest-neighbour order from
+the chain's head, the last flop's leaf last, and the flops of a leaf in
+nearest-neighbour order. A chain so leaves each leaf only once, and most
+shift paths run between flops of one leaf net. The scan chain
+description counts each chain's runs of one leaf, and ``make
+scan-description`` fails unless they equal its leaves. No chain ends on a
 synchronizer's first stage, and each top chain ends on a ``clk_sample``
 register, since the functional and capture constraints time the scan
 outputs on that clock. Clock gates are ICG cells with their test

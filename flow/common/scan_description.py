@@ -315,6 +315,10 @@ def describe(design, partitions):
                 raise ScanError(f"chain {index}: {bare(name)} takes {SCAN_ENABLE} inverted")
             shift_clocks.add((shift, edge))
             members.append((name, offset, instance, capture))
+        # clock-tree leaf of each of the level's own flops: the net on its
+        # clock pin; a run is a stretch of the chain on one leaf
+        leaves = [design.net_of.get((name, "CLK")) for name, _, instance, _ in members if instance is None]
+        runs = sum(1 for i, leaf in enumerate(leaves) if i == 0 or leaf != leaves[i - 1])
         if len(shift_clocks) != 1:
             listed = ", ".join(f"{clock} {edge}" for clock, edge in sorted(shift_clocks))
             raise ScanError(f"chain {index} shifts on more than one clock: {listed}")
@@ -325,6 +329,8 @@ def describe(design, partitions):
             "clock":      shift_clocks.pop(),
             "cells":      members,
             "inversions": inversions,
+            "leaves":     len(set(leaves)),
+            "runs":       runs,
         }
 
     # every scan flop on exactly one chain
@@ -351,6 +357,9 @@ HEADER = """\
 # same for the bit that leaves at scan_out. The clock column names the
 # cell's capture clock. "inverted yes" means that a bit leaves scan_out as
 # the complement of the bit shifted in. The scan enable is active high.
+# leaf_runs counts the stretches of a chain's own flops that share one
+# clock-tree leaf net; it equals the leaves' count where the chain leaves
+# each leaf only once. A chain that passes a partition has none here.
 """
 
 
@@ -375,8 +384,10 @@ def write(design, chains, sources, target):
                   f"  scan_out     {chain['scan_out']}",
                   f"  shift_clock  {clock} {edge}",
                   f"  length       {len(chain['cells'])}",
-                  f"  inverted     {'yes' if total % 2 else 'no'}",
-                  f"  cells"]
+                  f"  inverted     {'yes' if total % 2 else 'no'}"]
+        if chain["leaves"]:
+            lines.append(f"  leaf_runs    {chain['runs']} over {chain['leaves']} clock-tree leaves")
+        lines += [f"  cells"]
         for position, (name, inversions, _, capture) in enumerate(chain["cells"], start=1):
             load = "-" if inversions % 2 else "+"
             unload = "-" if (total - inversions) % 2 else "+"
@@ -397,6 +408,8 @@ def main():
     parser.add_argument("--partition", type=Path, action="append", default=[],
                         help="final DEF of a partition placed in this level")
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--leaf-order", action="store_true",
+                        help="fail unless every chain leaves each clock-tree leaf only once")
     arguments = parser.parse_args()
 
     try:
@@ -412,8 +425,23 @@ def main():
 
     sources = [path.name for path in [arguments.def_file, *arguments.partition]]
     lengths = write(design, chains, sources, arguments.output)
+    own = [chain for chain in chains.values() if chain["leaves"]]
     print(f"scan description {design.name}: {len(chains)} chains, {sum(lengths)} flops, "
           f"lengths {min(lengths)} to {max(lengths)}, written to {arguments.output}")
+    print(f"scan description {design.name}: {len(own)} own chains, "
+          f"{sum(chain['runs'] for chain in own)} leaf runs over "
+          f"{sum(chain['leaves'] for chain in own)} chain leaves")
+
+    if arguments.leaf_order:
+        broken = [chain for chain in own if chain["runs"] != chain["leaves"]]
+        for chain in sorted(broken, key=lambda chain: chain["index"]):
+            print(f"scan description: chain {chain['index']} has {chain['runs']} leaf runs "
+                  f"over {chain['leaves']} leaves")
+        if broken or not own:
+            print(f"scan description: FAIL, {len(broken)} chains not ordered by clock-tree leaf"
+                  if own else "scan description: FAIL, no own chain to judge")
+            sys.exit(1)
+        print(f"scan description {design.name}: PASS, every chain leaves each clock-tree leaf once")
 
 
 if __name__ == "__main__":
