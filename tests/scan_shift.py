@@ -174,6 +174,10 @@ def read_description(path):
             chain.inverted = words[1] == "yes"
         elif words[0] in ("scan_in", "scan_out") and words[1] == f"{words[0]}[{chain.index}]":
             continue
+        elif (words[0] == "leaf_runs" and len(words) == 6 and words[1].isdigit()
+              and words[3].isdigit() and words[2:3] + words[4:] == ["over", "clock-tree", "leaves"]):
+            # the order by clock-tree leaf, which the description itself checks
+            continue
         else:
             sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
     if chain is not None or not chains:
