@@ -83,3 +83,27 @@ foreach {phase first last reference} $chain_phases {
   set_output_delay {*}$outside -max 1600 [get_ports $scan_outputs]
   set_output_delay {*}$outside -min    0 [get_ports $scan_outputs]
 }
+
+# ------------------------------------------------------------ layout margin
+# Here the mean arrival of clk_shift0 counts the top's registers only; in
+# the flat design it counts partition 0's as well, which moved the budgets
+# of the ports timed against it by 15.6 ps in run r18 (hold -2.6 ps at
+# rx_data[80] in flat timing, +13.0 ps in the top's sign-off). The layout
+# flow sets ::port_hold_margin (ps), so that its hold repair keeps that
+# much more at these ports. Sign-off, the views and flat timing leave it
+# unset and read the budgets above.
+if {[info exists ::port_hold_margin]} {
+  set mean_scan_inputs {}
+  foreach {phase first last reference} $chain_phases {
+    if {$phase eq "clk_shift0" && $reference eq "mean"} {
+      for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend mean_scan_inputs scan_in\[$chain\]
+      }
+    }
+  }
+  set outside [at_mean_arrival clk_shift0]
+  set margin  [expr {-$::port_hold_margin}]
+  set_input_delay {*}$outside -min $margin [get_ports rx_*]
+  set_input_delay {*}$outside -min $margin $bus_inputs
+  set_input_delay {*}$outside -min $margin [get_ports $mean_scan_inputs]
+}

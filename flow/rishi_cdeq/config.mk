@@ -226,7 +226,13 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
                                 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
+# Hold repair keeps PORT_HOLD_MARGIN (ps) more at the data and top scan
+# inputs in shift mode, whose budgets count from a mean clock arrival
+# that the partitions' registers move in the flat design: flat timing read
+# 15.6 ps less hold there than the top's sign-off (run r18). The ECO's
+# 8 ps then stand above that difference.
+export PORT_HOLD_MARGIN       = 15
+export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
 
 # ------------------------------------------------------------ routing
 # The top routes on M1 to M7 and crosses the partitions on M7 alone, since
@@ -248,7 +254,7 @@ export ROUTING_ADJUSTMENT     = 0.20
 # outline, and 6.3% at 5 ps (run r15).
 export ROUTE_HOLD_MARGIN      = 5
 export ROUTE_SETUP_LIMIT      = -20
-export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
+export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
 
 # ------------------------------------------------------------ ECO
 # Hold on the routed top is padded where it misses ECO_HOLD_MARGIN (ps) on
@@ -257,7 +263,7 @@ export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 # so the margin is 8 ps.
 export ECO_TCL                = flow/rishi_cdeq/eco.tcl
 export ECO_HOLD_MARGIN        = 8
-export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
+export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
 
 # ------------------------------------------------------------ fill
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

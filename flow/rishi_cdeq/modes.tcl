@@ -9,6 +9,11 @@
 # the port budgets find the mean clock arrival of their own mode. The
 # first mode named replaces the session's, whose constraints it drops.
 
+# The shift constraints ask hold repair for PORT_HOLD_MARGIN (ps) more at
+# the ports timed against clk_shift0's mean arrival, which moves once the
+# partitions' registers count (rishi_cdeq.shift.sdc).
+set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+
 # ------------------------------------------------------------ functional mode
 set_mode func
 read_sdc $::env(SDC_FILE)
