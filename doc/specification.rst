@@ -675,6 +675,16 @@ share of the period that the scan ports have in shift. The 1.6 ns that
 Rishi-CDEQ ports and registers, section 1, gives for ``scan_phase`` can't
 be met at 1 GHz.
 
+The budgets against ``clk_shift0`` count from the mean clock arrival at
+its registers. At the top's own sign-off these are the top's registers;
+in the flat design partition 0's registers count too, and they move the
+mean by 15.6 ps at FF, by which flat timing read less hold at
+``rx_data`` than the top's sign-off did (run r18). The layout flow
+therefore repairs hold at ``rx_*``, the AHB inputs and
+``scan_in[69:64]`` in shift with 15 ps more than the budget
+(``PORT_HOLD_MARGIN``); sign-off, the views and flat timing read the
+budgets unchanged.
+
 13.5 Clocks and exceptions by mode
 ----------------------------------
 
@@ -730,16 +740,18 @@ is at 48%. With the 211 rows kept, the core is 3,997 sites wide, and the
 outlines are listed in the following table.
 
 ============================ ========================== ==========================
-Outline                      Trial (runs r03 to r14)    Frozen (runs r15 to r17)
+Outline                      Trial (runs r03 to r14)    Frozen (runs r15 to r18)
 ============================ ========================== ==========================
 partition die                229.068 x 59.130 um        217.998 x 59.130 um
 partition core               226.908 x 56.970 um        215.838 x 56.970 um
-routed utilization           45.7%                      48.0%
+routed utilization           45.7%                      48.0% (r17), 47.4% (r18b)
 block die                    273.348 x 269.730 um       262.278 x 269.730 um
 ============================ ========================== ==========================
 
 The block die follows from the partition's outline as section 13.7
-describes.
+describes. With the scan chains ordered by clock-tree leaf (run r18b) the
+partition needs half the hold cells of run r17, and its routed
+utilization fell to 47.4%.
 
 13.7 Die
 --------
