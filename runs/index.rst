@@ -35,6 +35,8 @@ r14  1070a01 both        sign-off           +77.3    0        +7.3      0       
 r15  1f52cc2 both        GDS                +41.2    0        +8.0      0        0       1,688          frozen outline, 48.0%
 r16  8c6883d both        sign-off           +55.1    0        +5.5      0        0       1,688          partition PASS; top clock slew
 r17  2b5c8e1 both        sign-off           +59.1    0        +4.4      0        0       1,678          SIGNOFF PASS at both levels
+r18a 6778ec8 both        sign-off           +69.0    0        +6.6      0        0       1,649          leaf order; flat hold -2.6 ps
+r18b 59d0b73 both        sign-off           +51.5    0        +6.5      0        0       1,646          15 ps port hold; all checks met
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -42,7 +44,8 @@ r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
 r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst,
 r10_stream_signoff.rst, r11_top_signoff.rst, r12_top_grid.rst,
 r13_top_signoff.rst, r14_top_eco.rst, r15_stream_outline.rst,
-r16_frozen_signoff.rst and r17_release.rst. Runs r07, r08, r11, r13 and
+r16_frozen_signoff.rst, r17_release.rst and r18_scan_order.rst (r18a and
+r18b). Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
 
