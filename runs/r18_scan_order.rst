@@ -11,7 +11,16 @@ chain keeps its members, its ports and its last flop, and its other flops
 follow each other leaf by leaf (specification, section 12). Post-tree
 repair is now step 4_3_post_cts. The scan chain description counts each
 chain's runs of one leaf, and ``make scan-description`` fails unless they
-equal its leaves.
+equal its leaves. Run on the final DEFs of run r17, whose chains were
+ordered by location, that check fails on all 16 partition chains and all
+6 top chains:
+
+::
+
+   scan description: chain 15 has 122 leaf runs over 14 leaves
+   scan description: FAIL, 16 chains not ordered by clock-tree leaf
+   scan description: chain 69 has 47 leaf runs over 24 leaves
+   scan description: FAIL, 6 chains not ordered by clock-tree leaf
 
 Both runs below are ``make signoff SIGNOFF_ARGS=--record`` on a clean
 checkout with an empty build folder. As in run r17, the lock check had
