@@ -2,8 +2,8 @@
 # Makefile : builds and checks the equalizer
 # ============================================================================
 
-STREAM = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
-TOP    = $(MAKE) --no-print-directory -f tools/flow.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
+STREAM = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
+TOP    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream

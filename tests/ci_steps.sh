@@ -44,9 +44,9 @@ step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,benc
 
 # ------------------------------------------------------------ layout
 step flow          make ci-flow
-step stream-early  signoff run signoff/cdeq_stream.toml --early build/cdeq_stream/results/3_4_detail_place.def \
+step stream-early  signoff run signoff/cdeq_stream.toml --early build/cdeq_stream/results/3_place.def \
                    --out $out/stream-early -j 8
-step top-early     signoff run signoff/rishi_cdeq.toml --early build/rishi_cdeq/results/3_4_detail_place.def \
+step top-early     signoff run signoff/rishi_cdeq.toml --early build/rishi_cdeq/results/3_place.def \
                    --out $out/top-early -j 8
 
 echo "$passed passed, $failed failed"

@@ -66,12 +66,19 @@ export PLACE_SITE             = asap7sc7p5t
 export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
+export FASTROUTE_TCL          = flow/common/fastroute.tcl
 
 # ------------------------------------------------------------ pins
+# Every pin is placed with the outline, so the stock flow's pin placement
+# and its global placement without pins are skipped.
+export FOOTPRINT_TCL          = flow/cdeq_stream/pins.tcl
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 
 # ------------------------------------------------------------ macros
+# The bank SRAMs are placed by script and fixed, which leaves the stock
+# macro placer nothing to move.
+export MACRO_PLACEMENT_TCL    = flow/cdeq_stream/macros.tcl
 export BANK_SRAM              = fakeram7_128x64
 export BANK_GAP               = 24.0
 export MACRO_ORIENTATIONS     = R0 MY
@@ -79,17 +86,23 @@ export MACRO_ROWS_HALO_X      = 2.16
 export MACRO_ROWS_HALO_Y      = 2.16
 
 # ------------------------------------------------------------ taps
+export TAPCELL_TCL            = flow/common/taps.tcl
 export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE       = 25
 
 # ------------------------------------------------------------ power grid
-export PDN_TCL                = flow/common/pdn.tcl
+export PDN_TCL                = flow/common/power_grid.tcl
 
 # The abstract cuts each supply pin into one segment per strap of this
 # layer, where the current enters the pin straps from below.
 export SUPPLY_FEED_LAYER      = M5
 
 # ------------------------------------------------------------ scan
+# Flops become scan flops after the floorplan and are stitched by location
+# after global placement; the chains are ordered by clock-tree leaf behind
+# the tree (after_cts.tcl).
+export POST_FLOORPLAN_TCL     = flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/common/scan_stitch.tcl
 export SCAN_CHAINS            = 16
 export SCAN_ENABLE            = scan_en
 export SCAN_IN                = scan_in
@@ -100,12 +113,15 @@ export SCAN_CELL              = SDFH
 
 # ------------------------------------------------------------ placement
 export PLACE_DENSITY          = 0.60
+export PRE_RESIZE_TCL         = flow/common/port_buffers.tcl
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------ clock tree
 # BUFx12 throughout, on the resistance of M5. Skew and slew are bounded in
 # ps; the slew aim at the slow corner keeps the clock pins under the
 # typical-corner limit of 60 ps.
+export PRE_CTS_TCL            = flow/common/clock_tree.tcl
+export POST_CTS_TCL           = flow/common/after_cts.tcl
 export CTS_BUF_CELL           = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER         = M5
 export CTS_MAX_SKEW           = 20
@@ -127,10 +143,13 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export ROUTING_ADJUSTMENT     = 0.25
 export ROUTE_HOLD_MARGIN      = 10
 export ROUTE_SETUP_LIMIT      = -20
+export POST_GLOBAL_ROUTE_TCL  = flow/common/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL   = flow/common/route_entry.tcl
 
 # ------------------------------------------------------------ fill
 # The placer fills next to each cell with fill of the same Vt.
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export POST_FILLCELL_TCL      = flow/common/fill_check.tcl
 
 # ------------------------------------------------------------ GDS
 # The bank SRAMs have no layout in the platform and stay empty cells.

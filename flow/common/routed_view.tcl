@@ -11,11 +11,24 @@ foreach lib $::env(VIEW_LIB_FILES) {
 }
 read_db $::env(STAGE_INPUT)
 
+# ------------------------------------------------------------ corner
+# Every library that names a corner must name this one. In run r18b the
+# top's fast view was written on the partition's slow view, and took its
+# slow hold and clock-to-output at every scan port. Libraries that name no
+# corner (the SRAMs' typical models) serve every corner.
+set corner $::env(VIEW_CORNER)
+foreach lib [get_libs *] {
+  foreach token [split [string tolower [get_name $lib]] _] {
+    if {$token in {ss ff tt} && $token ne $corner} {
+      error "library [get_name $lib] belongs to corner $token, not $corner"
+    }
+  }
+}
+
 # ------------------------------------------------------------ timing
 # Extracted wires first, then the SDC with propagated clocks, so that the
 # port budgets count from this corner's mean clock arrival on those wires.
 set name    $::env(DESIGN_NAME)
-set corner  $::env(VIEW_CORNER)
 set spef    $::env(VIEW_DIR)/extracted/${name}_$corner.spef
 
 file mkdir [file dirname $spef]
@@ -28,8 +41,36 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------ view
-write_timing_model -library_name ${name}_$corner -cell_name $name \
-  $::env(VIEW_DIR)/${name}_$corner.lib
+set view ${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/$view
 
-puts [format "view %-22s setup %.1f ps, hold %.1f ps inside, propagated clocks, extracted" \
-  ${name}_$corner.lib [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "view %-22s setup %.1f ps, hold %.1f ps inside, ideal ports, propagated clocks, extracted" \
+  $view [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ------------------------------------------------------------ ports as sign-off drives them
+# The model's input arcs are tables over the input slew, and in run r18b
+# they came out the same with and without port drivers. The drivers of the
+# mode SDC are therefore applied only after the model is written, so that
+# the figures below compare with sign-off's. Each driver comes from this
+# corner's library, the only one loaded.
+set sources [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] common $name.sdc]]
+set drivers {}
+foreach source $sources {
+  if {![file exists $source]} {
+    continue
+  }
+  set channel [open $source]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} $line -> cell]} {
+      eval $line
+      lappend drivers [get_full_name [get_lib_cells */$cell]]
+    }
+  }
+  close $channel
+}
+if {$drivers eq ""} {
+  error "no set_driving_cell in [join $sources { or }]"
+}
+
+puts [format "view %-22s setup %.1f ps, hold %.1f ps inside, ports driven by %s" \
+  $view [sta::worst_slack -max] [sta::worst_slack -min] [join [lsort -unique $drivers] " "]]

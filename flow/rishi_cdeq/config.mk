@@ -81,14 +81,17 @@ export SIGNOFF_SDC_DIR        = /opt/signoff
 
 # ------------------------------------------------------------ floorplan
 # The die follows from the partition's outline, the library SRAM and the
-# synthesized area (flow/rishi_cdeq/floorplan.tcl). A channel is at least
+# synthesized area (flow/rishi_cdeq/footprint.tcl), and was frozen with the
+# RTL; the footprint script stops if that arrangement no longer gives it. A channel is at least
 # CHANNEL_HEIGHT and grows to the grid of the partition's pins. The column
 # between the SRAMs and the partitions takes the 269 pins of each SRAM and
 # is wider for it, since at 6 um global routing overflowed there by some
 # hundreds of tracks, and at 8.64 um by 55 to 61 tracks over the loader's
 # read logic and bank bus buffers (run r08). The cell area grew by 1.57
 # from synthesis to detailed placement in the first pass, taps aside.
-export FLOORPLAN_TCL          = flow/rishi_cdeq/floorplan.tcl
+export DIE_AREA               = 0 0 262.278 269.730
+export CORE_AREA              = 1.080 1.080 261.198 268.650
+export FOOTPRINT_TCL          = flow/rishi_cdeq/footprint.tcl
 export LIBRARY_SRAM           = fakeram_256x128
 export SRAM_ORIENTATION       = R180
 export PORT_REGISTERS         = ^u_(rx|eq)_port
@@ -102,6 +105,7 @@ export PLACE_SITE             = asap7sc7p5t
 export MAKE_TRACKS            = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
+export FASTROUTE_TCL          = flow/common/fastroute.tcl
 export FLOORPLAN_SETTINGS     = PARTITION_CELL LIBRARY_SRAM SRAM_ORIENTATION PORT_REGISTERS \
                                 CORE_MARGIN COLUMN_WIDTH SRAM_COLUMN_WIDTH CHANNEL_HEIGHT \
                                 STRIP_UTILIZATION TOP_CELL_GROWTH MACRO_ROWS_HALO_Y \
@@ -109,7 +113,7 @@ export FLOORPLAN_SETTINGS     = PARTITION_CELL LIBRARY_SRAM SRAM_ORIENTATION POR
 
 # ------------------------------------------------------------ pins
 # Sample pins face the partition pins; control pins stand under its clk.
-export PINS_TCL               = flow/rishi_cdeq/pins.tcl
+# They are placed with the partitions in the footprint script.
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PARTITION_CLOCK        = clk
@@ -122,7 +126,7 @@ export PINS_SETTINGS          = PARTITION_CELL PARTITION_CLOCK CONTROL_PORTS
 # ------------------------------------------------------------ channels
 # Regions keep the flops on each partition's south pins and its clock
 # controller in the channel under it; the pins named are the kit's.
-export MACROS_TCL             = flow/rishi_cdeq/channels.tcl
+export MACRO_PLACEMENT_TCL    = flow/rishi_cdeq/channels.tcl
 export CLOCK_GATE_CLOCK       = CLK
 export CLOCK_GATE_ENABLE      = ENA
 export FLOP_DATA              = D
@@ -136,13 +140,15 @@ export MACRO_ROWS_HALO_X      = 1.08
 export MACRO_ROWS_HALO_Y      = 0.54
 
 # ------------------------------------------------------------ taps
+export TAPCELL_TCL            = flow/common/taps.tcl
 export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE       = 25
 
 # ------------------------------------------------------------ power grid
 # Bumps on a 50 um grid from 25 um at the south-west corner; sign-off
 # feeds each at the M9 straps of its rail within a 20 um square.
-export PDN_TCL                = flow/rishi_cdeq/pdn.tcl
+export PDN_TCL                = flow/rishi_cdeq/power_grid.tcl
+export POST_PDN_TCL           = flow/rishi_cdeq/bumps.tcl
 export BUMP_PITCH             = 50.0
 export BUMP_OFFSET            = 25.0
 export BUMP_SIDE              = 20.0
@@ -151,8 +157,8 @@ export PDN_SETTINGS           = PARTITION_CELL LIBRARY_SRAM BUMP_PITCH BUMP_OFFS
 # ------------------------------------------------------------ scan
 # Every flop but those with an asynchronous pin becomes a scan flop. The
 # top's chains take the scan ports above the partitions'.
-export SCAN_SWAP_TCL          = flow/rishi_cdeq/scan_swap.tcl
-export SCAN_STITCH_TCL        = flow/rishi_cdeq/scan_stitch.tcl
+export POST_FLOORPLAN_TCL     = flow/rishi_cdeq/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/rishi_cdeq/scan_stitch.tcl
 export ASYNC_PINS             = SETN RESETN
 export SCAN_ENABLE            = scan_en
 export SCAN_EXCLUDE           =
@@ -165,8 +171,10 @@ export SCAN_PORT_CLOCK        = clk_sample
 export SCAN_STITCH_SETTINGS   = PARTITION_CELL SYNC_FIRST_STAGE SCAN_PORT_CLOCK
 
 # ------------------------------------------------------------ placement
-export RESIZE_TCL             = flow/rishi_cdeq/resize.tcl
-export DETAIL_PLACE_TCL       = flow/rishi_cdeq/detail_place.tcl
+export PRE_RESIZE_TCL         = flow/rishi_cdeq/port_buffers.tcl
+export POST_RESIZE_TCL        = flow/rishi_cdeq/resize_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/rishi_cdeq/regions.tcl
+export POST_DETAIL_PLACE_TCL  = flow/rishi_cdeq/place_repair.tcl
 export PLACE_DENSITY          = 0.60
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 export RESIZE_SETTINGS        = CLOCK_PORTS
@@ -180,7 +188,8 @@ export FLOORPLAN_CHECK_ARGS   = --level top
 # gate of its controller; the partitions' clk pins are delayed to meet it.
 # The domain controllers stand at the clock ports with the cells named
 # after each pattern, and the channels' sinks get branches of their own.
-export CTS_TCL                = flow/rishi_cdeq/cts.tcl
+export PRE_CTS_TCL            = flow/rishi_cdeq/clock_tree.tcl
+export POST_CTS_TCL           = flow/rishi_cdeq/after_cts.tcl
 export CTS_BUF_CELL           = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER         = M5
 export CTS_MAX_SKEW           = 20
@@ -221,7 +230,6 @@ export CLOCKED_INPUTS         = $(PARTITION_VIEWS)/$(PARTITION_CELL)_ff.lib \
 # Margins in ps, at the slow corner for setup and both corners for hold.
 # The platform's dont-use list bars the kit's delay cells with every *xp*
 # cell. Hold repair alone may use them.
-export POST_CTS_TCL           = flow/rishi_cdeq/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
@@ -240,7 +248,8 @@ export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS POR
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M4
-export GLOBAL_ROUTE_TCL       = flow/rishi_cdeq/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/rishi_cdeq/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL   = flow/common/route_entry.tcl
 # The adjustment holds back a share of every layer's tracks for the
 # detailed router. With a quarter held back, one gcell edge at the west end
 # of a channel, where the loader's bank bus turns in, stayed a track over
@@ -267,6 +276,7 @@ export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS POR
 
 # ------------------------------------------------------------ fill
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export POST_FILLCELL_TCL      = flow/common/fill_check.tcl
 
 # ------------------------------------------------------------ GDS
 # The partition's own GDS is merged with the cells. The library SRAM and
