@@ -117,3 +117,64 @@ followed by the cells in shift order with
 the polarity of load and unload at each and its capture clock. Every scan
 flop is an SDFH with only QN, so each cell inverts. The file's header
 explains its columns.
+
+7 Timing views
+==============
+
+Each Liberty view is written from the level's final routed database in a
+session of its own, with the libraries of its corner only. At the top this
+includes the partition's view of the same corner, and the session stops
+if a library of another corner is loaded. The session reads the wires
+extracted at that corner (the SPEF of the hand-off) and the functional
+constraints with every clock propagated, so the view holds the block's own
+clock tree and wires. What the views assume at the ports is listed in the
+following table.
+
+=================== ============================================== ==============================================
+Item                In the view                                    Left to the level above
+=================== ============================================== ==============================================
+input driver        none; setup and hold at an input are tables    its own driver and wire, through the slew
+                    over the clock slew and the data slew at the   and arrival at the pin
+                    pin
+output load         none; clock-to-output is a table over the      the load it connects
+                    clock slew and the output load
+clocks              propagated from the clock port, so every arc   its own tree up to the clock port
+                    holds the block's insertion delay; minimum
+                    and maximum clock tree paths are given
+wires               extracted at the view's corner                 its own wires outside the outline
+derate              5% early and late on cells and nets, 10% on    no further derate of the block's arcs
+                    the SRAMs, as in the mode constraints
+port budgets        not in the arcs                                its own budgets and clock arrival at the
+                                                                   clock port
+=================== ============================================== ==============================================
+
+The mode constraints give each port budget from the mean clock arrival at
+the block's own registers, with the register nearest the mean as the
+reference pin, and sign-off holds the block to those budgets. The view's
+arcs count from the clock port instead, so the level above times a port
+path from its own clock arrival and the block's insertion delay, not from
+the budget. On the databases of run r18b, the fast views of both levels came
+out identical byte for byte when written again with the specification's
+drivers, and the top's also with other loads and port budgets. Only the
+derate changed them.
+
+Because the derate is already in the arcs, a level above that derates
+every cell applies it a second time to the block's clock-to-output arcs,
+which is pessimistic for setup and hold. The top's constraints do this to
+the partition (9.3 ps on ``u_stream3/scan_out[4]`` at FF, run r18b).
+
+The early times of an arc stand in a second timing group with an
+``sdf_cond`` of ``1'b1``, as the file's header says. The views are written
+in functional mode, in which the top's scan ports are timed against
+``clk_sample`` and the shift gates' clock arcs are cut. The top's view
+therefore has no arc from ``test_clk`` to a scan port, and in shift the
+scan ports keep the budgets of Rishi-CDEQ chromatic dispersion equalizer,
+section 13.4.
+
+The session's log gives the worst setup and hold inside the block twice:
+with ideal ports, as the arcs hold them, and with the drivers of the mode
+constraints, as sign-off reads them. The top's fast and typical views of
+run r18b were written on the partition's slow view. They give the scan
+inputs up to 44 ps more hold and the scan outputs up to 155 ps more
+clock-to-output than the partition's fast view does, and must be written
+again.

@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+# ============================================================================
+# worst_paths.py : worst setup and hold paths by mode
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SETUP_CHECKS = {"setup", "output setup", "recovery"}
+HOLD_CHECKS = {"hold", "output hold", "removal"}
+
+# The path reports give times in ns to four places.
+ROUNDING_NS = 0.00006
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+PATH_LINE = re.compile(rf"^\s*((?:{NUMBER}\s+)*{NUMBER})\s+(\S.*)$")
+PIN = re.compile(r"^([v^]) (\S+) \((\S+)\)$")
+CLOCKED_BY = re.compile(r"clocked by (\S+?)\)")
+REMARKS = {
+    "data arrival time", "data required time", "clock source latency",
+    "clock network delay (propagated)", "clock network delay (ideal)",
+    "clock uncertainty", "clock reconvergence pessimism",
+    "library setup time", "library hold time", "library recovery time",
+    "library removal time", "max_delay", "min_delay",
+    "input external delay", "output external delay",
+    "slack (MET)", "slack (VIOLATED)",
+}
+
+
+class ReportError(Exception):
+    pass
+
+
+# ------------------------------------------------------------ path reports
+def parse_report(path):
+    """Every path of a setup.rpt or hold.rpt, as a dict."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    paths = []
+    current = None
+    heading = None
+    for number, raw in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        line = raw.rstrip()
+        if not line or set(line) == {"-"} or line.startswith("[WARNING "):
+            continue
+        if line.startswith("Startpoint: "):
+            current = {"start": line.split()[1], "start_text": line, "end_text": "",
+                       "lines": [], "slack": None, "where": where}
+            paths.append(current)
+            heading = "start_text"
+            continue
+        if current is None:
+            raise ReportError(f"{where}: text before the first path: {line!r}")
+        if line.startswith("Endpoint: "):
+            current["end"] = line.split()[1]
+            current["end_text"] = line
+            heading = "end_text"
+        elif re.match(r"^\s+\(.*\)$", line) and heading:
+            current[heading] += " " + line.strip()
+        elif line.startswith("Path Group: "):
+            current["group"] = line[len("Path Group: "):]
+            heading = None
+        elif line.startswith("Path Type: "):
+            current["type"] = line.split()[2]
+        elif line.split() == ["Fanout", "Cap", "Slew", "Delay", "Time", "Description"]:
+            continue
+        else:
+            match = PATH_LINE.match(line)
+            if not match:
+                raise ReportError(f"{where}: unparsed line: {line!r}")
+            values = [float(value) for value in match.group(1).split()]
+            text = match.group(2)
+            pin = PIN.match(text)
+            if pin:
+                if len(values) not in (3, 5):
+                    raise ReportError(f"{where}: pin line with {len(values)} numbers: {line!r}")
+                current["lines"].append({"pin": pin.group(2), "cell": pin.group(3),
+                                         "driver": len(values) == 5, "delay": values[-2],
+                                         "time": values[-1]})
+                continue
+            remark = re.sub(r"^[v^] ", "", text)
+            if remark not in REMARKS and not re.match(r"^clock \S+ \((rise|fall) edge\)$", remark):
+                raise ReportError(f"{where}: unknown path line: {line!r}")
+            if remark == "data arrival time" and "arrival" not in current:
+                current["arrival"] = values[-1]
+                current["arrival_index"] = len(current["lines"])
+            elif remark.startswith("slack"):
+                current["slack"] = values[-1]
+    if not paths:
+        raise ReportError(f"{path}: no paths")
+    for item in paths:
+        finish(item)
+    return paths
+
+
+def finish(path):
+    """Clocks, start and end pins, stages and delay of the data path."""
+    where = path["where"]
+    for key in ("end", "group", "type", "arrival", "slack"):
+        if path.get(key) is None:
+            raise ReportError(f"{where}: path without {key}")
+    launch = CLOCKED_BY.search(path["start_text"])
+    capture = CLOCKED_BY.search(path["end_text"])
+    path["launch"] = launch.group(1) if launch else "none"
+    path["capture"] = capture.group(1) if capture else "none"
+
+    # A register's data path starts at its clock pin and a port's at the
+    # port, so neither the clock tree nor the port's driving cell counts.
+    data = path["lines"][:path["arrival_index"]]
+    start = path["start"]
+    first = next((index for index, line in enumerate(data)
+                  if line["pin"] == start or line["pin"].startswith(start + "/")), None)
+    if first is not None:
+        begin = first + 1
+        path["start_pin"] = start if data[first]["pin"] == start else data[begin]["pin"]
+        start_time = data[first]["time"]
+    else:
+        # A port timed from a reference pin can have its own line left out
+        # of the report. Its data path then starts where the times stop
+        # following the increments.
+        begin = next((index for index in range(1, len(data))
+                      if abs(data[index]["time"] - data[index - 1]["time"] - data[index]["delay"])
+                      > ROUNDING_NS * 2), None)
+        if begin is None:
+            raise ReportError(f"{where}: no data path from {start}")
+        path["start_pin"] = start
+        start_time = data[begin]["time"] - data[begin]["delay"]
+    after = data[begin:]
+    if not after:
+        raise ReportError(f"{where}: no data path from {start}")
+    path["end_pin"] = after[-1]["pin"]
+    path["stages"] = sum(line["driver"] for line in after)
+    path["data"] = path["arrival"] - start_time
+
+
+# ------------------------------------------------------------ slack table
+def read_slacks(path, checks):
+    """(slack, end pin, start pin, check) of each line of sta.tsv in checks."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    slacks = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise ReportError(f"{path}:{number}: slack line with {len(fields)} fields")
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            raise ReportError(f"{path}:{number}: slack {fields[4]!r}") from None
+        if fields[2] in checks:
+            slacks.append((slack, fields[5], fields[6], fields[2]))
+    if not slacks:
+        raise ReportError(f"{path}: no slack lines for {' or '.join(sorted(checks))}")
+    return sorted(slacks)
+
+
+def worst(folder, report, path_type, checks, count):
+    """The count worst paths of one report, held against sta.tsv."""
+    slacks = read_slacks(folder / "sta.tsv", checks)
+    paths = sorted((path for path in parse_report(folder / report) if path["type"] == path_type),
+                   key=lambda path: (path["slack"], path["end_pin"]))
+    if len(paths) < count:
+        raise ReportError(f"{folder / report}: {len(paths)} {path_type} paths, {count} asked for")
+
+    # sta.tsv lists every endpoint; the report holds a few paths a group.
+    # Each of the worst endpoints must have its path in the report.
+    chosen = []
+    for slack, end, start, check in slacks[:count]:
+        match = [path for path in paths
+                 if path["end_pin"] == end and abs(path["slack"] - slack) <= ROUNDING_NS]
+        if not match:
+            raise ReportError(f"{folder / report}: no path to {end} ({check}, slack "
+                              f"{slack * 1000:.1f} ps in sta.tsv)")
+        chosen.append(match[0])
+    return chosen
+
+
+# ------------------------------------------------------------ tables
+COLUMNS = ["rank", "slack_ps", "launch", "capture", "start", "end", "stages", "data_ps"]
+
+
+def rows(paths):
+    return [[str(rank), f"{path['slack'] * 1000:.1f}", path["launch"], path["capture"],
+             path["start_pin"], path["end_pin"], str(path["stages"]), f"{path['data'] * 1000:.1f}"]
+            for rank, path in enumerate(paths, 1)]
+
+
+def table(body, rst):
+    if rst:
+        body = [[f"``{cell}``" if index in (4, 5) else cell for index, cell in enumerate(row)]
+                for row in body]
+    widths = [max(len(cell) for cell in column) for column in zip(COLUMNS, *body)]
+    lines = [(" " if rst else "  ").join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+             for row in [COLUMNS] + body]
+    if not rst:
+        return "\n".join(lines)
+    rule = " ".join("=" * width for width in widths)
+    return "\n".join([rule, lines[0], rule] + lines[1:] + [rule])
+
+
+# ------------------------------------------------------------ main
+def main():
+    parser = argparse.ArgumentParser(description="Worst setup and hold paths of a level, by mode, "
+                                                 "from the sign-off timing reports.")
+    parser.add_argument("level", help="design name, such as cdeq_stream or rishi_cdeq")
+    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"),
+                        help="sign-off output folder (default build/signoff)")
+    parser.add_argument("--count", type=int, default=5, help="paths a table (default 5)")
+    parser.add_argument("--slow", default="SS", help="corner for setup (default SS)")
+    parser.add_argument("--fast", default="FF", help="corner for hold (default FF)")
+    parser.add_argument("--rst", action="store_true", help="write reStructuredText tables")
+    arguments = parser.parse_args()
+
+    timing = arguments.signoff / arguments.level / "timing"
+    try:
+        if not timing.is_dir():
+            raise ReportError(f"{timing}: missing")
+        modes = sorted(entry.name for entry in timing.iterdir() if entry.is_dir())
+        if not modes:
+            raise ReportError(f"{timing}: no mode folders")
+        for mode in modes:
+            for title, corner, report, path_type, checks in (
+                    ("setup", arguments.slow, "setup.rpt", "max", SETUP_CHECKS),
+                    ("hold", arguments.fast, "hold.rpt", "min", HOLD_CHECKS)):
+                paths = worst(timing / mode / corner, report, path_type, checks, arguments.count)
+                print(f"{arguments.level} {mode} {title} {corner}: {arguments.count} worst paths, "
+                      f"times in ps")
+                print(table(rows(paths), arguments.rst))
+                print()
+    except ReportError as error:
+        print(f"worst_paths: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
