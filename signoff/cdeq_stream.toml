@@ -120,6 +120,13 @@ sdc  = ["constraints/cdeq_stream.capture.sdc"]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# ------------------------------------------------------------ power
+# Each bank SRAM gives 3.09 mW on the workload by its typical view (run
+# r18b), above the 1.5 mW that it must count at least, all active, so
+# nothing is added to it.
+[power]
+macro_mw.fakeram7_128x64 = 0.0
+
 # ------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0 }
