@@ -123,9 +123,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # ------------------------------------------------------------ power
 # Each bank SRAM gives 3.09 mW on the workload by its typical view (run
 # r18b), above the 1.5 mW that it must count at least, all active, so
-# nothing is added to it.
-[power]
-macro_mw.fakeram7_128x64 = 0.0
+# nothing is added to it and the power settings stay at their defaults.
 
 # ------------------------------------------------------------ scan
 [[inserted]]

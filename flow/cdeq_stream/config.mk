@@ -113,6 +113,10 @@ export SCAN_CELL              = SDFH
 
 # ------------------------------------------------------------ placement
 export PLACE_DENSITY          = 0.60
+# The stock detailed placement improves wire length after legalizing,
+# blind to timing. Here that cost 8.8 ps of setup and 2.6 ps of hold on
+# the routed layout (run r19a), so it is left out.
+export ENABLE_DPO             = 0
 export PRE_RESIZE_TCL         = flow/common/port_buffers.tcl
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 

@@ -303,8 +303,21 @@ puts [exec cat $report]
 source $::env(FLOW_DIR)/common/scan_order.tcl
 
 # ------------------------------------------------------------ modes
+# The test modes are read once without the port hold margin, which is
+# then derived from them and the partition's views, and shift is read
+# again with it.
 set ::clock_tree_built 1
+unset -nocomplain ::port_hold_margin
 source $::env(FLOW_DIR)/rishi_cdeq/modes.tcl
+
+source $::env(FLOW_DIR)/rishi_cdeq/port_hold_margin.tcl
+estimate_parasitics -placement
+port_hold_margin
+save_port_hold_margin $::env(RESULTS_DIR)/4_cts.port_hold_margin
+set_mode shift
+read_sdc [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME).shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
 
 # ------------------------------------------------------------ timing behind the tree
 estimate_parasitics -placement

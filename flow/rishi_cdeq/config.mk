@@ -176,6 +176,10 @@ export POST_RESIZE_TCL        = flow/rishi_cdeq/resize_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/rishi_cdeq/regions.tcl
 export POST_DETAIL_PLACE_TCL  = flow/rishi_cdeq/place_repair.tcl
 export PLACE_DENSITY          = 0.60
+# The stock detailed placement improves wire length after legalizing. The
+# top's worst paths are long routes across the partitions, which gained
+# 8.0 ps of setup from it (run r19b), so it stays in.
+export ENABLE_DPO             = 1
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 export RESIZE_SETTINGS        = CLOCK_PORTS
 
@@ -234,13 +238,14 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
                                 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# Hold repair keeps PORT_HOLD_MARGIN (ps) more at the data and top scan
-# inputs in shift mode, whose budgets count from a mean clock arrival
-# that the partitions' registers move in the flat design: flat timing read
-# 15.6 ps less hold there than the top's sign-off (run r18). The ECO's
-# 8 ps then stand above that difference.
-export PORT_HOLD_MARGIN       = 15
-export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
+# Hold repair keeps more at the data and top scan inputs in shift mode,
+# whose budgets count from a mean clock arrival that partition 0's
+# registers move in the flat design, by as much as they move it. The hook
+# behind the tree derives that from the partition's views and netlist
+# (port_hold_margin.tcl); it read 11.9 to 13.1 ps on the layout of run
+# r18b, where flat timing measured 15.6 ps, and the ECO's 8 ps stand above
+# the difference.
+export POST_CTS_SETTINGS      = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PARTITION_SRAM
 
 # ------------------------------------------------------------ routing
 # The top routes on M1 to M7 and crosses the partitions on M7 alone, since
@@ -256,14 +261,13 @@ export PRE_DETAIL_ROUTE_TCL   = flow/common/route_entry.tcl
 # with free tracks under it (run r09), while the top used 9% of its tracks
 # and detailed routing cleared its violations in seconds. A fifth is held.
 export ROUTING_ADJUSTMENT     = 0.20
-# Sign-off read hold up to 5.4 ps worse on the extracted layout than the
-# global routes did (run r09, shift at FF). The ECO stage now pads the
-# ends that miss on extracted wires, so the global routes keep 5 ps; at
-# 10 ps the hold cells took 8.95% of the top's cell area at the frozen
-# outline, and 6.3% at 5 ps (run r15).
-export ROUTE_HOLD_MARGIN      = 5
+# Hold is not repaired on the top's global routes. Their wires put the
+# top's clock tree about 17 ps later at FF than extraction does, and the
+# repair on them padded 271 partition-to-top paths against skew that the
+# routed layout does not have (run r18b). The ECO stage pads hold on
+# extracted wires instead.
 export ROUTE_SETUP_LIMIT      = -20
-export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
+export GLOBAL_ROUTE_SETTINGS  = TEST_MODES
 
 # ------------------------------------------------------------ ECO
 # Hold on the routed top is padded where it misses ECO_HOLD_MARGIN (ps) on
@@ -272,7 +276,7 @@ export GLOBAL_ROUTE_SETTINGS  = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS POR
 # so the margin is 8 ps.
 export ECO_TCL                = flow/rishi_cdeq/eco.tcl
 export ECO_HOLD_MARGIN        = 8
-export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS PORT_HOLD_MARGIN
+export ECO_SETTINGS           = TEST_MODES HOLD_DELAY_CELLS HOLD_REPAIR_ARGS
 
 # ------------------------------------------------------------ fill
 export FILL_CELLS             = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -9,6 +9,8 @@
 # routes the changed nets again around the wiring in place. Fill is taken
 # out for the repair and put back after routing.
 
+source $::env(FLOW_DIR)/rishi_cdeq/port_hold_margin.tcl
+read_port_hold_margin $::env(RESULTS_DIR)/4_cts.port_hold_margin
 source $::env(FLOW_DIR)/rishi_cdeq/modes.tcl
 
 set block  [ord::get_db_block]

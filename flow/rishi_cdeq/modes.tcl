@@ -9,10 +9,11 @@
 # the port budgets find the mean clock arrival of their own mode. The
 # first mode named replaces the session's, whose constraints it drops.
 
-# The shift constraints ask hold repair for PORT_HOLD_MARGIN (ps) more at
+# The shift constraints ask hold repair for ::port_hold_margin (ps) more at
 # the ports timed against clk_shift0's mean arrival, which moves once the
-# partitions' registers count (rishi_cdeq.shift.sdc).
-set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+# partitions' registers count (rishi_cdeq.shift.sdc). The hook behind the
+# tree derives it (port_hold_margin.tcl), and the later stages read it
+# back before they source this file.
 
 # ------------------------------------------------------------ functional mode
 set_mode func

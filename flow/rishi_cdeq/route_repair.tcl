@@ -1,24 +1,18 @@
 # ============================================================================
-# route_repair.tcl : top hold repair on global routes in every mode
+# route_repair.tcl : top timing and overflow on global routes
 # ============================================================================
 
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/rishi_cdeq/port_hold_margin.tcl
+read_port_hold_margin $::env(RESULTS_DIR)/4_cts.port_hold_margin
 source $::env(FLOW_DIR)/rishi_cdeq/modes.tcl
 
 set congestion $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
 file delete -force $congestion
 
-# ------------------------------------------------------------ hold on global routes
-# The global routes foretell the extracted wires better than placement,
-# so hold is repaired once more on them, with the delay cells let in, and
-# only at the ends that miss the margin.
-estimate_parasitics -global_routing
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
-set_dont_use $::env(HOLD_DELAY_CELLS)
-detailed_placement
-check_placement -verbose
-
+# ------------------------------------------------------------ global routes again
+# Hold waits for the extracted wires of the ECO stage. The design is
+# routed again only for the router's summary of overflow.
 utl::teeStringBegin
 global_route -congestion_report_file $congestion -verbose
 set route_messages [utl::teeStringEnd]

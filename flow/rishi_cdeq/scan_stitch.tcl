@@ -141,7 +141,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out disconnect
   $scan_out connect $previous
   if {$tied ne "NULL"} {
+    # Buffer removal can merge the tie of the scan outputs with the tie of
+    # the clock gates' test enables, under the port's name, which the
+    # equivalence check then takes for the port (run r19a). The enables
+    # keep the net under the name of its tie cell.
+    set tied_name [$tied getName]
     remove_unloaded $tied
+    if {[$block findNet $tied_name] ne "NULL" && [string match *$::env(SCAN_OUT)* $tied_name]} {
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $tied rename "[[$iterm getInst] getName]_out"
+        }
+      }
+    }
   }
   puts [format "scan chain %d: %d flops, ends on %s" $port $length [[lindex $order end] getName]]
 }
