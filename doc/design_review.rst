@@ -82,11 +82,12 @@ S3    serious  AHB library access and a refill    library access has priority fo
                                                   cycle                              behind them, checked through the
                                                                                      outputs
 S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run cuts a
-               takes the old access's             fabric side; no bridged access     bridged write at every offset; at
-               acknowledge                        starts until it is low             the specified clocks the old
-                                                                                     acknowledge is gone before a new
-                                                                                     request, so the guard is not seen
-                                                                                     at the ports (a surviving mutant)
+               takes the old access's             fabric side; no bridged access     bridged write at every offset; the
+               acknowledge                        starts until it is low             guard's restart wait is proved
+                                                                                     equivalent by the mutant run (run
+                                                                                     r19c), since the slave's two cycles
+                                                                                     of data settling already hold a
+                                                                                     new start until it ends
 S5    serious  scan ports timed to divided        ``scan_phase`` marks phase 0;      top bench ``testmode`` run;
                phases that no port shows, and     ``test_mode`` synchronized to      shift-mode constraints
                the counter released               ``test_clk`` before it releases

@@ -361,6 +361,14 @@ controller of that clock through a pipeline of ``CAPTURE_PIPE`` (2) flops,
 equal for all, so every root of one clock pulses in the same two cycles.
 The generators, the controllers and the Johnson counter are not scanned.
 
+A fall of ``test_mode`` clears both capture pulse generators, their
+pipelines and the shift-phase control at once, and every controller passes
+its functional clock again. A capture wait in progress is abandoned, and
+no launch or capture pulse follows it, even if ``test_mode`` rises again
+before the wait would have ended. After ``test_mode`` rises with
+``scan_en`` low, the roots stay stopped until ``scan_en`` has risen and
+fallen again.
+
 The tester stops ``test_clk`` low before ``scan_en`` falls and raises
 ``scan_en`` again only after both capture pulses. In capture, ``scan_en``
 is live: it is timed from its port into every scan-enable and test-enable

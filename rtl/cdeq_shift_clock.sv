@@ -195,16 +195,35 @@ module cdeq_shift_clock
   );
 
   // ------------------------------------------------------------ capture checks
+  // A fall of test_mode abandons a capture wait, so the checks below look
+  // back only over cycles since test_mode last rose.
+  logic [WAIT_BITS-1:0] sample_mode_age;
+  logic [WAIT_BITS-1:0] fabric_mode_age;
+
+  always_ff @(posedge clk_sample or negedge test_mode) begin
+    if (!test_mode)
+      sample_mode_age <= '0;
+    else if (sample_mode_age != WAIT_DONE)
+      sample_mode_age <= sample_mode_age + 1'b1;
+  end
+
+  always_ff @(posedge clk_fabric or negedge test_mode) begin
+    if (!test_mode)
+      fabric_mode_age <= '0;
+    else if (fabric_mode_age != WAIT_DONE)
+      fabric_mode_age <= fabric_mode_age + 1'b1;
+  end
+
   // The enable rises exactly the wait after each synchronized fall of
   // scan_en, and at no other time.
   sample_capture_wait: assert property (
-    @(posedge clk_sample) disable iff (!test_mode)
+    @(posedge clk_sample) disable iff (!test_mode || sample_mode_age != WAIT_DONE)
     $rose(sample_capture) == ($past(sample_scan_stage[1], CAPTURE_WAIT + 1)
                               && !$past(sample_scan_stage[1], CAPTURE_WAIT))
   ) else $error("sample capture enable off its wait");
 
   fabric_capture_wait: assert property (
-    @(posedge clk_fabric) disable iff (!test_mode)
+    @(posedge clk_fabric) disable iff (!test_mode || fabric_mode_age != WAIT_DONE)
     $rose(fabric_capture) == ($past(fabric_scan_stage[1], CAPTURE_WAIT + 1)
                               && !$past(fabric_scan_stage[1], CAPTURE_WAIT))
   ) else $error("fabric capture enable off its wait");

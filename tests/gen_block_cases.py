@@ -915,30 +915,37 @@ def build_saturation(eq_taps):
 
 
 # ============================================================================
-# testmode: capture in mid-traffic, shift, capture, then functional again
+# testmode: capture in mid-traffic, shift, capture, functional again, then a
+# capture cut short by test_mode
 # ============================================================================
 
-def build_testmode(eq_taps):
-    scenario = Scenario("testmode", 808, eq_taps)
-    rng = scenario.rng
-
+def frozen_traffic(scenario, rows, abandon, note):
     # The roots stop in mid-traffic and pulse only for capture, so every
     # captured word must differ from the one before it.
-    scenario.fill_library(range(0, 2))
-    scenario.refill(0)
-    scenario.select(1, ALL_STREAMS)
-    rows = [aligned_row(rng, 0)] + frame_rows(rng, [20] * 4)
     rows[CAPTURE_TRIGGER].trigger = True
     first = len(scenario.rows)
-    scenario.traffic(rows, wait=False, note="roots stopped for two captures")
+    scenario.traffic(rows, wait=False, note=note)
     for stream in range(STREAMS):
         values = [entries[stream][2] for _, entries in scenario.rows[first + CAPTURE_TRIGGER:]]
         if any(value == following for value, following in zip(values, values[1:])):
             raise RuntimeError("consecutive output words must differ around the captures")
     scenario.op(OP_TRIGGER)
-    scenario.call(CALL_CAPTURE_FREEZE)
+    scenario.call(CALL_CAPTURE_FREEZE, 1 if abandon else 0)
     scenario.op(OP_TRAFFIC_WAIT)
 
+
+def build_testmode(eq_taps):
+    scenario = Scenario("testmode", 808, eq_taps)
+    rng = scenario.rng
+
+    scenario.fill_library(range(0, 2))
+    scenario.refill(0)
+    scenario.select(1, ALL_STREAMS)
+    rows = [aligned_row(rng, 0)] + frame_rows(rng, [20] * 4)
+    frozen_traffic(scenario, rows, False, "roots stopped for two captures")
+
+    # The capture that test_mode cuts short comes last, so that the shift
+    # and capture checks before it run whatever it finds.
     scenario.call(CALL_TEST_MODE)
     scenario.sample_reset()
     scenario.forget_library()
@@ -946,7 +953,7 @@ def build_testmode(eq_taps):
     scenario.refill(0)
     scenario.select(1, ALL_STREAMS)
     rows = [aligned_row(rng, 0)] + frame_rows(rng, [20] * 6)
-    scenario.traffic(rows, note="functional after test mode")
+    frozen_traffic(scenario, rows, True, "functional after test mode, then a capture cut short")
     return scenario
 
 
