@@ -686,12 +686,25 @@ be met at 1 GHz.
 The budgets against ``clk_shift0`` count from the mean clock arrival at
 its registers. At the top's own sign-off these are the top's registers;
 in the flat design partition 0's registers count too, and they move the
-mean by 15.6 ps at FF, by which flat timing read less hold at
-``rx_data`` than the top's sign-off did (run r18). The layout flow
-therefore repairs hold at ``rx_*``, the AHB inputs and
-``scan_in[69:64]`` in shift with 15 ps more than the budget
-(``PORT_HOLD_MARGIN``); sign-off, the views and flat timing read the
-budgets unchanged.
+mean. Where they arrive earlier than the top's registers, the mean moves
+earlier and flat timing reads less hold at ``rx_*``, the AHB inputs and
+``scan_in[69:64]`` than the top's sign-off does (15.6 ps at FF in run
+r18). The layout flow therefore repairs hold at those ports in shift with
+a margin equal to that move, derived behind the clock tree from what the
+partition's views give. Partition 0's registers are counted at its clk
+pin's arrival plus the middle of the view's earliest and latest insertion
+at the pin's slew, and their number is taken from the netlist beside the
+views (6,223). With *n* top registers at mean *m* and *k* partition
+registers at arrival *a*, the mean moves by *k* (*a* - *m*) / (*n* + *k*),
+and the margin is that move at FF where it is earlier, else zero.
+Sign-off, the views and flat timing read the budgets unchanged.
+
+On the layout of run r18b the derivation gave 11.9 to 13.1 ps against the
+15.6 ps that flat timing measured. The view's insertion middle lies about
+2.7 ps later than the mean of the partition's registers, and the flow's
+extraction reads the top's mean about 2.3 ps earlier than sign-off's. The
+ECO stage keeps 8 ps of hold on extracted wires, which covers that
+difference, and flat timing checks the result.
 
 13.5 Clocks and exceptions by mode
 ----------------------------------
