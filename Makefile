@@ -54,15 +54,17 @@ views-top: views-stream
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Each level's GDS, LEF, Liberty and SPEF for every corner, netlist, the
-# constraints of every mode and the scan chain description, gathered in
-# build/handoff/LEVEL.
+# Each level's routed database and DEF, GDS, LEF, Liberty and SPEF for
+# every corner, netlist, the constraints of every mode and the scan chain
+# description, gathered in build/handoff/LEVEL.
 .PHONY: handoff
 
 handoff: gds-stream views-stream views-top scan-description
 	@for level in cdeq_stream rishi_cdeq; do \
 	  views=build/$$level/views; out=build/handoff/$$level; \
 	  rm -rf $$out; mkdir -p $$out/sdc/common; \
+	  cp build/$$level/results/6_final.odb $$out/$$level.odb || exit 1; \
+	  cp build/$$level/final/$$level.def $$out/$$level.def || exit 1; \
 	  cp $$views/$$level.gds $$views/$$level.lef $$views/$$level.v $$views/$$level.scan \
 	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib \
 	     $$views/extracted/$${level}_ss.spef $$views/extracted/$${level}_ff.spef \
