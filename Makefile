@@ -129,11 +129,12 @@ targets:
 	python3 tests/targets.py
 
 # ------------------------------------------------------------ shift IR
-# static drop of both levels at 1.25 times scan shift power
+# static drop of both levels at 1.25 times scan shift power, with the
+# switching activity that scan-sim leaves in build/scan_sim
 .PHONY: shift-ir
 
 shift-ir:
-	python3 tests/shift_ir.py --work build/shift_ir
+	python3 tests/shift_ir.py --work build/shift_ir --activity build/scan_sim
 
 # ------------------------------------------------------------ sign-off
 # Both levels from a clean checkout to GDS and their hand-off views, the

@@ -476,6 +476,56 @@ partition pins and top cells) and 0.6% for the partition (pins to cells).
 Each SRAM counts at no less than 1.5 mW (128x64) or 4 mW (256x128). The
 same limits hold for shift, with every chain shifting random patterns.
 
+The workload figure of each level is sign-off's own. Sign-off takes the
+power at the typical corner from the block bench's workload run on the
+level's final netlist, with extracted wires, and solves the drop from the
+level's feed points. Each SRAM counts what its typical view gives on the
+workload, raised to its floor. The parts of each level's workload power
+are listed in the following table, with the SRAM figures of run r18b.
+
+=================== ========================================================
+Part                Power counted
+=================== ========================================================
+Cells               from the workload's activity
+128x64 SRAM         as computed (3.09 mW, above the 1.5 mW floor)
+256x128 SRAM        as computed (3.09 mW) and 0.92 mW added in the top's
+                    sign-off configuration, 4.0 mW in all
+Partition, at top   the partition's own sign-off run
+=================== ========================================================
+
+The shift figure of each level rests on the scan shift simulation of its
+final netlist, in which every chain shifts random patterns on its phase and
+the top's control flops and clock controllers run as in shift. The
+simulator records the switching activity of every cell pin over 256 pulses
+of every shift phase (1.024 us) from the middle of a load, and the power
+analysis reads it with the level's extracted wires at the typical corner.
+Clock pins take the activity of their clock. Apart from the nets of
+macros and of the cells behind them (below), the check fails when more
+than 1% of a level's nets have no simulated activity. The parts of each
+level's shift power are listed in the following table.
+
+=================== ========================================================
+Part                Power counted
+=================== ========================================================
+Cells               from the simulated activity
+Cells behind macros every pin changing once in each step (4 ns in the
+                    partition, 1 ns at the top, where the four phases give
+                    an edge every nanosecond)
+SRAM                as computed, but at least its floor above
+Partition, at top   the partition's own shift power, which includes a 5 fF
+                    load on each output port
+=================== ========================================================
+
+The timing engine carries activity forward from ports and registers only,
+so cells behind macros (cells fed only by SRAM or partition outputs,
+directly or through other such cells) get no activity from the simulation
+and are bounded as above. Nets driven by an SRAM or a partition are
+counted in that part. The solver takes 1.25 times each part. The
+partition is fed over its M6 supply pins and the top at its bumps, and
+each rail's drop is held to 1.25 times the level's share (0.75% for the
+partition, 2.25% for the top). The simulation has no delays, so glitches
+are not counted.
+
 12 Scan
 =======
 

@@ -20,6 +20,9 @@ TESTBENCH = ROOT / "tests/scan_shift_tb.sv"
 SEEDS = (11, 29)
 MISMATCH_LINES = 8
 
+# Shift pulses of every group in the activity window
+WINDOW_PULSES = 256
+
 # Launch and capture edge of each capture clock, counted from the first
 # edge after scan_en falls (Rishi-CDEQ chromatic dispersion equalizer,
 # sections 8.4 and 13.3). The partition testbench gives its two pulses
@@ -270,6 +273,57 @@ def read_record(path, pulses, groups):
 
 
 # ============================================================================
+# Switching activity
+# ============================================================================
+
+SAIF_NET = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)"
+                      r" \(TB (\d+)\) \(TC (\d+)\)\)$")
+SAIF_FRAME = re.compile(r"^\s*(\(INSTANCE \S+|\(NET|\))$")
+SAIF_HEADER = re.compile(r"^(// .*|\(SAIFILE|\(SAIFVERSION \S+\)|\(DIRECTION \S+\)|\(PROGRAM_NAME .*\)"
+                         r"|\(DIVIDER / \)|\(TIMESCALE 1ps\))$")
+
+
+def write_activity(raw, strobes, target):
+    """Rewrites the simulator's SAIF to cover the window alone. The writer
+    counts T1 and TC from the window's start but gives the whole run as
+    DURATION, so DURATION becomes the window and T0 its rest. It also
+    counts a net that is high when the window opens as one transition,
+    which errs high by at most one transition a window."""
+    window = None
+    for line in strobes.read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["window"] and len(fields) == 3:
+            window = int(fields[2]) - int(fields[1])
+    if not window or window <= 0:
+        sys.exit(f"scan_sim: no activity window in {strobes}")
+
+    nets = 0
+    with open(raw) as source, open(target.with_suffix(".partial"), "w") as copy:
+        for number, line in enumerate(source, start=1):
+            line = line.rstrip("\n")
+            net = SAIF_NET.match(line)
+            if net:
+                indent, name = net.group(1, 2)
+                high, tristate, unknown = (int(value) for value in net.group(4, 5, 6))
+                if high > window or tristate or unknown:
+                    sys.exit(f"scan_sim: {raw} line {number}: {name} is high {high} ps, "
+                             f"Z {tristate} ps, X {unknown} ps in a {window} ps window")
+                copy.write(f"{indent}({name} (T0 {window - high}) (T1 {high}) (TZ 0) (TX 0) "
+                           f"(TB {net.group(7)}) (TC {net.group(8)}))\n")
+                nets += 1
+            elif line.startswith("(DURATION "):
+                copy.write(f"(DURATION {window})\n")
+            elif SAIF_FRAME.match(line) or SAIF_HEADER.match(line):
+                copy.write(line + "\n")
+            else:
+                sys.exit(f"scan_sim: unparsed line {number} in {raw}: {line[:120]}")
+    if nets == 0:
+        sys.exit(f"scan_sim: no nets in {raw}")
+    target.with_suffix(".partial").rename(target)
+    return window, nets
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -436,8 +490,14 @@ def simulate(level, chains, work, netlists, threads):
     # pattern passes every flop before the capture and the tail of the
     # second pattern leaves each chain after exactly its length.
     pulses = 2 * longest
+    if 2 * WINDOW_PULSES > pulses:
+        sys.exit(f"scan_sim: the activity window of {WINDOW_PULSES} pulses outlasts half a load")
 
     work.mkdir(parents=True, exist_ok=True)
+    activity = work / "activity.saif"
+    activity_source = activity.with_suffix(".source")
+    activity.unlink(missing_ok=True)
+    activity_source.unlink(missing_ok=True)
     sources = [work / "cell_models.v"]
     cells = set()
     for name in netlists:
@@ -457,7 +517,8 @@ def simulate(level, chains, work, netlists, threads):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads),
                "--top-module", "scan_shift_tb", f"+define+PULSES={pulses}", f"+define+WIDTH={width}",
-               f"+define+GROUPS={groups}", f"+incdir+{work}",
+               f"+define+GROUPS={groups}", f"+define+WINDOW={WINDOW_PULSES}", f"+incdir+{work}",
+               "--trace-saif", "--trace-underscore",
                "--Mdir", str(objects), "-o", "scan_shift_tb",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"]
     if top:
@@ -497,6 +558,28 @@ def simulate(level, chains, work, netlists, threads):
         differing = sum(a != b for index in captures[0] for a, b in zip(captures[0][index], captures[1][index]))
         checker.miss(f"{differing} captured bits depend on the random start state")
 
+    # activity of a third run, written only when the shift checks pass
+    window = None
+    if not checker.misses:
+        run = work / "activity"
+        run.mkdir(exist_ok=True)
+        write_vectors(first_load, width, run / "first_load.hex")
+        write_vectors(second_load, width, run / "second_load.hex")
+        raw = run / "simulation.saif"
+        raw.unlink(missing_ok=True)
+        with open(run / "simulation.log", "w") as log:
+            status = subprocess.run([str(objects / "scan_shift_tb"), f"+vectors={run}", f"+activity={raw}",
+                                     "+verilator+rand+reset+2", f"+verilator+seed+{SEEDS[0]}"],
+                                    stdout=log, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not raw.is_file():
+            print(f"scan_sim {level}: FAIL, activity run exited {status} or wrote no {raw}")
+            return False
+        window, nets = write_activity(raw, run / "strobes.txt", activity)
+        raw.unlink()
+        activity_source.write_text("".join(f"netlist {name} {path.resolve()} {path.stat().st_mtime_ns}\n"
+                                           for name, path in netlists.items())
+                                   + f"window {window} {WINDOW_PULSES}\n")
+
     # result
     flops = sum(len(chain.cells) for chain in chains)
     lengths = sorted({len(chain.cells) for chain in chains})
@@ -508,6 +591,8 @@ def simulate(level, chains, work, netlists, threads):
         print(f"  root {instance:<11} {clock:<11} cells {counts['cells']:>5}, pulsed at launch "
               f"{counts['launch']:>5}, at capture {counts['capture']:>5}, changed {counts['changed']:>5}")
     print(f"  seeds {' and '.join(str(seed) for seed in SEEDS[:len(captures)])}")
+    if window:
+        print(f"  activity {activity}: {nets} nets over {window} ps, {WINDOW_PULSES} pulses of every group")
     print(f"  build {built - started:.0f} s, runs {time.time() - built:.0f} s")
     for text in checker.misses[:MISMATCH_LINES]:
         print(f"  miss: {text}")

@@ -9,6 +9,7 @@ module scan_shift_tb;
   localparam int  WIDTH         = `WIDTH;
   localparam int  GROUPS        = `GROUPS;
   localparam int  PULSES        = `PULSES;
+  localparam int  WINDOW        = `WINDOW;
   localparam real SAMPLE_PERIOD = 909.0;
   localparam real FABRIC_PERIOD = 2500.0;
   localparam real TEST_PERIOD   = 1000.0;
@@ -36,6 +37,8 @@ module scan_shift_tb;
   logic [WIDTH-1:0] second_load [PULSES];
   int               strobes;
   bit               capture_window;
+  string            activity_file;
+  longint           window_start;
 
   // ------------------------------------------------------------ design
 `ifdef TOP_LEVEL
@@ -168,9 +171,34 @@ module scan_shift_tb;
               scan_in[i] = vectors[pulses[phase]][i];
           end
         end
+        if (load == 1 && phase == GROUPS - 1)
+          record_activity(pulses[phase]);
       end
     end
     #(TEST_PERIOD);
+  endtask
+
+  // ------------------------------------------------------------ activity
+  // With +activity=FILE the run dumps the design's switching activity over
+  // WINDOW pulses of every group from the middle of the first load, when
+  // every chain holds pattern data, and ends with the window. The window
+  // opens and closes at a falling test_clk edge after the last group's
+  // pulse, so it spans whole shift periods. The simulator's SAIF writer
+  // keeps counting until the run ends and takes its duration from time
+  // zero, so the window's times go to the strobe file for rescaling.
+  task automatic record_activity(input int pulse);
+    if (activity_file == "")
+      return;
+    if (pulse == PULSES / 2) begin
+      window_start = $time;
+      $dumpfile(activity_file);
+      $dumpvars(0, dut);
+    end
+    else if (pulse == PULSES / 2 + WINDOW) begin
+      $fdisplay(strobes, "window %0d %0d", window_start, $time);
+      $fclose(strobes);
+      $finish;
+    end
   endtask
 
   // ------------------------------------------------------------ capture
@@ -248,6 +276,8 @@ module scan_shift_tb;
     $readmemh({vector_folder, "/first_load.hex"}, first_load);
     $readmemh({vector_folder, "/second_load.hex"}, second_load);
     strobes = $fopen({vector_folder, "/strobes.txt"}, "w");
+    if (!$value$plusargs("activity=%s", activity_file))
+      activity_file = "";
 
     test_mode      = 1'b0;
     scan_en        = 1'b0;

@@ -25,18 +25,26 @@ SESSION_TIMEOUT_S = 3600
 # least power of each SRAM for IR, in mW
 SRAM_FLOOR_MW = {"fakeram7_128x64": 1.5, "fakeram_256x128": 4.0}
 
+# The scan shift simulation's switching activity, read from the
+# testbench's design instance. A driver that it leaves unannotated takes
+# the timer's propagation or no activity at all, so at most this share of
+# the level's nets may go without.
+ACTIVITY_SCOPE = "scan_shift_tb/dut"
+UNANNOTATED_LIMIT_PCT = 1.0
+
 # Side of the square that the solver searches for grid nodes around each
 # feed point. It is kept well under the 2 um between the points, so the
 # bumps feed the grid at the listed points and not along whole straps.
 SOURCE_SIZE_UM = 0.2
 
-# The scan flops of a level shift on its phase, and the test controls and
-# resets hold their levels through shift. The partition is fed over its
-# supply pins and the top at its bumps.
-#                  shift clock   static ports                                    SRAM               feed layer
+# The scan flops of a level shift on its phase. A net of a level can
+# change at most once in each cycle of its step clock, which has an edge
+# wherever any shift phase has one. The partition is fed over its supply
+# pins and the top at its bumps.
+#                  shift clock   step clock   SRAM               feed layer
 LEVELS = {
-    "cdeq_stream": ("clk_shift",  "scan_en",                                     "fakeram7_128x64", "M6"),
-    "rishi_cdeq":  ("clk_shift0", "scan_en test_mode rst_sample_n rst_fabric_n", "fakeram_256x128", "M9"),
+    "cdeq_stream": ("clk_shift",  "clk_shift", "fakeram7_128x64", "M6"),
+    "rishi_cdeq":  ("clk_shift0", "test_clk",  "fakeram_256x128", "M9"),
 }
 STREAM = "cdeq_stream"
 TOP = "rishi_cdeq"
@@ -65,30 +73,49 @@ def liberty_files():
     return files
 
 
-def last_stage(level, build):
-    """The DEF of the level's last stage, with its extracted parasitics."""
-    results = build / level / "results"
-    for stage in ["6_2_eco", "6_1_final"]:
-        definition = results / f"{stage}.def"
-        if definition.is_file():
-            return stage, definition
-    raise CheckError(f"missing file {results / '6_1_final.def'}")
+def final_views(level, build):
+    final = build / level / "final"
+    return existing(final / f"{level}.def"), existing(final / f"{level}.v")
 
 
-def parasitics(level, stage, definition, work):
-    """The flow's SPEF of that stage if it is not older than the DEF, else one
-    extracted here from that DEF, which the session writes when it is
-    missing."""
-    flow_spef = definition.with_suffix(".spef")
-    if flow_spef.is_file() and flow_spef.stat().st_mtime >= definition.stat().st_mtime:
-        return flow_spef
-    spef = work / f"{level}.{stage}.spef"
+def parasitics(level, definition, build, work):
+    """The typical SPEF of the level's views if it is not older than the
+    final DEF, else one extracted here from that DEF, which the session
+    writes when it is missing."""
+    view_spef = build / level / "views" / "extracted" / f"{level}_tt.spef"
+    if view_spef.is_file() and view_spef.stat().st_mtime >= definition.stat().st_mtime:
+        return view_spef
+    spef = work / f"{level}.spef"
     stamp = spef.with_suffix(".source")
     source = f"{definition.resolve()} {definition.stat().st_mtime_ns}\n"
     if not stamp.is_file() or stamp.read_text() != source:
         spef.unlink(missing_ok=True)
         stamp.write_text(source)
     return spef
+
+
+def simulated_activity(level, folder, netlists):
+    """The level's SAIF from the scan shift simulation, which must have run
+    on the final netlists that this check reads."""
+    saif = existing(folder / level / "activity.saif")
+    source = existing(saif.with_suffix(".source"))
+    simulated = {}
+    window = None
+    for line in source.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "netlist":
+            simulated[fields[1]] = (fields[2], fields[3])
+        elif len(fields) == 3 and fields[0] == "window" and fields[1].isdigit() and fields[2].isdigit():
+            window = (int(fields[1]), int(fields[2]))
+        else:
+            raise CheckError(f"{level}: unparsed line in {source}: {line}")
+    if window is None:
+        raise CheckError(f"{level}: no window in {source}")
+    for name, netlist in netlists.items():
+        expected = (str(netlist.resolve()), str(netlist.stat().st_mtime_ns))
+        if simulated.get(name) != expected:
+            raise CheckError(f"{level}: {saif} was not simulated on {netlist} as it stands")
+    return saif, window
 
 
 def drop_limit(level):
@@ -139,9 +166,13 @@ def bump_sources(build, work):
 # ------------------------------------------------------------ session
 def run_level(level, arguments, block_mw):
     build, work = arguments.build, arguments.work
-    clock, static_ports, sram, feed_layer = LEVELS[level]
-    stage, definition = last_stage(level, build)
-    spef = parasitics(level, stage, definition, work)
+    clock, step_clock, sram, feed_layer = LEVELS[level]
+    definition, netlist = final_views(level, build)
+    netlists = {level: netlist}
+    if level == TOP:
+        netlists[STREAM] = final_views(STREAM, build)[1]
+    saif, window = simulated_activity(level, arguments.activity, netlists)
+    spef = parasitics(level, definition, build, work)
 
     lefs = [existing(LEF_DIR / "asap7_tech_1x_201209.lef")]
     lefs += [existing(LEF_DIR / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ["L", "R", "SL"]]
@@ -168,8 +199,9 @@ def run_level(level, arguments, block_mw):
                        SHIFT_IR_RCX_RULES=str(RCX_RULES),
                        SHIFT_IR_SDC=str(existing(ROOT / "constraints" / f"{level}.shift.sdc")),
                        SHIFT_IR_CLOCK=clock,
-                       SHIFT_IR_ACTIVITY=str(arguments.activity),
-                       SHIFT_IR_STATIC_PORTS=static_ports,
+                       SHIFT_IR_STEP_CLOCK=step_clock,
+                       SHIFT_IR_SAIF=str(saif),
+                       SHIFT_IR_SCOPE=ACTIVITY_SCOPE,
                        SHIFT_IR_SCALE=str(POWER_SCALE),
                        SHIFT_IR_FLOORS=" ".join(f"{name} {mw}" for name, mw in SRAM_FLOOR_MW.items()),
                        SHIFT_IR_BLOCKS=" ".join(f"{name} {mw:.6f}" for name, mw in blocks.items()),
@@ -180,6 +212,8 @@ def run_level(level, arguments, block_mw):
                        SHIFT_IR_SOURCES_VSS=str(sources["VSS"]))
     log = prefix.with_suffix(".log")
     print(f"{level}: {definition}, parasitics {spef}, log {log}", flush=True)
+    print(f"{level}: activity {saif}, {window[0] / 1e3:.0f} ns of shift, {window[1]} pulses of every phase",
+          flush=True)
     try:
         with open(log, "w") as output:
             status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads),
@@ -203,18 +237,25 @@ IR_REPORT = re.compile(r"^Net\s*:\s*(\S+)\s*\n"
 
 
 def read_result(level, prefix, log):
-    result = {"power": {}}
-    lines = existing(prefix.with_suffix(".result")).read_text().splitlines()
-    for line in lines:
+    result = {"srams": [], "blocks": []}
+    path = existing(prefix.with_suffix(".result"))
+    for line in path.read_text().splitlines():
         fields = line.split()
-        if len(fields) == 2 and fields[0] in ["scan_flops", "open_gates"]:
-            result[fields[0]] = int(fields[1])
-        elif len(fields) == 5 and fields[0] == "power":
-            result["power"][fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]))
-        else:
-            raise CheckError(f"{level}: unparsed line in {prefix}.result: {line}")
-    if "scan_flops" not in result or "open_gates" not in result or "cells" not in result["power"]:
-        raise CheckError(f"{level}: incomplete {prefix}.result")
+        try:
+            if len(fields) == 2 and fields[0] == "scan_flops":
+                result["scan_flops"] = int(fields[1])
+            elif len(fields) == 6 and fields[0] == "nets":
+                result["nets"] = tuple(int(field) for field in fields[1:])
+            elif len(fields) == 3 and fields[0] in ["cells", "unreached"]:
+                result[fields[0]] = (int(fields[1]), float(fields[2]))
+            elif len(fields) == 5 and fields[0] in ["sram", "block"]:
+                result[f"{fields[0]}s"].append((fields[1], fields[2], float(fields[3]), float(fields[4])))
+            else:
+                raise ValueError(line)
+        except ValueError:
+            raise CheckError(f"{level}: unparsed line in {path}: {line}")
+    if any(key not in result for key in ["scan_flops", "nets", "cells", "unreached"]) or not result["srams"]:
+        raise CheckError(f"{level}: incomplete {path}")
 
     reports = {match.group(1): match for match in IR_REPORT.finditer(log.read_text())}
     for net in ["VDD", "VSS"]:
@@ -253,16 +294,34 @@ def worst_point(level, net, prefix, solver_drop_v):
 
 
 def report(level, result, limit_pct):
-    """Prints a level's figures and returns its misses."""
+    """Prints how a level's shift power is composed and its drops, and
+    returns its misses and its shift power."""
     misses = []
-    power = result["power"]
-    total_mw = sum(total for _, _, total in power.values())
-    print(f"\n{level}: {result['scan_flops']} scan flops, {result['open_gates']} clock gates held open")
-    print(f"  {'power':<22} {'count':>6} {'timed mW':>10} {'counted mW':>11}")
-    for group, (count, timed, total) in power.items():
-        print(f"  {group:<22} {count:>6} {timed:>10.3f} {total:>11.3f}")
-    print(f"  {'shift power':<22} {'':>6} {'':>10} {total_mw:>11.3f}")
-    print(f"  {'times 1.25':<22} {'':>6} {'':>10} {total_mw * POWER_SCALE:>11.3f}")
+    driven, annotated, clocks, macro, unreached = result["nets"]
+    unannotated_pct = 100 * (driven - annotated - clocks - macro - unreached) / driven if driven else 100.0
+    print(f"\n{level}: {result['scan_flops']} scan flops; of {driven} driven nets {annotated} take the "
+          f"simulated activity, {clocks} their clock's, {macro} are driven by SRAMs or partitions and "
+          f"{unreached} by cells behind them; {unannotated_pct:.2f}% unannotated "
+          f"(limit {UNANNOTATED_LIMIT_PCT}%)")
+    if unannotated_pct > UNANNOTATED_LIMIT_PCT:
+        misses.append(f"{level}: {unannotated_pct:.2f}% of nets unannotated against {UNANNOTATED_LIMIT_PCT}%")
+
+    count, cells_mw = result["cells"]
+    unreached_count, unreached_mw = result["unreached"]
+    total_mw = cells_mw + unreached_mw
+    print(f"  {'part':<48} {'computed mW':>12} {'counted mW':>11}  basis")
+    print(f"  {f'{count} cells':<48} {cells_mw:>12.3f} {cells_mw:>11.3f}  simulated activity")
+    print(f"  {f'{unreached_count} cells behind SRAMs or partitions':<48} {'':>12} {unreached_mw:>11.3f}  "
+          f"every pin once a step")
+    for name, master, computed, counted in result["srams"]:
+        basis = f"floor {SRAM_FLOOR_MW[master]} mW" if counted > computed else "computed"
+        print(f"  {f'{name} ({master})':<48} {computed:>12.3f} {counted:>11.3f}  {basis}")
+        total_mw += counted
+    for name, master, computed, counted in result["blocks"]:
+        print(f"  {f'{name} ({master})':<48} {computed:>12.3f} {counted:>11.3f}  partition's shift power")
+        total_mw += counted
+    print(f"  {'shift power':<48} {'':>12} {total_mw:>11.3f}")
+    print(f"  {'times 1.25':<48} {'':>12} {total_mw * POWER_SCALE:>11.3f}")
 
     # The locked share holds at the workload's power (Rishi-CDEQ
     # specification, Power), so at 1.25 times that power the level may drop
@@ -292,12 +351,13 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="folder that holds each level's build")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "shift_ir", help="folder for logs and results")
     parser.add_argument("--level", choices=["both", STREAM], default="both", help="levels to check")
-    parser.add_argument("--activity", type=float, default=0.5,
-                        help="transitions of each scan flop output per shift cycle")
+    parser.add_argument("--activity", type=Path, default=ROOT / "build" / "scan_sim",
+                        help="folder of the scan shift simulation, with LEVEL/activity.saif")
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
     arguments.build = arguments.build.resolve()
     arguments.work = arguments.work.resolve()
+    arguments.activity = arguments.activity.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
 
     misses = []

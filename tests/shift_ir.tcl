@@ -31,45 +31,67 @@ read_sdc $::env(SHIFT_IR_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------ activity
-# Every chain shifts random data, so each scan flop output changes with
-# probability 0.5 in each cycle of its shift phase. The timer propagates
-# this through the logic behind the flops by the cells' functions. Data
-# inputs come from flops or the tester that shift likewise. The test
-# controls stay at their levels for the whole shift.
+# Switching activity of every cell pin comes from the scan shift
+# simulation of the final netlist, over a window in which all chains shift
+# random patterns. Clock pins keep the activity of their clock.
 set shift_clock [get_clocks $::env(SHIFT_IR_CLOCK)]
-set activity    $::env(SHIFT_IR_ACTIVITY)
+read_saif -scope $::env(SHIFT_IR_SCOPE) $::env(SHIFT_IR_SAIF)
 
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 if {[llength $scan_flops] == 0} {
   error "no scan flops"
 }
-set scan_outputs [get_pins -of_objects $scan_flops -filter "direction == output"]
-set_power_activity -pins $scan_outputs -activity $activity -duty 0.5 -clock $shift_clock
 
-set_power_activity -input -activity $activity -duty 0.5 -clock $shift_clock
-set static_ports [get_ports -quiet $::env(SHIFT_IR_STATIC_PORTS)]
-if {[llength $static_ports] != [llength $::env(SHIFT_IR_STATIC_PORTS)]} {
-  error "not every port of $::env(SHIFT_IR_STATIC_PORTS) exists"
-}
-set_power_activity -input_ports $static_ports -activity 0 -duty 1
-
-# In shift scan_en holds every clock gate open, so each passes its clock.
-# The timer would instead derive the gated clock from the gate's enable,
-# and the flops behind it would lose their clock power.
-set shift_period [sta::time_ui_sta [get_property $shift_clock period]]
-set open_gates 0
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set test_enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-  if {[sta::pin_sim_logic_value $test_enable] ne "1"} {
-    continue
+# Share of nets whose driver took its activity from the simulation. Each
+# net has one driver, an input port or a cell output. The timer carries
+# activity forward from ports and registers only, so the outputs of SRAMs
+# and partitions, and cells fed by nothing else, get none even where the
+# simulation gives it. The switching of a macro's output nets is in the
+# SRAM's floor or in the partition's own figure, which loads every output
+# port. The cells behind them are counted apart below.
+set floors $::env(SHIFT_IR_FLOORS)
+set blocks $::env(SHIFT_IR_BLOCKS)
+set driven_nets 0
+set annotated_nets 0
+set clock_nets 0
+set macro_nets 0
+set unreached_cells {}
+set unannotated {}
+foreach port [all_inputs] {
+  incr driven_nets
+  set origin [lindex [get_property $port activity] 2]
+  if {$origin eq "saif"} {
+    incr annotated_nets
+  } elseif {$origin eq "clock"} {
+    incr clock_nets
+  } else {
+    lappend unannotated "[get_full_name $port] ($origin)"
   }
-  lassign [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] activity] density duty
-  set gated [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
-  set_power_activity -pins $gated -activity [expr {$density * $shift_period}] -duty $duty -clock $shift_clock
-  incr open_gates
+}
+foreach driver [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  incr driven_nets
+  set origin [lindex [get_property $driver activity] 2]
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {$origin eq "saif"} {
+    incr annotated_nets
+  } elseif {$origin eq "clock"} {
+    incr clock_nets
+  } elseif {[dict exists $floors $master] || [dict exists $blocks $master]} {
+    incr macro_nets
+  } elseif {$origin eq "unknown"} {
+    set cell [get_cells -of_objects $driver]
+    dict set unreached_cells [get_full_name $cell] $cell
+  } else {
+    lappend unannotated "[get_full_name $driver] ($origin)"
+  }
+}
+set unreached_nets [expr {$driven_nets - $annotated_nets - $clock_nets - $macro_nets - [llength $unannotated]}]
+foreach driver [lrange $unannotated 0 9] {
+  puts "unannotated driver $driver"
 }
 
 # Every scan flop must see two edges in each period of its shift clock.
+set shift_period [sta::time_ui_sta [get_property $shift_clock period]]
 set slow_clocks 0
 foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == CLK"] {
   if {[lindex [get_property $pin activity] 0] * $shift_period < 1.98} {
@@ -85,44 +107,54 @@ report_power > $prefix.power.rpt
 
 # Each SRAM counts at no less than its IR floor, and each hardened block
 # at its own shift power. Every figure is scaled before it is handed to
-# the solver.
+# the solver, and every instance gets one, so that the solver takes none
+# from the timer.
 set scene  [lindex [sta::scenes] 0]
 set scale  $::env(SHIFT_IR_SCALE)
-set floors $::env(SHIFT_IR_FLOORS)
-set blocks $::env(SHIFT_IR_BLOCKS)
-
-set groups {}
-foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
-  set power  [lindex [sta::instance_power $inst $scene] 3]
-  if {[dict exists $blocks $master]} {
-    set group  $master
-    set counted [expr {[dict get $blocks $master] * 1e-3}]
-  } elseif {[dict exists $floors $master]} {
-    set group  $master
-    set counted [expr {max($power, [dict get $floors $master] * 1e-3)}]
-  } elseif {$power > 0.0} {
-    set group  cells
-    set counted $power
-  } else {
-    continue
-  }
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power [expr {$counted * $scale}]
-
-  if {![dict exists $groups $group]} {
-    dict set groups $group {0 0.0 0.0}
-  }
-  lassign [dict get $groups $group] count timed total
-  dict set groups $group [list [incr count] [expr {$timed + $power}] [expr {$total + $counted}]]
-}
 
 set result [open $prefix.result w]
 puts $result "scan_flops [llength $scan_flops]"
-puts $result "open_gates $open_gates"
-dict for {group figures} $groups {
-  lassign $figures count timed total
-  puts $result [format "power %s %d %.6f %.6f" $group $count [expr {$timed * 1e3}] [expr {$total * 1e3}]]
+puts $result "nets $driven_nets $annotated_nets $clock_nets $macro_nets $unreached_nets"
+
+set cells_count     0
+set cells_power     0.0
+set unreached_power {}
+foreach inst [get_cells *] {
+  set name   [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set power  [lindex [sta::instance_power $inst $scene] 3]
+  if {[dict exists $blocks $master]} {
+    set counted [expr {[dict get $blocks $master] * 1e-3}]
+    puts $result [format "block %s %s %.6f %.6f" $name $master [expr {$power * 1e3}] [expr {$counted * 1e3}]]
+  } elseif {[dict exists $floors $master]} {
+    set counted [expr {max($power, [dict get $floors $master] * 1e-3)}]
+    puts $result [format "sram %s %s %.6f %.6f" $name $master [expr {$power * 1e3}] [expr {$counted * 1e3}]]
+  } elseif {[dict exists $unreached_cells $name]} {
+    dict set unreached_power $name $power
+    continue
+  } else {
+    set counted $power
+    if {$power > 0.0} {
+      incr cells_count
+    }
+    set cells_power [expr {$cells_power + $power}]
+  }
+  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power [expr {$counted * $scale}]
 }
+puts $result [format "cells %d %.6f" $cells_count [expr {$cells_power * 1e3}]]
+
+# Cells behind SRAMs and partitions count as if every pin changed once in
+# each cycle of the step clock, the most that a net makes in a zero-delay
+# shift. The activity is set for the whole design at this point, so it
+# comes after every other figure.
+set_power_activity -global -activity 1.0 -duty 0.5 -clock [get_clocks $::env(SHIFT_IR_STEP_CLOCK)]
+set unreached_total 0.0
+dict for {name inst} $unreached_cells {
+  set counted [expr {max([dict get $unreached_power $name], [lindex [sta::instance_power $inst $scene] 3])}]
+  set unreached_total [expr {$unreached_total + $counted}]
+  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power [expr {$counted * $scale}]
+}
+puts $result [format "unreached %d %.6f" [dict size $unreached_cells] [expr {$unreached_total * 1e3}]]
 close $result
 
 # ------------------------------------------------------------ grid resistance
