@@ -8,8 +8,11 @@ OpenROAD-flow-scripts' own Makefile, one ``do-`` target at a time on the
 router, with the project's scripts as the stock flow's hooks and the
 synthesized netlist handed in (tools/README.rst, section 2). Make still
 decides what to rerun from checksums of each step's inputs. The
-own-sequence flow stayed runnable with ``flow/<level>/legacy.mk`` until
-the stock flow was signed off in run r20.
+own-sequence flow stayed in the tree, with ``flow/<level>/legacy.mk`` as
+its settings, until the stock flow was signed off in run r20. It ran as
+before up to commit a855551; the top's shared scripts (``modes.tcl``,
+``eco.tcl``) then took the derived port hold margin, which only the
+stock flow's hook writes.
 
 r19a: first layouts, commit c13faa7
 ===================================
