@@ -113,10 +113,12 @@ export SCAN_CELL              = SDFH
 
 # ------------------------------------------------------------ placement
 export PLACE_DENSITY          = 0.60
-# The stock detailed placement improves wire length after legalizing,
-# blind to timing. Here that cost 8.8 ps of setup and 2.6 ps of hold on
-# the routed layout (run r19a), so it is left out.
-export ENABLE_DPO             = 0
+# The stock detailed placement improves wire length after legalizing. The
+# flow's own report read 8.8 ps less setup with it (run r19b), but
+# sign-off read 5.0 ps more (+22.2 against +17.2 ps, runs r19a and r20),
+# and the partition's view then asks 16 ps less hold at its scan inputs,
+# which the top pads on paths that func mode times too. It stays in.
+export ENABLE_DPO             = 1
 export PRE_RESIZE_TCL         = flow/common/port_buffers.tcl
 export PORT_BUFFER            = BUFx4_ASAP7_75t_L
 
