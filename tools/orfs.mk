@@ -422,6 +422,22 @@ views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DI
        $(VIEW_DIR)/$(DESIGN_NAME).gds
 	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
 
+# ------------------------------------------------------------ clock report
+# Insertion and spread of every clock at the registers of the routed level,
+# by mode and corner, for the integration notes.
+CLOCK_REPORTS   = $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/clocks_$(corner).txt)
+
+$(REPORTS_DIR)/clocks_%.txt: $(VIEW_DIR)/$(DESIGN_NAME)_%.lib tests/clock_report.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb REPORT_SPEF=$(VIEW_DIR)/extracted/$(DESIGN_NAME)_$*.spef \
+	  REPORT_CORNER=$* REPORT_LIB_FILES="$(LIB_FILES_$*)" CLOCK_MODES="$(MODES)" REPORT_OUTPUT=$@ \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit tests/clock_report.tcl \
+	  > $(LOG_DIR)/clocks_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clocks_$*.log; exit 1; }
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORTS)
+	@cat $(CLOCK_REPORTS)
+
 # ------------------------------------------------------------ timing by mode
 # Placed timing of every mode at the slow and the fast corner, one session
 # each, with ideal clocks and wires estimated from placement. The SRAMs
