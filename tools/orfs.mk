@@ -517,8 +517,8 @@ ci-checks: $(CI_INPUT)
 	  || { grep "^FAIL" $(LOG_DIR)/$(CI_STAGE).checks.log || tail -30 $(LOG_DIR)/$(CI_STAGE).checks.log; exit 1; }
 	@grep "^PASS" $(LOG_DIR)/$(CI_STAGE).checks.log
 
-floorplan-check: $(CI_INPUT)
-	$(PYTHON_EXE) $(FLOW_DIR)/check_floorplan.py $(basename $<).def \
+floorplan-check: $(basename $(CI_INPUT)).def
+	$(PYTHON_EXE) $(FLOW_DIR)/check_floorplan.py $< \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FLOORPLAN_CHECK_ARGS)
 
 # ------------------------------------------------------------ equivalence
