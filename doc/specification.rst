@@ -811,23 +811,23 @@ is at 48%. With the 211 rows kept, the core is 3,997 sites wide, and the
 outlines are listed in the following table.
 
 ============================ ========================== ==========================
-Outline                      Trial (runs r03 to r14)    Frozen (runs r15 to r18)
+Outline                      Trial (runs r03 to r14)    Frozen (runs r15 to r21)
 ============================ ========================== ==========================
 partition die                229.068 x 59.130 um        217.998 x 59.130 um
 partition core               226.908 x 56.970 um        215.838 x 56.970 um
-routed utilization           45.7%                      48.0% (r17), 47.4% (r18b)
+routed utilization           45.7%                      48.0% (r17), 47.6% (r21)
 block die                    273.348 x 269.730 um       262.278 x 269.730 um
 ============================ ========================== ==========================
 
 The block die follows from the partition's outline as section 13.7
 describes. With the scan chains ordered by clock-tree leaf (run r18b) the
-partition needs half the hold cells of run r17, and its routed
-utilization fell to 47.4%.
+partition needed half the hold cells of run r17, and its routed
+utilization fell to 47.4%. On the stock flow (run r21) it is 47.6%.
 
 13.7 Die
 --------
 
-The die is derived by the top's floorplan script from the partition's
+The die is derived by the top's footprint script from the partition's
 outline, 5.67 um channels (the planned 4.32 um rounded up to the grid that
 keeps the partitions' pins on the top's tracks), 6 um port register
 columns, a 9.72 um south strip and the two library SRAMs. Upright SRAMs
@@ -835,4 +835,6 @@ in a taller south strip would give 243.2 x 341.3 um; standing them in
 R180 at the south end of a widened west column gives the smaller die
 (run r04). With the SRAM pin column widened to 12.96 um to clear routing
 congestion (run r09) the die was 273.3 x 269.7 um at the trial outline,
-and it is 262.3 x 269.7 um at the frozen one.
+and it is 262.3 x 269.7 um at the frozen one. The frozen die and core
+stand in the flow's settings, and the footprint script stops if its
+derivation no longer gives them.

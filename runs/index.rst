@@ -37,6 +37,12 @@ r16  8c6883d both        sign-off           +55.1    0        +5.5      0       
 r17  2b5c8e1 both        sign-off           +59.1    0        +4.4      0        0       1,678          SIGNOFF PASS at both levels
 r18a 6778ec8 both        sign-off           +69.0    0        +6.6      0        0       1,649          leaf order; flat hold -2.6 ps
 r18b 59d0b73 both        sign-off           +51.5    0        +6.5      0        0       1,646          15 ps port hold; all checks met
+r19a c13faa7 both        sign-off           +52.9    0        +6.4      6 soft   0       1,611          stock flow; tie net renamed
+r19b 737ec2e rishi_cdeq  GDS                +30.9    0        +8.2      6 soft   0       n/a            no hold repair on global routes
+r19c 44a19ee rishi_cdeq  sign-off function  n/a      n/a      n/a       n/a      n/a     n/a            abandoned capture tested
+r19d c13faa7 cdeq_stream global route       -6.2     -6.2     +10.3     0        not run n/a            density 0.60 kept
+r20  5f381c1 both        sign-off           +13.6    0        +6.1      6 soft   0       1,630          partition keeps the DPO pass
+r21  cd803fa both        sign-off           +49.8    0        +6.0      6 soft   0       1,585          SIGNOFF PASS on the stock flow
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -44,8 +50,10 @@ r03_stream_eight_taps.rst, r04_top_place.rst, r05_function.rst,
 r06_stream_route.rst, r07_modes.rst, r08_top_route.rst, r09_top_route.rst,
 r10_stream_signoff.rst, r11_top_signoff.rst, r12_top_grid.rst,
 r13_top_signoff.rst, r14_top_eco.rst, r15_stream_outline.rst,
-r16_frozen_signoff.rst, r17_release.rst and r18_scan_order.rst (r18a and
-r18b). Runs r07, r08, r11, r13 and
+r16_frozen_signoff.rst, r17_release.rst, r18_scan_order.rst (r18a and
+r18b), r19_stock_flow.rst (r19a and r19b), r19_mutants.rst (r19c),
+r19_stream_density.rst (r19d) and r21_release.rst (r20 and r21). Run
+r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
 

@@ -1,33 +1,33 @@
 name,figure,value
 cdeq_stream,bench_stream_latency_cycles,10
 cdeq_stream,bench_stream_samples_per_cycle,6
-cdeq_stream,cell_area_um2,5055.25
+cdeq_stream,cell_area_um2,5086.73
 cdeq_stream,core_area_um2,12296.3
 cdeq_stream,die_area_um2,12890.2
 cdeq_stream,excepted_endpoints,12462
 cdeq_stream,exceptions,4
-cdeq_stream,hold_slack_ns,0.009889
+cdeq_stream,hold_slack_ns,0.006626
 cdeq_stream,max_delays_ns,2.5
 cdeq_stream,period_ns,0.909
-cdeq_stream,power_mw,28.7296
-cdeq_stream,setup_slack_ns,0.027626
+cdeq_stream,power_mw,28.6975
+cdeq_stream,setup_slack_ns,0.022211
 cdeq_stream,synth_cells,28119
 cdeq_stream,timed_endpoints,44362
-cdeq_stream,wire_length_um,170634
+cdeq_stream,wire_length_um,170438
 rishi_cdeq,bench_block_latency_cycles,14
 rishi_cdeq,bench_block_samples_per_cycle,24
 rishi_cdeq,bench_workload_end_ns,28700.5
 rishi_cdeq,bench_workload_start_ns,27303.6
-rishi_cdeq,cell_area_um2,1645.94
+rishi_cdeq,cell_area_um2,1585.39
 rishi_cdeq,core_area_um2,69599.8
 rishi_cdeq,die_area_um2,70744.2
 rishi_cdeq,excepted_endpoints,9378
 rishi_cdeq,exceptions,19
-rishi_cdeq,hold_slack_ns,0.006534
+rishi_cdeq,hold_slack_ns,0.006042
 rishi_cdeq,max_delays_ns,9.409
 rishi_cdeq,period_ns,0.909
-rishi_cdeq,power_mw,127.005
-rishi_cdeq,setup_slack_ns,0.051524
-rishi_cdeq,synth_cells,5843
+rishi_cdeq,power_mw,128.707
+rishi_cdeq,setup_slack_ns,0.049802
+rishi_cdeq,synth_cells,5838
 rishi_cdeq,timed_endpoints,20480
-rishi_cdeq,wire_length_um,154222
+rishi_cdeq,wire_length_um,157068
