@@ -7,8 +7,10 @@ Rishi-CDEQ design review
 
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Each finding and its fix is listed
-in the following table, with the test or run that covers it. Runs r13 and
-r14 are the whole sign-off runs of the routed, scan-stitched design.
+in the following table, with the test or run that covers it as finally
+run. Run r22 is the release run: a clean ``make signoff`` of both levels
+with the release bars, which ran every bench run, assertion, sign-off
+check and own check named below. No finding stays open.
 
 ===== ======== ================================== ================================== ====================================
 Item  Severity Failing case                       Fix                                Covered by
@@ -21,9 +23,9 @@ R2    serious  five controllers synchronize       one capture pulse generator pe
                fall a cycle apart                 pipelines to every controller      shift simulation of the top's
                                                                                      final netlist: every root pulses
                                                                                      on the launch and capture edges
-                                                                                     (r14)
+                                                                                     (r22)
 R3    serious  ``scan_en`` untimed in every mode  live in capture, bounded by        sign-off slack and constrained in
-                                                  ``set_max_delay`` against the      capture (r13, r14); bench
+                                                  ``set_max_delay`` against the      capture (r22); bench
                                                   generator's wait                   assertion on the wait
 R4    serious  Johnson counter powers up in any   counter held in state 0 until the  four-state reset simulation of the
                of four states                     synchronized ``test_mode`` rises   RTL and both netlists, test mode
@@ -39,7 +41,7 @@ R7    serious  configuration held in both         sample configuration only in t
                                                   in reset
 R8    serious  partition outline too small for    first outline from the synthesized first synthesis area in runs/;
                its flops and multipliers          area at 48%                        utilization check at placement
-                                                                                     (CI) and routed (r14); outline
+                                                                                     (CI) and routed (r22); outline
                                                                                      derived again at freeze (r15)
 R9    minor    cell ceilings at twice the         none: ``EQ_TAPS`` is chosen at     cell counts in runs/
                estimate                           the first synthesis
@@ -54,8 +56,8 @@ R13   minor    block-delay history from an        invalid words and words before
 R14   minor    pipeline fill lowers the           count from the first valid output  ``FIGURE`` lines of both workload
                throughput figure below 6          to the last                        runs
 R15   minor    250 MHz test clock cannot give     1 GHz ``test_clk``, each phase at  shift-mode sign-off at both levels
-               phases 1 ns apart                  250 MHz                            (r14); scan shift simulation of
-                                                                                     every chain on its phase (r14)
+               phases 1 ns apart                  250 MHz                            (r22); scan shift simulation of
+                                                                                     every chain on its phase (r22)
 R16   minor    multiply stage at ``EQ_TAPS`` 7    tenth stage for ``SUB_TAPS`` = 2   placed timing at SS (runs/)
                or 8 misses 909 ps
 ===== ======== ================================== ================================== ====================================
@@ -65,7 +67,8 @@ R16   minor    multiply stage at ``EQ_TAPS`` 7    tenth stage for ``SUB_TAPS`` =
 
 A second reading of the plan and the requirements found the cases in the
 following table. Each was settled in the specification before the RTL was
-written.
+written, and each test named ran in the release run (r22). No finding
+stays open.
 
 ===== ======== ================================== ================================== ====================================
 Item  Severity Failing case                       Fix                                Covered by
@@ -84,8 +87,8 @@ S3    serious  AHB library access and a refill    library access has priority fo
 S4    serious  after a fabric reset a new access  SAMPLE_BUSY reported to the        top bench ``resets`` run cuts a
                takes the old access's             fabric side; no bridged access     bridged write at every offset; the
                acknowledge                        starts until it is low             guard's restart wait is proved
-                                                                                     equivalent by the mutant run (run
-                                                                                     r19c), since the slave's two cycles
+                                                                                     equivalent by the mutant run (runs
+                                                                                     r19c, r22), since the slave's two cycles
                                                                                      of data settling already hold a
                                                                                      new start until it ends
 S5    serious  scan ports timed to divided        ``scan_phase`` marks phase 0;      top bench ``testmode`` run;

@@ -51,7 +51,8 @@ A scan test runs as follows.
 4. Raise ``scan_en`` and restart ``test_clk`` no earlier than 5.0 ns later.
 5. To leave test mode, stop ``test_clk`` low and drop ``scan_en`` before
    ``test_mode``, so that no functional clock edge reaches a scan flop
-   while its scan enable is high.
+   while its scan enable is high. A fall of ``test_mode`` during a capture
+   wait abandons that capture.
 
 4 Resets
 ========
@@ -87,13 +88,16 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The views of both levels are written by ``make handoff`` into
+The hand-off set of both levels is written by ``make handoff`` into
 ``build/handoff/cdeq_stream`` and ``build/handoff/rishi_cdeq``, as listed
-in the following table.
+in the following table. The set of release 1.0 was built by run r22 from
+commit b617aed, a clean ``make signoff`` with the release bars.
 
 ===================== ===========================================================
 File                  Contents
 ===================== ===========================================================
+``NAME.odb``          routed database; the router of tools/README.rst reads it
+``NAME.def``          routed layout in DEF, for other tools
 ``NAME.gds``          layout, the partition merged into the top's
 ``NAME.lef``          abstract; the partition's supply pins in segments of one
                       M5 strap pitch
@@ -176,5 +180,127 @@ with ideal ports, as the arcs hold them, and with the drivers of the mode
 constraints, as sign-off reads them. The top's fast and typical views of
 run r18b were written on the partition's slow view. They give the scan
 inputs up to 44 ps more hold and the scan outputs up to 155 ps more
-clock-to-output than the partition's fast view does, and must be written
-again.
+clock-to-output than the partition's fast view does. Since commit
+4a3cd9d each view session reads the partition's view of its own corner,
+and the views of run r22 are written so.
+
+8 Clocks at the block pins
+==========================
+
+The mean clock arrival at the registers behind each clock pin is listed
+in the following table, by corner, from the sign-off of the release run
+r22 (commit b617aed), whose final DEF of each level is that of run r21
+byte for byte. It is the insertion delay that the level above balances
+against, and the point from which every port budget counts. At the top
+the partitions' registers are not counted, since the top sees them
+through their views.
+
+=========== ============ ======= ======== ======== ========
+Level       Clock pin    Mode    SS (ps)  TT (ps)  FF (ps)
+=========== ============ ======= ======== ======== ========
+cdeq_stream ``clk``      all     216.5    158.5    126.2
+rishi_cdeq  clk_sample   func    425.2    320.3    260.6
+rishi_cdeq  clk_fabric   func    417.8    311.3    251.0
+rishi_cdeq  test_clk     shift   431.8    325.1    264.4
+=========== ============ ======= ======== ======== ========
+
+The ``test_clk`` row gives the arrival of ``clk_shift0``, the phase on
+which the top's own registers shift, at those registers. The spread of the clock arrival at
+the registers and the arrival at the partitions' ``clk`` pins are listed
+in the following table, from the clock report of the same layouts
+(``make -f tools/orfs.mk DESIGN_CONFIG=flow/LEVEL/config.mk clock-report``).
+The top's earliest registers are the capture pulse generators, the
+controllers and the synchronizers that stand on branches of their own at
+the clock pins; the port registers lie within 5% of the period of the
+mean, which sign-off checks.
+
+=========== ============ ==================================== ==================================== ====================================
+Level       Clock        SS: min, max (ps)                    TT: min, max (ps)                    FF: min, max (ps)
+=========== ============ ==================================== ==================================== ====================================
+cdeq_stream ``clk``      211.3, 235.6                         153.4, 171.1                         121.0, 135.4
+rishi_cdeq  clk_sample   111.2, 463.5                         82.0, 347.5                          65.7, 281.3
+rishi_cdeq  clk_fabric   82.1, 443.7                          60.6, 330.7                          48.6, 266.7
+rishi_cdeq  clk_shift0   418.4, 467.6                         314.0, 350.5                         254.5, 283.8
+rishi_cdeq  ``u_stream*  233.3 to 256.6                       175.0 to 191.2                       142.0 to 154.5
+            /clk``
+=========== ============ ==================================== ==================================== ====================================
+
+The last row gives the arrival of ``clk_sample`` at the four partitions'
+clock pins, at which each partition's own insertion (first row) begins.
+
+9 Power, bumps and IR
+=====================
+
+The power of each level on the workload at the typical corner is listed
+in the following table, from the sign-off of run r22. The top's figure
+holds the four partitions at their own run's figure and each library
+SRAM at its 4 mW floor.
+
+=========== ========== =====================================================
+Level       Power      Parts
+=========== ========== =====================================================
+cdeq_stream 28.70 mW   cells, and two bank SRAMs at 3.09 mW each
+rishi_cdeq  128.71 mW  four partitions (114.79 mW), two library SRAMs
+                       (8.02 mW), top cells (5.90 mW)
+=========== ========== =====================================================
+
+At 0.70 V the block draws about 184 mA from each rail. The sign-off solve
+of the top feeds VDD and VSS at the M9 straps within 20 um of each bump.
+Its segment currents leaving the 13 VDD bumps add up to 175.5 mA, 3.3 to
+21.0 mA a bump (mean 13.5 mA); the largest stand over the partitions. Those leaving the 12 VSS bumps add up to only
+125.6 mA, 2.6 to 19.5 mA a bump, short of the rail's current, so they are
+a lower bound, and a VSS bump that took an even share would carry
+15.3 mA. The figures come from ``python3 tests/bump_currents.py`` on the
+solve's reports.
+
+The static IR limit of 3% per rail at 1.25 times the workload's power is
+shared between the levels, since their drops add: 1.8% for the top, from
+the bumps to the partitions' pins and the top's cells, and 0.6% for the
+partition, from its pins to its cells, at the workload's power (2.25% and
+0.75% at 1.25 times it). Run r22 measured 0.27% VDD and 0.32% VSS at the
+top and 0.18% on each rail in the partition. In shift, at 1.25 times
+shift power, it measured 0.58% VDD and 0.59% VSS at the top and 0.15% on each rail in the partition.
+
+10 Port budgets
+===============
+
+The port budgets of the constraints count from the mean clock arrival at
+the level's registers of the port's clock (table in section 8), not from
+the clock pin. The SDC states them with ``-reference_pin`` on the register
+whose clock arrival lies nearest that mean, which the sign-off SDC helper
+(``at_mean_arrival``, sourced by the common SDC of each level) picks on
+the layout at hand. An integrator whose timer lacks that helper reads each
+budget from the table of the specification (sections 13.2 and 13.4) and
+adds the mean clock arrival of section 8 at the corner. A sample input
+with 320 ps of input delay against the mean arrival at the top's
+``clk_sample`` registers may so change up to 320 + 425.2 ps after the
+``clk_sample`` edge at the pin at SS, and must not change before 260.6 ps
+after it at FF, since its minimum input delay is 0 against the same mean. The views
+carry no budget (section 7): the level above times a port path from its
+own clock arrival and the view's arcs.
+
+The scan ports of partitions 1 to 3 in shift are the exception. The top
+cannot see those partitions' registers, so their budgets count from the
+partition's ``clk`` pin, which lies ahead of its registers by the
+partition's insertion (section 8).
+
+11 Known weaknesses
+===================
+
+The weaknesses of the released design that bear on integration are the
+following.
+
+- SRAM timing and power rest on typical-only views, so every figure that
+  touches an SRAM is an estimate.
+- The partition's views carry the 5% derate in their arcs, and the top's
+  constraints derate the partition's arcs again, which is pessimistic
+  for setup and hold at the top.
+- The routed databases of the hand-off are written by the router named in
+  tools/README.rst and can be read by it alone; the DEF beside each is for
+  other tools.
+- Hold margins at FF are 6.0 ps at the top and 6.6 ps in the partition.
+- The shift-mode scan budgets of partitions 1 to 3 count from the
+  partition's clock pin (section 10), so the top pads hold on those scan
+  inputs, on paths that the functional mode also times.
+- One top mutant survives, the shadow-set clock gate's test enable
+  inverted, which no port shows.

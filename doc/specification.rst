@@ -575,6 +575,32 @@ settings (run r01 in runs/). The counts are listed in the following table.
 taps to 9 of the 18 subfilters, a latency of 10 cycles at the partition
 and 14 at the block, both at their limits.
 
+The requirements planned 11,000 cells at the top. With its function
+complete (AHB-Lite slave and register file, tap library with its loader
+and sweep, two port register stages each way, shift-phase control and
+reset synchronizers) the top synthesizes to 5,838 cells, so its corrected
+planned size is 5,800 cells, and the partition's is 28,100 at
+``EQ_TAPS`` = 8. Neither is padded or cut. The sizes as built are listed
+in the following table, from sign-off's figures of run r21 (commit
+cd803fa). Logic cells are sign-off's count of the design's logic, and
+placed cells every cell of the routed layout but fill, decap and taps,
+so they also hold the buffers that repair, the clock trees and hold
+repair add.
+
+=========================== ============= ============= ===================
+Figure                      cdeq_stream   rishi_cdeq    block
+=========================== ============= ============= ===================
+synthesized cells           28,119        5,838         118,314
+logic cells, routed         28,102        5,830         118,238
+placed cells, routed        30,932        10,967        134,695
+flops                       6,223         2,313         27,205
+=========================== ============= ============= ===================
+
+The block's figures count the top once and the partition four times. The
+requirements' estimate of about 119,000 cells matches the block's 118,238
+logic cells; with the buffers of repair, the clock trees and hold repair
+the block places 134,695 cells.
+
 13.2 Partition port budgets
 ---------------------------
 
