@@ -113,7 +113,9 @@ Offset  Name             Access Fields
 0x108   ``IRQ_STATUS``   W1C    [0] REFILL_DONE; [1] SWEEP_DONE
 0x10C   ``IRQ_ENABLE``   RW     [1:0]
 0x110   ``REFILL``       RW     [6:0] FIRST setting; a write starts a refill
-0x114   ``SWEEP_CFG``    RW     [5:0] FIRST_CAND; [13:8] LAST_CAND; [23:16] DWELL
+0x114   ``SWEEP_CFG``    RW     [5:0] FIRST_CAND; [13:8] LAST_CAND; [23:16] DWELL;
+                                [27:24] SKIP, bit k leaves stream k out of the
+                                sweep (from release 1.1)
 0x118   ``TAP_SELECT``   WO     [5:0] SET; [11:8] STREAM mask; a write loads
 0x11C   ``SWEEP_STATUS`` RO     [5:0] current candidate
 0x120   ``LIB_ADDR``     RW     [7:0] word {setting, stream[0]}; [8] SRAM
@@ -125,7 +127,9 @@ Offset  Name             Access Fields
 ======= ================ ====== ===============================================
 
 Reserved bits read as zero and ignore writes. Reset values are zero,
-except ``SWEEP_CFG`` with LAST_CAND = 47 and DWELL = 0. ``irq`` is high
+except ``SWEEP_CFG`` with LAST_CAND = 47, DWELL = 0 and SKIP = 0. In
+release 1.0 bits [27:24] of ``SWEEP_CFG`` are reserved, so software that
+writes zero there sees the same sweep in both releases. ``irq`` is high
 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is
 formed in the sample domain and synchronized to ``clk_fabric``, so it is
 low while the sample domain is in reset.
@@ -150,7 +154,9 @@ or while the access waits
 sample-domain address with no register,     ERROR, after the bridge round trip
 write to a RO register, read of a WO
 register
-``REFILL`` written while a refill runs, or  ERROR, nothing started
+``REFILL`` written while a refill runs,     ERROR, nothing started
+while any partition's ``bank_active``
+differs from ROLE (from release 1.1), or
 FIRST above 80
 ``TAP_SELECT`` written while a refill or    ERROR, nothing loaded
 the sweep runs, or with a selected stream
@@ -227,6 +233,36 @@ swap and start of frame                 the swap takes the first start of
 ``TAP_SELECT`` and the sweep            ERROR while the sweep runs
 ``REFILL`` and the sweep                the sweep holds its next load, and
                                         restarts at FIRST_CAND after the refill
+refill end and a partition with         from release 1.1 the refill ends once
+``tap_busy`` high                       every partition with ``tap_busy`` low
+                                        reports the new role; the busy one
+                                        keeps its bank and takes the role at
+                                        its own swap
+``REFILL`` and a partition that has     from release 1.1 ERROR, nothing
+not yet taken the role                  started, until every ``bank_active``
+                                        equals ROLE
+``SWEEP_CFG`` write, sweep idle         from release 1.1 the new SKIP is
+                                        sampled at the first load
+``SWEEP_CFG`` write in the swap wait    a set SKIP bit removes its stream from
+                                        the wait at once; a cleared bit waits
+                                        for the next load; with no included
+                                        stream left the wait ends
+``SWEEP_CFG`` write in the dwell        a set SKIP bit removes its stream; the
+                                        count goes on with the next included
+                                        stream, or the dwell ends if none is
+                                        left; a cleared bit waits for the next
+                                        load
+``SWEEP_CFG`` write while the sweep     the load samples SKIP when it issues,
+waits to load                           and waits for every stream with SKIP
+                                        low to have ``tap_busy`` low
+``SWEEP_CFG`` write with SKIP = 0xF     the sweep stops: ``SWEEP_ENABLE``
+                                        clears, ``SWEEP_BUSY`` falls,
+                                        ``SWEEP_DONE`` is not set and ``irq``
+                                        does not rise, ``SWEEP_STATUS`` keeps
+                                        its candidate
+``CTRL`` write of ``SWEEP_ENABLE`` with the sweep does not start, and
+SKIP = 0xF                              ``SWEEP_ENABLE`` clears in the next
+                                        cycle
 ``IRQ_STATUS`` write and a new event    the event wins: its bit stays set
 in one cycle
 ======================================= =======================================

@@ -270,8 +270,16 @@ first waits until every partition reports ``bank_active`` = R. It then
 reads each library SRAM once per cycle, alternating the two streams of that
 SRAM, and writes one bank word per cycle into each of the four inactive
 banks. The 96 words of each bank take 96 write cycles. After the last
-write, R is inverted, and the refill ends when every partition reports the
-new role. ``REFILL_DONE`` is then set and ``BANKS_VALID`` is high.
+write, R is inverted, and the refill ends when every partition whose
+``tap_busy`` is low reports the new role. ``REFILL_DONE`` is then set and
+``BANKS_VALID`` is high. From release 1.1 a partition whose combiner is
+busy at that point (a stream that stopped while it held a pending set)
+does not hold up the end of the refill. It keeps reading its old bank and
+takes the new role at its own swap, since ``cfg_bank_select`` already
+carries R. A ``REFILL`` write is refused with ERROR while any partition
+reports a ``bank_active`` other than R, so a refill never writes a bank
+that a combiner reads. In release 1.0 the refill waited for every
+partition, and a stopped stream held it until a sample reset.
 
 A library access from AHB takes one SRAM cycle, and it has priority. In
 that cycle the loader holds its addresses and bank writes for both SRAMs,
@@ -286,15 +294,53 @@ as empty, and the sweep does not start until a refill has completed.
 ---------
 
 With ``SWEEP_ENABLE`` set and ``BANKS_VALID`` high, and no refill
-running, the sweep issues ``tap_load`` with candidate FIRST_CAND to all
-four partitions, waits until every ``tap_busy`` is low (every stream has
-swapped), and then counts DWELL + 1 start-of-frame words of stream 0 at
-its partition's input. It then loads the next candidate. After
-LAST_CAND, it starts again at FIRST_CAND if ``SWEEP_LOOP`` is set, or else
-stops, sets ``SWEEP_DONE`` and clears ``SWEEP_ENABLE``. A refill pauses
-the sweep before its next load, and the sweep restarts at FIRST_CAND when
-the refill ends. ``TAP_SELECT`` loads one set into chosen streams while
-the sweep and refill are idle.
+running, the sweep issues ``tap_load`` with candidate FIRST_CAND to the
+included streams, waits until every included ``tap_busy`` is low (every
+included stream has swapped), and then counts DWELL + 1 start-of-frame
+words of the lowest-numbered included stream at its partition's input. It
+then loads the next candidate. After LAST_CAND, it starts again at
+FIRST_CAND if ``SWEEP_LOOP`` is set, or else stops, sets ``SWEEP_DONE``
+and clears ``SWEEP_ENABLE``. A refill pauses the sweep before its next
+load, and the sweep restarts at FIRST_CAND when the refill ends.
+``TAP_SELECT`` loads one set into chosen streams while the sweep and
+refill are idle.
+
+From release 1.1 the field SKIP of ``SWEEP_CFG`` leaves streams out of the
+sweep. Bit k set leaves stream k out, and SKIP = 0, its reset value, gives
+the sweep of release 1.0, in which every stream is included and the dwell
+counts stream 0. The rules are listed in the following table.
+
+=============================== ==============================================
+Event                           Rule
+=============================== ==============================================
+load                            SKIP is sampled. The candidate goes to the
+                                streams with SKIP low, which are the included
+                                streams until the next load. The load waits
+                                until every stream with SKIP low has
+                                ``tap_busy`` low.
+SKIP bit set after the load     its stream leaves the swap wait and the dwell
+                                at once. If it was the counted stream, the
+                                dwell goes on with the next included stream,
+                                and the words counted so far stand.
+SKIP bit cleared after the load the stream stays out until the next load
+no included stream left         the swap wait and the dwell end at once, and
+                                the sweep goes on to its next load
+SKIP = 0xF                      the sweep does not start, and a running sweep
+                                stops (below)
+=============================== ==============================================
+
+A sweep stopped by SKIP = 0xF returns to idle in the cycle after the
+``SWEEP_CFG`` write takes effect. ``SWEEP_ENABLE`` is cleared,
+``SWEEP_BUSY`` falls, ``SWEEP_DONE`` is not set, so ``irq`` does not rise
+for it, and ``SWEEP_STATUS`` keeps the last candidate loaded. A load
+already issued completes at each stream's own swap. A ``CTRL`` write that
+sets ``SWEEP_ENABLE`` while SKIP = 0xF starts nothing, and
+``SWEEP_ENABLE`` is cleared in the next cycle.
+
+The start-of-frame words of stream 0 are taken at its partition's input,
+and those of streams 1 to 3 from a flop beside each stream's input port
+register that holds the same word's valid and start of frame, so the
+count sees every stream in the same cycle.
 
 8 Clocks and modes
 ==================
