@@ -75,6 +75,31 @@ handoff: gds-stream views-stream views-top scan-description
 	  echo "handoff $$level: $$(ls $$out | tr '\n' ' ')"; \
 	done
 
+# ------------------------------------------------------------ functional ECO 1
+# The frozen RTL, benches, vector generator and model are copied to
+# build/rishi_cdeq_eco1/src, the patches in eco/ are applied there, and the
+# patched generator writes the block vectors beside them. Files whose
+# content is unchanged keep their dates.
+ECO_DIR     = build/rishi_cdeq_eco1
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+
+eco-src:
+	@rm -rf $(ECO_DIR)/src.new
+	@mkdir -p $(ECO_DIR)/src.new
+	@cp -r rtl tb tests model $(ECO_DIR)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@rm -rf $(ECO_DIR)/src.new/tests/cases/block
+	@cd $(ECO_DIR)/src.new && python3 tests/gen_block_cases.py --output tests/cases/block > /dev/null
+	@mkdir -p $(ECO_SRC)
+	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
+	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 
