@@ -21,7 +21,9 @@ EQCHECK_WALL_S      = 1800
 
 # ------------------------------------------------------------ folders
 BUILD_ROOT          = build
-export BUILD_DIR    = $(BUILD_ROOT)/$(DESIGN_NAME)
+# A level built from another's database (an ECO) names its own folder.
+BUILD_NAME         ?= $(DESIGN_NAME)
+export BUILD_DIR    = $(BUILD_ROOT)/$(BUILD_NAME)
 export SYNTH_DIR    = $(BUILD_DIR)/synth
 export RESULTS_DIR  = $(BUILD_DIR)/results
 export LOG_DIR      = $(BUILD_DIR)/logs
@@ -261,24 +263,79 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 CLOCKED_COMMON  = $(FLOW_DIR)/common/stage_corners.tcl $(FLOW_DIR)/common/open_corners.tcl \
                   $(FLOW_DIR)/common/save.tcl
 
+# ------------------------------------------------------------ functional ECO
+# A level that names FUNCTIONAL_ECO_TCL starts from another level's routed
+# database (ECO_BASE_DIR) and its own synthesis of the patched RTL. The
+# patch holds the changed fan-in cones, found by comparing the two
+# synthesized netlists, and the stage applies it to the base, places and
+# routes the new cells, and fills. Its result takes the place of the stock
+# routed and filled database, and the ECO stage below follows.
+ifneq ($(FUNCTIONAL_ECO_TCL),)
+ECO_INPUT_STAGE = 5_3_eco1
+ECO_PATCH       = $(RESULTS_DIR)/5_3_eco1.patch.tcl
+ECO_BASE_ODB    = $(ECO_BASE_DIR)/results/6_final.odb
+ECO_BASE_DEF    = $(ECO_BASE_DIR)/results/6_final.def
+ECO_BASE_SYNTH  = $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v
+ECO_PATCH_LIBS  = $(filter-out %fakeram_256x128.lib %$(PARTITION_CELL)_ss.lib,$(LIB_FILES))
+export ECO_PATCH
+
+$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR SYNTH_DONT_TOUCH))
+
+$(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $(ECO_PATCH_SCRIPT)) \
+              $(STAMP_DIR)/5_3_eco1.patch.vars
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
+	@echo "patch $(notdir $@)"
+	@$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(ECO_BASE_SYNTH) --new $(SYNTH_NETLIST) --def $(ECO_BASE_DEF) \
+	  --liberty $(ECO_PATCH_LIBS) --keep $(foreach cell,$(SYNTH_DONT_TOUCH),'$(subst *,.*,$(subst .,\.,$(cell)))') \
+	  --anchor '$(ECO_ANCHOR)' --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
+
+$(RESULTS_DIR)/4_cts.port_hold_margin: $(call stamps,$(ECO_BASE_DIR)/results/4_cts.port_hold_margin)
+	@mkdir -p $(@D)
+	cp $(ECO_BASE_DIR)/results/4_cts.port_hold_margin $@
+
+$(eval $(call settings_stamp,5_3_eco1,$(ORFS_SETTINGS) ECO_SETUP_MARGIN FILL_CELLS $(ECO_SETTINGS)))
+
+$(RESULTS_DIR)/5_3_eco1.odb: $(call stamps,$(ECO_BASE_ODB) $(ECO_PATCH) $(FUNCTIONAL_ECO_TCL) \
+                               $(RESULTS_DIR)/4_cts.port_hold_margin \
+                               $(CLOCKED_COMMON) $(MODE_HOOKS) $(SDC_SOURCES) $(VIEW_FILES) $(CLOCKED_INPUTS)) \
+                             $(STAMP_DIR)/5_3_eco1.vars
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage 5_3_eco1"
+	@STAGE=5_3_eco1 STAGE_INPUT=$(ECO_BASE_ODB) STAGE_TCL=$(FUNCTIONAL_ECO_TCL) CLOCK_TREE_BUILT=1 \
+	  /usr/bin/time -f "5_3_eco1 %e s %M kB" -o $(LOG_DIR)/5_3_eco1.time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
+	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
+	  > $(LOG_DIR)/5_3_eco1.log 2>&1 || { tail -30 $(LOG_DIR)/5_3_eco1.log; exit 1; }
+	@grep "^eco" $(LOG_DIR)/5_3_eco1.log
+# The stock finish step takes the constraints of the global route step.
+$(RESULTS_DIR)/5_1_grt.sdc: $(call stamps,$(ECO_BASE_DIR)/results/5_1_grt.sdc)
+	@mkdir -p $(@D)
+	cp $(ECO_BASE_DIR)/results/5_1_grt.sdc $@
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_1_grt.sdc
+else
+ECO_INPUT_STAGE = 5_3_fillcell
+endif
+
 ifneq ($(ECO_TCL),)
 ROUTED_STAGE    = 5_4_eco
-ECO_SPEF        = $(RESULTS_DIR)/5_3_fillcell.extracted.spef
-export ECO_SPEF
+ECO_SPEF        = $(RESULTS_DIR)/$(ECO_INPUT_STAGE).extracted.spef
+export ECO_SPEF ECO_INPUT_STAGE
 
-$(ECO_SPEF): $(call stamps,$(RESULTS_DIR)/5_3_fillcell.odb $(FLOW_DIR)/common/extract.tcl)
-	@echo "extract 5_3_fillcell"
-	@STAGE_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb SPEF_OUTPUT=$@ \
+$(ECO_SPEF): $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(FLOW_DIR)/common/extract.tcl)
+	@echo "extract $(ECO_INPUT_STAGE)"
+	@STAGE_INPUT=$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb SPEF_OUTPUT=$@ \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/extract.tcl \
-	  > $(LOG_DIR)/5_3_extract.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_extract.log; exit 1; }
+	  > $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log 2>&1 || { tail -20 $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log; exit 1; }
 
-$(eval $(call settings_stamp,5_4_eco,$(ORFS_SETTINGS) ECO_HOLD_MARGIN FILL_CELLS $(ECO_SETTINGS)))
+$(eval $(call settings_stamp,5_4_eco,$(ORFS_SETTINGS) ECO_HOLD_MARGIN FILL_CELLS $(ECO_SETTINGS) \
+  $(if $(FUNCTIONAL_ECO_TCL),ECO_SETUP_MARGIN)))
 
-$(RESULTS_DIR)/5_4_eco.odb: $(call stamps,$(RESULTS_DIR)/5_3_fillcell.odb $(ECO_SPEF) $(ECO_TCL) \
+$(RESULTS_DIR)/5_4_eco.odb: $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(ECO_SPEF) $(ECO_TCL) \
                               $(CLOCKED_COMMON) $(MODE_HOOKS) $(SDC_SOURCES) $(VIEW_FILES) $(CLOCKED_INPUTS)) \
                             $(STAMP_DIR)/5_4_eco.vars
 	@echo "stage 5_4_eco"
-	@STAGE=5_4_eco STAGE_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb STAGE_TCL=$(ECO_TCL) CLOCK_TREE_BUILT=1 \
+	@STAGE=5_4_eco STAGE_INPUT=$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb STAGE_TCL=$(ECO_TCL) CLOCK_TREE_BUILT=1 \
 	  /usr/bin/time -f "5_4_eco %e s %M kB" -o $(LOG_DIR)/5_4_eco.time \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
 	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
@@ -299,7 +356,7 @@ $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb 
 
 FINAL_STAGE     = 6_final
 CTS_STEPS       = 4_cts
-ROUTE_STEPS     = 5_1_grt 5_2_route 5_3_fillcell $(if $(ECO_TCL),5_4_eco) 6_final
+ROUTE_STEPS     = $(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) $(if $(ECO_TCL),5_4_eco) 6_final
 
 .PHONY: cts route
 cts: $(RESULTS_DIR)/4_cts.odb
