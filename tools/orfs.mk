@@ -14,6 +14,7 @@ SYNTH_EXE           = /usr/local/bin/gatesyn
 export OPENROAD_EXE = /usr/local/bin/laypnr
 EQCHECK_EXE         = /usr/local/bin/eqcheck
 IMAGE_EXE           = openroad
+PICTURE_SCRIPT     ?= $(FLOW_DIR)/common/picture.tcl
 PYTHON_EXE         ?= python3
 
 STAGE_TIMEOUT       = 40m
@@ -213,11 +214,11 @@ $(PLACE_REPORT): $(call stamps,$(RESULTS_DIR)/3_place.odb $(SDC_SOURCES) $(STAGE
 	  > $(REPORTS_DIR)/run_times.txt
 	@cat $@ $(REPORTS_DIR)/run_times.txt
 
-$(PLACE_IMAGE): $(call stamps,$(RESULTS_DIR)/3_place.def $(FLOW_DIR)/common/picture.tcl)
+$(PLACE_IMAGE): $(call stamps,$(RESULTS_DIR)/3_place.def $(PICTURE_SCRIPT))
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $@
 	STAGE_INPUT=$(RESULTS_DIR)/3_place.def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(IMAGE_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
+	  $(IMAGE_EXE) -no_init -no_splash -exit $(PICTURE_SCRIPT) \
 	  > $(LOG_DIR)/3_4_picture.log 2>&1 || { tail -20 $(LOG_DIR)/3_4_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; tail -5 $(LOG_DIR)/3_4_picture.log; exit 1; }
 
@@ -386,11 +387,11 @@ $(ROUTE_REPORT): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).odb $(SDC_SOURCES) 
 	  > $(REPORTS_DIR)/route_times.txt
 	@cat $@ $(REPORTS_DIR)/route_times.txt
 
-$(ROUTE_IMAGE): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/common/picture.tcl)
+$(ROUTE_IMAGE): $(call stamps,$(RESULTS_DIR)/$(FINAL_STAGE).def $(PICTURE_SCRIPT))
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $@
 	STAGE_INPUT=$(RESULTS_DIR)/$(FINAL_STAGE).def IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(IMAGE_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
+	  $(IMAGE_EXE) -no_init -no_splash -exit $(PICTURE_SCRIPT) \
 	  > $(LOG_DIR)/$(FINAL_STAGE)_picture.log 2>&1 || { tail -20 $(LOG_DIR)/$(FINAL_STAGE)_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; tail -5 $(LOG_DIR)/$(FINAL_STAGE)_picture.log; exit 1; }
 
