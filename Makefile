@@ -4,6 +4,7 @@
 
 STREAM = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
 TOP    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
+ECO1   = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco1/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -54,17 +55,21 @@ views-top: views-stream
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Each level's routed database and DEF, GDS, LEF, Liberty and SPEF for
-# every corner, netlist, the constraints of every mode and the scan chain
-# description, gathered in build/handoff/LEVEL.
+# Release 1.1: the partition and the ECO top, each with its routed
+# database and DEF, GDS, LEF, Liberty and SPEF for every corner, netlist,
+# the constraints of every mode and the scan chain description, gathered
+# in build/handoff/FOLDER. The ECO top keeps the module name rishi_cdeq.
+HANDOFF = cdeq_stream:cdeq_stream rishi_cdeq:rishi_cdeq_eco1
+
 .PHONY: handoff
 
-handoff: gds-stream views-stream views-top scan-description
-	@for level in cdeq_stream rishi_cdeq; do \
-	  views=build/$$level/views; out=build/handoff/$$level; \
+handoff: gds-stream views-stream views-eco1 scan-description eco1-scan-description
+	@for pair in $(HANDOFF); do \
+	  level=$${pair%%:*}; folder=$${pair##*:}; \
+	  views=build/$$folder/views; out=build/handoff/$$folder; \
 	  rm -rf $$out; mkdir -p $$out/sdc/common; \
-	  cp build/$$level/results/6_final.odb $$out/$$level.odb || exit 1; \
-	  cp build/$$level/final/$$level.def $$out/$$level.def || exit 1; \
+	  cp build/$$folder/results/6_final.odb $$out/$$level.odb || exit 1; \
+	  cp build/$$folder/final/$$level.def $$out/$$level.def || exit 1; \
 	  cp $$views/$$level.gds $$views/$$level.lef $$views/$$level.v $$views/$$level.scan \
 	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib \
 	     $$views/extracted/$${level}_ss.spef $$views/extracted/$${level}_ff.spef \
@@ -72,7 +77,7 @@ handoff: gds-stream views-stream views-top scan-description
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.capture.sdc \
 	     $$out/sdc/ || exit 1; \
 	  cp constraints/common/$$level.sdc $$out/sdc/common/ || exit 1; \
-	  echo "handoff $$level: $$(ls $$out | tr '\n' ' ')"; \
+	  echo "handoff $$folder: $$(ls $$out | tr '\n' ' ')"; \
 	done
 
 # ------------------------------------------------------------ functional ECO 1
@@ -99,6 +104,34 @@ eco-src:
 	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/src.new
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# The ECO level starts from the routed top of release 1.0, whose final
+# DEFs must still be those of run r21 byte for byte.
+.PHONY: base-check synth-eco1 route-eco1 gds-eco1 views-eco1 eco1-frozen
+
+base-check: gds-stream gds-top
+	md5sum -c tests/cases/release_1_0.md5
+
+synth-eco1: eco-src views-stream
+	$(ECO1) synth
+
+route-eco1: base-check synth-eco1
+	$(ECO1) route-report
+
+gds-eco1: route-eco1
+	$(ECO1) gds
+
+views-eco1: gds-eco1
+	$(ECO1) views
+
+# The frozen exceptions (the removed gates and the new registers) are
+# written again from the ECO stage's lists and must equal the committed
+# file that sign-off reads.
+eco1-frozen: route-eco1
+	python3 flow/rishi_cdeq_eco1/frozen_except.py --removed $(ECO_DIR)/reports/5_3_eco1.removed.txt \
+	  --patch $(ECO_DIR)/results/5_3_eco1.patch.tcl --output $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml signoff/rishi_cdeq_eco1.frozen.toml || \
+	  { echo "signoff/rishi_cdeq_eco1.frozen.toml differs from $(ECO_DIR)/frozen.toml"; exit 1; }
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
@@ -133,6 +166,13 @@ scan-description: gds-stream gds-top
 	  --partition build/cdeq_stream/final/cdeq_stream.def --leaf-order \
 	  -o build/rishi_cdeq/views/rishi_cdeq.scan
 
+.PHONY: eco1-scan-description
+
+eco1-scan-description: gds-stream gds-eco1
+	python3 flow/common/scan_description.py $(ECO_DIR)/final/rishi_cdeq.def \
+	  --partition build/cdeq_stream/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO_DIR)/views/rishi_cdeq.scan
+
 # ------------------------------------------------------------ scan shift
 .PHONY: scan-sim
 
@@ -162,16 +202,18 @@ shift-ir:
 	python3 tests/shift_ir.py --work build/shift_ir --activity build/scan_sim
 
 # ------------------------------------------------------------ sign-off
-# Both levels from a clean checkout to GDS and their hand-off views, the
-# sign-off of each level (partition first, since the top's levels check
-# reads its run) and the project's own checks. Every step runs, and the
-# target fails if any of them failed. SIGNOFF_ARGS=--record renews both
-# levels' rows in runs/signoff.csv.
+# Every level from a clean checkout to GDS, the ECO included, and the
+# hand-off views, the sign-off of each level (partition first, since the
+# tops' levels check reads its run) and the project's own checks of both
+# tops. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 .PHONY: signoff
 
 signoff: handoff
 	@status=0; \
 	signoff run signoff/cdeq_stream.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rishi_cdeq.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets shift-ir || status=1; \
+	signoff run signoff/rishi_cdeq_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets shift-ir eco1-frozen \
+	  || status=1; \
 	exit $$status

@@ -23,3 +23,8 @@ export ECO_ANCHOR             = u_rx_port[0-9]\.frame_out.*
 # the base meets both; only cells of the ECO are sized there.
 export ECO_TCL                = flow/rishi_cdeq_eco1/close.tcl
 export ECO_SETUP_MARGIN       = 5
+
+# ------------------------------------------------------------ picture
+# Cells that the base's routed top does not hold are marked.
+export PICTURE_SCRIPT         = flow/rishi_cdeq_eco1/picture.tcl
+export PICTURE_BASE_DEF       = build/rishi_cdeq/final/rishi_cdeq.def
