@@ -133,6 +133,15 @@ eco1-frozen: route-eco1
 	@cmp -s $(ECO_DIR)/frozen.toml signoff/rishi_cdeq_eco1.frozen.toml || \
 	  { echo "signoff/rishi_cdeq_eco1.frozen.toml differs from $(ECO_DIR)/frozen.toml"; exit 1; }
 
+# The nine runs of the release 1.0 bench, unpatched, on the ECO RTL. The
+# runs ahb and sweep fail by the rules of release 1.1 (SKIP in SWEEP_CFG,
+# the refill end with a busy partition) and stand on the pending list, so
+# the target fails.
+.PHONY: eco1-compat
+
+eco1-compat: eco-src
+	python3 tests/eco_compat.py --design designs/rishi_cdeq_eco1.json --work build/eco1_compat
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 

@@ -112,15 +112,15 @@ diff -ruN a/rtl/cdeq_loader.sv b/rtl/cdeq_loader.sv
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -337,13 +354,32 @@
+@@ -337,13 +354,34 @@
      upper_half[1] <= sram_data[1][LIB_BITS-1:BANK_BITS];
    end
  
 +  // ------------------------------------------------------------ sweep streams
 +  // SKIP is sampled at each load. A bit set later removes its stream from
-+  // the swap wait and the dwell at once; a bit cleared later waits for the
-+  // next load. The dwell counts frames of the lowest-numbered stream still
-+  // waited for.
++  // the swap wait and the dwell at once, and for the rest of that load, so
++  // a bit cleared later waits for the next load. The dwell counts frames of
++  // the lowest-numbered stream still waited for.
 +  assign all_skipped   = skip == '1;
 +  assign loads_idle    = settled && (busy_status & ~skip) == '0;
 +  assign waiting       = included & ~skip;
@@ -134,6 +134,8 @@ diff -ruN a/rtl/cdeq_loader.sv b/rtl/cdeq_loader.sv
 +      included <= '0;
 +    else if (sweep_load)
 +      included <= ~skip;
++    else
++      included <= waiting;
 +  end
 +
    // ------------------------------------------------------------ sweep control
@@ -149,7 +151,7 @@ diff -ruN a/rtl/cdeq_loader.sv b/rtl/cdeq_loader.sv
    assign at_last        = candidate == last_candidate;
    assign sweep_start    = sweep_state == SWEEP_IDLE && sweep_ready;
    assign sweep_resume   = sweep_busy && restart && sweep_ready;
-@@ -353,15 +389,15 @@
+@@ -353,15 +391,15 @@
    assign next_candidate = (sweep_start || restart || at_last) ? first_candidate : candidate + 1'b1;
  
    always_ff @(posedge clk) begin
@@ -168,7 +170,7 @@ diff -ruN a/rtl/cdeq_loader.sv b/rtl/cdeq_loader.sv
        sweep_state <= SWEEP_NEXT;
      end
    end
-@@ -369,7 +405,7 @@
+@@ -369,7 +407,7 @@
    always_ff @(posedge clk) begin
      if (sweep_state != SWEEP_DWELL)
        dwell_count <= '0;
@@ -177,7 +179,7 @@ diff -ruN a/rtl/cdeq_loader.sv b/rtl/cdeq_loader.sv
        dwell_count <= dwell_count + 8'd1;
    end
  
-@@ -391,7 +427,7 @@
+@@ -391,7 +429,7 @@
  
    // ------------------------------------------------------------ tap loads
    assign issue_load = sweep_load || select_taps;
