@@ -26,11 +26,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 1 on the routed top of release 1.0: the replaced gates of the changed cones are removed, and the new registers join the clock tree as sinks"
 
 # ------------------------------------------------------------ ECO targets
-# Set from the synthesized cone of the patch (make eco1-patch, run r23):
-# 11 new registers and 394 gates of the changed fan-in cones, 405 cells.
+# Set from the synthesized cone of the patch (make route-eco1, run r23):
+# 11 new registers and 389 gates of the changed fan-in cones, 400 cells.
 # The top's cell area grew by 1.57 from synthesis to detailed placement in
 # the first full pass (ports, repair and hold buffers), so the ECO may add
-# 1.6 times its cone. The patch itself touches 684 nets: the 405 outputs
+# 1.6 times its cone. The patch itself touches 679 nets: the 400 outputs
 # of its cells, 154 base nets that feed the cones, 81 register inputs that
 # it rewires, and for each new register its clock leaf, scan input, scan
 # output and scan enable (44). The detailed router also moves the wires of
@@ -38,11 +38,11 @@ reason = "functional ECO 1 on the routed top of release 1.0: the replaced gates 
 # strip at 80% of its rows; two such neighbours a net are allowed.
 [[goal]]
 figure = "cells_added"
-max    = 648
+max    = 640
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2052
+max    = 2037
 
 # ------------------------------------------------------------ clocks
 # The locked clocks cover the modes in which each clock is the one that

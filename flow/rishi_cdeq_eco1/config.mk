@@ -22,7 +22,7 @@ export ECO_ANCHOR             = u_rx_port[0-9]\.frame_out.*
 # Setup and hold of the new logic are repaired on extracted wires, where
 # the base meets both; only cells of the ECO are sized there.
 export ECO_TCL                = flow/rishi_cdeq_eco1/close.tcl
-export ECO_SETUP_MARGIN       = 5
+export ECO_SETUP_MARGIN       = 25
 
 # ------------------------------------------------------------ picture
 # Cells that the base's routed top does not hold are marked.

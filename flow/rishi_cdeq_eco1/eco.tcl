@@ -86,7 +86,9 @@ proc eco_cell {name master_name x y} {
   if {[$::block findInst $name] ne "NULL"} {
     error "eco: $name exists in the base"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  # Brackets inside a cell name stand escaped, as in the base's names, so
+  # that the parasitics written for its pins are read back onto them.
+  set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $name]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
