@@ -42,12 +42,20 @@ step stream-function signoff run signoff/cdeq_stream.toml --only lock,design,ben
 step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,bench,coverage,mutants \
                      --out $out/top-function -j 8
 
+# ------------------------------------------------------------ functional ECO 1
+step eco-source      make eco-src
+step eco-function    signoff run signoff/rishi_cdeq_eco1.toml --only lock,design,bench,coverage,mutants \
+                     --out $out/eco-function -j 8
+
 # ------------------------------------------------------------ layout
 step flow          make ci-flow
 step stream-early  signoff run signoff/cdeq_stream.toml --early build/cdeq_stream/results/3_place.def \
                    --out $out/stream-early -j 8
 step top-early     signoff run signoff/rishi_cdeq.toml --early build/rishi_cdeq/results/3_place.def \
                    --out $out/top-early -j 8
+step eco-synth     make synth-eco1
+step eco-early     signoff run signoff/rishi_cdeq_eco1.toml --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v \
+                   --out $out/eco-early -j 8
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
