@@ -629,3 +629,38 @@ inspect:
 	STAGE_INPUT=$${STAGE_INPUT:-$(RESULTS_DIR)/$(STAGE).odb} \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(SCRIPT)
 
+
+# ------------------------------------------------------------ hand-off constraints
+# A standalone SDC of every mode and corner, written from the level's
+# hand-off netlist and extracted wires with the libraries of that corner
+# only. Its port budgets hold the corner's clock arrivals, so each file
+# serves its own corner. The open timer writes it, as an integrator's
+# timer reads it.
+HANDOFF_SDC_EXE     = openroad
+HANDOFF_SDC_DIR    ?= $(BUILD_DIR)/handoff_sdc
+HANDOFF_SPEF_DIR   ?= $(VIEW_DIR)/extracted
+HANDOFF_SDC_CORNERS = ss ff tt
+HANDOFF_SDC_THREADS = 4
+HANDOFF_SDC_FILES   = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+                        $(HANDOFF_SDC_DIR)/$(DESIGN_NAME).$(mode).$(corner).sdc))
+
+define handoff_sdc
+$(HANDOFF_SDC_DIR)/$(DESIGN_NAME).$(1).$(2).sdc: $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_$(2).lib \
+                                               $(HANDOFF_SPEF_DIR)/$(DESIGN_NAME)_$(2).spef \
+                                               $(call stamps,$(call MODE_SDC,$(1)) \
+                                                 $(wildcard $(dir $(SDC_FILE))common/$(DESIGN_NAME).sdc) \
+                                                 $(FLOW_DIR)/common/handoff_sdc.tcl)
+	@mkdir -p $$(@D) $(LOG_DIR)
+	@HANDOFF_NETLIST=$(VIEW_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  HANDOFF_LIB_FILES="$(LIB_FILES_$(2))" HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_SDC=$(call MODE_SDC,$(1)) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	  $(HANDOFF_SDC_EXE) -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit \
+	  $(FLOW_DIR)/common/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/handoff_sdc_$(1)_$(2).log; exit 1; }
+	@grep -h "^handoff" $(LOG_DIR)/handoff_sdc_$(1)_$(2).log
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
