@@ -44,10 +44,10 @@ def liberty_files(corner):
     return files
 
 
-def extract(level, build, lefs):
+def extract(level, folder, build, lefs, threads):
     """Extracts a level's parasitics from its final DEF, once for each DEF."""
-    definition = ROOT / "build" / level / "final" / f"{level}.def"
-    spef = build / f"{level}.spef"
+    definition = folder / "final" / f"{level}.def"
+    spef = build / f"{folder.name}.spef"
     if spef.exists() and spef.stat().st_mtime >= definition.stat().st_mtime:
         return spef
     environment = dict(os.environ,
@@ -55,23 +55,25 @@ def extract(level, build, lefs):
                        FLAT_DEF=str(definition),
                        FLAT_RULES=str(PLATFORM / "rcx_patterns.rules"),
                        FLAT_SPEF=str(spef))
-    with open(build / f"{level}.extract.log", "w") as log:
-        subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+    with open(build / f"{folder.name}.extract.log", "w") as log:
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
                         str(ROOT / "tests" / "flat_parasitics.tcl")],
                        cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT,
                        timeout=SESSION_TIMEOUT_S, check=True)
     return spef
 
 
-def parasitics(level, given, build, lefs):
-    """The SPEF that sign-off wrote for the level's final DEF, else a new one."""
+def parasitics(level, folder, given, build, lefs, threads):
+    """The SPEF that sign-off wrote for the level's final DEF, else a new one.
+    Sign-off names its output folder after the configuration, which is
+    named after the build folder."""
     if given:
         return Path(given)
-    definition = ROOT / "build" / level / "final" / f"{level}.def"
-    signoff = ROOT / "build" / "signoff" / level / "parasitics" / "SS.spef"
+    definition = folder / "final" / f"{level}.def"
+    signoff = ROOT / "build" / "signoff" / folder.name / "parasitics" / "SS.spef"
     if signoff.exists() and signoff.stat().st_mtime >= definition.stat().st_mtime:
         return signoff
-    return extract(level, build, lefs)
+    return extract(level, folder, build, lefs, threads)
 
 
 # ------------------------------------------------------------ sessions
@@ -85,7 +87,8 @@ def run_session(mode, corner, setting):
                        FLAT_TOP_NETLIST=str(setting["top_netlist"]),
                        FLAT_STREAM_SPEF=str(setting["stream_spef"]),
                        FLAT_TOP_SPEF=str(setting["top_spef"]),
-                       FLAT_SDC=str(setting["constraints"] / f"rishi_cdeq.{mode}.sdc"))
+                       FLAT_SDC=str(setting["constraints"] / f"rishi_cdeq.{mode}.sdc"),
+                       FLAT_THROUGH=str(setting["through"] or ""))
     for stale in prefix.parent.glob(prefix.name + ".*"):
         stale.unlink()
     started = time.monotonic()
@@ -101,11 +104,15 @@ def run_session(mode, corner, setting):
     return mode, corner, status, time.monotonic() - started
 
 
-def read_result(prefix, status):
+def read_result(prefix, status, through):
     """The session's figures and the reasons it fails."""
     problems = []
     if status != 0:
         problems.append(f"session ended with {status}")
+    if through:
+        for check in ["setup", "hold"]:
+            if not Path(f"{prefix}.through_{check}.rpt").is_file():
+                problems.append(f"no {check} report of the paths through the listed cells")
     log = Path(f"{prefix}.log")
     text = log.read_text() if log.exists() else ""
     for line in text.splitlines():
@@ -160,22 +167,40 @@ def main():
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--top-build", default="build/rishi_cdeq",
+                        help="build folder of the top, such as that of an ECO")
+    parser.add_argument("--extract-threads", type=int, default=4)
+    parser.add_argument("--through", help="file of top cell names, one a line; the worst paths "
+                                          "through them are reported in every session")
     arguments = parser.parse_args()
 
     build = ROOT / arguments.build
     build.mkdir(parents=True, exist_ok=True)
+    top_build = ROOT / arguments.top_build
+    through = ROOT / arguments.through if arguments.through else None
+    if through and not through.is_file():
+        print(f"FAIL flat timing: {through} is missing")
+        return 1
     cells = [LEF_DIR / "asap7_tech_1x_201209.lef"] + \
             [LEF_DIR / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ["L", "R", "SL"]]
     stream_lefs = cells + [LEF_DIR / "fakeram7_128x64.lef"]
     top_lefs = cells + [LEF_DIR / "fakeram_256x128.lef",
                         ROOT / "build" / "cdeq_stream" / "views" / "cdeq_stream.lef"]
+    for definition in [ROOT / "build" / "cdeq_stream" / "final" / "cdeq_stream.def",
+                       top_build / "final" / "rishi_cdeq.def"]:
+        if not definition.exists():
+            print(f"FAIL flat timing: {definition} is missing")
+            return 1
     setting = {
         "build":          build,
         "constraints":    ROOT / arguments.constraints,
         "stream_netlist": ROOT / "build" / "cdeq_stream" / "final" / "cdeq_stream.v",
-        "top_netlist":    ROOT / "build" / "rishi_cdeq" / "final" / "rishi_cdeq.v",
-        "stream_spef":    parasitics("cdeq_stream", arguments.stream_spef, build, stream_lefs),
-        "top_spef":       parasitics("rishi_cdeq", arguments.top_spef, build, top_lefs),
+        "top_netlist":    top_build / "final" / "rishi_cdeq.v",
+        "stream_spef":    parasitics("cdeq_stream", ROOT / "build" / "cdeq_stream", arguments.stream_spef,
+                                     build, stream_lefs, arguments.extract_threads),
+        "top_spef":       parasitics("rishi_cdeq", top_build, arguments.top_spef,
+                                     build, top_lefs, arguments.extract_threads),
+        "through":        through,
     }
     for name in ["stream_netlist", "top_netlist", "stream_spef", "top_spef"]:
         if not setting[name].exists():
@@ -183,6 +208,10 @@ def main():
             return 1
     print(f"partition parasitics {setting['stream_spef']}")
     print(f"top parasitics       {setting['top_spef']}")
+    if top_build != ROOT / "build" / "rishi_cdeq":
+        print(f"top netlist          {setting['top_netlist']}")
+    if through:
+        print(f"paths through        {through}")
 
     runs = [(mode, corner) for corner in arguments.corners for mode in arguments.modes]
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -192,7 +221,7 @@ def main():
           f"{'hold':>9} {'TNS':>10} {'fail':>6} {'untimed':>8} {'released':>9} {'time':>7}")
     failures = []
     for mode, corner, status, seconds in sessions:
-        figures, phases, problems = read_result(build / f"{mode}_{corner}", status)
+        figures, phases, problems = read_result(build / f"{mode}_{corner}", status, through)
         if all(key in figures for key in RESULT_KEYS):
             print(f"{mode:8} {corner:6} {figures['setup_wns']:9.1f} {figures['setup_tns']:10.1f} "
                   f"{figures['setup_failing']:6.0f} {figures['hold_wns']:9.1f} "

@@ -22,6 +22,29 @@ foreach stream $streams {
   }
 }
 
+# Cells listed in FLAT_THROUGH, one name a line, are found among the top's
+# cells by name, since the DEF writes a bracket of a name with a backslash.
+set through_cells {}
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set top_cells [dict create]
+  foreach cell [get_cells *] {
+    dict set top_cells [string map {\\ {}} [get_full_name $cell]] $cell
+  }
+  set file [open $::env(FLAT_THROUGH)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set name [string map {\\ {}} [string trim $name]]
+    if {![dict exists $top_cells $name]} {
+      error "listed cell $name is not in the top netlist"
+    }
+    lappend through_cells [dict get $top_cells $name]
+  }
+  if {[llength $through_cells] == 0} {
+    error "no cells in $::env(FLAT_THROUGH)"
+  }
+}
+
 # ------------------------------------------------------------ parasitics
 read_spef $::env(FLAT_TOP_SPEF)
 foreach stream $streams {
@@ -267,3 +290,16 @@ foreach pin $untimed {
   puts $lists "  $pin"
 }
 close $lists
+
+# ------------------------------------------------------------ paths through listed cells
+# The worst paths through any pin of the listed top cells, those that start
+# or end on them included, for the run record. They are written in ns to
+# four places, as sign-off writes its path reports.
+if {[llength $through_cells] > 0} {
+  set through [get_pins -of_objects $through_cells]
+  set_cmd_units -time ns
+  foreach {check delay} {setup max hold min} {
+    report_checks -through $through -path_delay $delay -group_path_count 5 -digits 4 \
+      -fields {slew cap input_pins fanout} > $prefix.through_$check.rpt
+  }
+}

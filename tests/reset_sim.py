@@ -74,23 +74,23 @@ def threshold_models(output):
 
 
 # ------------------------------------------------------------ file lists
-def design_files(design, level, rtl_dir, output):
+def design_files(design, level, rtl_dir, output, netlists):
     if level == "rtl":
         listed = json.loads((ROOT / "designs" / f"{design}.json").read_text())["files"]
         files = [rtl_dir / Path(name).name if name.startswith("rtl/") else ROOT / name
                  for name in listed]
         return files + [MODELS / "asap7_cells.sv"] + [MODELS / name for name in SRAM_MODELS[design]]
 
-    files = [rtl_dir / "cdeq_pkg.sv"] + [ROOT / name for name in NETLISTS[design]]
+    files = [rtl_dir / "cdeq_pkg.sv"] + [ROOT / name for name in netlists[design]]
     files += [MODELS / name for name in SRAM_MODELS[design]]
     files += [CELL_DIR / name for name in CELL_FILES]
     return files + threshold_models(output / "cells")
 
 
 # ------------------------------------------------------------ one run
-def simulate(level, run, rtl_dir, output):
+def simulate(level, run, rtl_dir, output, netlists):
     name, design, bench, plusargs, outputs = run
-    files = design_files(design, level, rtl_dir, output) + [BENCHES / f"{bench}.sv"]
+    files = design_files(design, level, rtl_dir, output, netlists) + [BENCHES / f"{bench}.sv"]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         return [f"missing file {path}" for path in missing], []
@@ -146,19 +146,28 @@ def main():
     parser.add_argument("--rtl-dir", type=Path, default=ROOT / "rtl",
                         help="RTL folder, for a patched copy")
     parser.add_argument("--output", type=Path, default=ROOT / "build" / "reset_sim")
+    parser.add_argument("--top-synth", type=Path,
+                        help="synthesized netlist of the block, for a patched copy "
+                             "(default build/rishi_cdeq/synth/rishi_cdeq.v)")
+    parser.add_argument("--threads", type=int, help="simulator threads (default the simulator script's)")
     arguments = parser.parse_args()
 
     levels = arguments.level or ["rtl", "synth"]
     output = arguments.output.resolve()
     output.mkdir(parents=True, exist_ok=True)
     rtl_dir = arguments.rtl_dir.resolve()
+    netlists = dict(NETLISTS)
+    if arguments.top_synth:
+        netlists["rishi_cdeq"] = [str(arguments.top_synth.resolve())] + NETLISTS["rishi_cdeq"][1:]
+    if arguments.threads:
+        os.environ["SIM_THREADS"] = str(arguments.threads)
 
     failed = 0
     started = time.monotonic()
     for level in levels:
         for run in RUNS:
             run_started = time.monotonic()
-            misses, rows = simulate(level, run, rtl_dir, output)
+            misses, rows = simulate(level, run, rtl_dir, output, netlists)
             seconds = time.monotonic() - run_started
             verdict = "FAIL" if misses else "PASS"
             print(f"{verdict} {level:5s} {run[0]:6s} ({seconds:.1f} s)")

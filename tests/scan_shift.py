@@ -616,13 +616,16 @@ def main():
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--stream-scan", type=Path)
     parser.add_argument("--top-scan", type=Path)
+    parser.add_argument("--top-build", type=Path,
+                        help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq)")
     arguments = parser.parse_args()
 
+    top_build = arguments.top_build or arguments.build / "rishi_cdeq"
     stream = arguments.stream_netlist or arguments.build / "cdeq_stream/final/cdeq_stream.v"
-    top = arguments.top_netlist or arguments.build / "rishi_cdeq/final/rishi_cdeq.v"
+    top = arguments.top_netlist or top_build / "final/rishi_cdeq.v"
     descriptions = {
         "cdeq_stream": arguments.stream_scan or arguments.build / "cdeq_stream/views/cdeq_stream.scan",
-        "rishi_cdeq":  arguments.top_scan or arguments.build / "rishi_cdeq/views/rishi_cdeq.scan",
+        "rishi_cdeq":  arguments.top_scan or top_build / "views/rishi_cdeq.scan",
     }
     levels = arguments.level or ["cdeq_stream", "rishi_cdeq"]
     needed = [stream, CELL_MODELS, *SRAM_MODELS] + [descriptions[level] for level in levels]

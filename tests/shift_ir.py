@@ -73,16 +73,16 @@ def liberty_files():
     return files
 
 
-def final_views(level, build):
-    final = build / level / "final"
+def final_views(level, folder):
+    final = folder / "final"
     return existing(final / f"{level}.def"), existing(final / f"{level}.v")
 
 
-def parasitics(level, definition, build, work):
+def parasitics(level, definition, folder, work):
     """The typical SPEF of the level's views if it is not older than the
     final DEF, else one extracted here from that DEF, which the session
     writes when it is missing."""
-    view_spef = build / level / "views" / "extracted" / f"{level}_tt.spef"
+    view_spef = folder / "views" / "extracted" / f"{level}_tt.spef"
     if view_spef.is_file() and view_spef.stat().st_mtime >= definition.stat().st_mtime:
         return view_spef
     spef = work / f"{level}.spef"
@@ -118,12 +118,12 @@ def simulated_activity(level, folder, netlists):
     return saif, window
 
 
-def drop_limit(level):
-    limits = tomllib.loads(existing(ROOT / "signoff" / f"{level}.limits.toml").read_text())
+def drop_limit(configuration):
+    limits = tomllib.loads(existing(ROOT / "signoff" / f"{configuration}.limits.toml").read_text())
     try:
         return float(limits["limits"]["ir_drop_pct"])
     except (KeyError, TypeError, ValueError):
-        raise CheckError(f"no [limits] ir_drop_pct in signoff/{level}.limits.toml")
+        raise CheckError(f"no [limits] ir_drop_pct in signoff/{configuration}.limits.toml")
 
 
 def upper_layer_rc():
@@ -139,22 +139,26 @@ def upper_layer_rc():
     return " ".join(values)
 
 
-def bump_sources(build, work):
+def bump_sources(build, folder, work):
     """Source files of the top, from the feed points of its sign-off
-    configuration, which must equal those that the grid script wrote."""
-    configured = tomllib.loads(existing(ROOT / "signoff" / f"{TOP}.toml").read_text())
+    configuration, which must equal those that the grid script wrote. An
+    ECO keeps the grid of its base, whose build holds the written points."""
+    configured = tomllib.loads(existing(ROOT / "signoff" / f"{folder.name}.toml").read_text())
     sources = configured.get("power", {}).get("sources", {})
-    written = build / TOP / "results" / "power_sources.toml"
-    if written.is_file():
-        generated = tomllib.loads(written.read_text()).get("power", {}).get("sources", {})
-        if generated != sources:
-            raise CheckError(f"[power.sources] of signoff/{TOP}.toml differ from {written}")
+    written = folder / "results" / "power_sources.toml"
+    if not written.is_file():
+        written = build / TOP / "results" / "power_sources.toml"
+    if not written.is_file():
+        raise CheckError(f"no feed points written by the grid script in {folder} or {build / TOP}")
+    generated = tomllib.loads(written.read_text()).get("power", {}).get("sources", {})
+    if generated != sources:
+        raise CheckError(f"[power.sources] of signoff/{folder.name}.toml differ from {written}")
 
     files = {}
     for net, volts in [("VDD", SUPPLY_V), ("VSS", 0.0)]:
         points = sources.get(net, [])
         if not points:
-            raise CheckError(f"no feed points for {net} in signoff/{TOP}.toml")
+            raise CheckError(f"no feed points for {net} in signoff/{folder.name}.toml")
         if {layer for layer, _, _ in points} != {LEVELS[TOP][3]}:
             raise CheckError(f"feed points of {net} lie off {LEVELS[TOP][3]}")
         path = work / f"{TOP}.{net}.vsrc"
@@ -167,12 +171,13 @@ def bump_sources(build, work):
 def run_level(level, arguments, block_mw):
     build, work = arguments.build, arguments.work
     clock, step_clock, sram, feed_layer = LEVELS[level]
-    definition, netlist = final_views(level, build)
+    folder = arguments.top_build if level == TOP else build / level
+    definition, netlist = final_views(level, folder)
     netlists = {level: netlist}
     if level == TOP:
-        netlists[STREAM] = final_views(STREAM, build)[1]
+        netlists[STREAM] = final_views(STREAM, build / STREAM)[1]
     saif, window = simulated_activity(level, arguments.activity, netlists)
-    spef = parasitics(level, definition, build, work)
+    spef = parasitics(level, definition, folder, work)
 
     lefs = [existing(LEF_DIR / "asap7_tech_1x_201209.lef")]
     lefs += [existing(LEF_DIR / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ["L", "R", "SL"]]
@@ -185,7 +190,7 @@ def run_level(level, arguments, block_mw):
         lefs += [existing(LEF_DIR / "fakeram7_128x64.lef"), existing(views / f"{STREAM}.lef")]
         liberty.append(existing(views / f"{STREAM}_tt.lib"))
         blocks = {STREAM: block_mw}
-        sources = bump_sources(build, work)
+        sources = bump_sources(build, folder, work)
 
     prefix = work / level
     for stale in [prefix.with_suffix(".result"), *work.glob(f"{level}.*.voltage.csv")]:
@@ -354,8 +359,12 @@ def main():
     parser.add_argument("--activity", type=Path, default=ROOT / "build" / "scan_sim",
                         help="folder of the scan shift simulation, with LEVEL/activity.saif")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--top-build", type=Path,
+                        help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq); "
+                             "its sign-off configuration is signoff/FOLDER.toml")
     arguments = parser.parse_args()
     arguments.build = arguments.build.resolve()
+    arguments.top_build = (arguments.top_build or arguments.build / TOP).resolve()
     arguments.work = arguments.work.resolve()
     arguments.activity = arguments.activity.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -365,7 +374,7 @@ def main():
         levels = [STREAM] if arguments.level == STREAM else [STREAM, TOP]
         block_mw = 0.0
         for level in levels:
-            limit_pct = drop_limit(level)
+            limit_pct = drop_limit(arguments.top_build.name if level == TOP else level)
             result = run_level(level, arguments, block_mw)
             level_misses, block_mw = report(level, result, limit_pct)
             misses += level_misses

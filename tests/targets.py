@@ -208,14 +208,14 @@ def check_pin_sides(level, design, sides, default, misses):
     show(level, "pin sides", placed, str(wrong), "on the wrong edge")
 
 
-def check_channels(design, sizes, misses):
+def check_channels(level, design, sizes, misses):
     partitions = [name for name, component in design["components"].items()
                   if component["master"] == PARTITION]
     if len(partitions) != PARTITION_COUNT:
-        raise Unreadable(f"{TOP}: {len(partitions)} instances of {PARTITION}, not {PARTITION_COUNT}")
+        raise Unreadable(f"{level}: {len(partitions)} instances of {PARTITION}, not {PARTITION_COUNT}")
     for name in partitions:
         if design["components"][name]["status"] not in ("PLACED", "FIXED"):
-            raise Unreadable(f"{TOP}: partition {name} has no place")
+            raise Unreadable(f"{level}: partition {name} has no place")
     boxes = sorted(((floorplan.outline(design, sizes, name), name) for name in partitions),
                    key=lambda entry: entry[0][1])
 
@@ -224,16 +224,16 @@ def check_channels(design, sizes, misses):
     gaps = []
     for (below, below_name), (above, above_name) in zip(boxes, boxes[1:]):
         if above[0] >= below[2] or below[0] >= above[2]:
-            misses.append(f"{TOP}: {below_name} and {above_name} do not face each other")
+            misses.append(f"{level}: {below_name} and {above_name} do not face each other")
             continue
         gap = (above[1] - below[3]) / dbu
         gaps.append(gap)
         if gap < 0:
-            misses.append(f"{TOP}: {above_name} overlaps {below_name}")
+            misses.append(f"{level}: {above_name} overlaps {below_name}")
         elif gap > CHANNEL_LIMIT_UM:
-            misses.append(f"{TOP}: channel {below_name} to {above_name} is {gap:.3f} um, over {CHANNEL_LIMIT_UM:g} um")
+            misses.append(f"{level}: channel {below_name} to {above_name} is {gap:.3f} um, over {CHANNEL_LIMIT_UM:g} um")
     widths = " ".join(f"{gap:.3f}" for gap in gaps) + " um"
-    show(TOP, "channels", widths, f"{max(gaps, default=0.0):.3f} um", f"limit {CHANNEL_LIMIT_UM:g} um")
+    show(level, "channels", widths, f"{max(gaps, default=0.0):.3f} um", f"limit {CHANNEL_LIMIT_UM:g} um")
 
 
 # ------------------------------------------------------------ main
@@ -241,7 +241,12 @@ def main():
     parser = argparse.ArgumentParser(description="routed levels against cell and floorplan targets")
     parser.add_argument("--build", type=Path, default=ROOT / "build",
                         help="build folder holding LEVEL/final/LEVEL.def")
+    parser.add_argument("--top-build", type=Path,
+                        help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq); "
+                             "the top is reported under the folder's name")
     args = parser.parse_args()
+    top_build = args.top_build or args.build / TOP
+    top_label = top_build.name
 
     platform_lefs = sorted(LEF_DIR.glob("*.lef"))
     misses = []
@@ -256,12 +261,12 @@ def main():
         check_pin_sides(PARTITION, design, PARTITION_SIDES, None, misses)
 
         # The top reads the partition's abstract, as its flow did.
-        path = args.build / TOP / "final" / f"{TOP}.def"
+        path = top_build / "final" / f"{TOP}.def"
         lefs = platform_lefs + [args.build / PARTITION / "views" / f"{PARTITION}.lef"]
         design, sizes, classes = read_level(path, lefs)
-        check_cells(TOP, design, sizes, classes, misses)
-        check_channels(design, sizes, misses)
-        check_pin_sides(TOP, design, TOP_SIDES, "south", misses)
+        check_cells(top_label, design, sizes, classes, misses)
+        check_channels(top_label, design, sizes, misses)
+        check_pin_sides(top_label, design, TOP_SIDES, "south", misses)
     except (Unreadable, floorplan.Unreadable) as error:
         print(f"FAIL targets could not be checked: {error}")
         return 2

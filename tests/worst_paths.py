@@ -75,6 +75,10 @@ def parse_report(path):
             text = match.group(2)
             pin = PIN.match(text)
             if pin:
+                # The capture clock pin of a report with the clock tree
+                # summed up carries its time alone.
+                if len(values) == 1 and "arrival" in current:
+                    continue
                 if len(values) not in (3, 5):
                     raise ReportError(f"{where}: pin line with {len(values)} numbers: {line!r}")
                 current["lines"].append({"pin": pin.group(2), "cell": pin.group(3),
@@ -180,6 +184,127 @@ def worst(folder, report, path_type, checks, count):
     return chosen
 
 
+# ------------------------------------------------------------ new cells of an ECO
+# An ECO level keeps the base's cell names, so its new cells are those of
+# its final DEF that the base's final DEF lacks: the patch's registers
+# and gates and the buffers of both repair stages.
+# Fill, taps and decaps are placed again and left out.
+PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
+PATCH_CELL = re.compile(r"^eco_cell \{(\S+)\} (\S+) -?\d+ -?\d+$")
+
+
+def def_components(path):
+    """Name and master of every component of a DEF, names unescaped."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    components = {}
+    inside = False
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                return components
+            elif inside and words[0] == "-":
+                if len(words) < 3:
+                    raise ReportError(f"{path}:{number}: unparsed component: {line.strip()!r}")
+                components[words[1].replace("\\", "")] = words[2]
+    raise ReportError(f"{path}: no COMPONENTS section")
+
+
+def patch_cells(path):
+    """Cells that the patch places, as (registers, gates)."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    registers, gates = [], []
+    section = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("# ----") and line.split()[-1] in ("registers", "gates"):
+            section = line.split()[-1]
+            continue
+        if not line.startswith("eco_cell "):
+            continue
+        match = PATCH_CELL.match(line)
+        if not match or section is None:
+            raise ReportError(f"{path}:{number}: unparsed cell line: {line!r}")
+        (registers if section == "registers" else gates).append(match.group(1).replace("\\", ""))
+    if not registers:
+        raise ReportError(f"{path}: no registers")
+    return registers, gates
+
+
+def new_cells(eco, base, output):
+    """Writes the ECO's new cells, one a line, and prints where they come from."""
+    final = def_components(eco / "final" / "rishi_cdeq.def")
+    original = def_components(base / "final" / "rishi_cdeq.def")
+    registers, gates = patch_cells(eco / "results" / "5_3_eco1.patch.tcl")
+    listing = eco / "results" / "5_3_eco1.added.txt"
+    if not listing.is_file():
+        raise ReportError(f"{listing}: missing")
+    placed = {line.strip().replace("\\", "") for line in listing.read_text().splitlines() if line.strip()}
+    removed_listing = eco / "reports" / "5_3_eco1.removed.txt"
+    if not removed_listing.is_file():
+        raise ReportError(f"{removed_listing}: missing")
+    removed = {line.strip().replace("\\", "") for line in removed_listing.read_text().splitlines()
+               if line.strip()}
+
+    added = sorted(name for name, master in final.items()
+                   if name not in original and not PHYSICAL_CELL.match(master))
+    gone = sorted(name for name, master in original.items()
+                  if name not in final and not PHYSICAL_CELL.match(master))
+    missing = [name for name in registers if name not in final]
+    if missing:
+        raise ReportError("new registers of the patch not in the final DEF: " + ", ".join(missing))
+    resized = sorted(name for name, master in final.items()
+                     if name in original and master != original[name] and not PHYSICAL_CELL.match(master))
+
+    origin = {"patch registers": set(registers), "patch gates": set(gates) - set(registers)}
+    origin["repair of the ECO stage"] = placed - origin["patch registers"] - origin["patch gates"]
+    print(f"new cells of {eco.name} against {base.name}: {len(added)}")
+    for label, names in origin.items():
+        print(f"  {label:<25} {len(names & set(added)):>5} in the final DEF, {len(names - set(added)):>3} not")
+    later = set(added) - set().union(*origin.values())
+    label = "repair on extracted wires"
+    print(f"  {label:<25} {len(later):>5}")
+    print(f"  {'base cells removed':<25} {len(gone):>5}, {len(set(gone) & removed)} of them listed by the "
+          f"ECO stage, which lists {len(removed)}")
+    print(f"  {'base cells resized':<25} {len(resized):>5}")
+    for name in registers:
+        print(f"  register {name}")
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text("".join(f"{name}\n" for name in added))
+    print(f"written to {output}")
+
+
+# ------------------------------------------------------------ paths through new cells
+# Flat timing writes, for each mode and corner, the worst paths of every
+# path group through the listed cells (MODE_CORNER.through_setup.rpt and
+# .through_hold.rpt), one per endpoint.
+MODES = ["func", "shift", "capture"]
+
+
+def through_paths(folder, mode, corner, check, cells):
+    report = folder / f"{mode}_{corner}.through_{check}.rpt"
+    if not report.is_file():
+        raise ReportError(f"{report}: missing")
+    if report.stat().st_mtime < cells.stat().st_mtime:
+        raise ReportError(f"{report} is older than {cells}")
+    if report.read_text().strip() == "No paths found.":
+        return []
+    path_type = "max" if check == "setup" else "min"
+    names = {line.strip() for line in cells.read_text().splitlines() if line.strip()}
+    paths = [path for path in parse_report(report) if path["type"] == path_type]
+    for path in paths:
+        on_path = {line["pin"].rpartition("/")[0] for line in path["lines"][:path["arrival_index"]]}
+        path["new_cells"] = len(on_path & names)
+        if path["new_cells"] == 0:
+            raise ReportError(f"{path['where']}: path through none of the listed cells")
+    return sorted(paths, key=lambda path: (path["slack"], path["end_pin"]))
+
+
 # ------------------------------------------------------------ tables
 COLUMNS = ["rank", "slack_ps", "launch", "capture", "start", "end", "stages", "data_ps"]
 
@@ -187,16 +312,18 @@ COLUMNS = ["rank", "slack_ps", "launch", "capture", "start", "end", "stages", "d
 def rows(paths):
     return [[str(rank), f"{path['slack'] * 1000:.1f}", path["launch"], path["capture"],
              path["start_pin"], path["end_pin"], str(path["stages"]), f"{path['data'] * 1000:.1f}"]
+            + ([str(path["new_cells"])] if "new_cells" in path else [])
             for rank, path in enumerate(paths, 1)]
 
 
 def table(body, rst):
+    columns = COLUMNS + (["new_cells"] if body and len(body[0]) > len(COLUMNS) else [])
     if rst:
         body = [[f"``{cell}``" if index in (4, 5) else cell for index, cell in enumerate(row)]
                 for row in body]
-    widths = [max(len(cell) for cell in column) for column in zip(COLUMNS, *body)]
+    widths = [max(len(cell) for cell in column) for column in zip(columns, *body)]
     lines = [(" " if rst else "  ").join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
-             for row in [COLUMNS] + body]
+             for row in [columns] + body]
     if not rst:
         return "\n".join(lines)
     rule = " ".join("=" * width for width in widths)
@@ -207,14 +334,48 @@ def table(body, rst):
 def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold paths of a level, by mode, "
                                                  "from the sign-off timing reports.")
-    parser.add_argument("level", help="design name, such as cdeq_stream or rishi_cdeq")
+    parser.add_argument("level", nargs="?", help="design name, such as cdeq_stream or rishi_cdeq")
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"),
                         help="sign-off output folder (default build/signoff)")
     parser.add_argument("--count", type=int, default=5, help="paths a table (default 5)")
     parser.add_argument("--slow", default="SS", help="corner for setup (default SS)")
     parser.add_argument("--fast", default="FF", help="corner for hold (default FF)")
     parser.add_argument("--rst", action="store_true", help="write reStructuredText tables")
+    parser.add_argument("--new-cells", type=Path, metavar="ECO_BUILD",
+                        help="list the cells that an ECO build adds to its base in --cells")
+    parser.add_argument("--base", type=Path, default=Path("build/rishi_cdeq"),
+                        help="build folder of the ECO's base (default build/rishi_cdeq)")
+    parser.add_argument("--cells", type=Path, help="file of new cells, one a line")
+    parser.add_argument("--flat", type=Path, metavar="FOLDER",
+                        help="list the worst paths through the cells in --cells, from the flat "
+                             "timing reports in FOLDER, for every mode at both corners")
     arguments = parser.parse_args()
+
+    if arguments.new_cells or arguments.flat:
+        if not arguments.cells:
+            parser.error("--new-cells and --flat need --cells")
+        try:
+            if arguments.new_cells:
+                new_cells(arguments.new_cells, arguments.base, arguments.cells)
+            if arguments.flat:
+                if not arguments.cells.is_file():
+                    raise ReportError(f"{arguments.cells}: missing")
+                for mode in MODES:
+                    for check in ["setup", "hold"]:
+                        for corner in [arguments.slow, arguments.fast]:
+                            paths = through_paths(arguments.flat, mode, corner, check, arguments.cells)
+                            shown = paths[:arguments.count]
+                            print(f"{mode} {check} {corner}: {len(shown)} worst paths through new cells "
+                                  f"of {len(paths)} reported, times in ps")
+                            if shown:
+                                print(table(rows(shown), arguments.rst))
+                            print()
+        except ReportError as error:
+            print(f"worst_paths: {error}", file=sys.stderr)
+            return 1
+        return 0
+    if not arguments.level:
+        parser.error("a level is needed")
 
     timing = arguments.signoff / arguments.level / "timing"
     try:
