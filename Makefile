@@ -56,29 +56,40 @@ views-top: views-stream
 
 # ------------------------------------------------------------ hand-off views
 # Release 1.1: the partition and the ECO top, each with its routed
-# database and DEF, GDS, LEF, Liberty and SPEF for every corner, netlist,
-# the constraints of every mode and the scan chain description, gathered
-# in build/handoff/FOLDER. The ECO top keeps the module name rishi_cdeq.
+# database and DEF, GDS, LEF, Liberty of every corner, netlist, the wires
+# that sign-off extracted at every corner, a standalone SDC of every mode
+# and corner and the scan chain description, gathered in
+# build/handoff/FOLDER. The ECO top keeps the module name rishi_cdeq.
+# Each SDC is written on the hand-off netlist and wires from the level's
+# own constraints, with every port budget resolved to numbers, so it needs
+# no helper; the check reads it into a fresh timer session and holds its
+# slack to sign-off's within 1 ps.
 HANDOFF = cdeq_stream:cdeq_stream rishi_cdeq:rishi_cdeq_eco1
 
-.PHONY: handoff
+.PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff: gds-stream views-stream views-eco1 scan-description eco1-scan-description
+handoff-inputs: gds-stream views-stream views-eco1 scan-description eco1-scan-description
+
+handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
 	  level=$${pair%%:*}; folder=$${pair##*:}; \
-	  views=build/$$folder/views; out=build/handoff/$$folder; \
-	  rm -rf $$out; mkdir -p $$out/sdc/common; \
+	  views=build/$$folder/views; out=build/handoff/$$folder; parasitics=build/signoff/$$folder/parasitics; \
+	  test -d $$parasitics || { echo "handoff: no sign-off run of $$folder in build/signoff"; exit 1; }; \
+	  rm -rf $$out; mkdir -p $$out/sdc; \
 	  cp build/$$folder/results/6_final.odb $$out/$$level.odb || exit 1; \
 	  cp build/$$folder/final/$$level.def $$out/$$level.def || exit 1; \
 	  cp $$views/$$level.gds $$views/$$level.lef $$views/$$level.v $$views/$$level.scan \
-	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib \
-	     $$views/extracted/$${level}_ss.spef $$views/extracted/$${level}_ff.spef \
-	     $$views/extracted/$${level}_tt.spef $$out/ || exit 1; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.capture.sdc \
-	     $$out/sdc/ || exit 1; \
-	  cp constraints/common/$$level.sdc $$out/sdc/common/ || exit 1; \
-	  echo "handoff $$folder: $$(ls $$out | tr '\n' ' ')"; \
+	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib $$out/ || exit 1; \
+	  cp $$parasitics/SS.spef $$out/$${level}_ss.spef && cp $$parasitics/FF.spef $$out/$${level}_ff.spef && \
+	    cp $$parasitics/TT.spef $$out/$${level}_tt.spef || exit 1; \
 	done
+	$(STREAM) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream
+	$(ECO1) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco1/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco1
+	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
+
+handoff-sdc-check:
+	python3 tests/handoff_sdc.py --jobs 2 --threads 2 \
+	  --netlist "build/handoff/{folder}/{level}.v" --spef "build/handoff/{folder}/{level}_{corner}.spef"
 
 # ------------------------------------------------------------ functional ECO 1
 # The frozen RTL, benches, vector generator and model are copied to
@@ -210,19 +221,52 @@ targets:
 shift-ir:
 	python3 tests/shift_ir.py --work build/shift_ir --activity build/scan_sim
 
+# ------------------------------------------------------------ own checks of the ECO top
+# The same checks on the top of functional ECO 1 with the unchanged
+# partition, each writing under build/eco1_checks.
+ECO_CHECKS = build/eco1_checks
+
+.PHONY: eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir eco1-worst-paths
+
+eco1-reset-sim:
+	python3 tests/reset_sim.py --rtl-dir $(ECO_SRC)/rtl --top-synth $(ECO_DIR)/synth/rishi_cdeq.v \
+	  --output $(ECO_CHECKS)/reset_sim
+
+eco1-scan-sim: scan-description eco1-scan-description
+	python3 tests/scan_shift.py --top-build $(ECO_DIR) --work $(ECO_CHECKS)/scan_sim --threads 3
+
+eco1-flat-timing:
+	python3 tests/worst_paths.py --new-cells $(ECO_DIR) --base build/rishi_cdeq --cells $(ECO_CHECKS)/new_cells.txt
+	python3 tests/flat_timing.py --top-build $(ECO_DIR) --build $(ECO_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO_CHECKS)/new_cells.txt
+
+eco1-targets:
+	python3 tests/targets.py --top-build $(ECO_DIR)
+
+eco1-shift-ir:
+	python3 tests/shift_ir.py --top-build $(ECO_DIR) --work $(ECO_CHECKS)/shift_ir --activity $(ECO_CHECKS)/scan_sim
+
+# The five worst setup and hold paths of each mode at both corners through
+# the ECO's new cells, from the reports of eco1-flat-timing.
+eco1-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO_CHECKS)/flat_timing --cells $(ECO_CHECKS)/new_cells.txt --rst
+
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the ECO included, and the
-# hand-off views, the sign-off of each level (partition first, since the
-# tops' levels check reads its run) and the project's own checks of both
-# tops. Every step runs, and the target fails if any of them failed.
+# Every level from a clean checkout to GDS, the ECO included, the
+# sign-off of each level (partition first, since the tops' levels check
+# reads its run), the hand-off set, which takes sign-off's wires, and the
+# project's own checks of both tops. Every step runs, and the target fails
+# if any of them failed.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 .PHONY: signoff
 
-signoff: handoff
+signoff: handoff-inputs
 	@status=0; \
 	signoff run signoff/cdeq_stream.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rishi_cdeq.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rishi_cdeq_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-sim scan-sim flat-timing targets shift-ir eco1-frozen \
+	$(MAKE) --no-print-directory -k handoff handoff-sdc-check \
+	  reset-sim scan-sim flat-timing targets shift-ir eco1-frozen \
+	  eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir eco1-worst-paths \
 	  || status=1; \
 	exit $$status

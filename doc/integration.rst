@@ -78,6 +78,19 @@ loads one set with ``TAP_SELECT`` or runs the sweep (``SWEEP_CFG``,
 ``CTRL.SWEEP_ENABLE``). A new set takes effect at the next start of frame
 of each stream.
 
+From release 1.1 the sweep can leave streams out. ``SWEEP_CFG.SKIP``
+(bits 27 to 24, reset 0) marks the streams that the sweep neither loads
+nor waits for, and the dwell counts the frames of the lowest-numbered
+stream left in. Software written for release 1.0 writes zero there and
+sees the sweep of release 1.0. A link that runs on fewer subcarriers sets
+the bits of its idle streams before it enables the sweep. A refill now
+ends once every partition that is not waiting for a swap has taken the
+new role, and a ``REFILL`` written while any partition still holds the
+other role gets ERROR, so software retries it after the next
+``IRQ_STATUS.REFILL_DONE`` or once the stopped stream runs again. The
+register map, the AHB responses and the meeting of requests are given in
+Rishi-CDEQ ports and registers, sections 3, 4 and 6.
+
 6 Physical hand-off
 ===================
 
@@ -88,10 +101,13 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of both levels is written by ``make handoff`` into
-``build/handoff/cdeq_stream`` and ``build/handoff/rishi_cdeq``, as listed
-in the following table. The set of release 1.0 was built by run r22 from
-commit b617aed, a clean ``make signoff`` with the release bars.
+The hand-off set of release 1.1 is written by ``make handoff`` into
+``build/handoff/cdeq_stream`` and ``build/handoff/rishi_cdeq_eco1``, as
+listed in the following table. The partition is that of release 1.0, with
+the same final DEF byte for byte. The top is the top of release 1.0 after
+functional ECO 1 (section 12) and keeps the module name ``rishi_cdeq``. The
+set was built by the release run r24, a clean ``make signoff`` with the
+release bars.
 
 ===================== ===========================================================
 File                  Contents
@@ -105,10 +121,11 @@ File                  Contents
 ``_ff.lib``,          extracted wires
 ``_tt.lib``
 ``NAME.v``            final netlist, without taps and fill
-``NAME_ss.spef``,     extracted wires of each corner
+``NAME_ss.spef``,     wires of each corner as sign-off extracted them
 ``_ff.spef``,
 ``_tt.spef``
-``sdc/``              constraints of the three modes and their common part
+``sdc/``              standalone constraints of each mode and corner,
+                      ``NAME.MODE.CORNER.sdc``
 ``NAME.scan``         scan chain description
 ===================== ===========================================================
 
@@ -266,18 +283,24 @@ shift power, it measured 0.58% VDD and 0.59% VSS at the top and 0.15% on each ra
 
 The port budgets of the constraints count from the mean clock arrival at
 the level's registers of the port's clock (table in section 8), not from
-the clock pin. The SDC states them with ``-reference_pin`` on the register
-whose clock arrival lies nearest that mean, which the sign-off SDC helper
-(``at_mean_arrival``, sourced by the common SDC of each level) picks on
-the layout at hand. An integrator whose timer lacks that helper reads each
-budget from the table of the specification (sections 13.2 and 13.4) and
-adds the mean clock arrival of section 8 at the corner. A sample input
-with 320 ps of input delay against the mean arrival at the top's
-``clk_sample`` registers may so change up to 320 + 425.2 ps after the
-``clk_sample`` edge at the pin at SS, and must not change before 260.6 ps
-after it at FF, since its minimum input delay is 0 against the same mean. The views
-carry no budget (section 7): the level above times a port path from its
-own clock arrival and the view's arcs.
+the clock pin. The project's SDC states them with ``-reference_pin`` on
+the register whose clock arrival lies nearest that mean, which the
+sign-off SDC helper (``at_mean_arrival``, sourced by the common SDC of
+each level) picks on the layout at hand. The hand-off SDC does not need
+that helper. Each file in ``sdc/`` serves one mode and one corner, and
+holds every budget as a number against the clock port, with the
+reference register's arrival at that corner added to an input budget and
+taken from an output budget. Its header lists the arrivals and the
+reference pins. The sample inputs ``rx_*`` of the top, with 320 ps of
+input delay against the mean arrival at the ``clk_sample`` registers, so
+read 773.7 ps (320 + 453.7) in ``rishi_cdeq.func.ss.sdc``. Each file reads into a fresh timer session on the
+hand-off netlist and wires with no unmatched object, and gives the
+sign-off slack of its mode and corner within 1 ps (``make
+handoff-sdc-check``, run r24). The files keep the specification's drivers
+(``BUFx2_ASAP7_75t_R``) and loads (5 fF, 10 fF on ``eq_*``), which the
+integrator replaces with its own. The views carry no budget (section 7):
+the level above times a port path from its own clock arrival and the
+view's arcs.
 
 The scan ports of partitions 1 to 3 in shift are the exception. The top
 cannot see those partitions' registers, so their budgets count from the
