@@ -96,3 +96,53 @@ S5    serious  scan ports timed to divided        ``scan_phase`` marks phase 0; 
                the counter released               ``test_clk`` before it releases
                asynchronously                     the counter
 ===== ======== ================================== ================================== ====================================
+
+3 Review of functional ECO 1
+============================
+
+The sweep skip mask of release 1.1 (Rishi-CDEQ chromatic dispersion
+equalizer, section 7.4) changes the architecture at the top, so its plan
+was reviewed in the same way before the patch was written. The findings
+are listed in the following table with the test or run that covers them
+as finally run. The bench runs named are those of the patched testbench
+on the ECO design, and the release run of 1.1 is r24. Finding E1 was
+found while the ECO was verified and stays open.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R17   serious  an include mask with reset 0xF:    a skip mask SKIP [27:24], reset 0; ECO bench ``skip_sweep`` run: SKIP
+               software of release 1.0 writes     zero keeps the 1.0 sweep           reads 0 after reset, and a sweep
+               zero there, and its sweep never                                       with SKIP = 0 gives the 1.0
+               starts                                                                candidates, SWEEP_STATUS,
+                                                                                     SWEEP_DONE and ``irq`` (r24); the
+                                                                                     unchanged 1.0 runs, see E1
+R18   serious  a stream stops with a pending set, a refill ends once every partition ECO bench ``skip_refill`` run:
+               its ``tap_busy`` stays high, and   with ``tap_busy`` low has the new  stream 3 stops after its load, the
+               the next refill never ends         role; ``REFILL`` gets ERROR while  refill ends, a ``REFILL`` gets
+                                                  any ``bank_active`` differs from   ERROR, and stream 3 resumes and
+                                                  the commanded role                 takes the role at its swap; the
+                                                                                     same after a ``TAP_SELECT`` to an
+                                                                                     idle stream (r24)
+R19   serious  a mask write in a running sweep    SKIP sampled at each load; a set   ECO bench ``skip_writes`` run:
+               has no outcome: a stream added is  bit leaves the wait at once, a     SKIP set and cleared in the swap
+               counted but never loaded, an       cleared bit waits for the next     wait and mid-dwell, all four bits
+               emptied mask never ends a dwell    load, all four set stop the sweep  set in the dwell and the wait, and
+                                                                                     a sweep enabled with all four set
+                                                                                     (r24)
+M1    minor    release 1.1 needs the new          both named in the hand-off         doc/interface.rst register map;
+               ``SWEEP_CFG`` row and the new scan                                    ``make handoff`` of r24
+               chain description
+M2    minor    the frame taps of streams 1 to 3   a flop beside each port register   sign-off timing of the ECO level
+               would load ``din_`` nets that                                         and flat timing of the ECO top
+               carry the partition's budget                                          (r24)
+M3    minor    the ECO's own targets read as      none: the locked file holds the    the goals ``cells_added`` and
+               locked limits                      limits of ``rishi_cdeq``, and the  ``nets_rerouted`` of the ECO
+                                                  ECO's targets are goals            level's sign-off (r24)
+E1    serious  the 1.0 runs ``ahb`` and           none: both follow from the 1.1     ``make eco1-compat``: 7 of the 9
+               ``sweep``, unchanged, fail on the  rules (SKIP in the bits that 1.0   unchanged runs pass on the ECO
+               ECO RTL: ``ahb`` writes ones to    reserved, and the refill's end);   RTL; the patched bench keeps both
+               ``SWEEP_CFG`` [27:24], and         the patched bench changes only     runs with the two expectations of
+               ``sweep`` expects REFILL_BUSY      those expectations                 1.1 (r24); listed in
+               while stream 2 lags                                                   signoff/pending
+===== ======== ================================== ================================== ====================================

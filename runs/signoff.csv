@@ -31,3 +31,20 @@ rishi_cdeq,setup_slack_ns,0.049802
 rishi_cdeq,synth_cells,5838
 rishi_cdeq,timed_endpoints,20480
 rishi_cdeq,wire_length_um,157068
+rishi_cdeq_eco1,bench_block_latency_cycles,14
+rishi_cdeq_eco1,bench_block_samples_per_cycle,24
+rishi_cdeq_eco1,bench_workload_end_ns,28700.5
+rishi_cdeq_eco1,bench_workload_start_ns,27303.6
+rishi_cdeq_eco1,cell_area_um2,1610.42
+rishi_cdeq_eco1,core_area_um2,69599.8
+rishi_cdeq_eco1,die_area_um2,70744.2
+rishi_cdeq_eco1,excepted_endpoints,9422
+rishi_cdeq_eco1,exceptions,19
+rishi_cdeq_eco1,hold_slack_ns,0.007276
+rishi_cdeq_eco1,max_delays_ns,9.409
+rishi_cdeq_eco1,period_ns,0.909
+rishi_cdeq_eco1,power_mw,128.742
+rishi_cdeq_eco1,setup_slack_ns,0.039753
+rishi_cdeq_eco1,synth_cells,5892
+rishi_cdeq_eco1,timed_endpoints,20557
+rishi_cdeq_eco1,wire_length_um,167788
