@@ -327,3 +327,53 @@ following.
   inputs, on paths that the functional mode also times.
 - One top mutant survives, the shadow-set clock gate's test enable
   inverted, which no port shows.
+- The timing views are written on the flow's own extraction, in which
+  the cut resistances keep the technology file's values. On it the
+  partition reads 11.5 ps of setup at SS, against 22.2 ps on sign-off's
+  wires, which the hand-off SPEF carries. The views are therefore
+  pessimistic against the SPEF beside them.
+- The top's capture constraints bound ``scan_en`` by 2.5 ns at the
+  partitions' ``scan_en`` pins, which the timer does not take as
+  endpoints, so that bound constrains nothing and the standalone capture
+  files of the top give a warning for it. The 5.0 ns bound from the port
+  to every scan-enable pin holds, and flat timing checks it through the
+  partitions.
+- Each standalone SDC holds the clock arrivals of this layout at one
+  corner, so it must be written again for any other layout.
+
+12 Changes in release 1.1
+=========================
+
+Release 1.1 is release 1.0 with functional ECO 1, the sweep skip mask,
+made on the routed top (run r23). The partition is not touched, and its
+hand-off is that of release 1.0 with the new SDC and SPEF files. At the
+top, the changes that an integrator sees are listed in the following
+table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+software             ``SWEEP_CFG.SKIP`` and the refill's end and refusal
+                     (section 5); zero in SKIP keeps the 1.0 sweep
+ports and pins       none: ports, pins, pin order and outline are those of
+                     release 1.0, as the frozen check of run r23 shows
+netlist              522 cells added, 307 removed, none moved; 11 new
+                     registers (``u_loader.skip``, ``u_loader.included``,
+                     ``u_rx_port1`` to ``u_rx_port3`` ``frame_out``)
+scan                 the 11 registers join the top's chains, which now hold
+                     380, 380, 388, 383, 379 and 379 flops; a new scan chain
+                     description
+timing               top setup +39.8 ps at SS and hold +7.3 ps at FF at
+                     sign-off, against +49.8 ps and +6.0 ps in release 1.0
+power and IR         128.74 mW on the workload at TT (128.71 mW before), and
+                     the same static IR, 0.27% VDD and 0.32% VSS
+constraints          standalone SDC of each mode and corner (section 10)
+wires                the hand-off SPEF is sign-off's extraction
+==================== ===========================================================
+
+The clock arrivals of section 8 and the bump currents of section 9 were
+measured on release 1.0 and were not measured again on the ECO top, which
+adds 11 registers to existing clock-tree leaves and 0.03 mW of power. The
+arrivals at each corner that the standalone SDC files list are those of
+the ECO top.
+
