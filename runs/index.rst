@@ -45,6 +45,7 @@ r20  5f381c1 both        sign-off           +13.6    0        +6.1      6 soft  
 r21  cd803fa both        sign-off           +49.8    0        +6.0      6 soft   0       1,585          SIGNOFF PASS on the stock flow
 r22  b617aed both        release            +49.8    0        +6.0      6 soft   0       1,585          release 1.0, every bar met
 r23  bd9aebf ECO top     sign-off           +39.8    0        +7.3      176 soft 0       1,610          SIGNOFF PASS, ECO 1 recorded
+r24  97dfc72 all three   release            +39.8    0        +7.3      176 soft 0       1,610          release 1.1, every bar met
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -55,8 +56,9 @@ r13_top_signoff.rst, r14_top_eco.rst, r15_stream_outline.rst,
 r16_frozen_signoff.rst, r17_release.rst, r18_scan_order.rst (r18a and
 r18b), r19_stock_flow.rst (r19a and r19b), r19_mutants.rst (r19c),
 r19_stream_density.rst (r19d), r21_release.rst (r20 and r21),
-r22_release.rst (release 1.0) and r23_eco.rst (functional ECO 1, level
-``rishi_cdeq_eco1``, named ECO top in the table). Run
+r22_release.rst (release 1.0), r23_eco.rst (functional ECO 1, level
+``rishi_cdeq_eco1``, named ECO top in the table) and r24_release.rst
+(release 1.1, whose row gives the ECO top's figures). Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
