@@ -345,6 +345,31 @@ else
 ROUTED_STAGE    = 5_3_fillcell
 endif
 
+# ------------------------------------------------------------ threshold-voltage swap
+# A level that names VT_SWAP_TCL starts from another level's final
+# database (VT_SWAP_BASE_DIR) and only swaps cells to other flavors of
+# their footprint, judged on that level's sign-off wires (VT_SWAP_SPEF_DIR),
+# which the swap leaves as they are. Its result is the final stage.
+ifneq ($(VT_SWAP_TCL),)
+VT_SWAP_BASE_ODB = $(VT_SWAP_BASE_DIR)/results/6_final.odb
+export VT_SWAP_SPEF_DIR PORT_HOLD_MARGIN_FILE VT_SWAP_KEEP_PORTS
+
+$(eval $(call settings_stamp,6_final,$(ORFS_SETTINGS) VT_SWAP_THRESHOLDS VT_SWAP_SETUP_FLOOR \
+  VT_SWAP_HOLD_FLOOR VT_SWAP_KEEP_PORTS TEST_MODES))
+
+$(RESULTS_DIR)/6_final.odb: $(call stamps,$(VT_SWAP_BASE_ODB) $(VT_SWAP_SPEF_DIR)/SS.spef \
+                              $(VT_SWAP_SPEF_DIR)/FF.spef $(VT_SWAP_TCL) $(PORT_HOLD_MARGIN_FILE) \
+                              $(CLOCKED_COMMON) $(MODE_HOOKS) $(SDC_SOURCES) $(VIEW_FILES) $(CLOCKED_INPUTS)) \
+                            $(STAMP_DIR)/6_final.vars
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage 6_final (swap)"
+	@STAGE=6_final STAGE_INPUT=$(VT_SWAP_BASE_ODB) STAGE_TCL=$(VT_SWAP_TCL) CLOCK_TREE_BUILT=1 \
+	  /usr/bin/time -f "6_final %e s %M kB" -o $(LOG_DIR)/6_final.time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
+	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
+	  > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+	@grep "^swap" $(LOG_DIR)/6_final.log
+else
 # The stock finish step takes 5_route.odb, which is the last routed stage.
 $(eval $(call orfs_step,6_final,$(RESULTS_DIR)/$(ROUTED_STAGE).odb,\
   do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,,))
@@ -352,12 +377,14 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb
 
 $(RESULTS_DIR)/5_route.odb: $(call stamps,$(RESULTS_DIR)/$(ROUTED_STAGE).odb)
 	cp $(RESULTS_DIR)/$(ROUTED_STAGE).odb $@
+endif
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb ;
 
 FINAL_STAGE     = 6_final
 CTS_STEPS       = 4_cts
-ROUTE_STEPS     = $(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) $(if $(ECO_TCL),5_4_eco) 6_final
+ROUTE_STEPS     = $(if $(VT_SWAP_TCL),,$(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) \
+                  $(if $(ECO_TCL),5_4_eco)) 6_final
 
 .PHONY: cts route
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -429,7 +456,13 @@ VIEW_DIR        = $(BUILD_DIR)/views
 VIEW_STAGE      = $(FINAL_STAGE)
 VIEW_CORNERS    = ss ff tt
 VIEW_SDC        = $(VIEW_DIR)/sdc/$(notdir $(SDC_FILE))
-VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/routed_view.tcl
+# A level that names VIEW_SPEF_DIR writes its Liberty views on those wires
+# (sign-off's) with an SDC without derates, which the level above applies.
+VIEW_LIB_SCRIPT = $(if $(VIEW_SPEF_DIR),$(FLOW_DIR)/common/spef_view.tcl,$(FLOW_DIR)/common/routed_view.tcl)
+VIEW_SPEF_FILES = $(if $(VIEW_SPEF_DIR),$(foreach corner,SS FF TT,$(VIEW_SPEF_DIR)/$(corner).spef))
+VIEW_SDC_DROP   = set_driving_cell$(if $(VIEW_SPEF_DIR),|set_timing_derate)
+VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(VIEW_LIB_SCRIPT)
+export VIEW_SPEF_DIR
 LIB_FILES_ss    = $(LIB_FILES)
 LIB_FILES_ff    = $(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(LIB_FILES)))
 LIB_FILES_tt    = $(subst _ss.lib,_tt.lib,$(subst _SS_,_TT_,$(LIB_FILES)))
@@ -438,10 +471,10 @@ $(VIEW_SDC): $(call stamps,$(SDC_SOURCES))
 	@mkdir -p $(@D)
 	@for source in $(SDC_SOURCES); do \
 	  copy=$(VIEW_DIR)/sdc/$${source#$(dir $(SDC_FILE))}; mkdir -p $$(dirname $$copy); \
-	  sed '/^[[:space:]]*set_driving_cell\b/d' $$source > $$copy; \
+	  sed -E '/^[[:space:]]*($(VIEW_SDC_DROP))\b/d' $$source > $$copy; \
 	done
-	@if grep -rn set_driving_cell $(VIEW_DIR)/sdc; then \
-	  echo "set_driving_cell left in the view SDC"; rm -f $@; exit 1; fi
+	@if grep -rnE '$(VIEW_SDC_DROP)' $(VIEW_DIR)/sdc; then \
+	  echo "$(VIEW_SDC_DROP) left in the view SDC"; rm -f $@; exit 1; fi
 
 # A level fed only from bumps names no feed layer and keeps whole pins.
 SUPPLY_FEED_LAYER ?=
@@ -458,13 +491,13 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $
 	  > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) \
-                                  $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS)) \
+                                  $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS) $(VIEW_SPEF_FILES)) \
                                   $(STAMP_DIR)/$(VIEW_STAGE).vars
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "view $(notdir $@)"
 	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
 	  VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$(LIB_FILES_$*)" \
-	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/routed_view.tcl \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(VIEW_LIB_SCRIPT) \
 	  > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 # A hardened block's view of the same corner counts like an input.
