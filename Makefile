@@ -5,6 +5,8 @@
 STREAM = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
 TOP    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
 ECO1   = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco1/config.mk
+STREAM2 = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco2/config.mk
+TOP2    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco2/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -152,6 +154,48 @@ eco1-frozen: route-eco1
 
 eco1-compat: eco-src
 	python3 tests/eco_compat.py --design designs/rishi_cdeq_eco1.json --work build/eco1_compat
+
+# ------------------------------------------------------------ ECO 2 leakage swap
+# Sign-off's wires of a routed level, taken from its own parasitics check.
+# The check runs again only when the level's DEF changes, since each run
+# writes a new date into the SPEF. The swap
+# leaves every wire in place, so the wires of the base levels serve the
+# swap, the new partition's views and both new levels.
+WIRES                      = build/wires
+WIRES_DEF_cdeq_stream      = build/cdeq_stream/final/cdeq_stream.def
+WIRES_DEF_rishi_cdeq_eco1  = build/rishi_cdeq_eco1/final/rishi_cdeq.def
+
+.PHONY: wires-cdeq_stream wires-rishi_cdeq_eco1
+
+wires-cdeq_stream: gds-stream
+wires-rishi_cdeq_eco1: gds-eco1
+
+wires-cdeq_stream wires-rishi_cdeq_eco1:
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+.PHONY: gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2
+
+gds-stream-eco2: wires-cdeq_stream
+	$(STREAM2) route-report gds
+
+views-stream-eco2: gds-stream-eco2
+	$(STREAM2) views
+
+gds-eco2: views-stream-eco2 wires-rishi_cdeq_eco1
+	$(TOP2) route-report gds
+
+views-eco2: gds-eco2
+	$(TOP2) views
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
