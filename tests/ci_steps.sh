@@ -57,5 +57,18 @@ step eco-synth     make synth-eco1
 step eco-early     signoff run signoff/rishi_cdeq_eco1.toml --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v \
                    --out $out/eco-early -j 8
 
+# ------------------------------------------------------------ ECO 2 leakage swap
+# The swap levels keep the RTL and bench of cdeq_stream and rishi_cdeq_eco1,
+# whose bench, coverage and mutants run above; here their own lock and
+# design checks, and constraints and taps on the synthesized netlists.
+step eco2-function   signoff run signoff/cdeq_stream_eco2.toml --only lock,design \
+                     --out $out/eco2-function -j 8
+step eco2-top-function signoff run signoff/rishi_cdeq_eco2.toml --only lock,design \
+                     --out $out/eco2-top-function -j 8
+step eco2-early      signoff run signoff/cdeq_stream_eco2.toml --early build/cdeq_stream/synth/cdeq_stream.v \
+                     --out $out/eco2-early -j 8
+step eco2-top-early  signoff run signoff/rishi_cdeq_eco2.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v --out $out/eco2-top-early -j 8
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
