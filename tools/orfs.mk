@@ -88,10 +88,11 @@ synth: $(SYNTH_NETLIST)
 # stock Makefile goes by dates. The platform's settings are overridden on
 # the command line where they would add to the level's own: its library
 # list takes the fast corner, its LEF list the other Vt, and its dont-use
-# list lacks the flop bars.
+# list lacks the flop bars. It runs serial (-j 1), also under a parallel
+# make, since the steps of a stage follow one another.
 ORFS_HOME       = $(FLOW_HOME)
 ORFS_OBJECTS    = $(BUILD_DIR)/objects
-ORFS            = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(ORFS_HOME)/Makefile \
+ORFS            = timeout $(STAGE_TIMEOUT) $(MAKE) -j 1 --no-print-directory -f $(ORFS_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) WORK_HOME=$(abspath $(BUILD_DIR)) \
                   RESULTS_DIR=$(abspath $(RESULTS_DIR)) LOG_DIR=$(abspath $(LOG_DIR)) \
                   REPORTS_DIR=$(abspath $(REPORTS_DIR)) OBJECTS_DIR=$(abspath $(ORFS_OBJECTS)) \
