@@ -353,10 +353,10 @@ endif
 # which the swap leaves as they are. Its result is the final stage.
 ifneq ($(VT_SWAP_TCL),)
 VT_SWAP_BASE_ODB = $(VT_SWAP_BASE_DIR)/results/6_final.odb
-export VT_SWAP_SPEF_DIR PORT_HOLD_MARGIN_FILE VT_SWAP_KEEP_PORTS
+export VT_SWAP_SPEF_DIR PORT_HOLD_MARGIN_FILE VT_SWAP_KEEP_PORTS VT_SWAP_RECOVER
 
 $(eval $(call settings_stamp,6_final,$(ORFS_SETTINGS) VT_SWAP_THRESHOLDS VT_SWAP_SETUP_FLOOR \
-  VT_SWAP_HOLD_FLOOR VT_SWAP_KEEP_PORTS TEST_MODES))
+  VT_SWAP_HOLD_FLOOR VT_SWAP_KEEP_PORTS VT_SWAP_RECOVER TEST_MODES))
 
 $(RESULTS_DIR)/6_final.odb: $(call stamps,$(VT_SWAP_BASE_ODB) $(VT_SWAP_SPEF_DIR)/SS.spef \
                               $(VT_SWAP_SPEF_DIR)/FF.spef $(VT_SWAP_TCL) $(PORT_HOLD_MARGIN_FILE) \
