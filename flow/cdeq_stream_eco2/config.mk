@@ -22,6 +22,9 @@ export VT_SWAP_SETUP_FLOOR    = 25.2
 export VT_SWAP_HOLD_FLOOR     = 9.6
 # The top was closed on the partition's port arcs, not on its budgets.
 export VT_SWAP_KEEP_PORTS     = 1
+# The partition starts at release 1.1's slack (22.2 ps at sign-off): no end is
+# raised, and each keeps its slack before the swap as its floor.
+export VT_SWAP_RECOVER        = 0
 
 # ------------------------------------------------------------ views
 # Written on sign-off's wires without derates; the top derates them once.

@@ -24,6 +24,15 @@
 # this session, or its slack before the swap where that was lower. With
 # VT_SWAP_KEEP_PORTS no port's setup or hold slack may fall. Slew,
 # capacitance and fanout violations may not grow.
+#
+# With VT_SWAP_RECOVER, ends under the setup floor before the swap are
+# first raised to it, since the floor is the slack that the level had at
+# its last sign-off: the cells of the end's worst path that are not kept
+# as above go one flavor faster (RVT to LVT, LVT to SLVT), the largest
+# stage delay first, one cell at a time. A step that does not raise the
+# end, or that puts a hold end under its floor, lowers a kept port's
+# timing or adds an electrical violation, is undone. An end that no cell
+# can raise keeps the slack that it reached as its floor.
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -172,6 +181,28 @@ foreach mode [concat func $::env(TEST_MODES)] {
 }
 set_mode func
 
+# why a cell keeps its flavor whatever its slack: "" when it may change
+proc kept_reason {inst} {
+  set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    return dont_touch
+  }
+  if {[dict exists $::references [$inst getName]]} {
+    return reference
+  }
+  if {[get_property [lindex [get_lib_cells */$name] 0] is_clock_gate]
+      || [dict exists $::clock_cells [$inst getName]]} {
+    return clock
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return clock
+    }
+  }
+  return ""
+}
+
 set candidates {}
 set kept [dict create clock 0 dont_touch 0 no_twin 0 rvt 0 reference 0]
 foreach inst [$block getInsts] {
@@ -189,24 +220,9 @@ foreach inst [$block getInsts] {
     dict incr kept rvt
     continue
   }
-  if {[$inst isDoNotTouch]} {
-    dict incr kept dont_touch
-    continue
-  }
-  if {[dict exists $references [$inst getName]]} {
-    dict incr kept reference
-    continue
-  }
-  set clock_cell [expr {[get_property [lindex [get_lib_cells */$name] 0] is_clock_gate]
-                       || [dict exists $clock_cells [$inst getName]]}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clock_cell 1
-    }
-  }
-  if {$clock_cell} {
-    dict incr kept clock
+  set reason [kept_reason $inst]
+  if {$reason ne ""} {
+    dict incr kept $reason
     continue
   }
   if {[$db findMaster [twin $name R]] eq "NULL"} {
@@ -220,13 +236,15 @@ puts [format "swap: %d candidates; kept %d clock-tree, %d dont-touch, %d beside 
   [dict get $kept no_twin] [dict get $kept rvt]]
 
 # ------------------------------------------------------------ before
+# the master of every cell before the swap
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
 scene_report before
-set before_setup [ends_under max $setup_floor]
 set before_hold  [ends_under min $hold_floor]
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
                   [sta::max_fanout_violation_count]]
-puts [format "swap: %d ends under the setup floor of %.1f ps and %d under the hold floor of %.1f ps before" \
-  [dict size $before_setup] $setup_floor [dict size $before_hold] $hold_floor]
 
 # A level whose views serve a level above keeps the timing of every port
 # as it was, since the budgets above rest on the views' arcs rather than
@@ -242,6 +260,17 @@ if {$::env(VT_SWAP_KEEP_PORTS)} {
     }
   }
   puts [format "swap: timing of %d port checks kept" [dict size $port_slack]]
+}
+
+proc electrical_grew {} {
+  set now [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+             [sta::max_fanout_violation_count]]
+  foreach count $now limit $::electrical {
+    if {$count > $limit} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc floor_of {ends key floor} {
@@ -262,6 +291,115 @@ proc cell_slack {inst} {
   return $worst
 }
 
+# ------------------------------------------------------------ recovery
+proc swap_to {inst flavor} {
+  $inst swapMaster [$::db findMaster [twin [[$inst getMaster] getName] $flavor]]
+}
+
+proc faster {flavor} {
+  set order {R L L SL}
+  if {[dict exists $order $flavor]} {
+    return [dict get $order $flavor]
+  }
+  return ""
+}
+
+# 1 when a hold end lies under its floor, a kept port's timing fell or an
+# electrical violation was added
+proc hold_or_ports_worse {} {
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_floor \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set key [get_full_name [get_property $path endpoint]]
+    if {[get_property $path slack] < [floor_of $::before_hold $key $::hold_floor]} {
+      return 1
+    }
+  }
+  dict for {key before} $::port_slack {
+    lassign [split $key ,] name delay
+    if {[get_property [get_ports $name] slack_$delay] < $before - 0.01} {
+      return 1
+    }
+  }
+  electrical_grew
+}
+
+proc end_slack {pin} {
+  set worst inf
+  foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set recovered [dict create]
+if {[info exists ::env(VT_SWAP_RECOVER)] && $::env(VT_SWAP_RECOVER)} {
+  set tried    [dict create]
+  set given_up [dict create]
+  set undone   0
+  for {set step 1} {$step <= 2000} {incr step} {
+    set target ""
+    set paths [find_timing_paths -path_delay max -slack_max [expr {$setup_floor - 0.01}] \
+                 -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] {
+      if {![dict exists $given_up [get_full_name [get_property $path endpoint]]]} {
+        set target $path
+        break
+      }
+    }
+    if {$target eq ""} {
+      break
+    }
+    set pin   [get_property $target endpoint]
+    set end   [get_full_name $pin]
+    set slack [get_property $target slack]
+    # the path's cells that may go faster, with their stage delay
+    set options {}
+    set last 0.0
+    foreach point [get_property $target points] {
+      set point_pin [get_property $point pin]
+      set arrival   [get_property $point arrival]
+      set cell [get_cells -quiet -of_objects $point_pin]
+      if {$cell ne "" && [get_property $point_pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [$inst getMaster] ne "NULL"} {
+          set name [[$inst getMaster] getName]
+          set up [faster [flavor_of $name]]
+          if {$up ne "" && [$db findMaster [twin $name $up]] ne "NULL"
+              && [get_lib_cells -quiet */[twin $name $up]] ne ""
+              && [kept_reason $inst] eq "" && ![dict exists $tried $end,[$inst getName]]} {
+            lappend options [list $inst [expr {$arrival - $last}] $up]
+          }
+        }
+      }
+      set last $arrival
+    }
+    if {[llength $options] == 0} {
+      dict set given_up $end 1
+      continue
+    }
+    lassign [lindex [lsort -real -decreasing -index 1 $options] 0] inst delay up
+    dict set tried $end,[$inst getName] 1
+    set from [[$inst getMaster] getName]
+    swap_to $inst $up
+    if {[end_slack $pin] <= $slack + 0.05 || [hold_or_ports_worse]} {
+      $inst swapMaster [$db findMaster $from]
+      incr undone
+    } else {
+      dict set recovered [$inst getName] 1
+    }
+  }
+  if {$step > 2000} {
+    error "swap: recovery did not end in 2000 steps"
+  }
+  puts [format "swap: recovery made %d cells faster, undid %d steps; %d ends kept under the setup floor" \
+    [dict size $recovered] $undone [dict size $given_up]]
+  scene_report recovered
+}
+set before_setup [ends_under max $setup_floor]
+puts [format "swap: %d ends under the setup floor of %.1f ps and %d under the hold floor of %.1f ps before" \
+  [dict size $before_setup] $setup_floor [dict size $before_hold] $hold_floor]
+
 # ------------------------------------------------------------ rounds
 set original [dict create]
 foreach inst $candidates {
@@ -271,10 +409,6 @@ foreach inst $candidates {
 set next [dict create]
 foreach inst $candidates {
   dict set next [$inst getName] R
-}
-
-proc swap_to {inst flavor} {
-  $inst swapMaster [$::db findMaster [twin [[$inst getMaster] getName] $flavor]]
 }
 
 proc violations {} {
@@ -471,9 +605,16 @@ foreach threshold $::env(VT_SWAP_THRESHOLDS) {
 
 # ------------------------------------------------------------ after
 scene_report after
+# every cell that may change, against its master before the swap
+set changeable $candidates
+foreach name [dict keys $recovered] {
+  if {[flavor_of [dict get $start_master $name]] eq "R"} {
+    lappend changeable [$block findInst $name]
+  }
+}
 set counts [dict create]
-foreach inst $candidates {
-  set from [flavor_of [dict get $original [$inst getName]]]
+foreach inst $changeable {
+  set from [flavor_of [dict get $start_master [$inst getName]]]
   set to   [flavor_of [[$inst getMaster] getName]]
   dict incr counts "$from>$to"
 }
@@ -482,10 +623,10 @@ dict for {change count} [lsort -stride 2 $counts] {
 }
 
 set listing [open $::env(RESULTS_DIR)/$::env(STAGE).swapped.txt w]
-foreach inst $candidates {
+foreach inst $changeable {
   set name [$inst getName]
-  if {[dict get $original $name] ne [[$inst getMaster] getName]} {
-    puts $listing "$name [dict get $original $name] [[$inst getMaster] getName]"
+  if {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    puts $listing "$name [dict get $start_master $name] [[$inst getMaster] getName]"
   }
 }
 close $listing

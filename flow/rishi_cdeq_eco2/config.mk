@@ -23,6 +23,10 @@ export VT_SWAP_THRESHOLDS     = 400 250 160 110 80 60 50 45
 export VT_SWAP_SETUP_FLOOR    = 42.8
 export VT_SWAP_HOLD_FLOOR     = 10.3
 export VT_SWAP_KEEP_PORTS     = 0
+# On the partition views of this release the top starts under release
+# 1.1's setup slack (the views' clock pin load moves its tree), so ends
+# under the floor are first raised to it by faster cells on their paths.
+export VT_SWAP_RECOVER        = 1
 
 # ------------------------------------------------------------ views
 # Written on sign-off's wires without derates, as the partition's are.
