@@ -109,10 +109,11 @@ def read_result(prefix, status, through):
     problems = []
     if status != 0:
         problems.append(f"session ended with {status}")
-    if through:
-        for check in ["setup", "hold"]:
-            if not Path(f"{prefix}.through_{check}.rpt").is_file():
-                problems.append(f"no {check} report of the paths through the listed cells")
+    for check in ["setup", "hold"]:
+        if not Path(f"{prefix}.{check}.rpt").is_file():
+            problems.append(f"no {check} report of the worst paths")
+        if through and not Path(f"{prefix}.through_{check}.rpt").is_file():
+            problems.append(f"no {check} report of the paths through the listed cells")
     log = Path(f"{prefix}.log")
     text = log.read_text() if log.exists() else ""
     for line in text.splitlines():
@@ -169,6 +170,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--top-build", default="build/rishi_cdeq",
                         help="build folder of the top, such as that of an ECO")
+    parser.add_argument("--stream-build", default="build/cdeq_stream",
+                        help="build folder of the partition, such as that of an ECO; its "
+                             "sign-off run is build/signoff/FOLDER")
     parser.add_argument("--extract-threads", type=int, default=4)
     parser.add_argument("--through", help="file of top cell names, one a line; the worst paths "
                                           "through them are reported in every session")
@@ -177,6 +181,7 @@ def main():
     build = ROOT / arguments.build
     build.mkdir(parents=True, exist_ok=True)
     top_build = ROOT / arguments.top_build
+    stream_build = ROOT / arguments.stream_build
     through = ROOT / arguments.through if arguments.through else None
     if through and not through.is_file():
         print(f"FAIL flat timing: {through} is missing")
@@ -185,8 +190,8 @@ def main():
             [LEF_DIR / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ["L", "R", "SL"]]
     stream_lefs = cells + [LEF_DIR / "fakeram7_128x64.lef"]
     top_lefs = cells + [LEF_DIR / "fakeram_256x128.lef",
-                        ROOT / "build" / "cdeq_stream" / "views" / "cdeq_stream.lef"]
-    for definition in [ROOT / "build" / "cdeq_stream" / "final" / "cdeq_stream.def",
+                        stream_build / "views" / "cdeq_stream.lef"]
+    for definition in [stream_build / "final" / "cdeq_stream.def",
                        top_build / "final" / "rishi_cdeq.def"]:
         if not definition.exists():
             print(f"FAIL flat timing: {definition} is missing")
@@ -194,9 +199,9 @@ def main():
     setting = {
         "build":          build,
         "constraints":    ROOT / arguments.constraints,
-        "stream_netlist": ROOT / "build" / "cdeq_stream" / "final" / "cdeq_stream.v",
+        "stream_netlist": stream_build / "final" / "cdeq_stream.v",
         "top_netlist":    top_build / "final" / "rishi_cdeq.v",
-        "stream_spef":    parasitics("cdeq_stream", ROOT / "build" / "cdeq_stream", arguments.stream_spef,
+        "stream_spef":    parasitics("cdeq_stream", stream_build, arguments.stream_spef,
                                      build, stream_lefs, arguments.extract_threads),
         "top_spef":       parasitics("rishi_cdeq", top_build, arguments.top_spef,
                                      build, top_lefs, arguments.extract_threads),
@@ -208,6 +213,8 @@ def main():
             return 1
     print(f"partition parasitics {setting['stream_spef']}")
     print(f"top parasitics       {setting['top_spef']}")
+    if stream_build != ROOT / "build" / "cdeq_stream":
+        print(f"partition netlist    {setting['stream_netlist']}")
     if top_build != ROOT / "build" / "rishi_cdeq":
         print(f"top netlist          {setting['top_netlist']}")
     if through:

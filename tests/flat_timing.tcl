@@ -303,3 +303,12 @@ if {[llength $through_cells] > 0} {
       -fields {slew cap input_pins fanout} > $prefix.through_$check.rpt
   }
 }
+
+# ------------------------------------------------------------ worst paths by group
+# The five worst endpoints of every path group, in ns to four places as
+# sign-off writes them, from which the worst paths of a mode are listed.
+set_cmd_units -time ns
+report_checks -path_delay max -group_path_count 5 -digits 4 \
+  -fields {slew cap input_pins fanout} > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 4 \
+  -fields {slew cap input_pins fanout} > $prefix.hold.rpt

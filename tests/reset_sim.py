@@ -29,6 +29,9 @@ CELL_FILES = [
 ]
 THRESHOLDS = ["L", "SL"]
 
+# Final netlists may hold fill, decap and tap cells, whose models are empty.
+PHYSICAL_FILE = "empty.v"
+
 # ------------------------------------------------------------ runs
 # name, design, bench, plusargs, control outputs that the bench must report
 RUNS = [
@@ -50,6 +53,8 @@ NETLISTS = {
     "cdeq_stream": ["build/cdeq_stream/synth/cdeq_stream.v"],
 }
 
+CELL_MASTER = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s")
+
 RESULT_LINE = re.compile(r"^reset_sim (\w+) checks (\d+) unknown (\d+) high (\d+)$")
 DONE_LINE   = re.compile(r"^reset_sim done at ")
 
@@ -57,7 +62,11 @@ DONE_LINE   = re.compile(r"^reset_sim done at ")
 # ------------------------------------------------------------ cell models
 # The kit models only the regular threshold; the low and super-low cells
 # that synthesis mixes in are the same functions under other names.
-def threshold_models(output):
+def cell_files(level):
+    return CELL_FILES + ([PHYSICAL_FILE] if level == "final" else [])
+
+
+def threshold_models(output, names):
     output.mkdir(parents=True, exist_ok=True)
     module = re.compile(r"^module\s+\w+_ASAP7_75t_R\b.*?^endmodule", re.M | re.S)
     copies = []
@@ -65,12 +74,33 @@ def threshold_models(output):
         path = output / f"cells_{threshold}.v"
         with open(path, "w") as copy:
             copy.write("`timescale 1ns/10ps\n")
-            for name in CELL_FILES:
+            for name in names:
                 text = (CELL_DIR / name).read_text()
                 for block in module.findall(text):
                     copy.write(block.replace("_ASAP7_75t_R", f"_ASAP7_75t_{threshold}") + "\n\n")
         copies.append(path)
     return copies
+
+
+def unmodelled(netlists):
+    """Cell masters of the netlists that no model file defines, after the
+    low and super-low names are taken as copies of the regular ones, and
+    the count of masters of each threshold."""
+    defined = set()
+    for name in cell_files("final"):
+        defined.update(re.findall(r"^module\s+(\w+_ASAP7_75t_R)\b", (CELL_DIR / name).read_text(), re.M))
+    masters = set()
+    for netlist in netlists:
+        with open(netlist) as text:
+            for line in text:
+                found = CELL_MASTER.match(line)
+                if found:
+                    masters.add(found.group(1))
+    counts = {threshold: sum(master.endswith(f"_75t_{threshold}") for master in masters)
+              for threshold in ["R"] + THRESHOLDS}
+    missing = sorted(master for master in masters
+                     if re.sub(r"_75t_(L|SL)$", "_75t_R", master) not in defined)
+    return missing, counts
 
 
 # ------------------------------------------------------------ file lists
@@ -81,10 +111,11 @@ def design_files(design, level, rtl_dir, output, netlists):
                  for name in listed]
         return files + [MODELS / "asap7_cells.sv"] + [MODELS / name for name in SRAM_MODELS[design]]
 
-    files = [rtl_dir / "cdeq_pkg.sv"] + [ROOT / name for name in netlists[design]]
+    files = [rtl_dir / "cdeq_pkg.sv"] + [ROOT / name for name in netlists[level][design]]
     files += [MODELS / name for name in SRAM_MODELS[design]]
-    files += [CELL_DIR / name for name in CELL_FILES]
-    return files + threshold_models(output / "cells")
+    names = cell_files(level)
+    files += [CELL_DIR / name for name in names]
+    return files + threshold_models(output / ("cells" if level == "synth" else f"cells_{level}"), names)
 
 
 # ------------------------------------------------------------ one run
@@ -99,7 +130,9 @@ def simulate(level, run, rtl_dir, output, netlists):
     file_list.write_text("".join(f"{path}\n" for path in files))
     log_path = output / f"{level}_{name}.log"
 
-    command = [str(SIMULATE), str(file_list), bench, level] + plusargs
+    # Final netlists run zero-delay, as synthesized ones do.
+    timing = "rtl" if level == "rtl" else "synth"
+    command = [str(SIMULATE), str(file_list), bench, timing] + plusargs
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(command, cwd=output, stdout=log, stderr=subprocess.STDOUT,
@@ -141,14 +174,18 @@ def simulate(level, run, rtl_dir, output, netlists):
 # ------------------------------------------------------------ main
 def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation")
-    parser.add_argument("--level", action="append", choices=["rtl", "synth"],
-                        help="rtl, synth or both (the default)")
+    parser.add_argument("--level", action="append", choices=["rtl", "synth", "final"],
+                        help="rtl, synth or final, once each (default rtl and synth)")
     parser.add_argument("--rtl-dir", type=Path, default=ROOT / "rtl",
                         help="RTL folder, for a patched copy")
     parser.add_argument("--output", type=Path, default=ROOT / "build" / "reset_sim")
     parser.add_argument("--top-synth", type=Path,
                         help="synthesized netlist of the block, for a patched copy "
                              "(default build/rishi_cdeq/synth/rishi_cdeq.v)")
+    parser.add_argument("--top-build", type=Path, default=ROOT / "build" / "rishi_cdeq",
+                        help="build folder of the block whose final netlist --level final reads")
+    parser.add_argument("--stream-build", type=Path, default=ROOT / "build" / "cdeq_stream",
+                        help="build folder of the partition whose final netlist --level final reads")
     parser.add_argument("--threads", type=int, help="simulator threads (default the simulator script's)")
     arguments = parser.parse_args()
 
@@ -156,9 +193,31 @@ def main():
     output = arguments.output.resolve()
     output.mkdir(parents=True, exist_ok=True)
     rtl_dir = arguments.rtl_dir.resolve()
-    netlists = dict(NETLISTS)
+    synthesized = dict(NETLISTS)
     if arguments.top_synth:
-        netlists["rishi_cdeq"] = [str(arguments.top_synth.resolve())] + NETLISTS["rishi_cdeq"][1:]
+        synthesized["rishi_cdeq"] = [str(arguments.top_synth.resolve())] + NETLISTS["rishi_cdeq"][1:]
+    stream_final = str(arguments.stream_build.resolve() / "final" / "cdeq_stream.v")
+    final = {
+        "rishi_cdeq":  [str(arguments.top_build.resolve() / "final" / "rishi_cdeq.v"), stream_final],
+        "cdeq_stream": [stream_final],
+    }
+    netlists = {"synth": synthesized, "final": final}
+
+    # Every cell of a final netlist must have a model, the swapped
+    # thresholds included.
+    if "final" in levels:
+        for path in final["rishi_cdeq"]:
+            if not Path(path).is_file():
+                print(f"reset simulation: FAIL, missing final netlist {path}")
+                return 1
+        missing, counts = unmodelled(final["rishi_cdeq"])
+        print("final netlists: " + ", ".join(f"{count} {threshold}" for threshold, count in counts.items())
+              + " cell masters, " + (f"{len(missing)} without a model" if missing else "every one modelled"))
+        if missing:
+            for master in missing[:20]:
+                print(f"    no model of {master}")
+            print("reset simulation: FAIL, cells without a model")
+            return 1
     if arguments.threads:
         os.environ["SIM_THREADS"] = str(arguments.threads)
 

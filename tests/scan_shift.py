@@ -618,13 +618,16 @@ def main():
     parser.add_argument("--top-scan", type=Path)
     parser.add_argument("--top-build", type=Path,
                         help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq)")
+    parser.add_argument("--stream-build", type=Path,
+                        help="build folder of the partition, such as that of an ECO (default BUILD/cdeq_stream)")
     arguments = parser.parse_args()
 
     top_build = arguments.top_build or arguments.build / "rishi_cdeq"
-    stream = arguments.stream_netlist or arguments.build / "cdeq_stream/final/cdeq_stream.v"
+    stream_build = arguments.stream_build or arguments.build / "cdeq_stream"
+    stream = arguments.stream_netlist or stream_build / "final/cdeq_stream.v"
     top = arguments.top_netlist or top_build / "final/rishi_cdeq.v"
     descriptions = {
-        "cdeq_stream": arguments.stream_scan or arguments.build / "cdeq_stream/views/cdeq_stream.scan",
+        "cdeq_stream": arguments.stream_scan or stream_build / "views/cdeq_stream.scan",
         "rishi_cdeq":  arguments.top_scan or top_build / "views/rishi_cdeq.scan",
     }
     levels = arguments.level or ["cdeq_stream", "rishi_cdeq"]

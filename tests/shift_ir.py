@@ -171,11 +171,11 @@ def bump_sources(build, folder, work):
 def run_level(level, arguments, block_mw):
     build, work = arguments.build, arguments.work
     clock, step_clock, sram, feed_layer = LEVELS[level]
-    folder = arguments.top_build if level == TOP else build / level
+    folder = arguments.top_build if level == TOP else arguments.stream_build
     definition, netlist = final_views(level, folder)
     netlists = {level: netlist}
     if level == TOP:
-        netlists[STREAM] = final_views(STREAM, build / STREAM)[1]
+        netlists[STREAM] = final_views(STREAM, arguments.stream_build)[1]
     saif, window = simulated_activity(level, arguments.activity, netlists)
     spef = parasitics(level, definition, folder, work)
 
@@ -186,7 +186,7 @@ def run_level(level, arguments, block_mw):
     blocks = {}
     sources = {"VDD": "", "VSS": ""}
     if level == TOP:
-        views = build / STREAM / "views"
+        views = arguments.stream_build / "views"
         lefs += [existing(LEF_DIR / "fakeram7_128x64.lef"), existing(views / f"{STREAM}.lef")]
         liberty.append(existing(views / f"{STREAM}_tt.lib"))
         blocks = {STREAM: block_mw}
@@ -362,9 +362,13 @@ def main():
     parser.add_argument("--top-build", type=Path,
                         help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq); "
                              "its sign-off configuration is signoff/FOLDER.toml")
+    parser.add_argument("--stream-build", type=Path,
+                        help="build folder of the partition, such as that of an ECO (default BUILD/cdeq_stream); "
+                             "its limits are signoff/FOLDER.limits.toml")
     arguments = parser.parse_args()
     arguments.build = arguments.build.resolve()
     arguments.top_build = (arguments.top_build or arguments.build / TOP).resolve()
+    arguments.stream_build = (arguments.stream_build or arguments.build / STREAM).resolve()
     arguments.work = arguments.work.resolve()
     arguments.activity = arguments.activity.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -374,7 +378,7 @@ def main():
         levels = [STREAM] if arguments.level == STREAM else [STREAM, TOP]
         block_mw = 0.0
         for level in levels:
-            limit_pct = drop_limit(arguments.top_build.name if level == TOP else level)
+            limit_pct = drop_limit((arguments.top_build if level == TOP else arguments.stream_build).name)
             result = run_level(level, arguments, block_mw)
             level_misses, block_mw = report(level, result, limit_pct)
             misses += level_misses

@@ -244,9 +244,14 @@ def main():
     parser.add_argument("--top-build", type=Path,
                         help="build folder of the top, such as that of an ECO (default BUILD/rishi_cdeq); "
                              "the top is reported under the folder's name")
+    parser.add_argument("--stream-build", type=Path,
+                        help="build folder of the partition, such as that of an ECO (default "
+                             "BUILD/cdeq_stream); the partition is reported under the folder's name")
     args = parser.parse_args()
     top_build = args.top_build or args.build / TOP
     top_label = top_build.name
+    stream_build = args.stream_build or args.build / PARTITION
+    stream_label = stream_build.name
 
     platform_lefs = sorted(LEF_DIR.glob("*.lef"))
     misses = []
@@ -254,15 +259,15 @@ def main():
         if not platform_lefs:
             raise Unreadable(f"no LEF in {LEF_DIR}")
 
-        path = args.build / PARTITION / "final" / f"{PARTITION}.def"
+        path = stream_build / "final" / f"{PARTITION}.def"
         design, sizes, classes = read_level(path, platform_lefs)
-        check_cells(PARTITION, design, sizes, classes, misses)
-        report_utilization(PARTITION, design, sizes, classes, platform_lefs)
-        check_pin_sides(PARTITION, design, PARTITION_SIDES, None, misses)
+        check_cells(stream_label, design, sizes, classes, misses)
+        report_utilization(stream_label, design, sizes, classes, platform_lefs)
+        check_pin_sides(stream_label, design, PARTITION_SIDES, None, misses)
 
         # The top reads the partition's abstract, as its flow did.
         path = top_build / "final" / f"{TOP}.def"
-        lefs = platform_lefs + [args.build / PARTITION / "views" / f"{PARTITION}.lef"]
+        lefs = platform_lefs + [stream_build / "views" / f"{PARTITION}.lef"]
         design, sizes, classes = read_level(path, lefs)
         check_cells(top_label, design, sizes, classes, misses)
         check_channels(top_label, design, sizes, misses)

@@ -305,6 +305,43 @@ def through_paths(folder, mode, corner, check, cells):
     return sorted(paths, key=lambda path: (path["slack"], path["end_pin"]))
 
 
+# ------------------------------------------------------------ worst paths of flat timing
+# Flat timing also writes the five worst endpoints of every path group
+# (MODE_CORNER.setup.rpt and .hold.rpt). The worst endpoints of a mode lie
+# among them, and the first must give the session's worst slack.
+def flat_worst(folder, mode, corner, check, count):
+    report = folder / f"{mode}_{corner}.{check}.rpt"
+    result = folder / f"{mode}_{corner}.result"
+    if not result.is_file():
+        raise ReportError(f"{result}: missing")
+    if not report.is_file():
+        raise ReportError(f"{report}: missing")
+    if report.stat().st_mtime < result.stat().st_mtime:
+        raise ReportError(f"{report} is older than {result}")
+    session = None
+    for line in result.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == f"{check}_wns":
+            session = float(words[1])
+    if session is None:
+        raise ReportError(f"{result}: no {check}_wns")
+    path_type = "max" if check == "setup" else "min"
+    paths = sorted((path for path in parse_report(report) if path["type"] == path_type),
+                   key=lambda path: (path["slack"], path["end_pin"]))
+    chosen = []
+    for path in paths:
+        if all(path["end_pin"] != other["end_pin"] for other in chosen):
+            chosen.append(path)
+    if not chosen:
+        raise ReportError(f"{report}: no {path_type} paths")
+    if abs(chosen[0]["slack"] * 1000 - session) > ROUNDING_NS * 1000:
+        raise ReportError(f"{report}: worst path {chosen[0]['slack'] * 1000:.2f} ps, the session's "
+                          f"worst slack {session:.2f} ps")
+    if len(chosen) < count:
+        raise ReportError(f"{report}: {len(chosen)} endpoints, {count} asked for")
+    return chosen[:count]
+
+
 # ------------------------------------------------------------ tables
 COLUMNS = ["rank", "slack_ps", "launch", "capture", "start", "end", "stages", "data_ps"]
 
@@ -348,9 +385,22 @@ def main():
     parser.add_argument("--cells", type=Path, help="file of new cells, one a line")
     parser.add_argument("--flat", type=Path, metavar="FOLDER",
                         help="list the worst paths through the cells in --cells, from the flat "
-                             "timing reports in FOLDER, for every mode at both corners")
+                             "timing reports in FOLDER, for every mode at both corners; without "
+                             "--cells, the worst paths of every mode")
     arguments = parser.parse_args()
 
+    if arguments.flat and not arguments.cells and not arguments.new_cells:
+        try:
+            for mode in MODES:
+                for check, corner in [("setup", arguments.slow), ("hold", arguments.fast)]:
+                    paths = flat_worst(arguments.flat, mode, corner, check, arguments.count)
+                    print(f"flat {mode} {check} {corner}: {arguments.count} worst paths, times in ps")
+                    print(table(rows(paths), arguments.rst))
+                    print()
+        except ReportError as error:
+            print(f"worst_paths: {error}", file=sys.stderr)
+            return 1
+        return 0
     if arguments.new_cells or arguments.flat:
         if not arguments.cells:
             parser.error("--new-cells and --flat need --cells")
