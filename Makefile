@@ -2,11 +2,13 @@
 # Makefile : builds and checks the equalizer
 # ============================================================================
 
-STREAM = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
-TOP    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
-ECO1   = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco1/config.mk
-STREAM2 = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco2/config.mk
-TOP2    = $(MAKE) --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco2/config.mk
+SHELL  := /bin/bash
+
+STREAM = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream/config.mk
+TOP    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq/config.mk
+ECO1   = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco1/config.mk
+STREAM2 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco2/config.mk
+TOP2    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco2/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -35,7 +37,7 @@ ci-flow:
 equivalence-stream:
 	$(STREAM) equivalence
 
-views-stream:
+views-stream: gds-stream
 	$(STREAM) views
 
 # ------------------------------------------------------------ top
@@ -53,30 +55,39 @@ route-top: views-stream
 gds-top: views-stream
 	$(TOP) gds
 
-views-top: views-stream
+views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.1: the partition and the ECO top, each with its routed
+# Release 1.2: the swapped partition and top, each with its routed
 # database and DEF, GDS, LEF, Liberty of every corner, netlist, the wires
 # that sign-off extracted at every corner, a standalone SDC of every mode
 # and corner and the scan chain description, gathered in
-# build/handoff/FOLDER. The ECO top keeps the module name rishi_cdeq.
+# build/handoff/FOLDER. Both keep their module names. The views were
+# written on the base levels' sign-off wires, which the swap does not
+# change; the hand-off fails unless the new levels' own sign-off wires
+# equal them line for line, the date aside.
 # Each SDC is written on the hand-off netlist and wires from the level's
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream rishi_cdeq:rishi_cdeq_eco1
+HANDOFF = cdeq_stream:cdeq_stream_eco2 rishi_cdeq:rishi_cdeq_eco2
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: gds-stream views-stream views-eco1 scan-description eco1-scan-description
+handoff-inputs: views-stream-eco2 views-eco2 eco2-scan-description
 
 handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
 	  level=$${pair%%:*}; folder=$${pair##*:}; \
 	  views=build/$$folder/views; out=build/handoff/$$folder; parasitics=build/signoff/$$folder/parasitics; \
 	  test -d $$parasitics || { echo "handoff: no sign-off run of $$folder in build/signoff"; exit 1; }; \
+	  for corner in ss ff tt; do \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    cmp -s <(grep -v '^\*DATE ' $$views/extracted/$${level}_$$corner.spef) \
+	           <(grep -v '^\*DATE ' $$parasitics/$$upper.spef) || \
+	      { echo "handoff: $$folder's $$corner view was written on other wires than sign-off's"; exit 1; }; \
+	  done; \
 	  rm -rf $$out; mkdir -p $$out/sdc; \
 	  cp build/$$folder/results/6_final.odb $$out/$$level.odb || exit 1; \
 	  cp build/$$folder/final/$$level.def $$out/$$level.def || exit 1; \
@@ -85,12 +96,12 @@ handoff: handoff-inputs
 	  cp $$parasitics/SS.spef $$out/$${level}_ss.spef && cp $$parasitics/FF.spef $$out/$${level}_ff.spef && \
 	    cp $$parasitics/TT.spef $$out/$${level}_tt.spef || exit 1; \
 	done
-	$(STREAM) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream
-	$(ECO1) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco1/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco1
+	$(STREAM2) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco2/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco2
+	$(TOP2) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco2/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco2
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
 
 handoff-sdc-check:
-	python3 tests/handoff_sdc.py --jobs 2 --threads 2 \
+	python3 tests/handoff_sdc.py --jobs 2 --threads 2 --levels $(HANDOFF) \
 	  --netlist "build/handoff/{folder}/{level}.v" --spef "build/handoff/{folder}/{level}_{corner}.spef"
 
 # ------------------------------------------------------------ functional ECO 1
@@ -185,13 +196,20 @@ wires-cdeq_stream wires-rishi_cdeq_eco1:
 
 .PHONY: gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2
 
-gds-stream-eco2: wires-cdeq_stream
+# Both swaps start from the routed levels of releases 1.0 and 1.1, whose
+# final DEFs must still be those of runs r21 and r23 byte for byte.
+.PHONY: eco1-check
+
+eco1-check: gds-eco1
+	md5sum -c tests/cases/release_1_1.md5
+
+gds-stream-eco2: base-check wires-cdeq_stream
 	$(STREAM2) route-report gds
 
 views-stream-eco2: gds-stream-eco2
 	$(STREAM2) views
 
-gds-eco2: views-stream-eco2 wires-rishi_cdeq_eco1
+gds-eco2: views-stream-eco2 eco1-check wires-rishi_cdeq_eco1
 	$(TOP2) route-report gds
 
 views-eco2: gds-eco2
@@ -230,6 +248,15 @@ scan-description: gds-stream gds-top
 	  --partition build/cdeq_stream/final/cdeq_stream.def --leaf-order \
 	  -o build/rishi_cdeq/views/rishi_cdeq.scan
 
+.PHONY: eco2-scan-description
+
+eco2-scan-description: gds-stream-eco2 gds-eco2
+	python3 flow/common/scan_description.py build/cdeq_stream_eco2/final/cdeq_stream.def \
+	  --leaf-order -o build/cdeq_stream_eco2/views/cdeq_stream.scan
+	python3 flow/common/scan_description.py build/rishi_cdeq_eco2/final/rishi_cdeq.def \
+	  --partition build/cdeq_stream_eco2/final/cdeq_stream.def --leaf-order \
+	  -o build/rishi_cdeq_eco2/views/rishi_cdeq.scan
+
 .PHONY: eco1-scan-description
 
 eco1-scan-description: gds-stream gds-eco1
@@ -248,6 +275,34 @@ scan-sim: scan-description
 
 flat-timing:
 	python3 tests/flat_timing.py --build build/flat_timing --jobs 4
+
+# ------------------------------------------------------------ scan enable share
+# The top's share of the scan_en bound (its own bound less the partition's,
+# read from both capture constraints) at every partition's scan_en pin, at
+# SS, FF and TT, on sign-off's wires where they exist.
+.PHONY: scan-en-share eco1-scan-en-share eco2-scan-en-share
+
+scan-en-share:
+	python3 tests/scan_en_share.py --top-build build/rishi_cdeq
+
+eco1-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO_DIR)
+
+eco2-scan-en-share:
+	python3 tests/scan_en_share.py --top-build build/rishi_cdeq_eco2 --partition-build build/cdeq_stream_eco2
+
+# ------------------------------------------------------------ leakage and power
+# Power by group, leakage by flavor and kind, and each cell's worst setup
+# slack of the ECO 2 levels, after their sign-off runs.
+.PHONY: eco2-power-slack
+
+eco2-power-slack:
+	python3 tests/power_slack.py --level cdeq_stream_eco2 --def build/cdeq_stream_eco2/final/cdeq_stream.def \
+	  --signoff-run build/signoff/cdeq_stream_eco2 --work build/power_slack/cdeq_stream_eco2 \
+	  --out build/power_slack/cdeq_stream_eco2.txt
+	python3 tests/power_slack.py --level rishi_cdeq_eco2 --def build/rishi_cdeq_eco2/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco2 --views build/cdeq_stream_eco2/views \
+	  --work build/power_slack/rishi_cdeq_eco2 --out build/power_slack/rishi_cdeq_eco2.txt
 
 # ------------------------------------------------------------ cell and floorplan targets
 # SLVT share, hold-buffer area, utilization, channels and pin sides of the
@@ -295,22 +350,121 @@ eco1-shift-ir:
 eco1-worst-paths:
 	python3 tests/worst_paths.py --flat $(ECO_CHECKS)/flat_timing --cells $(ECO_CHECKS)/new_cells.txt --rst
 
-# ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the ECO included, the
-# sign-off of each level (partition first, since the tops' levels check
-# reads its run), the hand-off set, which takes sign-off's wires, and the
-# project's own checks of both tops. Every step runs, and the target fails
-# if any of them failed.
-# SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
-.PHONY: signoff
+# ------------------------------------------------------------ own checks of release 1.2
+# The same checks on the swapped partition and top, each writing under
+# build/eco2_checks. Their RTL is ECO 1's, so the reset simulation runs
+# their final netlists, which must hold no cell without a model.
+ECO2_CHECKS = build/eco2_checks
+ECO2_STREAM = build/cdeq_stream_eco2
+ECO2_TOP    = build/rishi_cdeq_eco2
+ECO2_LEVELS = --top-build $(ECO2_TOP) --stream-build $(ECO2_STREAM)
 
-signoff: handoff-inputs
+.PHONY: eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shift-ir eco2-worst-paths
+
+eco2-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO_SRC)/rtl $(ECO2_LEVELS) \
+	  --output $(ECO2_CHECKS)/reset_sim
+
+eco2-scan-sim: eco2-scan-description
+	python3 tests/scan_shift.py $(ECO2_LEVELS) --work $(ECO2_CHECKS)/scan_sim --threads 3
+
+eco2-flat-timing:
+	python3 tests/flat_timing.py $(ECO2_LEVELS) --build $(ECO2_CHECKS)/flat_timing --jobs 4
+
+eco2-targets:
+	python3 tests/targets.py $(ECO2_LEVELS)
+
+eco2-shift-ir:
+	python3 tests/shift_ir.py $(ECO2_LEVELS) --work $(ECO2_CHECKS)/shift_ir --activity $(ECO2_CHECKS)/scan_sim
+
+# The five worst setup and hold paths of each mode: flat across the
+# hierarchy from eco2-flat-timing, then each level at sign-off.
+eco2-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO2_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py cdeq_stream_eco2 --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco2 --rst
+
+# ------------------------------------------------------------ sign-off
+# Every level from a clean checkout to GDS, both ECOs included, the
+# sign-off of each of the five levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.2,
+# which takes sign-off's wires, and the project's own checks of every
+# release. Run it with make -j 4: the sign-offs and checks that do not
+# wait for one another run side by side. Every step runs, each writes its
+# log and exit status under build/signoff_status, and the target fails if
+# any of them failed.
+# SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
+SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2
+SIGNOFF_JOBS   = 4
+STATUS         = build/signoff_status
+
+.PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
+
+layouts: views-top views-eco1 views-eco2 scan-description eco1-scan-description eco2-scan-description
+
+signoff-cdeq_stream:      gds-stream
+signoff-rishi_cdeq:       signoff-cdeq_stream views-top
+signoff-rishi_cdeq_eco1:  signoff-cdeq_stream views-eco1
+signoff-cdeq_stream_eco2: views-stream-eco2
+signoff-rishi_cdeq_eco2:  signoff-cdeq_stream_eco2 views-eco2
+
+$(SIGNOFF_LEVELS:%=signoff-%):
+	@mkdir -p $(STATUS)
+	@level=$(@:signoff-%=%); \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(STATUS)/$$level.log 2>&1; \
+	  echo $$? > $(STATUS)/$$level.status; \
+	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
+
+# Own checks of release 1.0, 1.1 and 1.2, each after the layouts and the
+# sign-off runs whose wires or reports it reads.
+CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
+CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
+             eco1-worst-paths eco1-scan-en-share
+CHECKS_1_2 = handoff-sdc-check eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shift-ir \
+             eco2-worst-paths eco2-scan-en-share eco2-power-slack
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2)
+
+.PHONY: $(CHECKS:%=check-%)
+
+$(CHECKS:%=check-%): layouts
+
+check-flat-timing check-scan-en-share:                 signoff-cdeq_stream signoff-rishi_cdeq
+check-eco1-flat-timing check-eco1-scan-en-share:       signoff-rishi_cdeq_eco1
+check-eco2-flat-timing check-eco2-scan-en-share \
+  check-eco2-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
+check-shift-ir:                                        check-scan-sim
+check-eco1-shift-ir:                                   check-eco1-scan-sim
+check-eco2-shift-ir:                                   check-eco2-scan-sim
+check-eco1-worst-paths:                                check-eco1-flat-timing
+check-eco2-worst-paths:                                check-eco2-flat-timing
+
+# Each check runs in a make of its own, serial, that takes the layouts as
+# made, so that two checks never remake the same file at once.
+LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check synth-eco1 route-eco1 \
+                 gds-eco1 views-eco1 eco1-check wires-cdeq_stream wires-rishi_cdeq_eco1 \
+                 gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2 \
+                 scan-description eco1-scan-description eco2-scan-description handoff-inputs
+AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
+
+$(CHECKS:%=check-%):
+	@mkdir -p $(STATUS)
+	@$(MAKE) $(AS_MADE) --no-print-directory $(@:check-%=%) > $(STATUS)/$(@:check-%=%).log 2>&1; \
+	  echo $$? > $(STATUS)/$(@:check-%=%).status; \
+	  echo "$(@:check-%=%): exit $$(cat $(STATUS)/$(@:check-%=%).status)"
+
+check-handoff-sdc-check: handoff-for-check
+
+.PHONY: handoff-for-check
+handoff-for-check: layouts signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
+	@mkdir -p $(STATUS)
+	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
+	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"
+
+signoff: $(SIGNOFF_LEVELS:%=signoff-%) $(CHECKS:%=check-%) handoff-for-check
 	@status=0; \
-	signoff run signoff/cdeq_stream.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/rishi_cdeq.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/rishi_cdeq_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-sdc-check \
-	  reset-sim scan-sim flat-timing targets shift-ir eco1-frozen \
-	  eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir eco1-worst-paths \
-	  || status=1; \
+	for name in $(SIGNOFF_LEVELS) handoff $(CHECKS); do \
+	  code=$$(cat $(STATUS)/$$name.status 2>/dev/null || echo missing); \
+	  printf '%-22s %s\n' $$name $$code; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
