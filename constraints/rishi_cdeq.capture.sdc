@@ -40,11 +40,12 @@ set_input_delay  {*}$outside -min    0 [get_ports {test_mode scan_en}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold                     -from [get_ports scan_en]
 
-# The partitions take 2.5 ns of that bound inside, so their pins are due
-# 2.5 ns after the launching edge. The port is named too, because a bound
-# from the port alone takes precedence over one to the pins alone. The
-# paths end at the pins, where the partition's view has no arc.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_stream*/scan_en]
+# The partitions take 2.5 ns of that bound inside, so their scan_en pins
+# are due 2.5 ns after the launching edge. The partition's view has no arc
+# at those pins, so a timer of the views takes them as no endpoint and
+# would drop a bound to them; the layout holds its repair to that share
+# with rishi_cdeq.capture.layout.sdc, and make scan-en-share checks the
+# arrival at each pin against it.
 
 # ------------------------------------------------------------ scan ports
 # Scan data moves only in shift. Here the ports are timed on the sample

@@ -28,8 +28,9 @@ TOLERANCE_PS = 0.001
 # The one bound on scan_en that each level's capture constraints may hold.
 PORT_BOUND = re.compile(r"^set_max_delay\s+(\d+(?:\.\d+)?)\s+-ignore_clock_latency\s+"
                         r"-from\s+\[get_ports\s+scan_en\]$")
-# The top may also bound the port to the partition pins; that bound must
-# equal the share.
+# The layout's own file bounds the port to the partition pins, as a repair
+# target; that bound must equal the share, and the block's constraints,
+# whose timer drops it, may not hold it.
 PIN_BOUND = re.compile(r"^set_max_delay\s+(\d+(?:\.\d+)?)\s+-ignore_clock_latency\s+"
                        r"-from\s+\[get_ports\s+scan_en\]\s+-to\s+\[get_pins\s+u_stream\*/scan_en\]$")
 
@@ -42,11 +43,6 @@ KNOWN_MESSAGES = [
                r"\w*_ASAP7_75t_(L|R|SL) has no liberty cell\.$"),
     re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks "
                r"clk_sample and clk_fabric\.$"),
-    # The open timer takes no pin without an arc as an endpoint, so it drops
-    # the top's bound to the partition pins, which the router's timer
-    # applies. The share is then held here against the arrival alone.
-    re.compile(r"^\[WARNING STA-1551\] \S+rishi_cdeq\.capture\.sdc line \d+, "
-               r"'u_stream[0-3]/scan_en' is not a valid endpoint\.$"),
 ]
 OWN_LINE = re.compile(r"^check: (read_sdc begin \S+|read_sdc end|done)$")
 
@@ -77,6 +73,28 @@ def port_bound(sdc, pins=None):
     if pins is not None and len(pins) > 1:
         problems.append(f"{sdc.name}: {len(pins)} bounds on scan_en to the partition pins")
     return (found[0] if len(found) == 1 else None), problems
+
+
+def layout_bounds(sdc, failures):
+    """The bounds (ps) of the layout's file from scan_en to the partition
+    pins; anything else in it fails."""
+    if not sdc.is_file():
+        failures.append(f"no file {sdc}")
+        return []
+    bounds = []
+    text = sdc.read_text().replace("\\\n", " ")
+    for number, line in enumerate(text.splitlines(), start=1):
+        line = " ".join(line.split("#", 1)[0].split())
+        if not line:
+            continue
+        match = PIN_BOUND.match(line)
+        if match:
+            bounds.append(float(match.group(1)))
+        else:
+            failures.append(f"{sdc.name} line {number} not parsed: {line}")
+    if len(bounds) != 1:
+        failures.append(f"{sdc.name}: {len(bounds)} bounds on scan_en to the partition pins, not one")
+    return bounds
 
 
 # ------------------------------------------------------------ inputs
@@ -179,6 +197,8 @@ def main():
                         help="build folder of the partition whose views the top reads")
     parser.add_argument("--sdc", default="constraints/rishi_cdeq.capture.sdc")
     parser.add_argument("--partition-sdc", default="constraints/cdeq_stream.capture.sdc")
+    parser.add_argument("--layout-sdc", default="constraints/rishi_cdeq.capture.layout.sdc",
+                        help="the layout's repair targets in capture mode")
     parser.add_argument("--spef", help="top parasitics of each corner ({corner}, {CORNER}), "
                                        "instead of sign-off's or the view's")
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
@@ -200,6 +220,10 @@ def main():
     pin_bounds = []
     top_bound, problems = port_bound(ROOT / arguments.sdc, pin_bounds)
     failures += problems
+    if pin_bounds:
+        failures.append(f"{Path(arguments.sdc).name} bounds scan_en at the partition pins, "
+                        f"which the timer of the views drops")
+    pin_bounds = layout_bounds(ROOT / arguments.layout_sdc, failures)
     partition_bound, problems = port_bound(ROOT / arguments.partition_sdc)
     failures += problems
     share = None
@@ -211,10 +235,11 @@ def main():
             print(f"share tightened by {arguments.tighten:.1f} ps")
         if share <= 0:
             failures.append(f"share {share:.1f} ps is not positive")
-        if pin_bounds and abs(pin_bounds[0] - (top_bound - partition_bound)) > TOLERANCE_PS:
-            failures.append(f"the bound to the partition pins, {pin_bounds[0]:.1f} ps, is not the share")
-        elif pin_bounds:
-            print(f"the top also bounds scan_en by {pin_bounds[0]:.1f} ps at the partition pins")
+        if len(pin_bounds) == 1 and abs(pin_bounds[0] - (top_bound - partition_bound)) > TOLERANCE_PS:
+            failures.append(f"the layout's bound to the partition pins, {pin_bounds[0]:.1f} ps, "
+                            f"is not the share")
+        elif len(pin_bounds) == 1:
+            print(f"the layout repairs scan_en to {pin_bounds[0]:.1f} ps at the partition pins")
 
     setting = {
         "work":    work,

@@ -228,7 +228,8 @@ export CTS_SETTINGS           = LIBRARY_SRAM PARTITION_CELL PARTITION_CLOCK CLOC
 # on; their constraints and the partition's fast view count like inputs.
 export TEST_MODES             = shift capture
 export CLOCKED_INPUTS         = $(PARTITION_VIEWS)/$(PARTITION_CELL)_ff.lib \
-                                $(foreach mode,$(TEST_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
+                                $(foreach mode,$(TEST_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) \
+                                $(wildcard $(foreach mode,$(TEST_MODES),constraints/$(DESIGN_NAME).$(mode).layout.sdc))
 
 # ------------------------------------------------------------ timing repair
 # Margins in ps, at the slow corner for setup and both corners for hold.

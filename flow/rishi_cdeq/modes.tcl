@@ -15,6 +15,9 @@
 # tree derives it (port_hold_margin.tcl), and the later stages read it
 # back before they source this file.
 
+# A mode's layout file (NAME.MODE.layout.sdc) adds repair targets that
+# only the layout's timer applies, after the mode's constraints.
+
 # ------------------------------------------------------------ functional mode
 set_mode func
 read_sdc $::env(SDC_FILE)
@@ -26,6 +29,10 @@ foreach mode $::env(TEST_MODES) {
   define_scene ss_$mode -mode $mode -liberty $::env(LIB_FILES)
   define_scene ff_$mode -mode $mode -liberty $::env(FAST_LIB_FILES)
   read_sdc [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME).$mode.sdc
+  set layout_sdc [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME).$mode.layout.sdc
+  if {[file exists $layout_sdc]} {
+    read_sdc $layout_sdc
+  }
   set_propagated_clock [all_clocks]
 }
 set_mode func
