@@ -279,7 +279,9 @@ flat-timing:
 # ------------------------------------------------------------ scan enable share
 # The top's share of the scan_en bound (its own bound less the partition's,
 # read from both capture constraints) at every partition's scan_en pin, at
-# SS, FF and TT, on sign-off's wires where they exist.
+# SS, FF and TT, on sign-off's wires where they exist. The share must equal
+# the layout's repair target (constraints/rishi_cdeq.capture.layout.sdc),
+# and the block's own constraints may not bound those pins.
 .PHONY: scan-en-share eco1-scan-en-share eco2-scan-en-share
 
 scan-en-share:

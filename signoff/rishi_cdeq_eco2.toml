@@ -23,7 +23,7 @@ gds   = "build/rishi_cdeq_eco2/final/rishi_cdeq.gds"
 start  = "build/rishi_cdeq_eco1/final/rishi_cdeq.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "leakage swap on the routed top of release 1.1: cells take slower flavors of their footprint, with no cell moved, added or removed and no wire changed"
+reason = "leakage swap on the routed top of release 1.1: cells take other flavors of their footprint (slower for leakage, one flop faster to restore the setup slack of release 1.1), with no cell moved, added or removed and no wire changed"
 
 # ------------------------------------------------------------ ECO targets
 # Set from release 1.1 before the swap (tests/power_slack.py on run r24).
