@@ -370,8 +370,12 @@ eco2-reset-sim:
 eco2-scan-sim: eco2-scan-description
 	python3 tests/scan_shift.py $(ECO2_LEVELS) --work $(ECO2_CHECKS)/scan_sim --threads 3
 
+# Flat timing also reports the worst paths through the top's own cells,
+# which the top's sign-off times on the partition's views.
 eco2-flat-timing:
-	python3 tests/flat_timing.py $(ECO2_LEVELS) --build $(ECO2_CHECKS)/flat_timing --jobs 4
+	python3 tests/worst_paths.py --level-cells $(ECO2_TOP) --cells $(ECO2_CHECKS)/top_cells.txt
+	python3 tests/flat_timing.py $(ECO2_LEVELS) --build $(ECO2_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO2_CHECKS)/top_cells.txt
 
 eco2-targets:
 	python3 tests/targets.py $(ECO2_LEVELS)
@@ -380,9 +384,11 @@ eco2-shift-ir:
 	python3 tests/shift_ir.py $(ECO2_LEVELS) --work $(ECO2_CHECKS)/shift_ir --activity $(ECO2_CHECKS)/scan_sim
 
 # The five worst setup and hold paths of each mode: flat across the
-# hierarchy from eco2-flat-timing, then each level at sign-off.
+# hierarchy from eco2-flat-timing, and through the top's own cells at both
+# corners, then each level at sign-off.
 eco2-worst-paths:
 	python3 tests/worst_paths.py --flat $(ECO2_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO2_CHECKS)/flat_timing --cells $(ECO2_CHECKS)/top_cells.txt --rst
 	python3 tests/worst_paths.py cdeq_stream_eco2 --rst
 	python3 tests/worst_paths.py rishi_cdeq_eco2 --rst
 

@@ -279,6 +279,40 @@ def new_cells(eco, base, output):
     print(f"written to {output}")
 
 
+# ------------------------------------------------------------ cells of a top
+# The top's own logic cells, from its final DEF: no partition, SRAM, tap,
+# fill or decap. Paths through them are those that the top times on the
+# partition's views, so flat timing through them compares with the top's
+# own sign-off.
+PHYSICAL_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+def level_cells(folder, output):
+    definition = folder / "final" / "rishi_cdeq.def"
+    if not definition.is_file():
+        raise ReportError(f"{definition}: missing")
+    names = []
+    inside = False
+    for line in definition.read_text().splitlines():
+        if line.startswith("COMPONENTS "):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        found = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line) if inside else None
+        if not found:
+            continue
+        name, master = found.groups()
+        if PHYSICAL_MASTER.match(master) or master.startswith("fakeram") or master == "cdeq_stream":
+            continue
+        names.append(name.replace("\\", ""))
+    if not names:
+        raise ReportError(f"{definition}: no logic cell")
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text("".join(f"{name}\n" for name in names))
+    print(f"logic cells of {folder.name}: {len(names)}, written to {output}")
+
+
 # ------------------------------------------------------------ paths through new cells
 # Flat timing writes, for each mode and corner, the worst paths of every
 # path group through the listed cells (MODE_CORNER.through_setup.rpt and
@@ -382,6 +416,8 @@ def main():
                         help="list the cells that an ECO build adds to its base in --cells")
     parser.add_argument("--base", type=Path, default=Path("build/rishi_cdeq"),
                         help="build folder of the ECO's base (default build/rishi_cdeq)")
+    parser.add_argument("--level-cells", type=Path, metavar="TOP_BUILD",
+                        help="list the top's own logic cells of its final DEF in --cells")
     parser.add_argument("--cells", type=Path, help="file of new cells, one a line")
     parser.add_argument("--flat", type=Path, metavar="FOLDER",
                         help="list the worst paths through the cells in --cells, from the flat "
@@ -389,6 +425,15 @@ def main():
                              "--cells, the worst paths of every mode")
     arguments = parser.parse_args()
 
+    if arguments.level_cells:
+        if not arguments.cells:
+            parser.error("--level-cells needs --cells")
+        try:
+            level_cells(arguments.level_cells, arguments.cells)
+        except ReportError as error:
+            print(f"worst_paths: {error}", file=sys.stderr)
+            return 1
+        return 0
     if arguments.flat and not arguments.cells and not arguments.new_cells:
         try:
             for mode in MODES:
@@ -415,7 +460,7 @@ def main():
                         for corner in [arguments.slow, arguments.fast]:
                             paths = through_paths(arguments.flat, mode, corner, check, arguments.cells)
                             shown = paths[:arguments.count]
-                            print(f"{mode} {check} {corner}: {len(shown)} worst paths through new cells "
+                            print(f"{mode} {check} {corner}: {len(shown)} worst paths through listed cells "
                                   f"of {len(paths)} reported, times in ps")
                             if shown:
                                 print(table(rows(shown), arguments.rst))
