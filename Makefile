@@ -66,7 +66,8 @@ views-top: gds-top
 # build/handoff/FOLDER. Both keep their module names. The views were
 # written on the base levels' sign-off wires, which the swap does not
 # change; the hand-off fails unless the new levels' own sign-off wires
-# equal them line for line, the date aside.
+# equal them line for line, but for the date and the cell named with *D
+# at each driver, which the swap changes.
 # Each SDC is written on the hand-off netlist and wires from the level's
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
@@ -84,8 +85,8 @@ handoff: handoff-inputs
 	  test -d $$parasitics || { echo "handoff: no sign-off run of $$folder in build/signoff"; exit 1; }; \
 	  for corner in ss ff tt; do \
 	    upper=$$(echo $$corner | tr a-z A-Z); \
-	    cmp -s <(grep -v '^\*DATE ' $$views/extracted/$${level}_$$corner.spef) \
-	           <(grep -v '^\*DATE ' $$parasitics/$$upper.spef) || \
+	    cmp -s <(grep -v '^\*DATE ' $$views/extracted/$${level}_$$corner.spef | sed -E 's/ \*D [^ ]+$$//') \
+	           <(grep -v '^\*DATE ' $$parasitics/$$upper.spef | sed -E 's/ \*D [^ ]+$$//') || \
 	      { echo "handoff: $$folder's $$corner view was written on other wires than sign-off's"; exit 1; }; \
 	  done; \
 	  rm -rf $$out; mkdir -p $$out/sdc; \
