@@ -14,6 +14,21 @@ cdeq_stream,setup_slack_ns,0.022211
 cdeq_stream,synth_cells,28119
 cdeq_stream,timed_endpoints,44362
 cdeq_stream,wire_length_um,170438
+cdeq_stream_eco2,bench_stream_latency_cycles,10
+cdeq_stream_eco2,bench_stream_samples_per_cycle,6
+cdeq_stream_eco2,cell_area_um2,5086.73
+cdeq_stream_eco2,core_area_um2,12296.3
+cdeq_stream_eco2,die_area_um2,12890.2
+cdeq_stream_eco2,excepted_endpoints,12462
+cdeq_stream_eco2,exceptions,4
+cdeq_stream_eco2,hold_slack_ns,0.00683
+cdeq_stream_eco2,max_delays_ns,2.5
+cdeq_stream_eco2,period_ns,0.909
+cdeq_stream_eco2,power_mw,28.223
+cdeq_stream_eco2,setup_slack_ns,0.022299
+cdeq_stream_eco2,synth_cells,28119
+cdeq_stream_eco2,timed_endpoints,44362
+cdeq_stream_eco2,wire_length_um,170438
 rishi_cdeq,bench_block_latency_cycles,14
 rishi_cdeq,bench_block_samples_per_cycle,24
 rishi_cdeq,bench_workload_end_ns,28700.5
@@ -21,8 +36,8 @@ rishi_cdeq,bench_workload_start_ns,27303.6
 rishi_cdeq,cell_area_um2,1585.39
 rishi_cdeq,core_area_um2,69599.8
 rishi_cdeq,die_area_um2,70744.2
-rishi_cdeq,excepted_endpoints,9378
-rishi_cdeq,exceptions,19
+rishi_cdeq,excepted_endpoints,9374
+rishi_cdeq,exceptions,18
 rishi_cdeq,hold_slack_ns,0.006042
 rishi_cdeq,max_delays_ns,9.409
 rishi_cdeq,period_ns,0.909
@@ -38,8 +53,8 @@ rishi_cdeq_eco1,bench_workload_start_ns,27303.6
 rishi_cdeq_eco1,cell_area_um2,1610.42
 rishi_cdeq_eco1,core_area_um2,69599.8
 rishi_cdeq_eco1,die_area_um2,70744.2
-rishi_cdeq_eco1,excepted_endpoints,9422
-rishi_cdeq_eco1,exceptions,19
+rishi_cdeq_eco1,excepted_endpoints,9418
+rishi_cdeq_eco1,exceptions,18
 rishi_cdeq_eco1,hold_slack_ns,0.007276
 rishi_cdeq_eco1,max_delays_ns,9.409
 rishi_cdeq_eco1,period_ns,0.909
@@ -48,3 +63,20 @@ rishi_cdeq_eco1,setup_slack_ns,0.039753
 rishi_cdeq_eco1,synth_cells,5892
 rishi_cdeq_eco1,timed_endpoints,20557
 rishi_cdeq_eco1,wire_length_um,167788
+rishi_cdeq_eco2,bench_block_latency_cycles,14
+rishi_cdeq_eco2,bench_block_samples_per_cycle,24
+rishi_cdeq_eco2,bench_workload_end_ns,28700.5
+rishi_cdeq_eco2,bench_workload_start_ns,27303.6
+rishi_cdeq_eco2,cell_area_um2,1610.42
+rishi_cdeq_eco2,core_area_um2,69599.8
+rishi_cdeq_eco2,die_area_um2,70744.2
+rishi_cdeq_eco2,excepted_endpoints,9418
+rishi_cdeq_eco2,exceptions,18
+rishi_cdeq_eco2,hold_slack_ns,0.007276
+rishi_cdeq_eco2,max_delays_ns,9.409
+rishi_cdeq_eco2,period_ns,0.909
+rishi_cdeq_eco2,power_mw,126.801
+rishi_cdeq_eco2,setup_slack_ns,0.045005
+rishi_cdeq_eco2,synth_cells,5892
+rishi_cdeq_eco2,timed_endpoints,20557
+rishi_cdeq_eco2,wire_length_um,167788
