@@ -393,6 +393,20 @@ eco2-worst-paths:
 	python3 tests/worst_paths.py cdeq_stream_eco2 --rst
 	python3 tests/worst_paths.py rishi_cdeq_eco2 --rst
 
+# The worst setup paths from two scan inputs into the partitions, which
+# flat timing finds in func at SS, timed on the partition's views of
+# release 1.2 and of release 1.1 (runs/r26_eco2.rst, section 5); after
+# the sign-off of both tops.
+.PHONY: eco2-view-path
+
+eco2-view-path:
+	python3 tests/view_path.py --top-build $(ECO2_TOP) --stream-build $(ECO2_STREAM) \
+	  --spef build/signoff/rishi_cdeq_eco2/parasitics/SS.spef --out $(ECO2_CHECKS)/view_path/eco2.rpt \
+	  'scan_in[60]' 'scan_in[46]'
+	python3 tests/view_path.py --top-build $(ECO_DIR) --stream-build build/cdeq_stream \
+	  --spef build/signoff/rishi_cdeq_eco1/parasitics/SS.spef --out $(ECO2_CHECKS)/view_path/eco1.rpt \
+	  'scan_in[60]' 'scan_in[46]'
+
 # ------------------------------------------------------------ sign-off
 # Every level from a clean checkout to GDS, both ECOs included, the
 # sign-off of each of the five levels (a partition before its tops, since
