@@ -101,13 +101,16 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.1 is written by ``make handoff`` into
-``build/handoff/cdeq_stream`` and ``build/handoff/rishi_cdeq_eco1``, as
-listed in the following table. The partition is that of release 1.0, with
-the same final DEF byte for byte. The top is the top of release 1.0 after
-functional ECO 1 (section 12) and keeps the module name ``rishi_cdeq``. The
-set was built by the release run r24, a clean ``make signoff`` with the
-release bars.
+The hand-off set of release 1.2 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco2`` and ``build/handoff/rishi_cdeq_eco2``,
+as listed in the following table. The partition is that of release 1.0
+and the top that of release 1.1, each after the leakage swap of ECO 2
+(section 13), and both keep their module names. No cell, pin or wire
+moved, so the LEF abstracts, the DEFs' placement and wiring and the
+SPEF files equal those of release 1.1 (the SPEF files line for line, the
+date aside), and only the cells' flavors change, with them the netlists,
+the DEFs' component masters, the GDS and the Liberty views. The set was
+written by the release run r27.
 
 ===================== ===========================================================
 File                  Contents
@@ -118,7 +121,7 @@ File                  Contents
 ``NAME.lef``          abstract; the partition's supply pins in segments of one
                       M5 strap pitch
 ``NAME_ss.lib``,      timing view of each corner, with propagated clocks on
-``_ff.lib``,          extracted wires
+``_ff.lib``,          sign-off's wires and without derates
 ``_tt.lib``
 ``NAME.v``            final netlist, without taps and fill
 ``NAME_ss.spef``,     wires of each corner as sign-off extracted them
@@ -145,10 +148,11 @@ explains its columns.
 Each Liberty view is written from the level's final routed database in a
 session of its own, with the libraries of its corner only. At the top this
 includes the partition's view of the same corner, and the session stops
-if a library of another corner is loaded. The session reads the wires
-extracted at that corner (the SPEF of the hand-off) and the functional
-constraints with every clock propagated, so the view holds the block's own
-clock tree and wires. What the views assume at the ports is listed in the
+if a library of another corner is loaded. From release 1.2 on, the
+session reads sign-off's wires of that corner, which the hand-off's SPEF
+holds line for line (``make handoff`` compares them), and the functional
+constraints without their derates, with every clock propagated, so the
+view holds the block's own clock tree and wires. What the views assume at the ports is listed in the
 following table.
 
 =================== ============================================== ==============================================
@@ -163,8 +167,8 @@ clocks              propagated from the clock port, so every arc   its own tree 
                     holds the block's insertion delay; minimum
                     and maximum clock tree paths are given
 wires               extracted at the view's corner                 its own wires outside the outline
-derate              5% early and late on cells and nets, 10% on    no further derate of the block's arcs
-                    the SRAMs, as in the mode constraints
+derate              none                                           5% early and late on every arc of the block,
+                                                                   as on every other cell
 port budgets        not in the arcs                                its own budgets and clock arrival at the
                                                                    clock port
 =================== ============================================== ==============================================
@@ -179,10 +183,12 @@ out identical byte for byte when written again with the specification's
 drivers, and the top's also with other loads and port budgets. Only the
 derate changed them.
 
-Because the derate is already in the arcs, a level above that derates
-every cell applies it a second time to the block's clock-to-output arcs,
-which is pessimistic for setup and hold. The top's constraints do this to
-the partition (9.3 ps on ``u_stream3/scan_out[4]`` at FF, run r18b).
+Up to release 1.1 the views carried the derate in their arcs, and a level
+above that derates every cell applied it a second time to the block's
+clock-to-output arcs (9.3 ps on ``u_stream3/scan_out[4]`` at FF, run
+r18b). The views of release 1.2 carry none, so the top's 5% is applied
+once. The SRAMs' own 10% inside the partition is not in the arcs either,
+so a port path that reaches a bank SRAM carries the top's 5% only.
 
 The early times of an arc stand in a second timing group with an
 ``sdf_cond`` of ``1'b1``, as the file's header says. The views are written
@@ -205,27 +211,30 @@ and the views of run r22 are written so.
 ==========================
 
 The mean clock arrival at the registers behind each clock pin is listed
-in the following table, by corner, from the sign-off of the release run
-r22 (commit b617aed), whose final DEF of each level is that of run r21
-byte for byte. It is the insertion delay that the level above balances
-against, and the point from which every port budget counts. At the top
-the partitions' registers are not counted, since the top sees them
-through their views.
+in the following table, by corner, measured again for release 1.2 on the
+swapped partition and top (run r26), each on sign-off's wires. It is the
+insertion delay that the level above balances against, and the point
+from which every port budget counts. At the top the partitions'
+registers are not counted, since the top sees them through their views.
+The swap keeps every clock-tree cell, so the arrivals moved by less than
+1 ps against release 1.0 (partition 216.5, 158.5 and 126.2 ps at sign-off
+of run r22; top ``clk_sample`` 425.2, 320.3 and 260.6 ps).
 
 =========== ============ ======= ======== ======== ========
 Level       Clock pin    Mode    SS (ps)  TT (ps)  FF (ps)
 =========== ============ ======= ======== ======== ========
-cdeq_stream ``clk``      all     216.5    158.5    126.2
-rishi_cdeq  clk_sample   func    425.2    320.3    260.6
-rishi_cdeq  clk_fabric   func    417.8    311.3    251.0
-rishi_cdeq  test_clk     shift   431.8    325.1    264.4
+cdeq_stream ``clk``      all     216.2    158.3    126.0
+rishi_cdeq  clk_sample   func    425.2    320.4    260.7
+rishi_cdeq  clk_fabric   func    417.7    311.2    250.9
+rishi_cdeq  test_clk     shift   431.9    325.1    264.4
 =========== ============ ======= ======== ======== ========
 
 The ``test_clk`` row gives the arrival of ``clk_shift0``, the phase on
 which the top's own registers shift, at those registers. The spread of the clock arrival at
 the registers and the arrival at the partitions' ``clk`` pins are listed
 in the following table, from the clock report of the same layouts
-(``make -f tools/orfs.mk DESIGN_CONFIG=flow/LEVEL/config.mk clock-report``).
+(``make -f tools/orfs.mk DESIGN_CONFIG=flow/LEVEL/config.mk clock-report``
+with LEVEL ``cdeq_stream_eco2`` and ``rishi_cdeq_eco2``).
 The top's earliest registers are the capture pulse generators, the
 controllers and the synchronizers that stand on branches of their own at
 the clock pins; the port registers lie within 5% of the period of the
@@ -234,49 +243,55 @@ mean, which sign-off checks.
 =========== ============ ==================================== ==================================== ====================================
 Level       Clock        SS: min, max (ps)                    TT: min, max (ps)                    FF: min, max (ps)
 =========== ============ ==================================== ==================================== ====================================
-cdeq_stream ``clk``      211.3, 235.6                         153.4, 171.1                         121.0, 135.4
-rishi_cdeq  clk_sample   111.2, 463.5                         82.0, 347.5                          65.7, 281.3
-rishi_cdeq  clk_fabric   82.1, 443.7                          60.6, 330.7                          48.6, 266.7
-rishi_cdeq  clk_shift0   418.4, 467.6                         314.0, 350.5                         254.5, 283.8
-rishi_cdeq  ``u_stream*  233.3 to 256.6                       175.0 to 191.2                       142.0 to 154.5
+cdeq_stream ``clk``      209.4, 232.8                         152.4, 169.6                         120.3, 134.6
+rishi_cdeq  clk_sample   110.5, 468.1                         81.6, 351.7                          65.4, 285.4
+rishi_cdeq  clk_fabric   81.8, 441.9                          60.4, 329.5                          48.5, 265.9
+rishi_cdeq  clk_shift0   418.8, 472.0                         314.6, 354.6                         255.2, 287.8
+rishi_cdeq  ``u_stream*  232.1 to 255.6                       174.4 to 190.5                       141.6 to 154.1
             /clk``
 =========== ============ ==================================== ==================================== ====================================
 
 The last row gives the arrival of ``clk_sample`` at the four partitions'
 clock pins, at which each partition's own insertion (first row) begins.
+Release 1.0 gave 233.3 to 256.6 ps there at SS on the views of that
+release; the views of release 1.2 give the partition's clock pin 7.90 fF
+at SS instead of 8.39 fF, which moves the top's tree by up to 1.2 ps.
 
 9 Power, bumps and IR
 =====================
 
 The power of each level on the workload at the typical corner is listed
-in the following table, from the sign-off of run r22. The top's figure
-holds the four partitions at their own run's figure and each library
-SRAM at its 4 mW floor.
+in the following table, from the sign-off of the ECO 2 levels of release
+1.2 (run r26). The top's figure holds the four partitions at their own
+run's figure and each library SRAM at its 4 mW floor. Release 1.1 read
+28.70 and 128.74 mW.
 
 =========== ========== =====================================================
 Level       Power      Parts
 =========== ========== =====================================================
-cdeq_stream 28.70 mW   cells, and two bank SRAMs at 3.09 mW each
-rishi_cdeq  128.71 mW  four partitions (114.79 mW), two library SRAMs
-                       (8.02 mW), top cells (5.90 mW)
+cdeq_stream 28.22 mW   cells, and two bank SRAMs at 3.09 mW each
+rishi_cdeq  126.80 mW  four partitions (112.89 mW), two library SRAMs
+                       (8.02 mW), top cells (5.89 mW)
 =========== ========== =====================================================
 
-At 0.70 V the block draws about 184 mA from each rail. The sign-off solve
+At 0.70 V the block draws about 181 mA from each rail. The sign-off solve
 of the top feeds VDD and VSS at the M9 straps within 20 um of each bump.
-Its segment currents leaving the 13 VDD bumps add up to 175.5 mA, 3.3 to
-21.0 mA a bump (mean 13.5 mA); the largest stand over the partitions. Those leaving the 12 VSS bumps add up to only
-125.6 mA, 2.6 to 19.5 mA a bump, short of the rail's current, so they are
-a lower bound, and a VSS bump that took an even share would carry
-15.3 mA. The figures come from ``python3 tests/bump_currents.py`` on the
-solve's reports.
+Its segment currents leaving the 13 VDD bumps add up to 172.9 mA, 3.2 to
+20.6 mA a bump (mean 13.3 mA); the largest stand over the partitions.
+Those leaving the 12 VSS bumps add up to only 123.7 mA, 2.5 to 19.2 mA a
+bump, short of the rail's current, so they are a lower bound, and a VSS
+bump that took an even share would carry 15.1 mA. The figures come from
+``python3 tests/bump_currents.py`` on the solve's reports of run r26
+(release 1.0: 175.5 mA on VDD, 3.3 to 21.0 mA a bump).
 
 The static IR limit of 3% per rail at 1.25 times the workload's power is
 shared between the levels, since their drops add: 1.8% for the top, from
 the bumps to the partitions' pins and the top's cells, and 0.6% for the
 partition, from its pins to its cells, at the workload's power (2.25% and
-0.75% at 1.25 times it). Run r22 measured 0.27% VDD and 0.32% VSS at the
+0.75% at 1.25 times it). Run r26 measured 0.27% VDD and 0.32% VSS at the
 top and 0.18% on each rail in the partition. In shift, at 1.25 times
-shift power, it measured 0.58% VDD and 0.59% VSS at the top and 0.15% on each rail in the partition.
+shift power, it measured 0.58% on each rail at the top and 0.15% VDD and
+0.14% VSS in the partition.
 
 10 Port budgets
 ===============
@@ -296,7 +311,7 @@ input delay against the mean arrival at the ``clk_sample`` registers, so
 read 773.7 ps (320 + 453.7) in ``rishi_cdeq.func.ss.sdc``. Each file reads into a fresh timer session on the
 hand-off netlist and wires with no unmatched object, and gives the
 sign-off slack of its mode and corner within 1 ps (``make
-handoff-sdc-check``, run r24). The files keep the specification's drivers
+handoff-sdc-check``, runs r24 and r27). The files keep the specification's drivers
 (``BUFx2_ASAP7_75t_R``) and loads (5 fF, 10 fF on ``eq_*``), which the
 integrator replaces with its own. The views carry no budget (section 7):
 the level above times a port path from its own clock arrival and the
@@ -315,29 +330,38 @@ following.
 
 - SRAM timing and power rest on typical-only views, so every figure that
   touches an SRAM is an estimate.
-- The partition's views carry the 5% derate in their arcs, and the top's
-  constraints derate the partition's arcs again, which is pessimistic
-  for setup and hold at the top.
+- The partition's views carry no derate, and the top derates their arcs
+  by its own 5%. Paths inside the partition that reach a bank SRAM carry
+  the partition's 10% SRAM derate at sign-off of the partition, but an
+  arc of the view that ends in one carries only the top's 5%.
 - The routed databases of the hand-off are written by the router named in
   tools/README.rst and can be read by it alone; the DEF beside each is for
   other tools.
-- Hold margins at FF are 6.0 ps at the top and 6.6 ps in the partition.
+- Hold margins at FF are 7.3 ps at the top and 6.8 ps in the partition
+  (release 1.2).
+- The partition's views carry no derate, and a level above derates cell
+  and net delays but not check arcs. A path that ends in the partition's
+  flops therefore gets no derate of the partition's clock insertion or of
+  its data path from the pin: at SS the views read the path from
+  ``scan_in[60]`` into ``u_stream3`` at +54.4 ps, flat timing of both
+  netlists at +35.2 ps (run r26). Time such paths flat on the hand-off
+  netlists and SPEF, or allow about 5% of the partition's insertion and
+  inner path (about 19 ps at SS).
 - The shift-mode scan budgets of partitions 1 to 3 count from the
   partition's clock pin (section 10), so the top pads hold on those scan
   inputs, on paths that the functional mode also times.
 - One top mutant survives, the shadow-set clock gate's test enable
   inverted, which no port shows.
-- The timing views are written on the flow's own extraction, in which
-  the cut resistances keep the technology file's values. On it the
-  partition reads 11.5 ps of setup at SS, against 22.2 ps on sign-off's
-  wires, which the hand-off SPEF carries. The views are therefore
-  pessimistic against the SPEF beside them.
-- The top's capture constraints bound ``scan_en`` by 2.5 ns at the
-  partitions' ``scan_en`` pins, which the timer does not take as
-  endpoints, so that bound constrains nothing and the standalone capture
-  files of the top give a warning for it. The 5.0 ns bound from the port
-  to every scan-enable pin holds, and flat timing checks it through the
-  partitions.
+- The top's constraints bound ``scan_en`` by 5.0 ns from its port to
+  every scan-enable pin. The partitions' 2.5 ns share inside is not a
+  constraint of the top, since a timer of the views takes the
+  partitions' ``scan_en`` pins as no endpoint; the layout repairs the
+  top's ``scan_en`` tree to 2.5 ns at those pins
+  (``constraints/rishi_cdeq.capture.layout.sdc``), and ``make
+  scan-en-share`` measures the arrival at each pin against it.
+- The leakage swap of release 1.2 slowed the ``test_mode`` buffer chain
+  of the top, so shift setup at SS fell from 113.0 to 45.0 ps at the top,
+  still above the top's worst setup of release 1.1 (39.8 ps).
 - Each standalone SDC holds the clock arrivals of this layout at one
   corner, so it must be written again for any other layout.
 
@@ -377,3 +401,43 @@ adds 11 registers to existing clock-tree leaves and 0.03 mW of power. The
 arrivals at each corner that the standalone SDC files list are those of
 the ECO top.
 
+13 Changes in release 1.2
+=========================
+
+Release 1.2 is release 1.1 after ECO 2, a leakage swap on the routed
+partition and top (run r26). Each cell may take another threshold-voltage
+flavor of its footprint, which has the same size and pins; no cell,
+pin or wire moved, and none was added or removed. The changes that an
+integrator sees are listed in the following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+ports, pins, LEF     none: ports, pins, pin order, outline and abstracts are
+                     those of release 1.1, as the frozen checks of both
+                     levels show
+netlist, DEF, GDS    cell masters only: 7,085 cells of the partition
+                     and 2,043 of the top changed flavor; placement and
+                     wiring are unchanged
+wires                the SPEF of each corner equals that of release 1.1 line
+                     for line, but for the date and the cell named at each
+                     driver
+timing views         written on sign-off's wires, without derates (section 7);
+                     the top derates the partition's arcs once, which leaves
+                     setup into the partition's flops about 19 ps optimistic
+                     at SS (section 11)
+timing               partition setup +22.3 ps at SS and hold
+                     +6.8 ps at FF; top +45.0 ps and
+                     +7.3 ps; flat across the levels +22.3 ps
+                     and +7.3 ps
+leakage and power    leakage at TT 0.285 mW in the partition (0.302 mW before)
+                     and 0.269 mW at the top (0.282 mW); power on the
+                     workload 28.22 and 126.80 mW (28.70 and 128.74 mW)
+constraints          the top's capture constraints no longer bound
+                     ``scan_en`` at the partitions' pins (section 11); the
+                     standalone SDC files pass their check in every mode and
+                     corner
+scan                 unchanged chains; the scan chain descriptions equal
+                     those of release 1.1 byte for byte
+clocks and bumps     measured again (sections 8 and 9)
+==================== ===========================================================

@@ -46,6 +46,8 @@ r21  cd803fa both        sign-off           +49.8    0        +6.0      6 soft  
 r22  b617aed both        release            +49.8    0        +6.0      6 soft   0       1,585          release 1.0, every bar met
 r23  bd9aebf ECO top     sign-off           +39.8    0        +7.3      176 soft 0       1,610          SIGNOFF PASS, ECO 1 recorded
 r24  97dfc72 all three   release            +39.8    0        +7.3      176 soft 0       1,610          release 1.1, every bar met
+r25  7ec41d2 1.1 levels  measurement        +39.8    0        +7.3      n/a      n/a     1,610          leakage baseline of ECO 2
+r26  bfe7f5d ECO 2 both  sign-off           +45.0    0        +7.3      n/a      0       1,610          SIGNOFF PASS, ECO 2 recorded
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -58,12 +60,16 @@ r18b), r19_stock_flow.rst (r19a and r19b), r19_mutants.rst (r19c),
 r19_stream_density.rst (r19d), r21_release.rst (r20 and r21),
 r22_release.rst (release 1.0), r23_eco.rst (functional ECO 1, level
 ``rishi_cdeq_eco1``, named ECO top in the table) and r24_release.rst
-(release 1.1, whose row gives the ECO top's figures). Run
+(release 1.1, whose row gives the ECO top's figures), r25_leakage_baseline.rst
+(release 1.1 measured before ECO 2) and r26_eco2.rst (ECO 2, levels
+``cdeq_stream_eco2`` and ``rishi_cdeq_eco2``; its row gives the top's
+figures, and ECO 2 routes nothing, so it has no overflow). Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
 
 The pictures in the records are the layout pictures that the placement
 and routed report targets write (``flow/common/picture.tcl``, and for the
-ECO ``flow/rishi_cdeq_eco1/picture.tcl``), scaled to
+ECO ``flow/rishi_cdeq_eco1/picture.tcl``, for ECO 2
+``flow/common/swap_picture.tcl``), scaled to
 700 pixels with ImageMagick (``convert -resize 700x700 -colors 64``).
