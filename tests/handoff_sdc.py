@@ -44,6 +44,11 @@ FORBIDDEN = re.compile(r"^\s*(source|read_sdc|package|load)\b|at_mean_arrival|me
 
 
 # ------------------------------------------------------------ inputs
+# The partition's views that a top reads: those of the partition named in
+# the same run (cdeq_stream:FOLDER), else those of build/cdeq_stream.
+PARTITION_VIEWS = {"dir": ROOT / "build" / "cdeq_stream" / "views"}
+
+
 def liberty_files(level, corner):
     stamps = {"AO": "211120", "INVBUF": "220122", "OA": "211120",
               "SIMPLE": "211120", "SEQ": "220123"}
@@ -57,7 +62,7 @@ def liberty_files(level, corner):
         files.append(LIBERTY_DIR / "fakeram7_128x64.lib")
     else:
         files += [LIBERTY_DIR / "fakeram_256x128.lib",
-                  ROOT / "build" / "cdeq_stream" / "views" / f"cdeq_stream_{corner}.lib"]
+                  PARTITION_VIEWS["dir"] / f"cdeq_stream_{corner}.lib"]
     return files
 
 
@@ -66,7 +71,7 @@ def lef_files(level):
     if level == "cdeq_stream":
         return lefs + [LEF_DIR / "fakeram7_128x64.lef"]
     return lefs + [LEF_DIR / "fakeram_256x128.lef",
-                   ROOT / "build" / "cdeq_stream" / "views" / "cdeq_stream.lef"]
+                   PARTITION_VIEWS["dir"] / "cdeq_stream.lef"]
 
 
 # ------------------------------------------------------------ sessions
@@ -211,6 +216,11 @@ def main():
 
     work = ROOT / arguments.work
     work.mkdir(parents=True, exist_ok=True)
+    for pair in arguments.levels:
+        level, folder = pair.split(":")
+        if level == "cdeq_stream":
+            PARTITION_VIEWS["dir"] = ROOT / "build" / folder / "views"
+    print(f"partition views {PARTITION_VIEWS['dir']}")
     runs = []
     for pair in arguments.levels:
         level, folder = pair.split(":")
