@@ -293,8 +293,9 @@ sign-off changes in two recorded figures, the exceptions (19 to 18) and
 the excepted endpoints (9,378 to 9,374 for ``rishi_cdeq``, 9,422 to
 9,418 for ``rishi_cdeq_eco1``), and both were recorded again at commit
 bfe7f5d (SIGNOFF PASS, 29 and 30 passed). The standalone SDC of the
-ECO 2 levels now reads without a warning; the check's result is that of
-the release run r27.
+ECO 2 levels now reads without a warning, and ``make
+handoff-sdc-check`` passes: every mode and corner of both levels gives
+sign-off's worst setup and hold within 0.001 ps.
 
 7 Own checks
 ============
@@ -353,12 +354,22 @@ Each new or changed check was run once on a bad input:
      worst_paths: .../func_SS.setup.rpt: worst path 22.30 ps, the session's worst slack 30.00 ps
    view_path.py with a port that the top does not have:
      view_path: FAIL, session ended with 1, 1 of 2 paths timed; see .../bad.rpt
+   make handoff with one capacitance of the partition's SS view wires changed to 9.99:
+     handoff: cdeq_stream_eco2's ss view was written on other wires than sign-off's
    make handoff, on the first try, before the check left out the cell names of the SPEF:
      handoff: cdeq_stream_eco2's ss view was written on other wires than sign-off's
+   make handoff-sdc-check, before it took the partition views named in the hand-off:
+     rishi_cdeq_eco2 func ss: setup wns 36.152 ps against 45.238 ps of the reference
+     FAIL hand-off SDC
 
-The last one failed on equal wires, since the SPEF names each driver's
-cell; the check now leaves out that field and the date, and fails on any
-other difference (commit 6f85cb4).
+The last two were faults of the checks. The first failed on equal wires,
+since the SPEF names each driver's cell; the check now leaves out that
+field and the date, and fails on any other difference (commit 6f85cb4).
+The second timed the ECO 2 top on release 1.1's partition views, in the
+standalone SDC's session and in the session of the project constraints
+alike; it now takes the views of the partition that the hand-off names,
+and every mode and corner of both levels equals sign-off within 0.001 ps
+(commit e2b6ced).
 
 9 Five worst paths per mode
 ===========================
