@@ -354,6 +354,8 @@ Each new or changed check was run once on a bad input:
      worst_paths: .../func_SS.setup.rpt: worst path 22.30 ps, the session's worst slack 30.00 ps
    view_path.py with a port that the top does not have:
      view_path: FAIL, session ended with 1, 1 of 2 paths timed; see .../bad.rpt
+   power_slack.py on the swapped top's DEF against release 1.1's sign-off run:
+     FAIL power and slack of rishi_cdeq_eco2 could not be measured: _06678_ is INVx2_ASAP7_75t_R in the DEF and INVx2_ASAP7_75t_L in sign-off's power run
    make handoff with one capacitance of the partition's SS view wires changed to 9.99:
      handoff: cdeq_stream_eco2's ss view was written on other wires than sign-off's
    make handoff, on the first try, before the check left out the cell names of the SPEF:
