@@ -48,6 +48,7 @@ r23  bd9aebf ECO top     sign-off           +39.8    0        +7.3      176 soft
 r24  97dfc72 all three   release            +39.8    0        +7.3      176 soft 0       1,610          release 1.1, every bar met
 r25  7ec41d2 1.1 levels  measurement        +39.8    0        +7.3      n/a      n/a     1,610          leakage baseline of ECO 2
 r26  bfe7f5d ECO 2 both  sign-off           +45.0    0        +7.3      n/a      0       1,610          SIGNOFF PASS, ECO 2 recorded
+r27  e2b6ced all five    release            +45.0    0        +7.3      n/a      0       1,610          release 1.2, every bar met
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -63,7 +64,8 @@ r22_release.rst (release 1.0), r23_eco.rst (functional ECO 1, level
 (release 1.1, whose row gives the ECO top's figures), r25_leakage_baseline.rst
 (release 1.1 measured before ECO 2) and r26_eco2.rst (ECO 2, levels
 ``cdeq_stream_eco2`` and ``rishi_cdeq_eco2``; its row gives the top's
-figures, and ECO 2 routes nothing, so it has no overflow). Run
+figures, and ECO 2 routes nothing, so it has no overflow) and
+r27_release.rst (release 1.2, whose row gives the ECO 2 top's figures). Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.

@@ -325,7 +325,10 @@ shift IR at 1.25x shift power        partition 0.148% VDD, 0.144% VSS (limit
                                      0.75%); top 0.579% VDD, 0.584% VSS (limit
                                      2.25%)
 scan_en share                        PASS at SS, FF and TT (``make
-                                     eco2-scan-en-share``)
+                                     eco2-scan-en-share``); worst margin
+                                     +104.5 ps at SS (``u_stream3``), against
+                                     +267.8 ps in release 1.1, since the swap
+                                     slowed the top's ``scan_en`` buffers
 ==================================== ================================================
 
 The shift power of the partition fell from 10.53 to 10.27 mW (its cells
