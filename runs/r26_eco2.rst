@@ -279,7 +279,8 @@ Release 1.1's capture constraints of the top bounded ``scan_en`` by
 hand-off SDC check read the partitions as views with no arc at those
 pins, take them as no endpoint and drop the bound (STA-1551); the
 layout's timer ends paths there and repairs the top's ``scan_en`` tree to
-them (STA-3441). The bound is now the layout's own repair target,
+them (its warning is named in tools/README.rst). The bound is now the
+layout's own repair target,
 ``constraints/rishi_cdeq.capture.layout.sdc``, which the flow's mode
 setup reads after the mode's constraints and nothing else reads, and
 ``make scan-en-share`` holds the arrival at each pin to the share
