@@ -16,8 +16,10 @@ were checked first (``make base-check``, ``make eco1-check``):
    build/rishi_cdeq_eco1/final/rishi_cdeq.def: OK
 
 The runs that decided the release are the sign-off of both levels with
-``--record``: the partition on the stage include of commit 249433f with
-the Makefile of commit 7981a4c, the top at commit bfe7f5d. Both gave
+``--record``: the partition from the working tree at commit 249433f,
+whose uncommitted test and Makefile changes landed as 0a98444 and
+7981a4c, the top at commit bfe7f5d. The release run r27 gave the same
+DEF of each level and passed the record comparison with these rows. Both gave
 SIGNOFF PASS, and their rows stand in runs/signoff.csv from commit
 455e0d8:
 
