@@ -21,6 +21,7 @@ SUPPLY_PIN_LAYER = "M6"
 ROTATED = {"W", "E", "FW", "FE"}
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_PREFIX = "spare_"
 
 # top level, from the same sections: channels of 10 um at most, M1 to M7
 # for signals, M8 and M9 for power only, supply pins on M9
@@ -83,6 +84,51 @@ def read_lef_sizes(paths):
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return sizes, classes
+
+
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pin = None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs.setdefault(macro, set()).add(pin)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+                    pin = None
+    return outputs
+
+
+def unused_spares(design, outputs):
+    """Spare cells whose outputs reach nothing but the inputs of unused spares."""
+    components = design["components"]
+    spares = {name for name in components if name.startswith(SPARE_PREFIX)}
+    loads = {name: set() for name in spares}
+    for connections in design["nets"].values():
+        for owner, pin in connections:
+            if owner in spares and pin in outputs.get(components[owner]["master"], ()):
+                loads[owner].update(other for other, _ in connections if other != owner)
+
+    # A tie cell stays unused while every load of its net is an unused spare.
+    unused = set(spares)
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(unused):
+            if any(load not in unused for load in loads[name]):
+                unused.discard(name)
+                changed = True
+    return unused
 
 
 def statements(lines):
@@ -168,24 +214,36 @@ def parse_section(design, section, body):
 
 
 # ------------------------------------------------------------ checks
-def check_utilization(design, sizes, misses):
-    dbu = design["dbu"]
-    core = [float(v) * dbu for v in setting("CORE_AREA").split()]
-    die = [float(v) * dbu for v in setting("DIE_AREA").split()]
-    if len(design["die"]) != 4 or [float(v) for v in design["die"]] != die:
-        misses.append(f"die {design['die']} is not the rectangle of DIE_AREA")
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu**2
+# A spare cell counts as the design's own only once its output is used.
+def placed_area(design, sizes, spares):
     area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    for name, component in design["components"].items():
         master = component["master"]
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master}")
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[master]
-        area += width * height
+        if name in spares:
+            spare_area += width * height
+        else:
+            area += width * height
+    return area, spare_area
+
+
+def check_utilization(design, sizes, spares, misses):
+    dbu = design["dbu"]
+    core = [float(v) * dbu for v in setting("CORE_AREA").split()]
+    die = [float(v) * dbu for v in setting("DIE_AREA").split()]
+    if len(design["die"]) != 4 or [float(v) for v in design["die"]] != die:
+        misses.append(f"die {design['die']} is not the rectangle of DIE_AREA")
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu**2
+    area, spare_area = placed_area(design, sizes, spares)
     utilization = 100.0 * area / core_area
     print(f"utilization {utilization:.1f}% of {core_area:.1f} um2 (limit {UTILIZATION_LIMIT_PCT}%)")
+    print(f"utilization with spares {100.0 * (area + spare_area) / core_area:.1f}%, "
+          f"{len(spares)} unused spare cells of {spare_area:.1f} um2 left out of the limit")
     if utilization > UTILIZATION_LIMIT_PCT:
         misses.append(f"utilization {utilization:.1f}% over {UTILIZATION_LIMIT_PCT}%")
     return core
@@ -293,7 +351,7 @@ def check_pins(design, misses):
     print(f"pins west {counts['west']}, east {counts['east']}, south {counts['south']}")
 
 
-def check_chains(design, misses):
+def check_chains(design, spares, misses):
     chains = int(setting("SCAN_CHAINS"))
     scan_cell = setting("SCAN_CELL")
     scan_in = setting("SCAN_IN")
@@ -329,6 +387,8 @@ def check_chains(design, misses):
         return found
 
     flops = {name for name, c in design["components"].items() if c["master"].startswith(scan_cell)}
+    spare_flops = flops & spares
+    flops -= spare_flops
     chained = set()
     lengths = []
     for chain in range(chains):
@@ -370,6 +430,7 @@ def check_chains(design, misses):
         if spread > CHAIN_SPREAD_LIMIT:
             misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%")
     print(f"chains {len(lengths)} of lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {len(chained)} of {len(flops)} scan flops")
+    print(f"spares {len(spare_flops)} unused spare scan flops left out of the chain and enable checks")
 
     enable_net = design["pins"].get(scan_enable, {}).get("net")
     enabled = {owner for owner, pin in follow(enable_net, "SE", set()) if owner != "PIN"}
@@ -424,22 +485,16 @@ def outline(design, sizes, name):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
-def check_top_utilization(design, sizes):
+def check_top_utilization(design, sizes, spares):
     dbu = design["dbu"]
     lx, ly, ux, uy = design["die"]
     rows = [(int(words[3]), int(words[4])) for words in design["rows"]]
-    area = 0.0
-    for component in design["components"].values():
-        master = component["master"]
-        if master not in sizes:
-            raise Unreadable(f"no LEF size for {master}")
-        if master.startswith(("FILLER", "DECAP")):
-            continue
-        width, height = sizes[master]
-        area += width * height
+    area, spare_area = placed_area(design, sizes, spares)
     die_area = (ux - lx) * (uy - ly) / dbu**2
     print(f"utilization {100.0 * area / die_area:.1f}% of the die ({die_area:.1f} um2), "
           f"{len(rows)} rows; the specification sets no limit at the top")
+    print(f"utilization with spares {100.0 * (area + spare_area) / die_area:.1f}% of the die, "
+          f"{len(spares)} unused spare cells of {spare_area:.1f} um2")
 
 
 def check_top_macros(design, sizes, classes, partitions, srams, others, misses):
@@ -594,7 +649,7 @@ def reached(design, sinks, drivers, net, seen=None):
     return found
 
 
-def check_top_chains(design, partitions, misses):
+def check_top_chains(design, partitions, spares, misses):
     scan_cell = setting("SCAN_CELL")
     scan_in = setting("SCAN_IN")
     scan_out = setting("SCAN_OUT")
@@ -617,6 +672,8 @@ def check_top_chains(design, partitions, misses):
 
     # the top's own chains on the ports above
     flops = {name for name, c in design["components"].items() if c["master"].startswith(scan_cell)}
+    spare_flops = flops & spares
+    flops -= spare_flops
     chained = set()
     lengths = []
     ends = []
@@ -668,6 +725,7 @@ def check_top_chains(design, partitions, misses):
             misses.append(f"top chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%")
     print(f"chains {len(partitions)} x {chains} partition chains, {len(lengths)} top chains of lengths "
           f"{min(lengths, default=0)} to {max(lengths, default=0)}, {len(chained)} of {len(flops)} scan flops")
+    print(f"spares {len(spare_flops)} unused spare scan flops left out of the chain and enable checks")
 
     enable_net = design["pins"].get(setting("SCAN_ENABLE"), {}).get("net")
     enabled = {owner for owner, pin in reached(design, sinks, drivers, enable_net) if pin == "SE"}
@@ -722,16 +780,16 @@ def check_top_layers(design, misses):
     print(f"layers signal M{LOWEST_LAYER} to {setting('MAX_ROUTING_LAYER')}, supply {supply}")
 
 
-def check_top(design, sizes, classes, misses):
+def check_top(design, sizes, classes, spares, misses):
     partitions, srams, others = top_blocks(design, classes)
     if not partitions:
         raise Unreadable(f"no {setting('PARTITION_CELL')} in the DEF")
-    check_top_utilization(design, sizes)
+    check_top_utilization(design, sizes, spares)
     boxes = check_top_macros(design, sizes, classes, partitions, srams, others, misses)
     check_top_keepouts(design, sizes, classes, misses)
     check_top_pins(design, partitions, boxes, misses)
     check_top_controllers(design, partitions, boxes, misses)
-    check_top_chains(design, partitions, misses)
+    check_top_chains(design, partitions, spares, misses)
     check_top_layers(design, misses)
 
 
@@ -747,14 +805,15 @@ def main():
     try:
         sizes, classes = read_lef_sizes(args.lef)
         design = read_def(args.def_file)
+        spares = unused_spares(design, read_lef_outputs(args.lef))
         if args.level == "top":
-            check_top(design, sizes, classes, misses)
+            check_top(design, sizes, classes, spares, misses)
         else:
-            core = check_utilization(design, sizes, misses)
+            core = check_utilization(design, sizes, spares, misses)
             check_keepouts(design, sizes, classes, misses)
             check_macros(design, sizes, classes, core, misses)
             check_pins(design, misses)
-            check_chains(design, misses)
+            check_chains(design, spares, misses)
             check_layers(design, misses)
     except (Unreadable, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")

@@ -13,6 +13,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+
+import check_floorplan as floorplan  # noqa: E402
+
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBERTY_DIR = PLATFORM / "lib" / "NLDM"
 LEF_DIR = PLATFORM / "lef"
@@ -24,6 +28,10 @@ SESSION_TIMEOUT_S = 1800
 # Cells without a Liberty view that the netlists may hold: fill, taps and
 # decaps, which carry no signal.
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
+
+# An unused spare flop has its clock pin tied low, so the setup check lists
+# that pin as unclocked. The warning is left out where it lists nothing else.
+UNCLOCKED = re.compile(r"^Warning: There (is|are) \d+ unclocked register/latch pins?\.$")
 
 RESULT_KEYS = ["setup_wns", "setup_tns", "setup_failing", "hold_wns", "hold_tns",
                "hold_failing", "untimed", "released_gates", "released_untimed",
@@ -76,6 +84,37 @@ def parasitics(level, folder, given, build, lefs, threads):
     return extract(level, folder, build, lefs, threads)
 
 
+def spare_clock_pins(stream_def, top_def, lefs):
+    """Clock pins of the unused spare flops of both levels, by flat name."""
+    outputs = floorplan.read_lef_outputs([str(lef) for lef in lefs])
+    stream = floorplan.read_def(str(stream_def))
+    top = floorplan.read_def(str(top_def))
+    stream_flops = [name for name in floorplan.unused_spares(stream, outputs)
+                    if stream["components"][name]["master"].startswith("SDFH")]
+    pins = {f"{name}/CLK" for name in floorplan.unused_spares(top, outputs)
+            if top["components"][name]["master"].startswith("SDFH")}
+    for instance, component in top["components"].items():
+        if component["master"] == "cdeq_stream":
+            pins |= {f"{instance}/{name}/CLK" for name in stream_flops}
+    return pins
+
+
+def spare_warning(path, spare_clocks):
+    """Pins of an unclocked-pin warning that lists only unused spare flops."""
+    if not spare_clocks or not path.is_file():
+        return 0
+    blocks = []
+    for line in path.read_text().splitlines():
+        if line.startswith("Warning:"):
+            blocks.append((line, []))
+        elif line.startswith(" ") and blocks:
+            blocks[-1][1].append(line.strip().replace("\\", ""))
+    for warning, pins in blocks:
+        if UNCLOCKED.match(warning) and pins and set(pins) <= spare_clocks:
+            return len(pins)
+    return 0
+
+
 # ------------------------------------------------------------ sessions
 def run_session(mode, corner, setting):
     prefix = setting["build"] / f"{mode}_{corner}"
@@ -104,7 +143,7 @@ def run_session(mode, corner, setting):
     return mode, corner, status, time.monotonic() - started
 
 
-def read_result(prefix, status, through):
+def read_result(prefix, status, through, spare_clocks):
     """The session's figures and the reasons it fails."""
     problems = []
     if status != 0:
@@ -143,6 +182,9 @@ def read_result(prefix, status, through):
     if missing:
         problems.append("no figure for " + ", ".join(missing))
         return figures, phases, problems
+    figures["spare_clocks"] = spare_warning(Path(f"{prefix}.check_setup.rpt"), spare_clocks)
+    if figures["spare_clocks"]:
+        figures["setup_warnings"] -= 1
     for check in ["setup", "hold"]:
         if figures[f"{check}_wns"] < 0:
             problems.append(f"{check} slack {figures[check + '_wns']:.1f} ps")
@@ -196,6 +238,12 @@ def main():
         if not definition.exists():
             print(f"FAIL flat timing: {definition} is missing")
             return 1
+    try:
+        spare_clocks = spare_clock_pins(stream_build / "final" / "cdeq_stream.def",
+                                        top_build / "final" / "rishi_cdeq.def", top_lefs)
+    except (floorplan.Unreadable, OSError) as error:
+        print(f"FAIL flat timing: unused spares not found: {error}")
+        return 1
     setting = {
         "build":          build,
         "constraints":    ROOT / arguments.constraints,
@@ -227,8 +275,10 @@ def main():
     print(f"\n{'mode':8} {'corner':6} {'setup':>9} {'TNS':>10} {'fail':>6} "
           f"{'hold':>9} {'TNS':>10} {'fail':>6} {'untimed':>8} {'released':>9} {'time':>7}")
     failures = []
+    warned = 0
     for mode, corner, status, seconds in sessions:
-        figures, phases, problems = read_result(build / f"{mode}_{corner}", status, through)
+        figures, phases, problems = read_result(build / f"{mode}_{corner}", status, through, spare_clocks)
+        warned += bool(figures.get("spare_clocks"))
         if all(key in figures for key in RESULT_KEYS):
             print(f"{mode:8} {corner:6} {figures['setup_wns']:9.1f} {figures['setup_tns']:10.1f} "
                   f"{figures['setup_failing']:6.0f} {figures['hold_wns']:9.1f} "
@@ -244,6 +294,8 @@ def main():
     print("\nSlack is in ps. Released counts the clock-gate enables held open by case")
     print("analysis and set to X, so that their registers are timed; the gates'")
     print("own enable checks stay untimed. Reports are in", build)
+    print(f"Unused spare flops: {len(spare_clocks)} clock pins, left out of the setup warnings "
+          f"of {warned} of {len(sessions)} sessions")
     if failures:
         for failure in failures:
             print("  " + failure)

@@ -428,6 +428,9 @@ def run_measurement(arguments, work):
     figures = signoff_figures(arguments.signoff_run)
     signoff_cells = signoff_instances(arguments.signoff_run)
     flops = sequential_cells(standard_libraries(settings["LIB_FILES"], "SS"))
+    lefs = settings["TECH_LEF"] + settings["SC_LEF"] + settings["ADDITIONAL_LEFS"]
+    spares = targets.floorplan.unused_spares(targets.floorplan.read_def(str(arguments.definition)),
+                                             targets.floorplan.read_lef_outputs(lefs))
 
     # sign-off's own instance list adds up to its leakage figure
     listed = sum(leakage for _, leakage in signoff_cells.values()) * 1e3
@@ -476,6 +479,8 @@ def run_measurement(arguments, work):
         timed = [slack for slack in slacks.values() if slack is not None]
         if flavor == "other":
             kind = "block" if lef_class.startswith("BLOCK") else "physical"
+        elif instance in spares:
+            kind = "unused spare"
         else:
             kind = kind_of(instance, cell, clock, flops)
         rows.append({"instance": instance, "cell": cell, "flavor": flavor, "kind": kind,
@@ -514,7 +519,8 @@ def run_measurement(arguments, work):
     by_flavor = {}
     by_kind = {}
     for row in rows:
-        other = {"block": "SRAM, partition", "physical": "fill, taps, decaps"}.get(row["kind"])
+        other = {"block": "SRAM, partition", "physical": "fill, taps, decaps",
+                 "unused spare": "unused spares"}.get(row["kind"])
         add(by_flavor, other or row["flavor"], row)
         add(by_flavor, "level", row)
         if not other:
@@ -525,12 +531,14 @@ def run_measurement(arguments, work):
         by_flavor["SRAM, partition"]["ss_known"] = False
     by_kind["level"] = by_flavor["level"]
     shared = FLAVOR_ROWS + KIND_ROWS + ["standard cells"]
-    flavor_rows = FLAVOR_ROWS + ["standard cells", "SRAM, partition", "fill, taps, decaps", "level"]
+    flavor_rows = FLAVOR_ROWS + ["standard cells", "unused spares", "SRAM, partition", "fill, taps, decaps",
+                                 "level"]
     cell_table(lines, "2 Cells and leakage by flavor", flavor_rows, by_flavor, shared)
     cell_table(lines, "3 Standard cells and leakage by kind", KIND_ROWS + ["standard cells"], by_kind, shared)
     own_tt = sum(row["own_tt"] or 0.0 for row in rows) * 1e6
     lines += [
         "  Cell and area shares are of the standard cells, as the SLVT target counts them.",
+        "  Unused spare cells (output open) are counted apart and left out of tables 3 and 4.",
         "  Leakage shares are of the level. TT leakage is sign-off's, on the workload's",
         "  activity. SS leakage at 100 C comes from an own session on the kit's SS libraries",
         "  at the timer's default activity. The SRAM and partition views have no SS leakage",
@@ -543,7 +551,7 @@ def run_measurement(arguments, work):
     lines.append(f"  {'flavor':<8} " + " ".join(f"{name:>8}" for name in BIN_NAMES) + f" {'total':>8}")
     histogram = {flavor: {name: 0 for name in BIN_NAMES} for flavor in FLAVOR_ROWS + ["all"]}
     for row in rows:
-        if row["flavor"] != "other":
+        if row["flavor"] != "other" and row["kind"] != "unused spare":
             histogram[row["flavor"]][bin_of(row["worst"])] += 1
             histogram["all"][bin_of(row["worst"])] += 1
     for flavor in FLAVOR_ROWS + ["all"]:
@@ -552,7 +560,7 @@ def run_measurement(arguments, work):
                      + f" {sum(counts.values()):8,d}")
     untimed_kinds = {}
     for row in rows:
-        if row["flavor"] != "other" and row["worst"] is None:
+        if row["flavor"] != "other" and row["kind"] != "unused spare" and row["worst"] is None:
             untimed_kinds[row["kind"]] = untimed_kinds.get(row["kind"], 0) + 1
     lines.append("  Untimed cells by kind: " + (", ".join(f"{kind} {count:,d}" for kind, count
                                                      in sorted(untimed_kinds.items())) or "none") + ".")

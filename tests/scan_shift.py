@@ -136,14 +136,27 @@ class Chain:
         self.cells = []
 
 
+# Unused spare flops are in no chain and are not checked; the description
+# counts and lists them apart.
 def read_description(path):
     chains = []
     chain = None
     design = None
     in_cells = False
+    spare_count = 0
+    spares = None
+    in_spares = False
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
+            continue
+        if in_spares:
+            if words == ["end"]:
+                in_spares = False
+            elif len(words) == 1:
+                spares.append(words[0])
+            else:
+                sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
             continue
         if chain is None:
             if words[0] == "chain" and len(words) == 2 and design:
@@ -151,6 +164,11 @@ def read_description(path):
                 in_cells = False
             elif words[0] == "design":
                 design = words[1]
+            elif words[0] == "spare_flops" and len(words) == 3 and words[1].isdigit() and words[2] == "unused":
+                spare_count = int(words[1])
+            elif words == ["spares"] and spares is None:
+                spares = []
+                in_spares = True
             elif words[0] not in ("chains", "scan_enable", "flops", "lengths"):
                 sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
             continue
@@ -183,11 +201,13 @@ def read_description(path):
             continue
         else:
             sys.exit(f"scan_sim: unparsed line {number} in {path}: {line}")
-    if chain is not None or not chains:
-        sys.exit(f"scan_sim: {path} ends inside a chain or holds none")
+    if chain is not None or in_spares or not chains:
+        sys.exit(f"scan_sim: {path} ends inside a block or holds no chain")
     if [chain.index for chain in chains] != list(range(len(chains))):
         sys.exit(f"scan_sim: chains in {path} are not numbered 0 to {len(chains) - 1}")
-    return chains
+    if len(spares or []) != spare_count:
+        sys.exit(f"scan_sim: {path} counts {spare_count} unused spare flops and lists {len(spares or [])}")
+    return chains, spare_count
 
 
 # ============================================================================
@@ -643,7 +663,8 @@ def main():
         netlists = {"cdeq_stream": stream}
         if level == "rishi_cdeq":
             netlists["rishi_cdeq"] = top
-        chains = read_description(descriptions[level])
+        chains, spare_flops = read_description(descriptions[level])
+        print(f"scan_sim {level}: {spare_flops} unused spare flops left out of the chains")
         passed &= simulate(level, chains, arguments.work / level, netlists, arguments.threads)
     sys.exit(0 if passed else 1)
 

@@ -37,10 +37,23 @@ set_propagated_clock [all_clocks]
 set shift_clock [get_clocks $::env(SHIFT_IR_CLOCK)]
 read_saif -scope $::env(SHIFT_IR_SCOPE) $::env(SHIFT_IR_SAIF)
 
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+# An unused spare flop (spare_*, its output open) has its clock tied low
+# and shifts nothing, so it is left out of the flops that must see their
+# shift clock; its power still counts.
+set scan_flops {}
+set spare_flops 0
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+  if {[string match spare_* [get_name $flop]] &&
+      [llength [get_nets -quiet -of_objects [get_pins -of_objects $flop -filter "direction == output"]]] == 0} {
+    incr spare_flops
+  } else {
+    lappend scan_flops $flop
+  }
+}
 if {[llength $scan_flops] == 0} {
   error "no scan flops"
 }
+puts "unused spare flops left out of the shift clock check: $spare_flops"
 
 # Share of nets whose driver took its activity from the simulation. Each
 # net has one driver, an input port or a cell output. The timer carries

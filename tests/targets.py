@@ -59,6 +59,7 @@ def read_level(path, lefs):
     for name, component in design["components"].items():
         if component["master"] not in sizes or component["master"] not in classes:
             raise Unreadable(f"{path}: no LEF view of {component['master']} ({name})")
+    design["spares"] = floorplan.unused_spares(design, floorplan.read_lef_outputs([str(lef) for lef in lefs]))
     return design, sizes, classes
 
 
@@ -121,17 +122,26 @@ def core_area(design, lefs):
 # buffers serve every mode together and are counted once. The partition
 # repairs hold on its functional constraints alone, at both corners; its
 # shift and capture hold are left to the sign-off timing of the partition.
+#
+# Unused spare cells are left out of both. A spare whose output is used
+# counts like any other cell.
 def check_cells(level, design, sizes, classes, misses):
     cells = 0
     slvt = 0
     area = 0.0
     hold_cells = 0
     hold_area = 0.0
+    spare_cells = 0
+    spare_area = 0.0
     for name, component in design["components"].items():
         master = component["master"]
         if kind(master, classes) != "logic":
             continue
         width, height = sizes[master]
+        if name in design["spares"]:
+            spare_cells += 1
+            spare_area += width * height
+            continue
         cells += 1
         area += width * height
         if master.endswith("_SL"):
@@ -146,6 +156,8 @@ def check_cells(level, design, sizes, classes, misses):
          f"{slvt_pct:.2f}%", f"limit {SLVT_LIMIT_PCT:g}%")
     show(level, "hold buffers", f"{hold_cells:,} cells, {hold_area:,.1f} of {area:,.1f} um2",
          f"{hold_pct:.2f}%", f"limit under {HOLD_AREA_LIMIT_PCT:g}%")
+    show(level, "unused spares", f"{spare_cells:,} cells, {spare_area:,.1f} um2",
+         str(spare_cells), "left out of SLVT and hold counts")
     if slvt_pct > SLVT_LIMIT_PCT:
         misses.append(f"{level}: SLVT share {slvt_pct:.2f}% over {SLVT_LIMIT_PCT:g}%")
     if hold_pct >= HOLD_AREA_LIMIT_PCT:
@@ -154,17 +166,24 @@ def check_cells(level, design, sizes, classes, misses):
 
 # ------------------------------------------------------------ utilization
 # Counted as the outline derivation counts it: standard cells with taps,
-# and the bank SRAMs, over the core; fill and decaps left out.
+# and the bank SRAMs, over the core; fill and decaps left out. Unused
+# spares are given apart, as a second figure with them.
 def report_utilization(level, design, sizes, classes, lefs):
     used = 0.0
-    for component in design["components"].values():
+    spares = 0.0
+    for name, component in design["components"].items():
         if kind(component["master"], classes) != "spacer":
             width, height = sizes[component["master"]]
-            used += width * height
+            if name in design["spares"]:
+                spares += width * height
+            else:
+                used += width * height
     core = core_area(design, lefs)
     utilization = 100.0 * used / core
     show(level, "utilization", f"{used:,.1f} of {core:,.1f} um2", f"{utilization:.2f}%",
          f"planned {UTILIZATION_PLAN_PCT:g}%, {utilization - UTILIZATION_PLAN_PCT:+.2f} points, not judged")
+    show(level, "with spares", f"{used + spares:,.1f} of {core:,.1f} um2, spares {spares:,.1f}",
+         f"{100.0 * (used + spares) / core:.2f}%", "not judged")
 
 
 # ------------------------------------------------------------ floorplan targets

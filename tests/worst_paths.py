@@ -4,9 +4,17 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+
+import check_floorplan as floorplan  # noqa: E402
+
+LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 SETUP_CHECKS = {"setup", "output setup", "recovery"}
 HOLD_CHECKS = {"hold", "output hold", "removal"}
@@ -283,7 +291,7 @@ def new_cells(eco, base, output):
 # The top's own logic cells, from its final DEF: no partition, SRAM, tap,
 # fill or decap. Paths through them are those that the top times on the
 # partition's views, so flat timing through them compares with the top's
-# own sign-off.
+# own sign-off. Unused spare cells carry no path and are left out.
 PHYSICAL_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
@@ -291,6 +299,13 @@ def level_cells(folder, output):
     definition = folder / "final" / "rishi_cdeq.def"
     if not definition.is_file():
         raise ReportError(f"{definition}: missing")
+    lefs = sorted(str(lef) for lef in LEF_DIR.glob("*.lef"))
+    if not lefs:
+        raise ReportError(f"no LEF in {LEF_DIR}")
+    try:
+        spares = floorplan.unused_spares(floorplan.read_def(str(definition)), floorplan.read_lef_outputs(lefs))
+    except floorplan.Unreadable as error:
+        raise ReportError(f"{definition}: {error}") from None
     names = []
     inside = False
     for line in definition.read_text().splitlines():
@@ -305,12 +320,15 @@ def level_cells(folder, output):
         name, master = found.groups()
         if PHYSICAL_MASTER.match(master) or master.startswith("fakeram") or master == "cdeq_stream":
             continue
+        if name.replace("\\", "") in spares:
+            continue
         names.append(name.replace("\\", ""))
     if not names:
         raise ReportError(f"{definition}: no logic cell")
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("".join(f"{name}\n" for name in names))
     print(f"logic cells of {folder.name}: {len(names)}, written to {output}")
+    print(f"unused spare cells of {folder.name} left out: {len(spares)}")
 
 
 # ------------------------------------------------------------ paths through new cells

@@ -16,7 +16,8 @@ SCAN_CELL   = re.compile(r"^SDFH")
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERT_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 GATE_CELL   = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
-OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "CON", "SN"}
+OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L"}
+SPARE_PREFIX = "spare_"
 
 # Shift phase and capture clock of each clock controller of the top. The
 # top's own sample and fabric roots shift on phase 0, partition k on
@@ -122,6 +123,25 @@ class Design:
         if len(drivers) != 1:
             raise ScanError(f"net {bare(net)} has {len(drivers)} drivers")
         return drivers[0]
+
+    # Spare cells whose outputs reach nothing but the inputs of unused
+    # spares. A tie cell stays unused while every load of its net is one.
+    def unused_spares(self):
+        spares = {name for name in self.masters if name.startswith(SPARE_PREFIX)}
+        loads = {name: set() for name in spares}
+        for terms in self.nets.values():
+            for instance, pin in terms:
+                if instance in spares and pin in OUTPUT_PINS:
+                    loads[instance].update(other for other, _ in terms if other != instance)
+        unused = set(spares)
+        changed = True
+        while changed:
+            changed = False
+            for name in sorted(unused):
+                if any(load not in unused for load in loads[name]):
+                    unused.discard(name)
+                    changed = True
+        return unused
 
     def kind(self, instance):
         master = self.masters[instance]
@@ -333,13 +353,18 @@ def describe(design, partitions):
             "runs":       runs,
         }
 
-    # every scan flop on exactly one chain
+    # every scan flop on exactly one chain, unused spares apart
+    spares = design.unused_spares()
     members = {name for chain in chains.values() for name, _, instance, _ in chain["cells"] if instance is None}
     stray = [name for name, master in design.masters.items()
-             if SCAN_CELL.match(master) and name not in members]
+             if SCAN_CELL.match(master) and name not in members and name not in spares]
     if stray:
         raise ScanError(f"{len(stray)} scan flops in no chain, first {bare(stray[0])}")
-    return chains
+    spare_flops = [name for name in spares if SCAN_CELL.match(design.masters[name])]
+    for instance, master in design.masters.items():
+        if master in partitions:
+            spare_flops += [f"{instance}/{flop}" for flop in partitions[master]["spare_flops"]]
+    return chains, sorted(spare_flops)
 
 
 # ============================================================================
@@ -360,10 +385,12 @@ HEADER = """\
 # leaf_runs counts the stretches of a chain's own flops that share one
 # clock-tree leaf net; it equals the leaves' count where the chain leaves
 # each leaf only once. A chain that passes a partition has none here.
+# spare_flops counts the unused spare scan flops (output open), which are
+# in no chain and are listed in the spares block at the end.
 """
 
 
-def write(design, chains, sources, target):
+def write(design, chains, spare_flops, sources, target):
     lengths = [len(chain["cells"]) for chain in chains.values()]
     lines = ["# " + "=" * 76,
              f"# {target.name} : scan chains of {design.name}",
@@ -374,7 +401,8 @@ def write(design, chains, sources, target):
              f"chains       {len(chains)}",
              f"scan_enable  {SCAN_ENABLE}",
              f"flops        {sum(lengths)}",
-             f"lengths      {min(lengths)} to {max(lengths)}"]
+             f"lengths      {min(lengths)} to {max(lengths)}",
+             f"spare_flops  {len(spare_flops)} unused"]
     for chain in sorted(chains.values(), key=lambda chain: chain["index"]):
         total = chain["inversions"]
         clock, edge = chain["clock"]
@@ -393,6 +421,8 @@ def write(design, chains, sources, target):
             unload = "-" if (total - inversions) % 2 else "+"
             lines.append(f"    {position:<4} {load} {unload}  {capture:<10}  {bare(name)}")
         lines.append("end")
+    if spare_flops:
+        lines += ["", "spares"] + [f"  {bare(name)}" for name in spare_flops] + ["end"]
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text("\n".join(lines) + "\n")
     return lengths
@@ -416,21 +446,23 @@ def main():
         partitions = {}
         for path in arguments.partition:
             inner = Design(path)
-            partitions[inner.name] = {"chains": describe(inner, {})}
+            inner_chains, inner_spares = describe(inner, {})
+            partitions[inner.name] = {"chains": inner_chains, "spare_flops": inner_spares}
         design = Design(arguments.def_file)
-        chains = describe(design, partitions)
+        chains, spare_flops = describe(design, partitions)
     except (OSError, ScanError) as error:
         print(f"scan description: FAIL, {error}")
         sys.exit(1)
 
     sources = [path.name for path in [arguments.def_file, *arguments.partition]]
-    lengths = write(design, chains, sources, arguments.output)
+    lengths = write(design, chains, spare_flops, sources, arguments.output)
     own = [chain for chain in chains.values() if chain["leaves"]]
     print(f"scan description {design.name}: {len(chains)} chains, {sum(lengths)} flops, "
           f"lengths {min(lengths)} to {max(lengths)}, written to {arguments.output}")
     print(f"scan description {design.name}: {len(own)} own chains, "
           f"{sum(chain['runs'] for chain in own)} leaf runs over "
           f"{sum(chain['leaves'] for chain in own)} chain leaves")
+    print(f"scan description {design.name}: {len(spare_flops)} unused spare flops left out of the chains")
 
     if arguments.leaf_order:
         broken = [chain for chain in own if chain["runs"] != chain["leaves"]]
