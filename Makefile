@@ -9,6 +9,8 @@ TOP    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/r
 ECO1   = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco1/config.mk
 STREAM2 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco2/config.mk
 TOP2    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco2/config.mk
+STREAM3 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco3/config.mk
+TOP3    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco3/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -216,6 +218,47 @@ gds-eco2: views-stream-eco2 eco1-check wires-rishi_cdeq_eco1
 views-eco2: gds-eco2
 	$(TOP2) views
 
+# ------------------------------------------------------------ ECO 3 spare cells
+# Both levels start from the routed levels of release 1.2, whose final
+# DEFs must still be those of run r26 byte for byte. Each level's views
+# are written on its own sign-off wires.
+WIRES_DEF_cdeq_stream_eco3 = build/cdeq_stream_eco3/final/cdeq_stream.def
+WIRES_DEF_rishi_cdeq_eco3  = build/rishi_cdeq_eco3/final/rishi_cdeq.def
+
+.PHONY: eco2-check gds-stream-eco3 views-stream-eco3 gds-eco3 views-eco3 \
+        wires-cdeq_stream_eco3 wires-rishi_cdeq_eco3
+
+eco2-check: gds-stream-eco2 gds-eco2
+	md5sum -c tests/cases/release_1_2.md5
+
+gds-stream-eco3: eco2-check
+	$(STREAM3) route-report gds
+
+wires-cdeq_stream_eco3: gds-stream-eco3
+wires-rishi_cdeq_eco3: gds-eco3
+
+wires-cdeq_stream_eco3 wires-rishi_cdeq_eco3:
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+views-stream-eco3: gds-stream-eco3 wires-cdeq_stream_eco3
+	$(STREAM3) views
+
+gds-eco3: views-stream-eco3
+	$(TOP3) route-report gds
+
+views-eco3: gds-eco3 wires-rishi_cdeq_eco3
+	$(TOP3) views
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 
@@ -406,6 +449,68 @@ eco2-view-path:
 	python3 tests/view_path.py --top-build $(ECO_DIR) --stream-build build/cdeq_stream \
 	  --spef build/signoff/rishi_cdeq_eco1/parasitics/SS.spef --out $(ECO2_CHECKS)/view_path/eco1.rpt \
 	  'scan_in[60]' 'scan_in[46]'
+
+# ------------------------------------------------------------ own checks of release 1.3
+# The same checks on the spare levels, each writing under build/eco3_checks,
+# and the checks of the spares themselves: their spread, and the
+# partition's views against flat timing.
+ECO3_CHECKS = build/eco3_checks
+ECO3_STREAM = build/cdeq_stream_eco3
+ECO3_TOP    = build/rishi_cdeq_eco3
+ECO3_LEVELS = --top-build $(ECO3_TOP) --stream-build $(ECO3_STREAM)
+
+.PHONY: eco3-scan-description eco3-spread eco3-view-check eco3-reset-sim eco3-scan-sim \
+        eco3-flat-timing eco3-targets eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack
+
+eco3-scan-description: gds-stream-eco3 gds-eco3
+	python3 flow/common/scan_description.py $(ECO3_STREAM)/final/cdeq_stream.def \
+	  --leaf-order -o $(ECO3_STREAM)/views/cdeq_stream.scan
+	python3 flow/common/scan_description.py $(ECO3_TOP)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO3_TOP)/views/rishi_cdeq.scan
+
+SPARE_KINDS = flop0 flop1 oa21 maj tielo0 tielo1 buf tiehi inv nand2 nor2 ao21 xor2
+
+eco3-spread: gds-stream-eco3 gds-eco3
+	python3 tests/spare_spread.py $(ECO3_STREAM)/final/cdeq_stream.def --bar 25 --mix $(SPARE_KINDS) \
+	  --out $(ECO3_CHECKS)/spread/cdeq_stream_eco3
+	python3 tests/spare_spread.py $(ECO3_TOP)/final/rishi_cdeq.def --lef $(ECO3_STREAM)/views/cdeq_stream.lef \
+	  --bar 50 --mix $(SPARE_KINDS) --out $(ECO3_CHECKS)/spread/rishi_cdeq_eco3
+
+eco3-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO_SRC)/rtl $(ECO3_LEVELS) \
+	  --output $(ECO3_CHECKS)/reset_sim
+
+eco3-scan-sim: eco3-scan-description
+	python3 tests/scan_shift.py $(ECO3_LEVELS) --work $(ECO3_CHECKS)/scan_sim --threads 3
+
+eco3-flat-timing:
+	python3 tests/worst_paths.py --level-cells $(ECO3_TOP) --cells $(ECO3_CHECKS)/top_cells.txt
+	python3 tests/flat_timing.py $(ECO3_LEVELS) --build $(ECO3_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO3_CHECKS)/top_cells.txt
+
+eco3-targets:
+	python3 tests/targets.py $(ECO3_LEVELS)
+
+eco3-shift-ir:
+	python3 tests/shift_ir.py $(ECO3_LEVELS) --work $(ECO3_CHECKS)/shift_ir --activity $(ECO3_CHECKS)/scan_sim
+
+eco3-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO3_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO3_CHECKS)/flat_timing --cells $(ECO3_CHECKS)/top_cells.txt --rst
+	python3 tests/worst_paths.py cdeq_stream_eco3 --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco3 --rst
+
+eco3-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO3_TOP) --partition-build $(ECO3_STREAM)
+
+eco3-power-slack:
+	python3 tests/power_slack.py --level cdeq_stream_eco3 --def $(ECO3_STREAM)/final/cdeq_stream.def \
+	  --signoff-run build/signoff/cdeq_stream_eco3 --work build/power_slack/cdeq_stream_eco3 \
+	  --out build/power_slack/cdeq_stream_eco3.txt
+	python3 tests/power_slack.py --level rishi_cdeq_eco3 --def $(ECO3_TOP)/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco3 --views $(ECO3_STREAM)/views \
+	  --work build/power_slack/rishi_cdeq_eco3 --out build/power_slack/rishi_cdeq_eco3.txt
 
 # ------------------------------------------------------------ sign-off
 # Every level from a clean checkout to GDS, both ECOs included, the

@@ -910,3 +910,138 @@ congestion (run r09) the die was 273.3 x 269.7 um at the trial outline,
 and it is 262.3 x 269.7 um at the frozen one. The frozen die and core
 stand in the flow's settings, and the footprint script stops if its
 derivation no longer gives them.
+
+14 Spare cells
+==============
+
+Release 1.3 holds groups of spare cells in the free sites of the routed
+partition and top, so that a later change of function can be made in the
+metal and via layers alone. Every input of a spare is tied low by a tie
+cell of its group, its outputs are open, and it takes the place of
+filler cells only. No other cell moves or changes and no existing wire
+changes. A spare counts apart from the design's cells in every size
+figure while its output is open. Instance names begin with ``spare_g``
+and the group's number, so that every count can tell an unused spare.
+
+14.1 Free sites
+---------------
+
+The free sites of release 1.2 are the sites under filler cells. Decaps
+and taps stay where they are. The following table gives them by region
+(tests/free_sites.py on the final DEFs of run r26); an SDFHx1 slot is a
+place for the chains' scan flop, which takes 25 sites.
+
+=========================== =========== ======== ========== ============
+Region                      free sites  um2      of rows    SDFHx1 slots
+=========================== =========== ======== ========== ============
+partition, west 27 um       81,639      1,190.3  77.4%      3,098
+partition, SRAM bands       8,253       120.3    17.1%      126
+partition, other bands      185,099     2,698.8  31.2%      4,477
+partition, all              274,991     4,009.4  35.5%      7,701
+top, south strip            130,405     1,901.3  94.2%      4,894
+top, four channels          261,676     3,815.2  92.6%      9,597
+top, west column            351,386     5,123.2  84.8%      12,045
+top, east column            59,656      869.8    66.5%      1,638
+top, all                    803,123     11,709.5 86.8%      28,174
+=========================== =========== ======== ========== ============
+
+The partition is full where the data flows. Beside the bank SRAMs, from
+82 to 136 um, under a fifth of the rows is free, and the longest free run
+there holds two flops. The top's rows are mostly free, since its logic is
+a few thousand cells in the columns, the channels and the south strip.
+Sites are scarce for a group's pins rather than its cells: in the
+partition most M2 tracks over a free run carry wires, so a spare is
+placed only where each of its pins is crossed by a free M2 track and its
+own M2 shapes are clear of wires by a track, and on no M1 wire.
+
+14.2 Group
+----------
+
+Each group holds the cells in the following table, all of one flavor. The
+two flops are the chains' own scan flop, so that a flop that is used is
+spliced into a chain, and every flop stays scanned. The tie-high cell has
+no load until a change needs a 1, such as an OR-AND gate used as an OR.
+The design holds each tie cell to 16 loads, so the group's 25 inputs
+need two tie-low cells.
+
+=========== ============== ===== ====== ===========================
+Kind        Cell           Sites Inputs Tied by
+=========== ============== ===== ====== ===========================
+flop0/1     SDFHx1         25    4      tielo0 (D, SI, SE, CLK)
+oa21        OA21x2         7     3      tielo1
+maj         MAJx2          9     3      tielo1
+buf         BUFx2          5     1      tielo0
+inv         INVx2          4     1      tielo0
+nand2       NAND2x1        6     2      tielo1
+nor2        NOR2x1         6     2      tielo1
+ao21        AO21x1         6     3      tielo1
+xor2        XOR2x1         12    2      tielo1
+tielo0/1    TIELOx1        3     -      10 and 15 loads
+tiehi       TIEHIx1        3     -      none
+=========== ============== ===== ====== ===========================
+
+A group is 13 cells, 114 sites and 1.66 um2. Most free runs are of
+two-site fillers, so cells of an odd number of sites are placed in
+abutting pairs (the flops, the OA21 and the MAJ, the tie-low cells, and
+the buffer with the tie-high).
+
+14.3 Count and spread
+---------------------
+
+Every placed logic cell lies within 25 um (partition) or 50 um (top),
+Manhattan, of a whole group: its centre is within that distance of the
+centre of every cell of the group, so that any kind is in reach. The
+groups are chosen as a cover of the logic cells. A candidate centre is a
+free run that holds a flop, and its reach is the bar less the distance
+from it to the farthest cell of a group placed there alone. The
+candidate that reaches most uncovered logic cells is taken until all
+are covered, and one that the others make redundant is dropped. Logic
+weights the choice, so at the top the groups follow the columns,
+channels and strip.
+
+In the partition, 57 um high, a reach of about 23 um needs three rows of
+groups about 25 um apart, so the cover takes 23 to 26 groups. One per
+cent of the 30,932 logic cells, 13 cells a group, gives 24 groups. The
+placed cover takes 26 groups (338 cells, 1.09% of the logic cells),
+since near the SRAMs a group spreads over several rows.
+
+At the top, the plan's twelve groups assumed logic beside the clock
+controllers only. The channels carry repeaters and pipeline flops along
+their whole 218 um, and the south strip its port buffers. A 50 um bar
+then needs about three groups a channel, three or four in each column
+and four in the strip: the cover takes 21 groups (273 cells), against
+the 140 to 160 cells first estimated.
+
+=============== ====== ===== ======== ================= =================
+Level           Groups Cells of logic worst distance    at percentile 90
+=============== ====== ===== ======== ================= =================
+cdeq_stream     26     338   1.09%    24.92 um (25)     20.49 um
+rishi_cdeq      21     273   2.44%    49.79 um (50)     41.28 um
+=============== ====== ===== ======== ================= =================
+
+14.4 Flavor
+-----------
+
+Spares in the partition are LVT, since all its logic runs on the sample
+clock. At the top a group is RVT where most flops within its reach are
+clocked by ``clk_fabric`` (2 groups, in the south strip beside the register
+file and the AHB ports) and LVT elsewhere, beside the loader, the channel pipeline
+flops, the port registers and the clock controllers (19 groups).
+
+14.5 Size and power
+-------------------
+
+Spares take 43.2 um2 of the partition (0.35 points of utilization) and
+34.9 um2 of the top. The partition's utilization is 47.61% without them
+and 47.96% with them.
+
+At the power corner (TT) a group leaks at most 19.2 nW in LVT and 2.0
+nW in RVT, in the state of its inputs that leaks most (each flop 3.2 nW
+of it). The partition's spares add 0.0005 mW of leakage and the top's
+0.0004 mW. Their inputs are constant and their clock still, so they
+draw no switching power; their tie wires (200 um in the partition, 156
+um at the top, 0.185 fF/um) add at most their capacitance to their
+neighbours' load, counted as if every neighbour switched like a clock
+at 1.1 GHz and 0.7 V: 0.0200 and 0.0156 mW. The goals of both levels
+are release 1.2's figures plus these, and the top's total also takes
+the four partitions' 0.0205 mW each.

@@ -70,5 +70,17 @@ step eco2-early      signoff run signoff/cdeq_stream_eco2.toml --early build/cde
 step eco2-top-early  signoff run signoff/rishi_cdeq_eco2.toml -D stream_views=build/cdeq_stream/views \
                      --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v --out $out/eco2-top-early -j 8
 
+# ------------------------------------------------------------ ECO 3 spare cells
+# The same holds for the spare levels: their own lock and design checks,
+# and constraints and taps on the synthesized netlists.
+step eco3-function   signoff run signoff/cdeq_stream_eco3.toml --only lock,design \
+                     --out $out/eco3-function -j 8
+step eco3-top-function signoff run signoff/rishi_cdeq_eco3.toml --only lock,design \
+                     --out $out/eco3-top-function -j 8
+step eco3-early      signoff run signoff/cdeq_stream_eco3.toml --early build/cdeq_stream/synth/cdeq_stream.v \
+                     --out $out/eco3-early -j 8
+step eco3-top-early  signoff run signoff/rishi_cdeq_eco3.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v --out $out/eco3-top-early -j 8
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
