@@ -370,6 +370,43 @@ $(RESULTS_DIR)/6_final.odb: $(call stamps,$(VT_SWAP_BASE_ODB) $(VT_SWAP_SPEF_DIR
 	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
 	  > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
 	@grep "^swap" $(LOG_DIR)/6_final.log
+else ifneq ($(SPARE_TCL),)
+# ------------------------------------------------------------ spare cells
+# A level that names SPARE_TCL starts from another level's final database
+# (SPARE_BASE_DIR) and adds spare groups in its free sites, by a plan
+# written from that level's final DEF. Only the new tie nets are routed.
+# Its result is the final stage.
+SPARE_BASE_ODB  = $(SPARE_BASE_DIR)/results/6_final.odb
+SPARE_BASE_DEF  = $(SPARE_BASE_DIR)/final/$(DESIGN_NAME).def
+SPARE_PLAN      = $(RESULTS_DIR)/6_final.spare_plan.tcl
+SPARE_LEFS      = $(SC_LEF) $(ADDITIONAL_LEFS)
+export SPARE_PLAN
+
+$(eval $(call settings_stamp,spare_plan,SPARE_BAR SPARE_MARGIN SPARE_GROUPS SPARE_MIX SPARE_TIES \
+  SPARE_FLAVOR SPARE_LEFS))
+
+$(SPARE_PLAN): $(call stamps,$(SPARE_BASE_DEF) $(FLOW_DIR)/common/spare_plan.py \
+                 $(FLOW_DIR)/common/scan_description.py $(SPARE_LEFS)) $(STAMP_DIR)/spare_plan.vars
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR)
+	@echo "plan $(notdir $@)"
+	@$(PYTHON_EXE) $(FLOW_DIR)/common/spare_plan.py --def $(SPARE_BASE_DEF) --lef $(SPARE_LEFS) \
+	  --bar $(SPARE_BAR) --margin $(SPARE_MARGIN) --groups $(SPARE_GROUPS) --mix $(SPARE_MIX) \
+	  --ties $(SPARE_TIES) --flavor $(SPARE_FLAVOR) --output $@ \
+	  > $(LOG_DIR)/6_final_plan.log 2>&1 || { tail -20 $(LOG_DIR)/6_final_plan.log; rm -f $@; exit 1; }
+	@tail -2 $(LOG_DIR)/6_final_plan.log
+
+$(eval $(call settings_stamp,6_final,$(ORFS_SETTINGS)))
+
+$(RESULTS_DIR)/6_final.odb: $(call stamps,$(SPARE_BASE_ODB) $(SPARE_PLAN) $(SPARE_TCL) $(FLOW_DIR)/common/save.tcl) \
+                            $(STAMP_DIR)/6_final.vars
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage 6_final (spares)"
+	@STAGE=6_final STAGE_INPUT=$(SPARE_BASE_ODB) \
+	  /usr/bin/time -f "6_final %e s %M kB" -o $(LOG_DIR)/6_final.time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
+	  -no_init -no_splash -threads $(NUM_CORES) -exit $(SPARE_TCL) \
+	  > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+	@grep "^spare" $(LOG_DIR)/6_final.log
 else
 # The stock finish step takes 5_route.odb, which is the last routed stage.
 $(eval $(call orfs_step,6_final,$(RESULTS_DIR)/$(ROUTED_STAGE).odb,\
@@ -382,9 +419,22 @@ endif
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb ;
 
+# ------------------------------------------------------------ spare trial
+# A metal-only change with spares (SPARE_TRIAL_TCL) on a scratch copy of
+# the final database, written to TRIAL_DIR and never released.
+TRIAL_DIR       = build/spare_trial
+
+.PHONY: spare-trial
+spare-trial: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(TRIAL_DIR)
+	@TRIAL_DIR=$(TRIAL_DIR) STAGE_INPUT=$(RESULTS_DIR)/6_final.odb \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(SPARE_TRIAL_TCL) \
+	  > $(TRIAL_DIR)/trial.log 2>&1 || { tail -30 $(TRIAL_DIR)/trial.log; exit 1; }
+	@grep "^trial" $(TRIAL_DIR)/trial.log
+
 FINAL_STAGE     = 6_final
 CTS_STEPS       = 4_cts
-ROUTE_STEPS     = $(if $(VT_SWAP_TCL),,$(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) \
+ROUTE_STEPS     = $(if $(VT_SWAP_TCL)$(SPARE_TCL),,$(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) \
                   $(if $(ECO_TCL),5_4_eco)) 6_final
 
 .PHONY: cts route
@@ -464,6 +514,25 @@ VIEW_SPEF_FILES = $(if $(VIEW_SPEF_DIR),$(foreach corner,SS FF TT,$(VIEW_SPEF_DI
 VIEW_SDC_DROP   = set_driving_cell$(if $(VIEW_SPEF_DIR),|set_timing_derate)
 VIEW_SCRIPTS    = $(FLOW_DIR)/common/abstract.tcl $(VIEW_LIB_SCRIPT)
 export VIEW_SPEF_DIR
+
+# VIEW_CHECK_DERATE = 1 gives the Liberty view the partition's own derate
+# on its check arcs (setup, hold, recovery, removal, pulse width, period),
+# which no derate of the level above reaches, and keeps every delay arc
+# without it, since the level above derates those once. The session writes
+# a second model with the SDC's derates kept, and view_merge.py takes the
+# check arcs from it. Levels without the setting keep their views as they
+# were, and their stamps see no new input.
+VIEW_CHECK_DERATE ?= 0
+VIEW_MERGE        = $(if $(filter 1,$(VIEW_CHECK_DERATE)),$(FLOW_DIR)/common/view_merge.py)
+VIEW_DERATED_SDC  = $(if $(VIEW_MERGE),$(VIEW_DIR)/sdc_derated/$(notdir $(SDC_FILE)))
+VIEW_SETTINGS     = $(if $(or $(VIEW_MERGE),$(wildcard $(STAMP_DIR)/views.vars)),$(STAMP_DIR)/views.vars)
+ifneq ($(VIEW_MERGE),)
+ifeq ($(VIEW_SPEF_DIR),)
+$(error VIEW_CHECK_DERATE = 1 needs the views on sign-off's wires (VIEW_SPEF_DIR))
+endif
+endif
+
+$(eval $(call settings_stamp,views,VIEW_CHECK_DERATE))
 LIB_FILES_ss    = $(LIB_FILES)
 LIB_FILES_ff    = $(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(LIB_FILES)))
 LIB_FILES_tt    = $(subst _ss.lib,_tt.lib,$(subst _SS_,_TT_,$(LIB_FILES)))
@@ -476,6 +545,19 @@ $(VIEW_SDC): $(call stamps,$(SDC_SOURCES))
 	done
 	@if grep -rnE '$(VIEW_SDC_DROP)' $(VIEW_DIR)/sdc; then \
 	  echo "$(VIEW_SDC_DROP) left in the view SDC"; rm -f $@; exit 1; fi
+
+# The derated copy keeps every line but the port drivers, and must hold a
+# derate.
+$(VIEW_DIR)/sdc_derated/%.sdc: $(call stamps,$(SDC_SOURCES))
+	@mkdir -p $(@D)
+	@for source in $(SDC_SOURCES); do \
+	  copy=$(@D)/$${source#$(dir $(SDC_FILE))}; mkdir -p $$(dirname $$copy); \
+	  sed -E '/^[[:space:]]*set_driving_cell\b/d' $$source > $$copy; \
+	done
+	@if grep -rnE 'set_driving_cell' $(@D); then \
+	  echo "set_driving_cell left in the derated view SDC"; rm -f $@; exit 1; fi
+	@if ! grep -rqE '^[[:space:]]*set_timing_derate\b' $(@D); then \
+	  echo "no set_timing_derate in $(SDC_SOURCES)"; rm -f $@; exit 1; fi
 
 # A level fed only from bumps names no feed layer and keeps whole pins.
 SUPPLY_FEED_LAYER ?=
@@ -491,15 +573,19 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $
 	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/abstract.tcl \
 	  > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) \
-                                  $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS) $(VIEW_SPEF_FILES)) \
-                                  $(STAMP_DIR)/$(VIEW_STAGE).vars
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(VIEW_DERATED_SDC) \
+                                  $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS) $(VIEW_SPEF_FILES) \
+                                    $(VIEW_MERGE)) \
+                                  $(STAMP_DIR)/$(VIEW_STAGE).vars $(VIEW_SETTINGS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "view $(notdir $@)"
 	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* \
-	  VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$(LIB_FILES_$*)" \
+	  VIEW_SDC=$(VIEW_SDC) VIEW_DERATED_SDC=$(VIEW_DERATED_SDC) VIEW_LIB_FILES="$(LIB_FILES_$*)" \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(VIEW_LIB_SCRIPT) \
 	  > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	$(if $(VIEW_MERGE),@$(PYTHON_EXE) $(VIEW_MERGE) --plain $(VIEW_DIR)/plain/$(notdir $@) \
+	  --derated $(VIEW_DIR)/derated/$(notdir $@) --output $@ \
+	  >> $(LOG_DIR)/views_$*.log 2>&1 || { tail -5 $(LOG_DIR)/views_$*.log; exit 1; })
 
 # A hardened block's view of the same corner counts like an input.
 $(foreach corner,$(VIEW_CORNERS),$(eval \
@@ -513,6 +599,13 @@ $(VIEW_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
 views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
        $(VIEW_DIR)/$(DESIGN_NAME).gds
 	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
+
+# The Liberty views alone, for a finished level whose views are written
+# again by another method into a folder of their own (VIEW_DIR, with
+# STAMP_DIR and LOG_DIR beside them, and the final database taken as made).
+.PHONY: liberty-views
+liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+	@grep -h "^view" $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
 
 # ------------------------------------------------------------ clock report
 # Insertion and spread of every clock at the registers of the routed level,
