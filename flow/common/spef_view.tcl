@@ -28,8 +28,8 @@ foreach lib [get_libs *] {
 # ------------------------------------------------------------ timing
 # Sign-off's wires of the corner, then the SDC with propagated clocks, so
 # that the port budgets count from this corner's mean clock arrival on
-# those wires. The SDC carries no derate: the level above derates the
-# view's arcs once, as it does every other cell.
+# those wires. The SDC carries no derate, since the level above derates
+# the view's delay arcs once, as it does every other cell.
 set name    $::env(DESIGN_NAME)
 set spef    $::env(VIEW_DIR)/extracted/${name}_$corner.spef
 
@@ -42,11 +42,33 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------ view
-set view ${name}_$corner.lib
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/$view
+# With a derated SDC given, the model is written twice: as before, and
+# again with the mode's derates read. The make include then takes the
+# check arcs from the second, because the level above derates the view's
+# delay arcs but never its checks. The timer was seen to change only the
+# check arcs with the derates, so the delay arcs of both models agree.
+set view     ${name}_$corner.lib
+set derated  [expr {[info exists ::env(VIEW_DERATED_SDC)] && $::env(VIEW_DERATED_SDC) ne ""}]
+set model    $::env(VIEW_DIR)/$view
+if {$derated} {
+  set model $::env(VIEW_DIR)/plain/$view
+  file mkdir [file dirname $model]
+}
+write_timing_model -library_name ${name}_$corner -cell_name $name $model
 
 puts [format "view %-22s setup %.1f ps, hold %.1f ps inside, ideal ports, propagated clocks, sign-off wires, no derate" \
   $view [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ------------------------------------------------------------ derated model
+if {$derated} {
+  read_sdc $::env(VIEW_DERATED_SDC)
+  set_propagated_clock [all_clocks]
+  file mkdir $::env(VIEW_DIR)/derated
+  write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/derated/$view
+
+  puts [format "view %-22s setup %.1f ps, hold %.1f ps inside, derated as the mode's constraints" \
+    $view [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 
 # ------------------------------------------------------------ ports as sign-off drives them
 # The model's input arcs are tables over the input slew, and in run r18b
