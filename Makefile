@@ -459,7 +459,7 @@ ECO3_STREAM = build/cdeq_stream_eco3
 ECO3_TOP    = build/rishi_cdeq_eco3
 ECO3_LEVELS = --top-build $(ECO3_TOP) --stream-build $(ECO3_STREAM)
 
-.PHONY: eco3-scan-description eco3-spread eco3-view-check eco3-reset-sim eco3-scan-sim \
+.PHONY: eco3-scan-description eco3-spread eco3-trial eco3-view-check eco3-reset-sim eco3-scan-sim \
         eco3-flat-timing eco3-targets eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack
 
 eco3-scan-description: gds-stream-eco3 gds-eco3
@@ -476,6 +476,22 @@ eco3-spread: gds-stream-eco3 gds-eco3
 	  --out $(ECO3_CHECKS)/spread/cdeq_stream_eco3
 	python3 tests/spare_spread.py $(ECO3_TOP)/final/rishi_cdeq.def --lef $(ECO3_STREAM)/views/cdeq_stream.lef \
 	  --bar 50 --mix $(SPARE_KINDS) --out $(ECO3_CHECKS)/spread/rishi_cdeq_eco3
+
+# Design review R20's trial on a scratch copy of the released top, never
+# released: a spare NAND2 and a spare flop wired by metal alone into an
+# observation register, the flop spliced into its chain, then the frozen
+# check (base layers unchanged), timing and the scan shift simulation.
+TRIAL = build/spare_trial
+
+.PHONY: eco3-trial
+
+eco3-trial: gds-eco3 eco3-scan-description
+	$(TOP3) spare-trial
+	python3 flow/common/scan_description.py $(TRIAL)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order -o $(TRIAL)/views/rishi_cdeq.scan
+	signoff run signoff/rishi_cdeq_eco3_trial.toml --only frozen,slack,electrical --out $(TRIAL)/signoff -j 4
+	python3 tests/scan_shift.py --top-build $(TRIAL) --stream-build $(ECO3_STREAM) --work $(TRIAL)/scan_sim \
+	  --threads 3
 
 eco3-reset-sim:
 	python3 tests/reset_sim.py --level final --rtl-dir $(ECO_SRC)/rtl $(ECO3_LEVELS) \

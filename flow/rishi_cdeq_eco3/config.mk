@@ -26,6 +26,9 @@ SPARE_MIX                     = flop0=SDFHx1 flop1=SDFHx1 oa21=OA21x2 maj=MAJx2 
                                 buf=BUFx2 tiehi=TIEHIx1 inv=INVx2 nand2=NAND2x1 nor2=NOR2x1 ao21=AO21x1 xor2=XOR2x1
 SPARE_TIES                    = tielo0=flop0,flop1,inv,buf tielo1=nand2,nor2,ao21,oa21,xor2,maj
 
+# A metal-only trial on a scratch copy (make eco3-trial), never released.
+export SPARE_TRIAL_TCL        = flow/rishi_cdeq_eco3/spare_trial.tcl
+
 # ------------------------------------------------------------ views
 export VIEW_SPEF_DIR          = build/wires/rishi_cdeq_eco3
 
