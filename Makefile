@@ -61,26 +61,28 @@ views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.2: the swapped partition and top, each with its routed
-# database and DEF, GDS, LEF, Liberty of every corner, netlist, the wires
-# that sign-off extracted at every corner, a standalone SDC of every mode
-# and corner and the scan chain description, gathered in
-# build/handoff/FOLDER. Both keep their module names. The views were
-# written on the base levels' sign-off wires, which the swap does not
-# change; the hand-off fails unless the new levels' own sign-off wires
-# equal them line for line, but for the date and the cell named with *D
-# at each driver, which the swap changes.
+# Release 1.3: the partition and top with their spare cells, each with its
+# routed database and DEF, GDS, LEF, Liberty of every corner, netlist, the
+# wires that sign-off extracted at every corner, a standalone SDC of every
+# mode and corner, the scan chain description and the spare list, gathered
+# in build/handoff/FOLDER. Both keep their module names. The views are
+# written on the level's own sign-off wires; the hand-off fails unless the
+# level's sign-off run extracted the same wires, line for line but for the
+# date and the cell named with *D at each driver, and unless the
+# partition's views pass the view check against flat timing.
 # Each SDC is written on the hand-off netlist and wires from the level's
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream_eco2 rishi_cdeq:rishi_cdeq_eco2
+HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco3
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: views-stream-eco2 views-eco2 eco2-scan-description
+handoff-inputs: views-stream-eco3 views-eco3 eco3-scan-description
 
 handoff: handoff-inputs
+	python3 tests/view_check.py --top-build $(ECO3_TOP) --stream-build $(ECO3_STREAM) \
+	  --work build/view_check/rishi_cdeq_eco3 --jobs 4
 	@for pair in $(HANDOFF); do \
 	  level=$${pair%%:*}; folder=$${pair##*:}; \
 	  views=build/$$folder/views; out=build/handoff/$$folder; parasitics=build/signoff/$$folder/parasitics; \
@@ -98,9 +100,10 @@ handoff: handoff-inputs
 	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib $$out/ || exit 1; \
 	  cp $$parasitics/SS.spef $$out/$${level}_ss.spef && cp $$parasitics/FF.spef $$out/$${level}_ff.spef && \
 	    cp $$parasitics/TT.spef $$out/$${level}_tt.spef || exit 1; \
+	  python3 flow/common/spare_list.py build/$$folder/final/$$level.def -o $$out/$$level.spares || exit 1; \
 	done
-	$(STREAM2) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco2/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco2
-	$(TOP2) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco2/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco2
+	$(STREAM3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco3
+	$(TOP3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco3
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
 
 handoff-sdc-check:
@@ -528,29 +531,74 @@ eco3-power-slack:
 	  --signoff-run build/signoff/rishi_cdeq_eco3 --views $(ECO3_STREAM)/views \
 	  --work build/power_slack/rishi_cdeq_eco3 --out build/power_slack/rishi_cdeq_eco3.txt
 
+# The top on the partition's views against flat timing of both netlists,
+# at every partition pin, in every mode at SS and FF (4 one-thread
+# sessions), after the sign-off runs of both levels; the hand-off fails
+# through it.
+.PHONY: eco3-view-check
+
+eco3-view-check:
+	python3 tests/view_check.py --top-build $(ECO3_TOP) --stream-build $(ECO3_STREAM) \
+	  --work build/view_check/rishi_cdeq_eco3 --jobs 4
+
+# ------------------------------------------------------------ release 1.2 on views of the new method
+# Release 1.2's partition with Liberty views written by the method of
+# release 1.3, in a folder of their own. The final database is taken as
+# made (-o), and the stamps and logs lie beside the views, so release
+# 1.2's views and stamps are not touched. The LEF, GDS and netlist are
+# release 1.2's. The top of release 1.2 timed by sign-off on those views is
+# the reference of release 1.3's top (design review R21); the view check
+# on release 1.2's own views fails, since they are optimistic. The checks
+# read the sign-off runs of release 1.2's levels.
+ECO2_CHECKED = build/cdeq_stream_eco2/views_checked
+
+.PHONY: views-stream-eco2-checked signoff-r21 eco2-view-check eco2-view-check-checked
+
+views-stream-eco2-checked: views-stream-eco2
+	$(STREAM2) -o build/cdeq_stream_eco2/results/6_final.odb VIEW_CHECK_DERATE=1 VIEW_DIR=$(ECO2_CHECKED) \
+	  STAMP_DIR=$(ECO2_CHECKED)/stamps LOG_DIR=$(ECO2_CHECKED)/logs NUM_CORES=4 liberty-views
+	cp build/cdeq_stream_eco2/views/cdeq_stream.lef build/cdeq_stream_eco2/views/cdeq_stream.gds \
+	  build/cdeq_stream_eco2/views/cdeq_stream.v $(ECO2_CHECKED)/
+
+signoff-r21: views-stream-eco2-checked
+	signoff run signoff/rishi_cdeq_eco2.toml -D stream_views=$(ECO2_CHECKED) --only timing \
+	  --out build/signoff_r21/rishi_cdeq_eco2 -j 4
+
+eco2-view-check:
+	python3 tests/view_check.py --top-build build/rishi_cdeq_eco2 --stream-build build/cdeq_stream_eco2 \
+	  --work build/view_check/release_1_2_views --jobs 4
+
+eco2-view-check-checked: views-stream-eco2-checked
+	python3 tests/view_check.py --top-build build/rishi_cdeq_eco2 --stream-build build/cdeq_stream_eco2 \
+	  --views $(ECO2_CHECKED) --work build/view_check/release_1_2_checked_views --jobs 4
+
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, both ECOs included, the
-# sign-off of each of the five levels (a partition before its tops, since
-# their levels check reads its run), the hand-off set of release 1.2,
+# Every level from a clean checkout to GDS, the three ECOs included, the
+# sign-off of each of the seven levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.3,
 # which takes sign-off's wires, and the project's own checks of every
 # release. Run it with make -j 4: the sign-offs and checks that do not
 # wait for one another run side by side. Every step runs, each writes its
 # log and exit status under build/signoff_status, and the target fails if
 # any of them failed.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
-SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2
+SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2 \
+                 cdeq_stream_eco3 rishi_cdeq_eco3
 SIGNOFF_JOBS   = 4
 STATUS         = build/signoff_status
 
 .PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
 
-layouts: views-top views-eco1 views-eco2 scan-description eco1-scan-description eco2-scan-description
+layouts: views-top views-eco1 views-eco2 views-eco3 scan-description eco1-scan-description \
+         eco2-scan-description eco3-scan-description
 
 signoff-cdeq_stream:      gds-stream
 signoff-rishi_cdeq:       signoff-cdeq_stream views-top
 signoff-rishi_cdeq_eco1:  signoff-cdeq_stream views-eco1
 signoff-cdeq_stream_eco2: views-stream-eco2
 signoff-rishi_cdeq_eco2:  signoff-cdeq_stream_eco2 views-eco2
+signoff-cdeq_stream_eco3: views-stream-eco3
+signoff-rishi_cdeq_eco3:  signoff-cdeq_stream_eco3 views-eco3
 
 $(SIGNOFF_LEVELS:%=signoff-%):
 	@mkdir -p $(STATUS)
@@ -559,14 +607,16 @@ $(SIGNOFF_LEVELS:%=signoff-%):
 	  echo $$? > $(STATUS)/$$level.status; \
 	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
 
-# Own checks of release 1.0, 1.1 and 1.2, each after the layouts and the
+# Own checks of releases 1.0 to 1.3, each after the layouts and the
 # sign-off runs whose wires or reports it reads.
 CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
 CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
              eco1-worst-paths eco1-scan-en-share
-CHECKS_1_2 = handoff-sdc-check eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shift-ir \
+CHECKS_1_2 = eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shift-ir \
              eco2-worst-paths eco2-scan-en-share eco2-power-slack
-CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2)
+CHECKS_1_3 = handoff-sdc-check eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timing eco3-targets \
+             eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3)
 
 .PHONY: $(CHECKS:%=check-%)
 
@@ -575,19 +625,25 @@ $(CHECKS:%=check-%): layouts
 check-flat-timing check-scan-en-share:                 signoff-cdeq_stream signoff-rishi_cdeq
 check-eco1-flat-timing check-eco1-scan-en-share:       signoff-rishi_cdeq_eco1
 check-eco2-flat-timing check-eco2-scan-en-share \
-  check-eco2-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
+  check-eco2-power-slack:                              signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
+check-eco3-flat-timing check-eco3-scan-en-share \
+  check-eco3-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
 check-shift-ir:                                        check-scan-sim
 check-eco1-shift-ir:                                   check-eco1-scan-sim
 check-eco2-shift-ir:                                   check-eco2-scan-sim
+check-eco3-shift-ir:                                   check-eco3-scan-sim
 check-eco1-worst-paths:                                check-eco1-flat-timing
 check-eco2-worst-paths:                                check-eco2-flat-timing
+check-eco3-worst-paths:                                check-eco3-flat-timing
 
 # Each check runs in a make of its own, serial, that takes the layouts as
 # made, so that two checks never remake the same file at once.
 LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check synth-eco1 route-eco1 \
                  gds-eco1 views-eco1 eco1-check wires-cdeq_stream wires-rishi_cdeq_eco1 \
-                 gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2 \
-                 scan-description eco1-scan-description eco2-scan-description handoff-inputs
+                 gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2 eco2-check \
+                 gds-stream-eco3 wires-cdeq_stream_eco3 views-stream-eco3 gds-eco3 wires-rishi_cdeq_eco3 \
+                 views-eco3 scan-description eco1-scan-description eco2-scan-description \
+                 eco3-scan-description handoff-inputs
 AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
 
 $(CHECKS:%=check-%):
@@ -599,7 +655,7 @@ $(CHECKS:%=check-%):
 check-handoff-sdc-check: handoff-for-check
 
 .PHONY: handoff-for-check
-handoff-for-check: layouts signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
+handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
 	@mkdir -p $(STATUS)
 	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
 	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"

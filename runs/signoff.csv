@@ -29,6 +29,22 @@ cdeq_stream_eco2,setup_slack_ns,0.022299
 cdeq_stream_eco2,synth_cells,28119
 cdeq_stream_eco2,timed_endpoints,44362
 cdeq_stream_eco2,wire_length_um,170438
+cdeq_stream_eco3,bench_stream_latency_cycles,10
+cdeq_stream_eco3,bench_stream_samples_per_cycle,6
+cdeq_stream_eco3,cell_area_um2,5129.94
+cdeq_stream_eco3,core_area_um2,12296.3
+cdeq_stream_eco3,die_area_um2,12890.2
+cdeq_stream_eco3,excepted_endpoints,12462
+cdeq_stream_eco3,exceptions,4
+cdeq_stream_eco3,existing_nets_rerouted,0
+cdeq_stream_eco3,hold_slack_ns,0.006335
+cdeq_stream_eco3,max_delays_ns,2.5
+cdeq_stream_eco3,period_ns,0.909
+cdeq_stream_eco3,power_mw,28.2238
+cdeq_stream_eco3,setup_slack_ns,0.022267
+cdeq_stream_eco3,synth_cells,28119
+cdeq_stream_eco3,timed_endpoints,44362
+cdeq_stream_eco3,wire_length_um,170639
 rishi_cdeq,bench_block_latency_cycles,14
 rishi_cdeq,bench_block_samples_per_cycle,24
 rishi_cdeq,bench_workload_end_ns,28700.5
