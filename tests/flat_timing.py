@@ -182,9 +182,10 @@ def read_result(prefix, status, through, spare_clocks):
     if missing:
         problems.append("no figure for " + ", ".join(missing))
         return figures, phases, problems
+    # The session counts a warning line and each pin that it lists.
     figures["spare_clocks"] = spare_warning(Path(f"{prefix}.check_setup.rpt"), spare_clocks)
     if figures["spare_clocks"]:
-        figures["setup_warnings"] -= 1
+        figures["setup_warnings"] -= 1 + figures["spare_clocks"]
     for check in ["setup", "hold"]:
         if figures[f"{check}_wns"] < 0:
             problems.append(f"{check} slack {figures[check + '_wns']:.1f} ps")
