@@ -533,6 +533,35 @@ endif
 endif
 
 $(eval $(call settings_stamp,views,VIEW_CHECK_DERATE))
+
+# VIEW_EXACT_ARCS = 1 writes a view of each mode in VIEW_MODES into its own
+# folder (views/<mode>), with every setup and hold table taken from the
+# timer's own path ends in the session that writes it (view_arcs.tcl). The
+# model writer's setup arcs were seen up to 12 ps below those path ends.
+# The views of the level's own SDC mode are also copied to the usual paths,
+# which sign-off reads at the level above.
+VIEW_EXACT_ARCS  ?= 0
+VIEW_MODES       ?=
+VIEW_OWN_MODE     = $(patsubst $(DESIGN_NAME).%.sdc,%,$(notdir $(SDC_FILE)))
+VIEW_MODE_SDC     = $(dir $(SDC_FILE))$(DESIGN_NAME).$(1).sdc
+VIEW_ARCS_FILES   = $(FLOW_DIR)/common/view_arcs.tcl $(FLOW_DIR)/common/view_arcs.py $(FLOW_DIR)/common/view_merge.py
+VIEW_MODE_LIBS    = $(if $(filter 1,$(VIEW_EXACT_ARCS)),$(foreach mode,$(VIEW_MODES),\
+                      $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(mode)/$(DESIGN_NAME)_$(corner).lib)))
+VIEW_ARCS_SETTINGS = $(if $(or $(filter 1,$(VIEW_EXACT_ARCS)),$(wildcard $(STAMP_DIR)/view_arcs.vars)),\
+                       $(STAMP_DIR)/view_arcs.vars)
+VIEW_LIB_LOGS     = $(if $(filter 1,$(VIEW_EXACT_ARCS)),\
+                      $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(mode)_$(corner).log)),\
+                      $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log))
+ifeq ($(VIEW_EXACT_ARCS),1)
+ifeq ($(VIEW_MERGE),)
+$(error VIEW_EXACT_ARCS = 1 needs VIEW_CHECK_DERATE = 1)
+endif
+ifeq ($(filter $(VIEW_OWN_MODE),$(VIEW_MODES)),)
+$(error VIEW_MODES must hold the mode of $(SDC_FILE), $(VIEW_OWN_MODE))
+endif
+endif
+
+$(eval $(call settings_stamp,view_arcs,VIEW_EXACT_ARCS VIEW_MODES))
 LIB_FILES_ss    = $(LIB_FILES)
 LIB_FILES_ff    = $(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(LIB_FILES)))
 LIB_FILES_tt    = $(subst _ss.lib,_tt.lib,$(subst _SS_,_TT_,$(LIB_FILES)))
@@ -573,6 +602,7 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $
 	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/abstract.tcl \
 	  > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
 
+ifneq ($(VIEW_EXACT_ARCS),1)
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(VIEW_DERATED_SDC) \
                                   $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_SCRIPTS) $(VIEW_SPEF_FILES) \
                                     $(VIEW_MERGE)) \
@@ -586,6 +616,57 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(VIEW_DERATED_SDC) \
 	$(if $(VIEW_MERGE),@$(PYTHON_EXE) $(VIEW_MERGE) --plain $(VIEW_DIR)/plain/$(notdir $@) \
 	  --derated $(VIEW_DIR)/derated/$(notdir $@) --output $@ \
 	  >> $(LOG_DIR)/views_$*.log 2>&1 || { tail -5 $(LOG_DIR)/views_$*.log; exit 1; })
+else
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_DIR)/$(VIEW_OWN_MODE)/$(DESIGN_NAME)_%.lib
+	@mkdir -p $(VIEW_DIR)/extracted
+	cp $(VIEW_SPEF_DIR)/$$(tr a-z A-Z <<< $*).spef $(VIEW_DIR)/extracted/$(DESIGN_NAME)_$*.spef
+	cp $< $@
+endif
+
+# One mode's SDC copies, without port drivers and derates, and with the
+# derates kept, and its views.
+define view_mode
+$(VIEW_DIR)/$(1)/sdc/$(DESIGN_NAME).$(1).sdc: $(call stamps,$(call VIEW_MODE_SDC,$(1)) $(filter-out $(SDC_FILE),$(SDC_SOURCES)))
+	@mkdir -p $$(@D)/common
+	@for source in $(call VIEW_MODE_SDC,$(1)) $(filter-out $(SDC_FILE),$(SDC_SOURCES)); do \
+	  sed -E '/^[[:space:]]*($(VIEW_SDC_DROP))\b/d' $$$$source > $$(@D)/$$$${source#$(dir $(SDC_FILE))}; \
+	done
+	@if grep -rnE '$(VIEW_SDC_DROP)' $$(@D); then echo "$(VIEW_SDC_DROP) left in the view SDC"; rm -f $$@; exit 1; fi
+
+$(VIEW_DIR)/$(1)/sdc_derated/$(DESIGN_NAME).$(1).sdc: $(call stamps,$(call VIEW_MODE_SDC,$(1)) $(filter-out $(SDC_FILE),$(SDC_SOURCES)))
+	@mkdir -p $$(@D)/common
+	@for source in $(call VIEW_MODE_SDC,$(1)) $(filter-out $(SDC_FILE),$(SDC_SOURCES)); do \
+	  sed -E '/^[[:space:]]*set_driving_cell\b/d' $$$$source > $$(@D)/$$$${source#$(dir $(SDC_FILE))}; \
+	done
+	@if grep -rnE 'set_driving_cell' $$(@D); then echo "set_driving_cell left in the derated view SDC"; rm -f $$@; exit 1; fi
+	@if ! grep -rqE '^[[:space:]]*set_timing_derate\b' $$(@D); then \
+	  echo "no set_timing_derate in the $(1) constraints"; rm -f $$@; exit 1; fi
+
+$(VIEW_DIR)/$(1)/$(DESIGN_NAME)_%.lib: $(VIEW_DIR)/$(1)/sdc/$(DESIGN_NAME).$(1).sdc \
+                                       $(VIEW_DIR)/$(1)/sdc_derated/$(DESIGN_NAME).$(1).sdc \
+                                       $(call stamps,$(RESULTS_DIR)/$(VIEW_STAGE).odb $(VIEW_ARCS_FILES) $(VIEW_SPEF_FILES)) \
+                                       $(STAMP_DIR)/$(VIEW_STAGE).vars $(VIEW_SETTINGS) $(VIEW_ARCS_SETTINGS)
+	@mkdir -p $$(@D)/derated_checks $(LOG_DIR)
+	@echo "view $(1)/$$(notdir $$@)"
+	@STAGE_INPUT=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_DIR=$$(@D) VIEW_CORNER=$$* VIEW_MODE=$(1) \
+	  VIEW_SDC=$(VIEW_DIR)/$(1)/sdc/$(DESIGN_NAME).$(1).sdc \
+	  VIEW_DERATED_SDC=$(VIEW_DIR)/$(1)/sdc_derated/$(DESIGN_NAME).$(1).sdc \
+	  VIEW_LIB_FILES="$$(LIB_FILES_$$*)" VIEW_ARCS_PY=$(FLOW_DIR)/common/view_arcs.py PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/view_arcs.tcl \
+	  > $(LOG_DIR)/views_$(1)_$$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$(1)_$$*.log; exit 1; }
+	@$(PYTHON_EXE) $(VIEW_MERGE) --plain $$(@D)/plain/$$(notdir $$@) --derated $$(@D)/derated/$$(notdir $$@) \
+	  --output $$(@D)/derated_checks/$$(notdir $$@) >> $(LOG_DIR)/views_$(1)_$$*.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/views_$(1)_$$*.log; exit 1; }
+	@$(PYTHON_EXE) $(FLOW_DIR)/common/view_arcs.py merge --model $$(@D)/derated_checks/$$(notdir $$@) \
+	  --arcs $$(@D)/tables/$(DESIGN_NAME)_$$*.arcs --output $$@ >> $(LOG_DIR)/views_$(1)_$$*.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/views_$(1)_$$*.log; rm -f $$@; exit 1; }
+endef
+
+ifeq ($(VIEW_EXACT_ARCS),1)
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval \
+  $(VIEW_DIR)/$(mode)/$(DESIGN_NAME)_$(corner).lib: $(call stamps,$(filter $(BUILD_ROOT)/%,$(LIB_FILES_$(corner)))))))
+endif
 
 # A hardened block's view of the same corner counts like an input.
 $(foreach corner,$(VIEW_CORNERS),$(eval \
@@ -597,15 +678,15 @@ $(VIEW_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
 
 .PHONY: views
 views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
-       $(VIEW_DIR)/$(DESIGN_NAME).gds
-	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
+       $(VIEW_MODE_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).gds
+	@grep -h "^view" $(LOG_DIR)/views_abstract.log $(VIEW_LIB_LOGS)
 
 # The Liberty views alone, for a finished level whose views are written
 # again by another method into a folder of their own (VIEW_DIR, with
 # STAMP_DIR and LOG_DIR beside them, and the final database taken as made).
 .PHONY: liberty-views
-liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
-	@grep -h "^view" $(foreach corner,$(VIEW_CORNERS),$(LOG_DIR)/views_$(corner).log)
+liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEW_MODE_LIBS)
+	@grep -h "^view" $(VIEW_LIB_LOGS)
 
 # ------------------------------------------------------------ clock report
 # Insertion and spread of every clock at the registers of the routed level,
