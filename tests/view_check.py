@@ -7,6 +7,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -35,11 +36,19 @@ PHYSICAL_CELLS = flat_timing.PHYSICAL_CELLS
 
 
 # ------------------------------------------------------------ sessions
-def liberty(kind, corner, views):
+def view_folder(views, mode):
+    """A mode's own views where the partition has them, else the one set
+    that serves every mode."""
+    if any((views / other).is_dir() for other in MODES):
+        return views / mode
+    return views
+
+
+def liberty(kind, mode, corner, views):
     files = flat_timing.liberty_files(corner)
     if kind == "views":
         files = [file for file in files if file.name != "fakeram7_128x64.lib"]
-        files.append(views / f"cdeq_stream_{corner.lower()}.lib")
+        files.append(view_folder(views, mode) / f"cdeq_stream_{corner.lower()}.lib")
     return files
 
 
@@ -54,15 +63,19 @@ def run_session(kind, mode, corner, setting, targets=None, tag=""):
                        CHECK_STREAMS=" ".join(STREAMS),
                        CHECK_CLOCK_PIN=CLOCK_PIN,
                        CHECK_PATHS=str(PATHS),
-                       CHECK_LIBERTY=" ".join(str(file) for file in liberty(kind, corner, setting["views"])),
+                       CHECK_LIBERTY=" ".join(str(file) for file in liberty(kind, mode, corner, setting["views"])),
                        CHECK_STREAM_NETLIST=str(setting["stream_netlist"]),
                        CHECK_TOP_NETLIST=str(setting["top_netlist"]),
                        CHECK_TOP_SPEF=str(setting["top_spef"][corner]),
                        CHECK_STREAM_SPEF=str(setting["stream_spef"][corner]),
                        CHECK_SDC=str(ROOT / "constraints" / f"rishi_cdeq.{mode}.sdc"),
-                       CHECK_TARGETS=str(targets or ""))
+                       CHECK_TARGETS=str(targets or ""),
+                       CHECK_REFERENCES=str(setting["work"] / f"views_{mode}_{corner}.result"))
     for stale in prefix.parent.glob(prefix.name + ".*"):
-        stale.unlink()
+        if stale.is_dir():
+            shutil.rmtree(stale)
+        else:
+            stale.unlink()
     started = time.monotonic()
     try:
         with open(f"{prefix}.log", "w") as log:
@@ -95,7 +108,8 @@ def read_session(prefix, status):
         found = re.search(r"module (\S+) not found", line)
         if found and not PHYSICAL_CELLS.match(found.group(1)):
             problems.append(f"no view of {found.group(1)}")
-    data = {"pins": {}, "paths": [], "targets": {}, "clocks": [], "released": None, "unannotated": None}
+    data = {"pins": {}, "paths": [], "targets": {}, "clocks": [], "references": {}, "released": None,
+            "unannotated": None}
     result = Path(f"{prefix}.result")
     finished = False
     for line in result.read_text().splitlines() if result.exists() else []:
@@ -107,6 +121,8 @@ def read_session(prefix, status):
                 data[words[0]] = int(words[1])
             elif words[0] == "unannotated_driver" and len(words) == 2:
                 problems.append(f"driver without parasitics: {words[1]}")
+            elif words[0] == "reference" and len(words) == 3:
+                data["references"][words[1]] = words[2]
             elif words[0] == "clock" and len(words) == 2:
                 data["clocks"].append(words[1])
             elif words[0] == "pin" and len(words) == 6:
@@ -230,7 +246,8 @@ def main():
     needed = [setting["top_netlist"], setting["stream_netlist"]]
     needed += list(setting["top_spef"].values()) + list(setting["stream_spef"].values())
     for corner in arguments.corners:
-        needed += liberty("views", corner, views) + liberty("flat", corner, views)
+        for mode in arguments.modes:
+            needed += liberty("views", mode, corner, views) + liberty("flat", mode, corner, views)
     missing = sorted({str(path) for path in needed if not path.exists()})
     if missing:
         for path in missing:
@@ -239,7 +256,10 @@ def main():
         return 1
     print(f"top netlist        {setting['top_netlist']}")
     print(f"partition netlist  {setting['stream_netlist']}")
-    print(f"partition views    {views}")
+    if any(view_folder(views, mode) != views for mode in arguments.modes):
+        print(f"partition views    {views}/<mode>, one set for each mode")
+    else:
+        print(f"partition views    {views}, one set for every mode")
     for corner in arguments.corners:
         print(f"{corner} wires           {setting['top_spef'][corner]}, {setting['stream_spef'][corner]}")
 

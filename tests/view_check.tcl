@@ -66,34 +66,76 @@ foreach line [split $annotation \n] {
 }
 
 # ------------------------------------------------------------ constraints
-# Flat, the shift constraints' references to the partitions' clk pins are
-# hierarchical pins, on which the timer has no vertex (run r14), so a copy
-# names the leaf pin that each clk drives inside its partition.
-set sdc $::env(CHECK_SDC)
+# Both sessions read a copy of the constraints in which the port budgets
+# take their reference pin from port_reference. On the views it returns
+# what at_mean_arrival chooses and records it; flat timing takes the
+# recorded pins, because a mean over the partitions' registers as well
+# moves every budget at the top's ports (15.6 ps in run r18), which is no
+# fault of the views.
+set references [dict create]
 if {$kind eq "flat"} {
-  set constraints [file join [file dirname $prefix] constraints_$mode]
-  file mkdir [file join $constraints common]
-  file copy -force {*}[glob [file join [file dirname $sdc] common *.sdc]] [file join $constraints common]
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  foreach stream $streams {
-    set inside {}
-    foreach pin [get_pins -quiet -of_objects [get_nets $stream/$clock_pin] -filter "direction == input"] {
-      if {![get_property $pin is_hierarchical] && [string match $stream/* [get_full_name $pin]]} {
-        lappend inside [get_full_name $pin]
-      }
+  set file [open $::env(CHECK_REFERENCES)]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "reference"} {
+      dict set references [lindex $line 1] [lindex $line 2]
     }
-    if {[llength $inside] == 0} {
-      error "$stream/$clock_pin drives no leaf pin inside the partition"
-    }
-    set text [regsub -all "\\m$stream/$clock_pin\\M" $text [lindex [lsort $inside] 0]]
   }
-  set sdc [file join $constraints [file tail $sdc]]
-  set file [open $sdc w]
+  close $file
+  if {[dict size $references] == 0} {
+    error "no reference pin in $::env(CHECK_REFERENCES)"
+  }
+}
+
+proc port_reference {clock} {
+  global kind references
+  if {$kind eq "views"} {
+    set found [at_mean_arrival $clock]
+    set index [lsearch -exact $found -reference_pin]
+    set pin [expr {$index < 0 ? "none" : [get_full_name [lindex $found [expr {$index + 1}]]]}]
+    dict set references $clock $pin
+    return $found
+  }
+  if {![dict exists $references $clock]} {
+    error "the views session recorded no reference of $clock"
+  }
+  set pin [dict get $references $clock]
+  if {$pin eq "none"} {
+    return [list -clock $clock]
+  }
+  return [list -clock $clock -reference_pin [get_pins $pin]]
+}
+
+# Flat, the shift constraints' references to the partitions' clk pins are
+# hierarchical pins, on which the timer has no vertex (run r14), so the
+# copy names the leaf pin that each clk drives inside its partition.
+set sdc $::env(CHECK_SDC)
+set constraints $prefix.constraints
+file mkdir [file join $constraints common]
+set sources [glob [file join [file dirname $sdc] common *.sdc]]
+foreach source [concat [list $sdc] $sources] {
+  set file [open $source]
+  set text [regsub -all {\mat_mean_arrival\M} [read $file] port_reference]
+  close $file
+  if {$kind eq "flat" && $source eq $sdc} {
+    foreach stream $streams {
+      set inside {}
+      foreach pin [get_pins -quiet -of_objects [get_nets $stream/$clock_pin] -filter "direction == input"] {
+        if {![get_property $pin is_hierarchical] && [string match $stream/* [get_full_name $pin]]} {
+          lappend inside [get_full_name $pin]
+        }
+      }
+      if {[llength $inside] == 0} {
+        error "$stream/$clock_pin drives no leaf pin inside the partition"
+      }
+      set text [regsub -all "\\m$stream/$clock_pin\\M" $text [lindex [lsort $inside] 0]]
+    }
+  }
+  set copy [file join $constraints [expr {$source eq $sdc ? "" : "common"}] [file tail $source]]
+  set file [open $copy w]
   puts -nonewline $file $text
   close $file
 }
+set sdc [file join $constraints [file tail $sdc]]
 
 # A clock gate whose enable case analysis holds at 1 passes no rising edge
 # in OpenSTA, so the enable is set to X first, as flat timing does, and
@@ -148,6 +190,11 @@ proc leaf_loads {net inside stream} {
   return $loads
 }
 
+# Note that a vertex slack can differ from the worst path through the pin:
+# flat, the input buffer of u_stream0/tap_load showed a hold vertex slack
+# of 289.7 ps against a 232.8 ps path through it. A path search for every
+# pin takes about 1.2 s flat, about 23 min a session, so vertex slacks
+# stand here and the worst-path lists below are timed by paths.
 proc worst {objects property} {
   set slack 1e30
   foreach object $objects {
@@ -168,6 +215,9 @@ proc slack_text {value} {
 
 set result [open $prefix.result w]
 puts $result "released $released"
+dict for {clock pin} $references {
+  puts $result "reference $clock $pin"
+}
 puts $result "unannotated [llength $unannotated]"
 foreach name $unannotated {
   puts $result "unannotated_driver $name"
