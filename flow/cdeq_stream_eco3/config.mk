@@ -22,10 +22,13 @@ SPARE_MIX                     = flop0=SDFHx1 flop1=SDFHx1 oa21=OA21x2 maj=MAJx2 
 SPARE_TIES                    = tielo0=flop0,flop1,inv,buf tielo1=nand2,nor2,ao21,oa21,xor2,maj
 
 # ------------------------------------------------------------ views
-# Written on this level's own sign-off wires. Check arcs carry the
-# partition's derate, delay arcs none (the top derates those once).
+# Written on this level's own sign-off wires, one view a mode and corner.
+# Check arcs carry the partition's derate and are measured on the timer's
+# own path ends; delay arcs carry none (the top derates those once).
 export VIEW_SPEF_DIR          = build/wires/cdeq_stream_eco3
 export VIEW_CHECK_DERATE      = 1
+export VIEW_EXACT_ARCS        = 1
+export VIEW_MODES             = func shift capture
 
 # ------------------------------------------------------------ picture
 # Spare cells are marked.
