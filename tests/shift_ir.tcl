@@ -37,14 +37,14 @@ set_propagated_clock [all_clocks]
 set shift_clock [get_clocks $::env(SHIFT_IR_CLOCK)]
 read_saif -scope $::env(SHIFT_IR_SCOPE) $::env(SHIFT_IR_SAIF)
 
-# An unused spare flop (spare_*, its output open) has its clock tied low
-# and shifts nothing, so it is left out of the flops that must see their
-# shift clock; its power still counts.
+# An unused spare flop (spare_*, its clock on its group's tie net) shifts
+# nothing, so it is left out of the flops that must see their shift clock;
+# its power still counts.
 set scan_flops {}
 set spare_flops 0
 foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-  if {[string match spare_* [get_name $flop]] &&
-      [llength [get_nets -quiet -of_objects [get_pins -of_objects $flop -filter "direction == output"]]] == 0} {
+  set clock_net [get_nets -quiet -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]]
+  if {[string match spare_* [get_name $flop]] && [string match spare_g*_low* [get_name $clock_net]]} {
     incr spare_flops
   } else {
     lappend scan_flops $flop
