@@ -151,6 +151,10 @@ def run_session(corner, setting):
     return corner, status, time.monotonic() - started
 
 
+# Unused spare outputs among the unannotated drivers, by session.
+spare_outputs = {}
+
+
 def read_session(prefix, status):
     """Arrivals and reported paths of each pin and edge, and problems."""
     problems = []
@@ -164,6 +168,8 @@ def read_session(prefix, status):
         words = line.split()
         if len(words) == 2 and words[0] == "unannotated" and words[1].isdigit():
             unannotated = int(words[1])
+        elif len(words) == 2 and words[0] == "spare_outputs" and words[1].isdigit():
+            spare_outputs[prefix.name] = int(words[1])
         elif len(words) == 4 and words[0] in ("arrival", "report") and words[3] == "none":
             problems.append(f"{words[1]} {words[2]}: no {words[0]}")
         elif len(words) == 7 and words[0] == "arrival" and words[2] in ("rise", "fall"):
@@ -322,6 +328,9 @@ def main():
     print(f"\nArrivals are in ps from the launching {LAUNCH_CLOCK} edge, with the port's input")
     print(f"delay and the reference register's clock arrival, as the timer counts the top's")
     print(f"bound. Logs and paths are in {work}.")
+    for session, count in sorted(spare_outputs.items()):
+        if count:
+            print(f"{session}: {count} outputs of unused spares, on no net, left out of the drivers")
     if failures:
         for failure in failures:
             print("  " + failure)

@@ -32,8 +32,14 @@ set result [open $::env(SHARE_RESULT) w]
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {[regexp {Found (\d+) unannotated drivers} $annotation]} {
   set unannotated 0
+  set spare_outputs 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    # An unused spare's output is on no net, so it drives nothing.
+    if {[string match spare_g* $name] && [get_nets -quiet -of_objects [get_pins -quiet $name]] in {"" NULL}} {
+      incr spare_outputs
       continue
     }
     set pin [get_pins -quiet $name]
@@ -51,6 +57,7 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation]} {
     }
   }
   puts $result "unannotated $unannotated"
+  puts $result "spare_outputs $spare_outputs"
 }
 
 # ------------------------------------------------------------ arrivals
