@@ -96,3 +96,21 @@ rishi_cdeq_eco2,setup_slack_ns,0.045005
 rishi_cdeq_eco2,synth_cells,5892
 rishi_cdeq_eco2,timed_endpoints,20557
 rishi_cdeq_eco2,wire_length_um,167788
+rishi_cdeq_eco3,bench_block_latency_cycles,14
+rishi_cdeq_eco3,bench_block_samples_per_cycle,24
+rishi_cdeq_eco3,bench_workload_end_ns,28700.5
+rishi_cdeq_eco3,bench_workload_start_ns,27303.6
+rishi_cdeq_eco3,cell_area_um2,1645.32
+rishi_cdeq_eco3,core_area_um2,69599.8
+rishi_cdeq_eco3,die_area_um2,70744.2
+rishi_cdeq_eco3,excepted_endpoints,9418
+rishi_cdeq_eco3,exceptions,18
+rishi_cdeq_eco3,existing_nets_rerouted,0
+rishi_cdeq_eco3,hold_slack_ns,0.007276
+rishi_cdeq_eco3,max_delays_ns,9.409
+rishi_cdeq_eco3,period_ns,0.909
+rishi_cdeq_eco3,power_mw,126.804
+rishi_cdeq_eco3,setup_slack_ns,0.037277
+rishi_cdeq_eco3,synth_cells,5892
+rishi_cdeq_eco3,timed_endpoints,20557
+rishi_cdeq_eco3,wire_length_um,167944
