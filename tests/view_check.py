@@ -52,7 +52,7 @@ def liberty(kind, mode, corner, views):
     return files
 
 
-def run_session(kind, mode, corner, setting, targets=None, tag=""):
+def run_session(kind, mode, corner, setting, targets=None, tag="", pin_paths=None):
     prefix = setting["work"] / f"{kind}{tag}_{mode}_{corner}"
     if setting["reuse"] and Path(f"{prefix}.result").exists():
         return prefix, 0, 0.0
@@ -62,7 +62,8 @@ def run_session(kind, mode, corner, setting, targets=None, tag=""):
                        CHECK_PREFIX=str(prefix),
                        CHECK_STREAMS=" ".join(STREAMS),
                        CHECK_CLOCK_PIN=CLOCK_PIN,
-                       CHECK_PATHS=str(PATHS),
+                       CHECK_PATHS=str(0 if pin_paths else PATHS),
+                       CHECK_PIN_PATHS=str(pin_paths or ""),
                        CHECK_LIBERTY=" ".join(str(file) for file in liberty(kind, mode, corner, setting["views"])),
                        CHECK_STREAM_NETLIST=str(setting["stream_netlist"]),
                        CHECK_TOP_NETLIST=str(setting["top_netlist"]),
@@ -109,7 +110,7 @@ def read_session(prefix, status):
         if found and not PHYSICAL_CELLS.match(found.group(1)):
             problems.append(f"no view of {found.group(1)}")
     data = {"pins": {}, "paths": [], "targets": {}, "clocks": [], "references": {}, "released": None,
-            "unannotated": None}
+            "unannotated": None, "pin_paths": {}}
     result = Path(f"{prefix}.result")
     finished = False
     for line in result.read_text().splitlines() if result.exists() else []:
@@ -127,6 +128,11 @@ def read_session(prefix, status):
                 data["clocks"].append(words[1])
             elif words[0] == "pin" and len(words) == 6:
                 data["pins"][words[1]] = (words[2], int(words[3]), slack(words[4]), slack(words[5]))
+            elif words[0] == "pin_path" and len(words) == 4:
+                if "none" in words[2:]:
+                    problems.append(f"pin {words[1]} not found for its path search")
+                else:
+                    data["pin_paths"][words[1]] = (slack(words[2]), slack(words[3]))
             elif words[0] == "path" and len(words) == 4 and words[1] in ("setup", "hold"):
                 data["paths"].append((words[1], words[3], slack(words[2])))
             elif words[0] == "target" and len(words) >= 4 and words[1] in ("setup", "hold"):
@@ -222,7 +228,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--reuse", action="store_true",
                         help="read the sessions of an earlier run in the work folder again")
+    parser.add_argument("--optimism-only", action="store_true",
+                        help="hold the views to the optimism limit alone, as the hand-off does")
     arguments = parser.parse_args()
+    if arguments.optimism_only:
+        global PESSIMISM_PS
+        PESSIMISM_PS = float("inf")
     if arguments.jobs > MAX_THREADS:
         parser.error(f"at most {MAX_THREADS} sessions of one thread")
 
@@ -266,12 +277,14 @@ def main():
     runs = [(mode, corner) for corner in arguments.corners for mode in arguments.modes]
     started = time.monotonic()
 
-    def sessions(kind, tag="", targets=None):
+    def sessions(kind, tag="", targets=None, pin_paths=None, chosen=None):
+        chosen = runs if chosen is None else chosen
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             jobs = [pool.submit(run_session, kind, mode, corner, setting,
-                                targets and targets.get((mode, corner)), tag)
-                    for mode, corner in runs]
-            return {run: job.result() for run, job in zip(runs, jobs)}
+                                targets and targets.get((mode, corner)), tag,
+                                pin_paths and pin_paths.get((mode, corner)))
+                    for mode, corner in chosen]
+            return {run: job.result() for run, job in zip(chosen, jobs)}
 
     def target_file(run, data, skip, tag):
         keys = sorted({(check, key) for check, key, _ in data["paths"]} - skip)
@@ -310,6 +323,34 @@ def main():
             results[run]["views"]["targets"].update(data["targets"])
             results[run]["seconds"] += seconds
             failures += [f"{run[0]} {run[1]} views: {problem}" for problem in problems]
+
+    # Pins whose vertex slacks breach the limits are timed by their worst
+    # path on both sides, and those slacks replace the vertex slacks.
+    pin_paths = {}
+    for run in runs:
+        flat_pins = results[run].get("flat", {"pins": {}})["pins"]
+        rows, _ = compare_pins(results[run]["views"]["pins"], flat_pins)
+        names = sorted({name for name, check, on_views, on_flat, difference in rows
+                        if difference > OPTIMISM_PS or difference < -PESSIMISM_PS})
+        if names:
+            pin_paths[run] = work / f"pin_paths_{run[0]}_{run[1]}.txt"
+            pin_paths[run].write_text("".join(f"{name}\n" for name in names))
+    retimed = 0
+    if pin_paths:
+        for kind in ["views", "flat"]:
+            fourth = sessions(kind, tag="_pins", pin_paths=pin_paths, chosen=sorted(pin_paths))
+            for run, (prefix, status, seconds) in fourth.items():
+                data, problems = read_session(prefix, status)
+                results[run]["seconds"] += seconds
+                failures += [f"{run[0]} {run[1]} {kind} pin paths: {problem}" for problem in problems]
+                asked = pin_paths[run].read_text().split()
+                for name in asked:
+                    if name not in data["pin_paths"]:
+                        failures.append(f"{run[0]} {run[1]} {kind}: pin {name} not timed by paths")
+                        continue
+                    direction, count, *_ = results[run][kind]["pins"][name]
+                    results[run][kind]["pins"][name] = (direction, count) + data["pin_paths"][name]
+                    retimed += kind == "flat"
 
     # ------------------------------------------------------------ pins
     summary = []
@@ -364,6 +405,8 @@ def main():
           f"or hold slack on both sides; pins on no timed path are left out and counted in "
           f"{work / 'pins.txt'}.")
     clocks = sorted({name for run in runs for name in results[run]["views"]["clocks"]})
+    print(f"Pins timed by their worst path on both sides, because their vertex slacks breached "
+          f"the limits: {retimed} pin-runs, listed in {work}/pin_paths_*.txt.")
     print(f"Clock pins left out: {' '.join(clocks)} (their insertion counts in every path of "
           f"the data pins).")
     print(f"Limits: views at most {OPTIMISM_PS} ps above flat and at most {PESSIMISM_PS} ps below.")

@@ -190,11 +190,6 @@ proc leaf_loads {net inside stream} {
   return $loads
 }
 
-# Note that a vertex slack can differ from the worst path through the pin:
-# flat, the input buffer of u_stream0/tap_load showed a hold vertex slack
-# of 289.7 ps against a 232.8 ps path through it. A path search for every
-# pin takes about 1.2 s flat, about 23 min a session, so vertex slacks
-# stand here and the worst-path lists below are timed by paths.
 proc worst {objects property} {
   set slack 1e30
   foreach object $objects {
@@ -287,7 +282,32 @@ proc path_key {path} {
   return "[lindex $ends 0]|[join $crossed ,]|[lindex $ends 1]"
 }
 
-foreach {check delay} {setup max hold min} {
+# ------------------------------------------------------------ pins timed by paths
+# A vertex slack can differ from the worst path through the pin (flat, the
+# input buffer of u_stream0/tap_load read 289.7 ps for hold against a
+# 232.8 ps path), so the pins on which the two sessions disagree beyond
+# the limits are timed again by their worst path, on both sides. A search
+# per pin takes about 1.2 s flat, which is why every pin is not timed so.
+if {[info exists ::env(CHECK_PIN_PATHS)] && $::env(CHECK_PIN_PATHS) ne ""} {
+  set file [open $::env(CHECK_PIN_PATHS)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    if {![dict exists $terminals_of $name]} {
+      puts $result "pin_path $name none none"
+      continue
+    }
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -through [dict get $terminals_of $name] -path_delay $delay \
+                   -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      lappend slacks [expr {[llength $paths] == 0 ? "inf" : [slack_text [get_property [lindex $paths 0] slack]]}]
+    }
+    puts $result "pin_path $name [join $slacks]"
+  }
+}
+
+foreach {check delay} [expr {$path_count > 0 ? {setup max hold min} : {}}] {
   foreach path [find_timing_paths -through $through -path_delay $delay \
                   -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
     set key [path_key $path]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -119,34 +120,127 @@ def list_tables(arguments):
     return 0
 
 
+def lower_values(statement, amount):
+    """A values statement with every number lowered, in the writer's two
+    decimals."""
+    head, _, rest = statement.partition("(")
+    body = re.sub(r"-?\d+(\.\d*)?(e-?\d+)?", lambda found: f"{float(found.group(0)) - amount:.2f}", rest)
+    return f"{head}({body}"
+
+
 # ------------------------------------------------------------ merge
 def read_measured(path):
     measured = {}
+    guard = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
+            continue
+        if words[:2] == ["guard", "clock_to_output_early"] and len(words) == 3 and guard is None:
+            guard = float(words[2])
             continue
         if words[0] != "arc" or len(words) != 7:
             raise LibertyError(f"{path} line {number}: not read: {line}")
         key = (words[1], words[2], words[3])
         measured.setdefault(key, {})[(int(words[4]), int(words[5]))] = float(words[6])
-    return measured
+    if guard is None:
+        raise LibertyError(f"{path}: no clock-to-output guard")
+    return measured, guard
+
+
+# ------------------------------------------------------------ clock to output
+def table_points(table, known):
+    """Values of a delay table by its index pair."""
+    template = known.get(table.arguments[0])
+    if template is None:
+        raise LibertyError(f"template {table.arguments[0]} not found")
+    indexes = [index_values(table, f"index_{number}") or index_values(template, f"index_{number}")
+               for number in (1, 2)]
+    values = [child for child in table.children if child.kind == "complex" and child.name == "values"]
+    if len(values) != 1 or None in indexes:
+        raise LibertyError(f"table {table.arguments[0]} without values or indexes")
+    flat = numbers(values[0])
+    if len(flat) != len(indexes[0]) * len(indexes[1]):
+        raise LibertyError(f"table {table.arguments[0]}: {len(flat)} values")
+    return {(first, second): flat[row * len(indexes[1]) + column]
+            for row, first in enumerate(indexes[0]) for column, second in enumerate(indexes[1])}, values[0]
+
+
+def early_output_tables(library):
+    """The cell_rise and cell_fall tables of the early clock-to-output arc
+    of every output pin. The writer gives each output one early and one
+    late arc from the clock; the early arc must lie at or below the late
+    one at every index point the two share, or it is not taken."""
+    known = templates(library)
+    found = []
+    for cell in library.children:
+        if cell.kind != "group" or cell.name != "cell":
+            continue
+        for pin in cell.children:
+            if pin.kind != "group" or pin.name not in ("pin", "bus"):
+                continue
+            pins = [pin] if pin.name == "pin" else [node for node in pin.children
+                                                     if node.kind == "group" and node.name == "pin"]
+            for member in pins:
+                name = member.arguments[0].strip('"')
+                arcs = {}
+                for timing in member.children:
+                    if timing.kind != "group" or timing.name != "timing":
+                        continue
+                    kind = timing.attribute("timing_type")
+                    if kind in ("rising_edge", "falling_edge"):
+                        arcs.setdefault((timing.attribute("related_pin"), kind), []).append(timing)
+                for (related, kind), timings in sorted(arcs.items()):
+                    if len(timings) != 2:
+                        raise LibertyError(f"pin {name} {kind} from {related}: {len(timings)} arcs, "
+                                           f"not one early and one late")
+                    tables = [{table.name: table_points(table, known) for table in timing.children
+                               if table.kind == "group" and table.name in ("cell_rise", "cell_fall")}
+                              for timing in timings]
+                    if any(set(side) != {"cell_rise", "cell_fall"} for side in tables):
+                        raise LibertyError(f"pin {name} {kind} from {related}: no cell_rise and cell_fall")
+                    orders = set()
+                    for edge in ("cell_rise", "cell_fall"):
+                        first, second = tables[0][edge][0], tables[1][edge][0]
+                        shared = set(first) & set(second)
+                        if not shared:
+                            raise LibertyError(f"pin {name} {kind} {edge}: the two arcs share no index point")
+                        if all(first[point] <= second[point] for point in shared):
+                            orders.add(0)
+                        elif all(second[point] <= first[point] for point in shared):
+                            orders.add(1)
+                        else:
+                            raise LibertyError(f"pin {name} {kind} {edge}: neither arc lies below the other")
+                    if len(orders) != 1:
+                        raise LibertyError(f"pin {name} {kind} from {related}: early arc differs by edge")
+                    early = tables[orders.pop()]
+                    found += [(name, early[edge][1]) for edge in ("cell_rise", "cell_fall")]
+    return found
 
 
 def merge(arguments):
     text = Path(arguments.model).read_text()
     library = parse(text, arguments.model)
     tables = check_tables(library)
-    measured = read_measured(arguments.arcs)
+    measured, guard = read_measured(arguments.arcs)
     keys = {table_key(table) for table in tables}
     extra = sorted(set(measured) - keys)
     if extra:
         raise LibertyError(f"measured arcs without a table in the model: {extra[:5]}")
 
+    edits = [(table["node"], table) for table in tables]
+    edits += [(node, None) for _, node in early_output_tables(library)]
     pieces = []
     position = 0
     changes = {}
-    for table in sorted(tables, key=lambda table: table["node"].start):
+    for node, table in sorted(edits, key=lambda edit: edit[0].start):
+        if table is None:
+            old = numbers(node)
+            changes.setdefault("clock_to_output_early", []).extend([-guard] * len(old))
+            pieces.append(text[position:node.start])
+            pieces.append(lower_values(text[node.start:node.end], guard))
+            position = node.end
+            continue
         values = measured.get(table_key(table))
         if values is None:
             raise LibertyError(f"pin {table['pin']} {table['kind']} {table['edge']}: not measured")
@@ -174,7 +268,8 @@ def merge(arguments):
     merged = "".join(pieces)
 
     note = ("/* Setup and hold tables are measured on the timer's own path ends in the session that "
-            "wrote this model, by flow/common/view_arcs.py. */")
+            f"wrote this model, by flow/common/view_arcs.py, with a clock guard of {guard:.2f} ps on the "
+            "setup arcs and off the early clock-to-output arcs. */")
     header, newline, rest = merged.partition("\n")
     merged = header + newline + note + "\n" + rest if header.startswith("/*") else note + "\n" + merged
     Path(arguments.output).write_text(merged)

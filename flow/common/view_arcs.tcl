@@ -84,6 +84,17 @@ set data_count [tcl::mathfunc::max {*}[lmap data [dict values $data_index] {llen
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
 
+# The level above loads its clock driver with the clk pin's capacitance
+# as one lump, where flat timing sees it spread along the partition's own
+# clock wire, so every clock of the partition arrives late on the view.
+# Over the four instances, three modes and both edges the driver alone is
+# up to 1.35 ps late at SS and 1.09 ps at FF, and the lumped wire and the
+# slew at the pin add about 0.4 ps. The guard, rounded up to 0.5 ps, is
+# added to the setup arcs and taken off the early clock-to-output arcs,
+# and TT takes the SS value. A lower clk pin capacitance would move the
+# same delay but make the slew and capacitance checks above optimistic.
+set clock_guard [dict get {ss 2.0 ff 1.5 tt 2.0} $corner]
+
 proc picoseconds {seconds} {
   expr {$seconds * 1e12}
 }
@@ -106,7 +117,7 @@ proc measure {pin edge kind} {
       }
       set value [expr {$data + [picoseconds [$end margin]]}]
     } elseif {$delay eq "max"} {
-      set value [expr {$data + $edge_time - $required}]
+      set value [expr {$data + $edge_time - $required + $::clock_guard}]
     } else {
       set value [expr {$required - $edge_time - $data}]
     }
@@ -118,6 +129,7 @@ proc measure {pin edge kind} {
 }
 
 set arcs [open $::env(VIEW_DIR)/tables/${name}_$corner.arcs w]
+puts $arcs [format "guard clock_to_output_early %.2f" $clock_guard]
 set unmeasured {}
 foreach clock_value $clock_values {
   foreach related [lsort -unique [lmap entry $entries {lindex $entry 1}]] {
