@@ -110,7 +110,7 @@ rishi_cdeq_eco3,hold_slack_ns,0.007276
 rishi_cdeq_eco3,max_delays_ns,9.409
 rishi_cdeq_eco3,period_ns,0.909
 rishi_cdeq_eco3,power_mw,126.804
-rishi_cdeq_eco3,setup_slack_ns,0.037277
+rishi_cdeq_eco3,setup_slack_ns,0.035277
 rishi_cdeq_eco3,synth_cells,5892
 rishi_cdeq_eco3,timed_endpoints,20557
 rishi_cdeq_eco3,wire_length_um,167944
