@@ -146,3 +146,48 @@ E1    serious  the 1.0 runs ``ahb`` and           none: both follow from the 1.1
                ``sweep`` expects REFILL_BUSY      those expectations                 1.1 (r24); listed in
                while stream 2 lags                                                   signoff/pending
 ===== ======== ================================== ================================== ====================================
+
+4 Review of ECO 3
+=================
+
+The spare cells of release 1.3 (specification, section 14) change the
+layout of both levels and the partition's views, so the plan was reviewed
+in the same way before the stage was written. The findings are listed in
+the following table with the test or run that covers them as finally
+run: run r28 measured release 1.2 before any change, run r29 built the
+spare levels, and the release run of 1.3 is r30.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R20   serious  plain spare flops in no chain: a   the spares are the chains' own     spare list and scan description of
+               later register field on them is    SDFHx1 with D, SI, SE and CLK      both levels (26 and 21 groups, two
+               unscanned, and a swap to a scan    tied low; a change that uses one   flops each, listed apart); ``make
+               flop is a base-layer change        connects SE and splices it into    eco3-trial`` (r29): a spare flop
+                                                  the nearest chain of its clock     and NAND2 wired by metal alone, the
+                                                                                     flop spliced into a chain; base
+                                                                                     layers unchanged by the frozen
+                                                                                     check, timing and scan shift
+                                                                                     simulation pass
+R21   serious  the top held to release 1.2's      the top's reference is release     ``make signoff-r21`` (r28): release
+               +45.0 ps less 1 ps fails once      1.2's top timed on views of        1.2's top on views written by the
+               the views stop being optimistic,   release 1.2's partition written    method of release 1.3, every mode
+               with nothing changed               by the new method                  at SS and FF
+R22   serious  about 110 top spares in ten        the top's count follows from the   ``make eco3-spread`` (r29): 21
+               groups leave the channels' clock   spread bar, at least twelve groups groups at the top, worst cell 49.79
+               controllers and 253 um of port                                        um from a whole group; seen to fail
+               register columns beyond 50 um                                         with the plan's twelve groups
+                                                                                     (1,104 cells beyond) and with one
+                                                                                     group removed
+M4    minor    RVT spares beside the loader,      LVT in every top group near        spare list of the top (r29): 19
+               channel flops and clock            sample-clock logic, RVT where      LVT groups, 2 RVT groups beside
+               controllers on the 909 ps clock    most flops in reach run on         the register file
+                                                  ``clk_fabric``
+M5    minor    no tie-high: an OR-AND gate used   a tie-high cell in each group      ``make eco3-spread``: every group
+               as an OR needs a 1                                                    holds ``tiehi``
+M6    minor    one tie-low drives 21 to 25        two tie-low cells a group, 10 and  ``make eco3-spread``: every group
+               inputs                             15 loads, under the 16 allowed     holds ``tielo0`` and ``tielo1``;
+                                                                                     the plan's tie nets
+M7    minor    spares and ties add about 0.25%    utilization given with and         ``make eco3-targets`` (r29):
+               of the partition's outline         without spares                     47.61% without, 47.96% with
+===== ======== ================================== ================================== ====================================

@@ -101,16 +101,16 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.2 is written by ``make handoff`` into
-``build/handoff/cdeq_stream_eco2`` and ``build/handoff/rishi_cdeq_eco2``,
-as listed in the following table. The partition is that of release 1.0
-and the top that of release 1.1, each after the leakage swap of ECO 2
-(section 13), and both keep their module names. No cell, pin or wire
-moved, so the LEF abstracts, the DEFs' placement and wiring and the
-SPEF files equal those of release 1.1 (the SPEF files line for line, the
-date aside), and only the cells' flavors change, with them the netlists,
-the DEFs' component masters, the GDS and the Liberty views. The set was
-written by the release run r27.
+The hand-off set of release 1.3 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco3``,
+as listed in the following table. The partition and top are those of
+release 1.2 with their spare cells (section 14), and both keep their
+module names. No existing cell, pin or wire moved, so the LEF abstracts
+equal those of release 1.2; the netlists, DEFs, GDS and SPEF files add
+the spare and tie cells and the tie nets. ``make handoff`` fails unless
+the views' wires are sign-off's, and it fails after writing the set
+when the partition's views read any pin more than 0.5 ps above flat
+timing; that gate fails in shift (sections 7 and 11).
 
 ===================== ===========================================================
 File                  Contents
@@ -121,15 +121,19 @@ File                  Contents
 ``NAME.lef``          abstract; the partition's supply pins in segments of one
                       M5 strap pitch
 ``NAME_ss.lib``,      timing view of each corner, with propagated clocks on
-``_ff.lib``,          sign-off's wires and without derates
-``_tt.lib``
+``_ff.lib``,          sign-off's wires; the partition's in the functional mode,
+``_tt.lib``           which sign-off of the top reads
+``NAME.MODE_ss.lib``  the partition's timing view of each mode (func, shift,
+and so on             capture) and corner (section 7)
 ``NAME.v``            final netlist, without taps and fill
 ``NAME_ss.spef``,     wires of each corner as sign-off extracted them
 ``_ff.spef``,
 ``_tt.spef``
 ``sdc/``              standalone constraints of each mode and corner,
                       ``NAME.MODE.CORNER.sdc``
-``NAME.scan``         scan chain description
+``NAME.scan``         scan chain description; unused spare flops listed apart
+``NAME.spares``       spare list: group, kind, cell, flavor, place and
+                      connected pins of each spare (section 14)
 ===================== ===========================================================
 
 The scan chain description is traced from the final DEF. For each chain
@@ -167,8 +171,8 @@ clocks              propagated from the clock port, so every arc   its own tree 
                     holds the block's insertion delay; minimum
                     and maximum clock tree paths are given
 wires               extracted at the view's corner                 its own wires outside the outline
-derate              none                                           5% early and late on every arc of the block,
-                                                                   as on every other cell
+derate              on check arcs, the partition's own 5%; on      5% early and late on every delay arc of the
+                    delay arcs none                                block, as on every other cell
 port budgets        not in the arcs                                its own budgets and clock arrival at the
                                                                    clock port
 =================== ============================================== ==============================================
@@ -186,13 +190,33 @@ derate changed them.
 Up to release 1.1 the views carried the derate in their arcs, and a level
 above that derates every cell applied it a second time to the block's
 clock-to-output arcs (9.3 ps on ``u_stream3/scan_out[4]`` at FF, run
-r18b). The views of release 1.2 carry none, so the top's 5% is applied
-once. The SRAMs' own 10% inside the partition is not in the arcs either,
-so a port path that reaches a bank SRAM carries the top's 5% only.
+r18b). The views of release 1.2 carried none, and the top's derate
+reaches no check arc, so a path into the partition's flops read about 19
+ps optimistic at SS. The partition's views of release 1.3 are written for
+every mode (func, shift and capture) and corner. Their setup and hold
+arcs are measured on the timer's own path ends into the partition, the
+worst over all endpoints, under the mode's derates and without clock
+uncertainty, and their delay arcs carry no derate, so the top derates
+each once. The setup arcs also carry a guard of 2.0 ps at SS and TT and
+1.5 ps at FF, and the early clock-to-output arcs as much less, since a
+timer of the views loads the top's clock driver with the partition's
+clock pin as one lump and reads the partition's clock up to 1.35 ps late.
+The SRAMs' own 10% inside the partition is in the check arcs that reach a
+bank SRAM, but not in the delay arcs that leave one. The functional views
+stand at the usual file names and are the ones that sign-off of the top
+reads; time the shift and capture modes on their own views, since only
+the capture view has an arc at ``scan_en``.
+
+Against flat timing of both netlists at every partition pin (``make
+eco3-view-check``, run r29), the views of release 1.3 read no pin more
+than 0.3 ps optimistic in func and capture at SS and FF. In shift the
+check reads scan ports of partitions 1 to 3 up to 3.2 ps optimistic, on
+its own reference pin (section 11), and ``tap_load`` hold 7.6 ps
+pessimistic at SS.
 
 The early times of an arc stand in a second timing group with an
-``sdf_cond`` of ``1'b1``, as the file's header says. The views are written
-in functional mode, in which the top's scan ports are timed against
+``sdf_cond`` of ``1'b1``, as the file's header says. The top's views are
+written in functional mode, in which the top's scan ports are timed against
 ``clk_sample`` and the shift gates' clock arcs are cut. The top's view
 therefore has no arc from ``test_clk`` to a scan port, and in shift the
 scan ports keep the budgets of Rishi-CDEQ chromatic dispersion equalizer,
@@ -261,28 +285,36 @@ at SS instead of 8.39 fF, which moves the top's tree by up to 1.2 ps.
 =====================
 
 The power of each level on the workload at the typical corner is listed
-in the following table, from the sign-off of the ECO 2 levels of release
-1.2 (run r26). The top's figure holds the four partitions at their own
-run's figure and each library SRAM at its 4 mW floor. Release 1.1 read
-28.70 and 128.74 mW.
+in the following table, from the sign-off of the ECO 3 levels of release
+1.3 (run r29). The top's figure holds the four partitions at their own
+run's figure and each library SRAM at its 4 mW floor. Release 1.2 read
+28.22 and 126.80 mW; the spares add their leakage and the tie wires'
+load, 0.001 and 0.004 mW.
 
 =========== ========== =====================================================
 Level       Power      Parts
 =========== ========== =====================================================
 cdeq_stream 28.22 mW   cells, and two bank SRAMs at 3.09 mW each
-rishi_cdeq  126.80 mW  four partitions (112.89 mW), two library SRAMs
+rishi_cdeq  126.80 mW  four partitions (112.90 mW), two library SRAMs
                        (8.02 mW), top cells (5.89 mW)
 =========== ========== =====================================================
 
 At 0.70 V the block draws about 181 mA from each rail. The sign-off solve
-of the top feeds VDD and VSS at the M9 straps within 20 um of each bump.
-Its segment currents leaving the 13 VDD bumps add up to 172.9 mA, 3.2 to
-20.6 mA a bump (mean 13.3 mA); the largest stand over the partitions.
-Those leaving the 12 VSS bumps add up to only 123.7 mA, 2.5 to 19.2 mA a
-bump, short of the rail's current, so they are a lower bound, and a VSS
-bump that took an even share would carry 15.1 mA. The figures come from
-``python3 tests/bump_currents.py`` on the solve's reports of run r26
-(release 1.0: 175.5 mA on VDD, 3.3 to 21.0 mA a bump).
+of the top feeds each rail at the M9 straps within 20 um of each bump,
+and it feeds every M9 node inside a 1.6 um box around each feed point, so
+the fed area of a bump reaches 0.8 um past its 20 um square. The current
+of a bump is the sum of the segment currents that enter its fed nodes.
+On release 1.3 (run r29) the 13 VDD bumps carry 181.15 mA, 3.5 to 21.5
+mA a bump (mean 13.9 mA), and the 12 VSS bumps also carry 181.15 mA, 5.5
+to 21.3 mA a bump (mean 15.1 mA). Both totals agree with the rail current
+from the solve's power to within 0.2%, and the check fails when either
+rail is more than 1% off. Release 1.2 first gave 172.9 mA on VDD and
+123.7 mA on VSS, because only the nodes inside the 20 um square were
+counted; the inner via rows of the VSS straps on M8, 10.5 um from the
+centre of a bump, lie beyond that square and took 59.3 mA of VSS current
+(8.7 mA of VDD). Counted in full, release 1.2 gives 181.1 mA on each
+rail. The figures come from ``python3 tests/bump_currents.py --config
+signoff/rishi_cdeq_eco3.toml`` on the solve's reports.
 
 The static IR limit of 3% per rail at 1.25 times the workload's power is
 shared between the levels, since their drops add: 1.8% for the top, from
@@ -330,23 +362,28 @@ following.
 
 - SRAM timing and power rest on typical-only views, so every figure that
   touches an SRAM is an estimate.
-- The partition's views carry no derate, and the top derates their arcs
-  by its own 5%. Paths inside the partition that reach a bank SRAM carry
-  the partition's 10% SRAM derate at sign-off of the partition, but an
-  arc of the view that ends in one carries only the top's 5%.
+- The partition's delay arcs carry no derate, and the top derates them
+  by its own 5%. A delay arc that leaves a bank SRAM carries only the
+  top's 5%, where the partition's sign-off takes 10% on the SRAM.
 - The routed databases of the hand-off are written by the router named in
   tools/README.rst and can be read by it alone; the DEF beside each is for
   other tools.
-- Hold margins at FF are 7.3 ps at the top and 6.8 ps in the partition
-  (release 1.2).
-- The partition's views carry no derate, and a level above derates cell
-  and net delays but not check arcs. A path that ends in the partition's
-  flops therefore gets no derate of the partition's clock insertion or of
-  its data path from the pin: at SS the views read the path from
-  ``scan_in[60]`` into ``u_stream3`` at +54.4 ps, flat timing of both
-  netlists at +35.2 ps (run r26). Time such paths flat on the hand-off
-  netlists and SPEF, or allow about 5% of the partition's insertion and
-  inner path (about 19 ps at SS).
+- Hold margins at FF are 7.3 ps at the top and 6.3 ps in the partition
+  (release 1.3).
+- The partition's views of release 1.3 are not shown to be free of
+  optimism in shift: against flat timing the scan ports of partitions 1
+  to 3 read up to 3.2 ps optimistic on setup, where the check's flat
+  reference is the leaf pin 3.7 ps behind each partition's clock pin, on
+  which the shift budgets count. ``tap_load`` hold reads 7.6 ps
+  pessimistic at SS. Time the shift-mode scan ports flat on the hand-off
+  netlists and SPEF where their margin matters; the shift setup margin
+  there is about 209 ps.
+- The top's sign-off reads the functional views in every mode, since one
+  Liberty view a corner is given for a hardened block; the capture and
+  shift views are for the integrator's own timing of those modes.
+- Spares are unused: each spare flop's clock, data, scan input and scan
+  enable are tied low, so the timer lists its clock pin as unclocked
+  until a change uses it.
 - The shift-mode scan budgets of partitions 1 to 3 count from the
   partition's clock pin (section 10), so the top pads hold on those scan
   inputs, on paths that the functional mode also times.
@@ -440,4 +477,83 @@ constraints          the top's capture constraints no longer bound
 scan                 unchanged chains; the scan chain descriptions equal
                      those of release 1.1 byte for byte
 clocks and bumps     measured again (sections 8 and 9)
+==================== ===========================================================
+
+14 Spare cells and metal-only changes
+=====================================
+
+Release 1.3 holds 26 groups of spare cells in the partition (338 cells)
+and 21 at the top (273 cells), placed in free sites of the routed
+layouts of release 1.2 (Rishi-CDEQ chromatic dispersion equalizer,
+section 14). Every placed logic cell lies within 25 um (partition) or 50
+um (top), Manhattan, of every cell of some group. Each group holds two
+scan flops (SDFHx1, the chains' own flop), an inverter, a buffer, NAND2,
+NOR2, AO21, OA21, XOR2 and MAJ gates, two tie-low cells that tie every
+input of the group, and a tie-high cell without a load. Partition groups
+are LVT; top groups are LVT except two RVT groups beside the register
+file. The hand-off's spare list (``NAME.spares``) gives each spare's
+group, kind, cell, flavor, place and connected pins.
+
+A change of function that the spares can carry is made in the metal and
+via layers alone, as follows.
+
+1. Take the spares of the group nearest the change. An input leaves its
+   tie net and joins the design net that it needs; a spare's output joins
+   the loads that it drives. A tie-low or the tie-high cell gives a
+   constant. The tie nets keep their other loads.
+2. A spare flop that is used takes the clock-tree leaf net of the
+   registers beside it, and its SE pin takes the ``scan_en`` net of those
+   registers. It is spliced into the chain of one of them: that
+   register's QN net moves from the next cell's SI to the spare's SI, and
+   the spare's QN drives the next SI. The chain grows by one flop and
+   inverts once more. Chains of 379 to 389 flops stay within 10% of each
+   other's length while the longest gains no more than 27 flops.
+3. Only nets whose pins changed are routed again, on M1 to M6 in the
+   partition and M1 to M7 at the top; no cell moves and no base layer
+   changes. The frozen check with ``base_layers`` holds the base layers
+   to the released layout.
+4. Sign off the changed level again (timing in every mode and corner,
+   DRC, LVS, equivalence with the changed RTL), write its scan chain
+   description and run the scan shift simulation, and, for the partition,
+   write its views again and time the top on them.
+
+Run r29 made such a change on a scratch copy of the top (``make
+eco3-trial``): a spare NAND2 takes the outputs of two loader flops and a
+spare flop registers it, on the clock leaf and scan enable of the nearest
+loader flop, spliced into that flop's chain behind it. The frozen check
+found the base layers unchanged, setup and hold met in every mode at SS
+and FF, and the scan shift simulation passed through the longer chain.
+
+15 Changes in release 1.3
+=========================
+
+Release 1.3 is release 1.2 after ECO 3 (run r29): spare cells in free
+sites of the routed partition and top, and partition views whose check
+arcs carry the partition's own derate. The changes that an integrator
+sees are listed in the following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+ports, pins, LEF     none: ports, pins, pin order, outline and abstracts are
+                     those of release 1.2, as the frozen checks of both
+                     levels show
+netlist, DEF, GDS    338 spare and tie cells in the partition and 273 at the
+                     top in place of filler cells; no other cell moved or
+                     changed, and no existing wire changed (the frozen
+                     checks count 0 existing nets routed again)
+wires                the SPEF files add the tie nets
+spare list           new, ``NAME.spares`` (section 14)
+scan                 unchanged chains; the scan chain descriptions list the
+                     unused spare flops apart
+timing views         a view of each mode and corner; check arcs measured on
+                     the timer's path ends under the partition's derate, with
+                     a guard for the clock pin's lumped load (section 7)
+timing               partition setup +22.3 ps at SS and hold +6.3 ps at FF;
+                     top +35.3 ps and +7.3 ps (release 1.2's top on views of
+                     the new method: +35.2 ps and +7.3 ps); flat across the
+                     levels +22.3 ps and +7.3 ps
+leakage and power    leakage at TT 0.2854 mW in the partition and 0.2697 mW
+                     at the top; power on the workload 28.224 and 126.804 mW
+bumps                VSS bump currents measured in full (section 9)
 ==================== ===========================================================
