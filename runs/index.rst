@@ -49,6 +49,9 @@ r24  97dfc72 all three   release            +39.8    0        +7.3      176 soft
 r25  7ec41d2 1.1 levels  measurement        +39.8    0        +7.3      n/a      n/a     1,610          leakage baseline of ECO 2
 r26  bfe7f5d ECO 2 both  sign-off           +45.0    0        +7.3      n/a      0       1,610          SIGNOFF PASS, ECO 2 recorded
 r27  e2b6ced all five    release            +45.0    0        +7.3      n/a      0       1,610          release 1.2, every bar met
+r28  d54ae90 1.2 levels  measurement        +35.2    0        +7.3      n/a      n/a     1,610          free sites; top's reference
+r29  05de839 ECO 3 both  sign-off           +35.3    0        +7.3      n/a      0       1,645          SIGNOFF PASS, ECO 3 recorded
+r30  05de839 all seven   release            +35.3    0        +7.3      n/a      0       1,645          release 1.3
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -65,7 +68,12 @@ r22_release.rst (release 1.0), r23_eco.rst (functional ECO 1, level
 (release 1.1 measured before ECO 2) and r26_eco2.rst (ECO 2, levels
 ``cdeq_stream_eco2`` and ``rishi_cdeq_eco2``; its row gives the top's
 figures, and ECO 2 routes nothing, so it has no overflow) and
-r27_release.rst (release 1.2, whose row gives the ECO 2 top's figures). Run
+r27_release.rst (release 1.2, whose row gives the ECO 2 top's figures),
+r28_before_spares.rst (free sites and the top's timing reference on
+views of the new method, whose row gives that reference), r29_eco3.rst
+(the spare levels ``cdeq_stream_eco3`` and ``rishi_cdeq_eco3``; its row
+gives the top's figures, and ECO 3 routes only tie nets, so it has no
+overflow) and r30_release.rst (release 1.3). Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
@@ -73,5 +81,6 @@ From r14 on, the figures of a row that names both levels are the top's.
 The pictures in the records are the layout pictures that the placement
 and routed report targets write (``flow/common/picture.tcl``, and for the
 ECO ``flow/rishi_cdeq_eco1/picture.tcl``, for ECO 2
-``flow/common/swap_picture.tcl``), scaled to
+``flow/common/swap_picture.tcl``, for ECO 3
+``flow/common/spare_picture.tcl``), scaled to
 700 pixels with ImageMagick (``convert -resize 700x700 -colors 64``).
