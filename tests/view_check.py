@@ -71,7 +71,8 @@ def run_session(kind, mode, corner, setting, targets=None, tag="", pin_paths=Non
                        CHECK_STREAM_SPEF=str(setting["stream_spef"][corner]),
                        CHECK_SDC=str(ROOT / "constraints" / f"rishi_cdeq.{mode}.sdc"),
                        CHECK_TARGETS=str(targets or ""),
-                       CHECK_REFERENCES=str(setting["work"] / f"views_{mode}_{corner}.result"))
+                       CHECK_REFERENCES=str(setting["work"] / f"views_{mode}_{corner}.result"),
+                       CHECK_FRAME=str(setting["work"] / f"frame_{mode}_{corner}.result"))
     for stale in prefix.parent.glob(prefix.name + ".*"):
         if stale.is_dir():
             shutil.rmtree(stale)
@@ -88,6 +89,40 @@ def run_session(kind, mode, corner, setting, targets=None, tag="", pin_paths=Non
     except subprocess.TimeoutExpired:
         status = "time-out"
     return prefix, status, time.monotonic() - started
+
+
+def run_frame(mode, corner, setting):
+    """The partition's clock leaf pins in the views' own frame (view_frame.tcl)."""
+    prefix = setting["work"] / f"frame_{mode}_{corner}"
+    if not (setting["reuse"] and Path(f"{prefix}.result").exists()):
+        environment = dict(os.environ,
+                           CHECK_PREFIX=str(prefix),
+                           CHECK_CLOCK_PIN=CLOCK_PIN,
+                           CHECK_LIBERTY=" ".join(str(file) for file in liberty("flat", mode, corner,
+                                                                                  setting["views"])),
+                           CHECK_STREAM_NETLIST=str(setting["stream_netlist"]),
+                           CHECK_STREAM_SPEF=str(setting["stream_spef"][corner]),
+                           CHECK_STREAM_SDC=str(view_folder(setting["views"], mode) / "sdc" /
+                                                f"cdeq_stream.{mode}.sdc"))
+        with open(f"{prefix}.log", "w") as log:
+            subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                            str(ROOT / "tests" / "view_frame.tcl")],
+                           cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                           timeout=SESSION_TIMEOUT_S)
+    lines = Path(f"{prefix}.result").read_text().splitlines() if Path(f"{prefix}.result").exists() else []
+    frames = {}
+    problems = []
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["frame"] and len(words) == 4:
+            frames[words[1]] = (float(words[2]), float(words[3]))
+        elif words != ["done"]:
+            problems.append(f"frame line not parsed: {line}")
+    if "done" not in lines:
+        problems.append(f"frame session did not finish ({prefix}.log)")
+    if not frames:
+        problems.append(f"frame session gave no leaf pin")
+    return frames, problems
 
 
 def slack(text):
@@ -110,7 +145,7 @@ def read_session(prefix, status):
         if found and not PHYSICAL_CELLS.match(found.group(1)):
             problems.append(f"no view of {found.group(1)}")
     data = {"pins": {}, "paths": [], "targets": {}, "clocks": [], "references": {}, "released": None,
-            "unannotated": None, "pin_paths": {}}
+            "unannotated": None, "moved": None, "pin_paths": {}}
     result = Path(f"{prefix}.result")
     finished = False
     for line in result.read_text().splitlines() if result.exists() else []:
@@ -118,7 +153,7 @@ def read_session(prefix, status):
         try:
             if words == ["done"]:
                 finished = True
-            elif words[0] in ("released", "unannotated") and len(words) == 2:
+            elif words[0] in ("released", "unannotated", "moved") and len(words) == 2:
                 data[words[0]] = int(words[1])
             elif words[0] == "unannotated_driver" and len(words) == 2:
                 problems.append(f"driver without parasitics: {words[1]}")
@@ -149,6 +184,8 @@ def read_session(prefix, status):
         problems.append("result not complete")
     if data["unannotated"] is None:
         problems.append("no parasitic annotation count")
+    if data["moved"] is None:
+        problems.append("no count of budgets moved to the views' frame")
     if not data["pins"]:
         problems.append("no partition pin")
     return data, problems
@@ -304,6 +341,14 @@ def main():
         results[run] = {"views": data, "seconds": seconds}
         failures += [f"{run[0]} {run[1]} views: {problem}" for problem in problems]
     targets = {run: target_file(run, results[run]["views"], set(), "_flat") for run in runs}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        frame_jobs = {run: pool.submit(run_frame, run[0], run[1], setting) for run in runs}
+    for run, job in frame_jobs.items():
+        frames, problems = job.result()
+        failures += [f"{run[0]} {run[1]} frame: {problem}" for problem in problems]
+        for name, (early, late) in sorted(frames.items()):
+            print(f"{run[0]} {run[1]} frame: {CLOCK_PIN} reaches {name} {early:.2f} ps early, "
+                  f"{late:.2f} ps late in the partition's own session")
     second = sessions("flat", targets=targets)
     for run, (prefix, status, seconds) in second.items():
         data, problems = read_session(prefix, status)

@@ -107,8 +107,10 @@ proc port_reference {clock} {
 
 # Flat, the shift constraints' references to the partitions' clk pins are
 # hierarchical pins, on which the timer has no vertex (run r14), so the
-# copy names the leaf pin that each clk drives inside its partition.
+# copy names the leaf pin that each clk drives inside its partition, and
+# the budgets that count from it are moved back to the clk pin below.
 set sdc $::env(CHECK_SDC)
+set substituted [dict create]
 set constraints $prefix.constraints
 file mkdir [file join $constraints common]
 set sources [glob [file join [file dirname $sdc] common *.sdc]]
@@ -127,7 +129,10 @@ foreach source [concat [list $sdc] $sources] {
       if {[llength $inside] == 0} {
         error "$stream/$clock_pin drives no leaf pin inside the partition"
       }
-      set text [regsub -all "\\m$stream/$clock_pin\\M" $text [lindex [lsort $inside] 0]]
+      set leaf [lindex [lsort $inside] 0]
+      if {[regsub -all "\\m$stream/$clock_pin\\M" $text $leaf text] > 0} {
+        dict set substituted $leaf $stream
+      }
     }
   }
   set copy [file join $constraints [expr {$source eq $sdc ? "" : "common"}] [file tail $source]]
@@ -136,6 +141,71 @@ foreach source [concat [list $sdc] $sources] {
   close $file
 }
 set sdc [file join $constraints [file tail $sdc]]
+
+# The leaf pin is later than the clk pin by the partition's own clock wire.
+# The views count their arcs from the clk port of the partition timed
+# alone (tests/view_frame.tcl), so a budget that counts from the leaf pin
+# flat is counted from a point earlier by the leaf pin's arrival in that
+# frame, early for a -min budget and late for a -max one: an input delay
+# falls by it and an output delay grows by it. Every such budget is moved,
+# and the session fails if none was.
+set frame [dict create]
+set moved 0
+if {$kind eq "flat" && [dict size $substituted] > 0} {
+  set file [open $::env(CHECK_FRAME)]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "frame"} {
+      dict set frame [lindex $line 1] [lrange $line 2 3]
+    }
+  }
+  close $file
+  proc frame_delay {command arguments} {
+    global frame moved
+    set reference ""
+    set bound ""
+    set delay ""
+    set index 0
+    foreach argument $arguments {
+      if {$argument eq "-reference_pin"} {
+        set reference [get_full_name [lindex $arguments [expr {$index + 1}]]]
+      } elseif {$argument in {-max -min}} {
+        lappend bound $argument
+      } elseif {$delay eq "" && [string is double -strict $argument] &&
+                [lindex $arguments [expr {$index - 1}]] ni {-clock -reference_pin}} {
+        set delay $index
+      }
+      incr index
+    }
+    set leaf_name ""
+    foreach {name stream} $::substituted {
+      if {$name eq $reference} {
+        set leaf_name [string range $name [string length $stream/] end]
+      }
+    }
+    if {$leaf_name ne ""} {
+      if {![dict exists $frame $leaf_name]} {
+        error "no frame arrival of $leaf_name"
+      }
+      if {[llength $bound] != 1 || $delay eq ""} {
+        error "a budget from $reference without one of -max and -min, or without a delay"
+      }
+      lassign [dict get $frame $leaf_name] early late
+      set shift [expr {$bound eq "-max" ? $late : $early}]
+      if {[string match *output* $command]} {
+        set shift [expr {-$shift}]
+      }
+      lset arguments $delay [expr {[lindex $arguments $delay] - $shift}]
+      incr moved
+    }
+    $command {*}$arguments
+  }
+  foreach name {set_input_delay set_output_delay} {
+    rename ::sta::$name ::sta::frame_$name
+    proc ::sta::$name args "frame_delay ::sta::frame_$name \$args"
+    catch {rename ::$name {}}
+    proc ::$name args "frame_delay ::sta::frame_$name \$args"
+  }
+}
 
 # A clock gate whose enable case analysis holds at 1 passes no rising edge
 # in OpenSTA, so the enable is set to X first, as flat timing does, and
@@ -153,8 +223,12 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 set ::clock_tree_built 1
+set moved 0
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {$kind eq "flat" && [dict size $substituted] > 0 && $moved == 0} {
+  error "no budget counts from the substituted leaf pins"
+}
 
 # The partition's own constraints, which flat timing does not read, give
 # its bank SRAMs the derate of a typical-only view.
@@ -210,6 +284,7 @@ proc slack_text {value} {
 
 set result [open $prefix.result w]
 puts $result "released $released"
+puts $result "moved $moved"
 dict for {clock pin} $references {
   puts $result "reference $clock $pin"
 }
