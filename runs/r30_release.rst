@@ -18,8 +18,9 @@ which make signoff reports as open, not failed, since its item stands
 in signoff/pending (``handoff``): ``make handoff`` wrote the set of
 release 1.3 and then failed its view gate, as in run r29. The build
 folder and the run's log were lost when the machine was shut down after
-the run; the figures below were taken from the log before that, and the
-run was not repeated.
+the run; the figures below were taken from the log before that. Run r31
+built the release again from a clean checkout and gave the same
+verdicts and DEFs.
 
 The final DEFs of releases 1.0, 1.1 and 1.2 are those of runs r21, r23
 and r26, and those of ECO 3 those of run r29, byte for byte:
