@@ -271,6 +271,29 @@ gds-eco3: views-stream-eco3
 views-eco3: gds-eco3 wires-rishi_cdeq_eco3
 	$(TOP3) views
 
+# ------------------------------------------------------------ functional ECO 4
+# The sources of ECO 1 are copied to build/rishi_cdeq_eco4/src and the
+# patches in eco/eco4 are applied there, after ECO 1's, so that the RTL
+# and benches of releases 1.0 to 1.3 stay as they are. Files whose
+# content is unchanged keep their dates.
+ECO4_DIR     = build/rishi_cdeq_eco4
+ECO4_SRC     = $(ECO4_DIR)/src
+ECO4_PATCHES = $(sort $(wildcard eco/eco4/*.patch))
+
+.PHONY: eco4-src
+
+eco4-src: eco-src
+	@rm -rf $(ECO4_DIR)/src.new
+	@mkdir -p $(ECO4_DIR)/src.new
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model $(ECO4_DIR)/src.new/
+	@for patch in $(ECO4_PATCHES); do \
+	  patch -s -p1 -d $(ECO4_DIR)/src.new --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@mkdir -p $(ECO4_SRC)
+	@rsync -rc --delete $(ECO4_DIR)/src.new/ $(ECO4_SRC)/
+	@rm -rf $(ECO4_DIR)/src.new
+	@echo "eco4-src: $(words $(ECO4_PATCHES)) patches applied in $(ECO4_SRC)"
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 

@@ -110,8 +110,9 @@ Offset  Name             Access Fields
 0x104   ``STATUS``       RO     [0] REFILL_BUSY; [1] SWEEP_BUSY; [2] BANKS_VALID;
                                 [7:4] BANK_ACTIVE per stream; [11:8] TAP_BUSY;
                                 [15:12] TAP_PENDING; [16] ROLE (commanded bank)
-0x108   ``IRQ_STATUS``   W1C    [0] REFILL_DONE; [1] SWEEP_DONE
-0x10C   ``IRQ_ENABLE``   RW     [1:0]
+0x108   ``IRQ_STATUS``   W1C    [0] REFILL_DONE; [1] SWEEP_DONE; [2] CMD_REFUSED
+                                (from release 1.4)
+0x10C   ``IRQ_ENABLE``   RW     [1:0]; [2] (from release 1.4)
 0x110   ``REFILL``       RW     [6:0] FIRST setting; a write starts a refill
 0x114   ``SWEEP_CFG``    RW     [5:0] FIRST_CAND; [13:8] LAST_CAND; [23:16] DWELL;
                                 [27:24] SKIP, bit k leaves stream k out of the
@@ -134,6 +135,29 @@ while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is
 formed in the sample domain and synchronized to ``clk_fabric``, so it is
 low while the sample domain is in reset.
 
+From release 1.4, reserved bits must be written as zero. Release 1.3 let
+software write ones there; a driver that writes all ones to
+``IRQ_ENABLE`` now enables CMD_REFUSED, and if it clears only bits [1:0]
+of ``IRQ_STATUS``, ``irq`` stays high after a refused command until bit 2
+is cleared. This is an incompatibility with release 1.3. Software that
+writes zero to the reserved bits sees the ``irq`` of release 1.3.
+
+CMD_REFUSED (from release 1.4) records that a ``REFILL`` or
+``TAP_SELECT`` write was refused: it is set for every write that gets the
+"ERROR, nothing started" or "ERROR, nothing loaded" response of section 4,
+for each of the reasons listed there, and for no other ERROR (transfer
+size or alignment, unmapped address, write to a RO or read of a WO
+register, the sample domain in reset, ``LIB_CMD``). It is set at the
+``clk_sample`` edge one cycle after the bridge raises its acknowledge for
+that write (two ``clk_sample`` cycles after the cycle in which the loader
+takes the write). The acknowledge reaches the fabric side through a
+two-stage synchronizer on ``clk_fabric``, more than one ``clk_fabric``
+period (2.5 ns, against 0.91 ns) after it rises, so the ERROR response of
+the refused write and every later read see the bit set. It stays set
+until software writes a one to it, or until the sample reset, and a read
+shows it whatever ``IRQ_ENABLE`` [2] holds. Both new bits are reset to
+zero by the sample reset.
+
 4 AHB responses
 ===============
 
@@ -154,12 +178,12 @@ or while the access waits
 sample-domain address with no register,     ERROR, after the bridge round trip
 write to a RO register, read of a WO
 register
-``REFILL`` written while a refill runs,     ERROR, nothing started
-while any partition's ``bank_active``
+``REFILL`` written while a refill runs,     ERROR, nothing started; sets
+while any partition's ``bank_active``       CMD_REFUSED (from release 1.4)
 differs from ROLE (from release 1.1), or
 FIRST above 80
-``TAP_SELECT`` written while a refill or    ERROR, nothing loaded
-the sweep runs, or with a selected stream
+``TAP_SELECT`` written while a refill or    ERROR, nothing loaded; sets
+the sweep runs, or with a selected stream   CMD_REFUSED (from release 1.4)
 busy, or SET above 47
 ``LIB_CMD`` other than 1 or 2               ERROR
 other sample-domain access                  OKAY, after the bridge round trip
@@ -265,4 +289,27 @@ SKIP = 0xF                              ``SWEEP_ENABLE`` clears in the next
                                         cycle
 ``IRQ_STATUS`` write and a new event    the event wins: its bit stays set
 in one cycle
+refused ``REFILL`` or ``TAP_SELECT``    from release 1.4 CMD_REFUSED is set,
+write                                   also if it was set already; with
+                                        ``IRQ_ENABLE`` [2] set, ``irq`` rises
+accepted ``REFILL`` or ``TAP_SELECT``   CMD_REFUSED keeps its value
+write, or an ERROR of another kind
+refused command and an ``IRQ_STATUS``   cannot meet in one cycle: the bridge
+write that clears bit 2                 takes one access at a time, and bit 2
+                                        is set before the refused write ends;
+                                        a clear that follows it clears the bit
+``IRQ_STATUS`` write of ones to bits    bits [1:0] clear, CMD_REFUSED stays
+[1:0] only, CMD_REFUSED set             set, and so does ``irq`` while
+                                        ``IRQ_ENABLE`` [2] is set
+refused command and ``rst_sample_n``    the reset clears CMD_REFUSED and
+                                        ``IRQ_ENABLE`` [2]; an access that
+                                        meets the sample reset ends with
+                                        ERROR of the bridge and does not set
+                                        CMD_REFUSED
+refused command and ``rst_fabric_n``    a write already taken by the sample
+                                        side is refused there and sets
+                                        CMD_REFUSED, though its AHB response
+                                        is dropped; a fabric reset alone
+                                        leaves CMD_REFUSED and
+                                        ``IRQ_ENABLE`` [2] as they are
 ======================================= =======================================
