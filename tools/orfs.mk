@@ -370,6 +370,27 @@ $(RESULTS_DIR)/6_final.odb: $(call stamps,$(VT_SWAP_BASE_ODB) $(VT_SWAP_SPEF_DIR
 	  -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/stage_corners.tcl \
 	  > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
 	@grep "^swap" $(LOG_DIR)/6_final.log
+else ifneq ($(METAL_ECO_TCL),)
+# ------------------------------------------------------------ metal-only ECO
+# A level that names METAL_ECO_TCL starts from another level's final
+# database (METAL_ECO_BASE_DIR) and connects a hand patch
+# (METAL_ECO_PATCH) on its spare cells; the change list is routed again.
+# Its result is the final stage.
+METAL_ECO_BASE_ODB = $(METAL_ECO_BASE_DIR)/results/6_final.odb
+export METAL_ECO_PATCH
+
+$(eval $(call settings_stamp,6_final,$(ORFS_SETTINGS)))
+
+$(RESULTS_DIR)/6_final.odb: $(call stamps,$(METAL_ECO_BASE_ODB) $(METAL_ECO_TCL) $(METAL_ECO_PATCH) \
+                              $(FLOW_DIR)/common/save.tcl) $(STAMP_DIR)/6_final.vars
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "stage 6_final (metal ECO)"
+	@STAGE=6_final STAGE_INPUT=$(METAL_ECO_BASE_ODB) \
+	  /usr/bin/time -f "6_final %e s %M kB" -o $(LOG_DIR)/6_final.time \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD_EXE) \
+	  -no_init -no_splash -threads $(NUM_CORES) -exit $(METAL_ECO_TCL) \
+	  > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+	@grep "^eco4" $(LOG_DIR)/6_final.log
 else ifneq ($(SPARE_TCL),)
 # ------------------------------------------------------------ spare cells
 # A level that names SPARE_TCL starts from another level's final database
@@ -434,7 +455,7 @@ spare-trial: $(RESULTS_DIR)/6_final.odb
 
 FINAL_STAGE     = 6_final
 CTS_STEPS       = 4_cts
-ROUTE_STEPS     = $(if $(VT_SWAP_TCL)$(SPARE_TCL),,$(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) \
+ROUTE_STEPS     = $(if $(VT_SWAP_TCL)$(SPARE_TCL)$(METAL_ECO_TCL),,$(if $(FUNCTIONAL_ECO_TCL),5_3_eco1,5_1_grt 5_2_route 5_3_fillcell) \
                   $(if $(ECO_TCL),5_4_eco)) 6_final
 
 .PHONY: cts route
