@@ -17,6 +17,17 @@ synth = "build/rishi_cdeq_eco4/synth/rishi_cdeq.v"
 def   = "build/rishi_cdeq_eco4/final/rishi_cdeq.def"
 gds   = "build/rishi_cdeq_eco4/final/rishi_cdeq.gds"
 
+# ------------------------------------------------------------ frozen base
+# The routed top of release 1.3 is the start. The hand patch is made in
+# metal and vias on its spares: no cell moves, changes or goes, and the
+# base layers, fill included, stay. The two used spare flops are new sinks
+# of the clock tree, and the one exception list names them.
+[frozen]
+start  = "build/rishi_cdeq_eco3/final/rishi_cdeq.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_g18_flop0", "spare_g18_flop1"]
+reason = "the two spare flops of group g18 that hold CMD_REFUSED and its enable take the clock leaf of the loader's interrupt flops, so the clock tree gains two sinks"
+
 # ------------------------------------------------------------ clocks
 # The locked clocks cover the modes in which each clock is the one that
 # matters; these cover the clocks that a mode keeps only for its control
