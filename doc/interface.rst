@@ -148,12 +148,11 @@ CMD_REFUSED (from release 1.4) records that a ``REFILL`` or
 for each of the reasons listed there, and for no other ERROR (transfer
 size or alignment, unmapped address, write to a RO or read of a WO
 register, the sample domain in reset, ``LIB_CMD``). It is set at the
-``clk_sample`` edge one cycle after the bridge raises its acknowledge for
-that write (two ``clk_sample`` cycles after the cycle in which the loader
-takes the write). The acknowledge reaches the fabric side through a
-two-stage synchronizer on ``clk_fabric``, more than one ``clk_fabric``
-period (2.5 ns, against 0.91 ns) after it rises, so the ERROR response of
-the refused write and every later read see the bit set. It stays set
+``clk_sample`` edge at which the bridge loads the ERROR result of that
+write and raises its acknowledge, the edge that ends the cycle in which
+the loader takes the write. The acknowledge reaches the fabric side only
+through a two-stage synchronizer on ``clk_fabric``, so the ERROR response
+of the refused write and every later read see the bit set. It stays set
 until software writes a one to it, or until the sample reset, and a read
 shows it whatever ``IRQ_ENABLE`` [2] holds. Both new bits are reset to
 zero by the sample reset.
