@@ -11,6 +11,7 @@ STREAM2 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/
 TOP2    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco2/config.mk
 STREAM3 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco3/config.mk
 TOP3    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco3/config.mk
+TOP4    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -61,11 +62,12 @@ views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.3: the partition and top with their spare cells, each with its
+# Release 1.4: the partition of release 1.3 and the top of ECO 4, each with its
 # routed database and DEF, GDS, LEF, Liberty of every corner (the
 # partition's also of every mode), netlist, the
 # wires that sign-off extracted at every corner, a standalone SDC of every
-# mode and corner, the scan chain description and the spare list, gathered
+# mode and corner, the scan chain description and the spare list (the
+# used spares marked), gathered
 # in build/handoff/FOLDER. Both keep their module names. The views are
 # written on the level's own sign-off wires; the hand-off fails unless the
 # level's sign-off run extracted the same wires, line for line but for the
@@ -77,11 +79,11 @@ views-top: gds-top
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco3
+HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco4
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: views-stream-eco3 views-eco3 eco3-scan-description
+handoff-inputs: views-stream-eco3 views-eco4 eco3-scan-description eco4-scan-description
 
 handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
@@ -101,7 +103,7 @@ handoff: handoff-inputs
 	     $$views/$${level}_ss.lib $$views/$${level}_ff.lib $$views/$${level}_tt.lib $$out/ || exit 1; \
 	  cp $$parasitics/SS.spef $$out/$${level}_ss.spef && cp $$parasitics/FF.spef $$out/$${level}_ff.spef && \
 	    cp $$parasitics/TT.spef $$out/$${level}_tt.spef || exit 1; \
-	  python3 flow/common/spare_list.py build/$$folder/final/$$level.def -o $$out/$$level.spares || exit 1; \
+	  python3 flow/common/spare_list.py build/$$folder/final/$$level.def -o $$out/$$level.spares --mark-used || exit 1; \
 	  for mode in func shift capture; do \
 	    test -d $$views/$$mode || continue; \
 	    for corner in ss ff tt; do \
@@ -110,9 +112,9 @@ handoff: handoff-inputs
 	  done; \
 	done
 	$(STREAM3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco3
-	$(TOP3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco3
+	$(TOP4) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco4/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco4
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
-	python3 tests/view_check.py --top-build $(ECO3_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
+	python3 tests/view_check.py --top-build $(ECO4_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
 	  --work build/view_check/handoff --jobs 4
 
 handoff-sdc-check:
@@ -293,6 +295,98 @@ eco4-src: eco-src
 	@rsync -rc --delete $(ECO4_DIR)/src.new/ $(ECO4_SRC)/
 	@rm -rf $(ECO4_DIR)/src.new
 	@echo "eco4-src: $(words $(ECO4_PATCHES)) patches applied in $(ECO4_SRC)"
+
+# The hand patch is connected on the routed top of release 1.3, whose
+# final DEFs must still be those of run r29 byte for byte. The patched RTL
+# is synthesized as the equivalence check's reference.
+ECO4_TOP    = build/rishi_cdeq_eco4
+ECO4_CHECKS = build/eco4_checks
+ECO4_LEVELS = --top-build $(ECO4_TOP) --stream-build $(ECO3_STREAM)
+WIRES_DEF_rishi_cdeq_eco4 = build/rishi_cdeq_eco4/final/rishi_cdeq.def
+
+.PHONY: eco3-check synth-eco4 gds-eco4 wires-rishi_cdeq_eco4 views-eco4 eco4-scan-description
+
+eco3-check: gds-stream-eco3 gds-eco3
+	md5sum -c tests/cases/release_1_3.md5
+
+synth-eco4: eco4-src views-stream-eco3
+	$(TOP4) synth
+
+gds-eco4: eco3-check synth-eco4
+	$(TOP4) route-report gds
+
+wires-rishi_cdeq_eco4: gds-eco4
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+views-eco4: gds-eco4 wires-rishi_cdeq_eco4
+	$(TOP4) views
+
+eco4-scan-description: gds-stream-eco3 gds-eco4
+	python3 flow/common/scan_description.py $(ECO4_TOP)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO4_TOP)/views/rishi_cdeq.scan
+
+# Release 1.3's bench, unchanged, on the ECO 4 RTL. Its mismatches by the
+# rules of release 1.4 are listed in tests/cases/eco4_compat.txt, and a run
+# passes only when its failures are exactly those.
+.PHONY: eco4-compat eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets eco4-shift-ir \
+        eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
+
+eco4-compat: eco4-src
+	python3 tests/eco_compat.py --bench designs/rishi_cdeq_eco1.json --design designs/rishi_cdeq_eco4.json \
+	  --expected tests/cases/eco4_compat.txt --work build/eco4_compat
+
+# Own checks of the ECO 4 top with the partition of release 1.3, each
+# writing under build/eco4_checks. Flat timing also reports the worst
+# paths through the patch's spares.
+eco4-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO4_SRC)/rtl $(ECO4_LEVELS) \
+	  --output $(ECO4_CHECKS)/reset_sim
+
+eco4-scan-sim: eco3-scan-description eco4-scan-description
+	python3 tests/scan_shift.py $(ECO4_LEVELS) --work $(ECO4_CHECKS)/scan_sim --threads 3
+
+eco4-flat-timing:
+	@mkdir -p $(ECO4_CHECKS)
+	cp $(ECO4_TOP)/results/6_final.spares.txt $(ECO4_CHECKS)/patch_cells.txt
+	python3 tests/flat_timing.py $(ECO4_LEVELS) --build $(ECO4_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO4_CHECKS)/patch_cells.txt
+
+eco4-targets:
+	python3 tests/targets.py $(ECO4_LEVELS)
+
+eco4-shift-ir:
+	python3 tests/shift_ir.py $(ECO4_LEVELS) --work $(ECO4_CHECKS)/shift_ir --activity $(ECO4_CHECKS)/scan_sim
+
+eco4-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO4_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO4_CHECKS)/flat_timing --cells $(ECO4_CHECKS)/patch_cells.txt --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco4 --rst
+
+eco4-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO4_TOP) --partition-build $(ECO3_STREAM)
+
+eco4-power-slack:
+	python3 tests/power_slack.py --level rishi_cdeq_eco4 --def $(ECO4_TOP)/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco4 --views $(ECO3_STREAM)/views \
+	  --work build/power_slack/rishi_cdeq_eco4 --out build/power_slack/rishi_cdeq_eco4.txt
+
+# The spread of the spares left after the patch is reported and not
+# judged: the script's verdict against the 50 um bar is printed with it.
+eco4-spread: gds-eco4
+	@python3 tests/spare_spread.py $(ECO4_TOP)/final/rishi_cdeq.def --lef $(ECO3_STREAM)/views/cdeq_stream.lef \
+	  --bar 50 --out $(ECO4_CHECKS)/spread; \
+	  echo "eco4-spread: spread of the remaining spares reported, not judged (bar 50 um, script exit $$?)"
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
@@ -606,9 +700,9 @@ eco2-view-check-checked: views-stream-eco2-checked
 	  --views $(ECO2_CHECKED) --work build/view_check/release_1_2_checked_views --jobs 4
 
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the three ECOs included, the
-# sign-off of each of the seven levels (a partition before its tops, since
-# their levels check reads its run), the hand-off set of release 1.3,
+# Every level from a clean checkout to GDS, the four ECOs included, the
+# sign-off of each of the eight levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.4,
 # which takes sign-off's wires, and the project's own checks of every
 # release. Run it with make -j 4: the sign-offs and checks that do not
 # wait for one another run side by side. Every step runs, each writes its
@@ -617,14 +711,14 @@ eco2-view-check-checked: views-stream-eco2-checked
 # which is reported as open, as sign-off reports its own pending items.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2 \
-                 cdeq_stream_eco3 rishi_cdeq_eco3
+                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4
 SIGNOFF_JOBS   = 4
 STATUS         = build/signoff_status
 
 .PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
 
-layouts: views-top views-eco1 views-eco2 views-eco3 scan-description eco1-scan-description \
-         eco2-scan-description eco3-scan-description
+layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 scan-description eco1-scan-description \
+         eco2-scan-description eco3-scan-description eco4-scan-description
 
 signoff-cdeq_stream:      gds-stream
 signoff-rishi_cdeq:       signoff-cdeq_stream views-top
@@ -633,6 +727,7 @@ signoff-cdeq_stream_eco2: views-stream-eco2
 signoff-rishi_cdeq_eco2:  signoff-cdeq_stream_eco2 views-eco2
 signoff-cdeq_stream_eco3: views-stream-eco3
 signoff-rishi_cdeq_eco3:  signoff-cdeq_stream_eco3 views-eco3
+signoff-rishi_cdeq_eco4:  signoff-cdeq_stream_eco3 views-eco4
 
 $(SIGNOFF_LEVELS:%=signoff-%):
 	@mkdir -p $(STATUS)
@@ -641,16 +736,18 @@ $(SIGNOFF_LEVELS:%=signoff-%):
 	  echo $$? > $(STATUS)/$$level.status; \
 	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
 
-# Own checks of releases 1.0 to 1.3, each after the layouts and the
+# Own checks of releases 1.0 to 1.4, each after the layouts and the
 # sign-off runs whose wires or reports it reads.
 CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
 CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
              eco1-worst-paths eco1-scan-en-share
 CHECKS_1_2 = eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shift-ir \
              eco2-worst-paths eco2-scan-en-share eco2-power-slack
-CHECKS_1_3 = handoff-sdc-check eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timing eco3-targets \
-             eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack
-CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3)
+CHECKS_1_3 = eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timing eco3-targets \
+             eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack eco3-view-check
+CHECKS_1_4 = handoff-sdc-check eco4-compat eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
+             eco4-shift-ir eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4)
 
 .PHONY: $(CHECKS:%=check-%)
 
@@ -661,14 +758,18 @@ check-eco1-flat-timing check-eco1-scan-en-share:       signoff-rishi_cdeq_eco1
 check-eco2-flat-timing check-eco2-scan-en-share \
   check-eco2-power-slack:                              signoff-cdeq_stream_eco2 signoff-rishi_cdeq_eco2
 check-eco3-flat-timing check-eco3-scan-en-share \
-  check-eco3-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
+  check-eco3-power-slack check-eco3-view-check:        signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
+check-eco4-flat-timing check-eco4-scan-en-share \
+  check-eco4-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
 check-shift-ir:                                        check-scan-sim
 check-eco1-shift-ir:                                   check-eco1-scan-sim
 check-eco2-shift-ir:                                   check-eco2-scan-sim
 check-eco3-shift-ir:                                   check-eco3-scan-sim
+check-eco4-shift-ir:                                   check-eco4-scan-sim
 check-eco1-worst-paths:                                check-eco1-flat-timing
 check-eco2-worst-paths:                                check-eco2-flat-timing
 check-eco3-worst-paths:                                check-eco3-flat-timing
+check-eco4-worst-paths:                                check-eco4-flat-timing
 
 # Each check runs in a make of its own, serial, that takes the layouts as
 # made, so that two checks never remake the same file at once.
@@ -677,7 +778,8 @@ LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check sy
                  gds-stream-eco2 views-stream-eco2 gds-eco2 views-eco2 eco2-check \
                  gds-stream-eco3 wires-cdeq_stream_eco3 views-stream-eco3 gds-eco3 wires-rishi_cdeq_eco3 \
                  views-eco3 scan-description eco1-scan-description eco2-scan-description \
-                 eco3-scan-description handoff-inputs
+                 eco3-scan-description eco4-src eco3-check synth-eco4 gds-eco4 wires-rishi_cdeq_eco4 views-eco4 \
+                 eco4-scan-description handoff-inputs
 AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
 
 $(CHECKS:%=check-%):
@@ -689,7 +791,7 @@ $(CHECKS:%=check-%):
 check-handoff-sdc-check: handoff-for-check
 
 .PHONY: handoff-for-check
-handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
+handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
 	@mkdir -p $(STATUS)
 	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
 	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"

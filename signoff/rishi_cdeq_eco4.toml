@@ -28,6 +28,48 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "
 except = ["spare_g18_flop0", "spare_g18_flop1"]
 reason = "the two spare flops of group g18 that hold CMD_REFUSED and its enable take the clock leaf of the loader's interrupt flops, so the clock tree gains two sinks"
 
+# ------------------------------------------------------------ ECO targets
+# No cell is added, removed, moved or resized; the figures are taken over
+# every cell, the two excepted flops included (design review M8).
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The change list holds 54 nets (specification, section 15.5): 25 new
+# nets and 29 existing nets whose pins change. The release 1.3 trial
+# routed 18 nets for 6 changed ones, so the allowance for neighbours is
+# two for each net of the list.
+[[goal]]
+figure = "nets_rerouted"
+max    = 162
+
+# Release 1.3's top leaks 0.26967 mW at the power corner and draws
+# 126.804 mW. The patch adds no cell; its 23 spares leave their tied
+# state, at most 0.00004 mW more (specification, section 15.6). The new
+# wires (150 fF), the wire that the tapped nets gain (109 fF) and the
+# moved neighbours (54 fF) would add 0.169 mW were they all to toggle like
+# a clock at 1.1 GHz and 0.7 V, and the two flops' clock pins at most
+# 0.010 mW.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 0.2698
+
+[[goal]]
+figure = "power_mw"
+max    = 126.99
+
 # ------------------------------------------------------------ clocks
 # The locked clocks cover the modes in which each clock is the one that
 # matters; these cover the clocks that a mode keeps only for its control

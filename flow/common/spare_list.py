@@ -15,12 +15,15 @@ SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 FLAVOR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PLACED = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 FLAVORS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+OUTPUTS = {"Y", "QN", "H", "L"}
 
 
 def main():
     parser = argparse.ArgumentParser(description="spare cells of a final DEF")
     parser.add_argument("definition", type=Path)
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--mark-used", action="store_true",
+                        help="add a column that marks each spare whose output drives a net")
     arguments = parser.parse_args()
 
     design = scan_description.Design(arguments.definition)
@@ -51,9 +54,13 @@ def main():
             print(f"spare list: {instance} has no master of a known flavor")
             return 1
         x, y, orient = places[instance]
-        rows.append((f"g{group}", kind, instance, master, FLAVORS[flavor.group(1)],
-                     f"{x / units:.3f}", f"{y / units:.3f}", orient,
-                     " ".join(sorted(pins.get(instance, []))) or "-"))
+        row = (f"g{group}", kind, instance, master, FLAVORS[flavor.group(1)],
+               f"{x / units:.3f}", f"{y / units:.3f}", orient)
+        if arguments.mark_used:
+            outputs = [term for term in pins.get(instance, []) if term.split(":")[0] in OUTPUTS]
+            row += ("used" if any(not term.split(":", 1)[1].startswith("spare_") for term in outputs)
+                    else "unused",)
+        rows.append(row + (" ".join(sorted(pins.get(instance, []))) or "-",))
     if not rows:
         print(f"spare list: no spare cell in {arguments.definition}")
         return 1
@@ -66,7 +73,11 @@ def main():
              "# One line a spare: group, kind, instance, cell, flavor, x and y of its",
              "# origin in um, orientation, and each connected pin as PIN:NET. Inputs",
              "# of an unused spare sit on its group's tie nets (spare_gNN_low0 and",
-             "# low1); outputs are open, and the tie-high cell has no load.",
+             "# low1); outputs are open, and the tie-high cell has no load."]
+    if arguments.mark_used:
+        lines += ["# A column after the orientation marks a spare as used when an output",
+                  "# drives a net other than its group's tie nets."]
+    lines += [
              f"groups {groups}",
              f"cells  {len(rows)}"]
     lines += ["  ".join(row) for row in rows]

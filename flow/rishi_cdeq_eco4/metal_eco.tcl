@@ -174,6 +174,20 @@ foreach connection $connections {
   lappend resolved [list $inst $pin [source_net $kind $name $group]]
 }
 
+# ------------------------------------------------------------ used spares
+set used {}
+foreach gate $patch_gates {
+  lassign $gate name group kind
+  lappend used spare_${group}_$kind
+}
+foreach flop $patch_flops {
+  lassign $flop name group kind
+  lappend used spare_${group}_$kind
+}
+set used_file [open $::env(RESULTS_DIR)/$::env(STAGE).spares.txt w]
+puts $used_file [join [lsort $used] \n]
+close $used_file
+
 # ------------------------------------------------------------ outputs
 # Each used spare drives a new net named after its gate.
 set touched {}
@@ -346,10 +360,10 @@ proc route_faults {report} {
   return $faults
 }
 
-# Nets with a wire shape within a quarter micron of a fault.
+# Nets with a wire shape within 0.1 um of a fault.
 proc nets_near {x1 y1 x2 y2} {
   set block [ord::get_db_block]
-  set grow  [$block micronsToDbu 0.25]
+  set grow  [$block micronsToDbu 0.1]
   set left   [expr {[$block micronsToDbu $x1] - $grow}]
   set bottom [expr {[$block micronsToDbu $y1] - $grow}]
   set right  [expr {[$block micronsToDbu $x2] + $grow}]
