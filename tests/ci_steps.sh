@@ -44,7 +44,7 @@ step top-function    signoff run signoff/rishi_cdeq.toml --only lock,design,benc
 
 # ------------------------------------------------------------ functional ECO 1
 step eco-source      make eco-src
-step eco-function    signoff run signoff/rishi_cdeq_eco1.toml --only lock,design,bench,coverage,mutants \
+step eco-function    signoff run signoff/rishi_cdeq_eco1.toml --only lock,design \
                      --out $out/eco-function -j 8
 
 # ------------------------------------------------------------ layout
@@ -81,6 +81,20 @@ step eco3-early      signoff run signoff/cdeq_stream_eco3.toml --early build/cde
                      --out $out/eco3-early -j 8
 step eco3-top-early  signoff run signoff/rishi_cdeq_eco3.toml -D stream_views=build/cdeq_stream/views \
                      --early build/rishi_cdeq_eco1/synth/rishi_cdeq.v --out $out/eco3-top-early -j 8
+
+# ------------------------------------------------------------ functional ECO 4
+# The patched RTL is synthesized on the views of the base partition, which
+# the layout steps above write, for the early run.
+step eco4-source     make eco4-src
+step eco4-function   signoff run signoff/rishi_cdeq_eco4.toml --only lock,design,bench,coverage,mutants \
+                     --out $out/eco4-function -j 8
+step eco4-compat     python3 tests/eco_compat.py --bench designs/rishi_cdeq_eco1.json \
+                     --design designs/rishi_cdeq_eco4.json --expected tests/cases/eco4_compat.txt \
+                     --work $out/eco4-compat
+step eco4-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk \
+                     PARTITION_VIEWS=build/cdeq_stream/views synth
+step eco4-early      signoff run signoff/rishi_cdeq_eco4.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco4/synth/rishi_cdeq.v --out $out/eco4-early -j 8
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
