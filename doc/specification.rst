@@ -1045,3 +1045,200 @@ neighbours' load, counted as if every neighbour switched like a clock
 at 1.1 GHz and 0.7 V: 0.0200 and 0.0156 mW. The goals of both levels
 are release 1.2's figures plus these, and the top's total also takes
 the four partitions' 0.0205 mW each.
+
+15 Functional ECO 4
+===================
+
+Release 1.4 adds CMD_REFUSED (``IRQ_STATUS`` [2]) and its enable
+(``IRQ_ENABLE`` [2]), as doc/interface.rst sections 3, 4 and 6 give them.
+The change is made on the routed top of release 1.3 in the metal and via
+layers alone, on its spare cells: no cell is added, removed, moved or
+resized, and the partition is that of release 1.3.
+
+15.1 Function in gates
+----------------------
+
+The loader answers a write with ERROR in the cycle in which the bridge's
+``request_valid`` is high, and the bridge loads ``result_error`` at the
+end of that cycle. CMD_REFUSED is set at the same edge, from the D net
+of ``result_error`` gated by a decode of a ``REFILL`` or ``TAP_SELECT``
+write. At address 4 or 6 the register file and the library do not
+answer, so that D net is the loader's own refusal there and no other
+ERROR can reach the flag. The two bits are held in spare flops with a
+synchronous reset made in gates:
+
+- set = ``request_valid`` and ``request_write`` and (address 4 or 6) and
+  the D net of ``result_error``;
+- status next = reset_n and (set or (status and not (write of
+  ``IRQ_STATUS`` with bit 2 high)));
+- enable next = reset_n and (bit 2 of the write data if ``IRQ_ENABLE``
+  is written, else enable);
+- ``irq`` next = its old D net or (reset_n and status and enable);
+- the read path ORs (``request_valid`` and ((address 2 and status) or
+  (address 3 and enable))) into bit 2 of ``result_rdata``.
+
+The last term is joined at the early inputs of the OAI21 that forms
+``result_rdata[2]``'s D (Y = not ((A1 or A2) and B)): both A pins move to
+(A1 or A2) and not T, which gives Y or T, and the late data pin B keeps
+its net. ``result_rdata[2]``'s setup path therefore gains no gate.
+
+15.2 Tapped nets
+----------------
+
+Every input of the patch is a net of the routed netlist of release 1.3.
+Its function was found by evaluating the netlist's cells over the bridge
+registers they depend on, and its worst setup slack at SS is that of
+release 1.3's flow timing before the change. The address bits 4 and 5
+are taken through an AND3 that already forms them with
+``request_valid``: their own nets lie on the top's worst path
+(``request_address[5]`` to ``tap_set[20]``, 37 ps), where a tap cost the
+top 3 ps in a first routing.
+
+=================== ======================================== =========
+Net                 Function                                 Slack, ps
+=================== ======================================== =========
+``eco1__06059_``    D of ``u_bridge.result_error``           170
+``eco1__04187_``    not a5 and not a4 and ``request_valid``  312
+``_00193_``         not a3 (QN of ``request_address[3]``)    142
+``_00192_``         not a2 (QN of ``request_address[2]``)    123
+``_03865_``         a0                                       142
+``_04029_``         ``request_write``                        650
+``_03886_``         not (address 2)                          184
+``_03888_``         not (address 3)                          199
+``eco1__04415_``    not (write of ``IRQ_STATUS``)            288
+``_04485_``         not (write of ``IRQ_ENABLE``)            327
+``net6264``         not ``request_wdata[2]``                 388
+``net884``          not ``request_valid``                    159
+``net2123``,        sample reset_n, tree nets beside groups  1,751
+``net2128``,        g18, g05 and g08
+``net4318``
+``net2889``         D of ``u_loader.irq`` (intercepted)      241
+``net607``,         A1 and A2 of ``_07406_`` (intercepted)   2,171 and
+``_03854_``                                                  160
+=================== ======================================== =========
+
+15.3 Cells and groups
+---------------------
+
+The patch takes 21 gates and both flops of four LVT groups, chosen as the
+groups nearest the loader's interrupt flops and the bridge's registers.
+Three groups lie in the west column beside them. A fourth group was
+needed because each group holds one AO21, one OA21 and one MAJ, and the
+patch needs 12 such gates (five ANDs, four OA21 and two AO21 functions
+and one OR of the read path folded into an AO21); the nearest further
+LVT group is g05, 68 um north-west of the interrupt flops. Its gates form
+the enable's next state, whose inputs arrive early. A MAJ or AO21 with
+one input left on its tie-low net is an AND of the other two.
+
+===== ============== ================================== ==================
+Group Distance from  Spares used                        Functions
+      interrupt flop
+===== ============== ================================== ==================
+g18   9.2 um         flop0, flop1, ao21, maj, oa21,     status and enable
+                     inv, xor2, nand2, nor2, buf        flops, set, read
+                                                        of enable, S and E
+g00   18.9 um        nor2, maj, ao21, oa21, inv, xor2,  set, clear, read
+                     nand2                              of status
+g08   23.9 um        oa21, ao21, maj                    read gate, ``irq``,
+                                                        address decode
+g05   68.8 um        nor2, maj, oa21                    enable next state
+===== ============== ================================== ==================
+
+The gates by function are listed in the following table, with the group
+distances g18 to g00 of 30 um, g00 to g08 of 42 um, g18 to g08 of 72 um
+and g18 to g05 of 68 um.
+
+==================== ===== ===== =================================================
+Gate                 Group Cell  Function
+==================== ===== ===== =================================================
+refused_addr_low     g00   NOR2  a2 and not a0 (from not a2 and a0)
+refused_addr_mid     g08   MAJ   ``request_valid`` and not a5, a4, a3
+refused_addr         g18   AO21  ``request_valid`` and address 4 or 6
+refused_write        g18   MAJ   and ``request_write``
+refused              g00   MAJ   and the D net of ``result_error``: the set
+status_next          g18   OA21  reset_n and (set or status_kept), to flop0 D
+status_kept          g00   OA21  status and not (write of ``IRQ_STATUS``
+                                 with bit 2 high)
+status               g00   INV   status, from flop0 QN
+enable_write_one     g05   NOR2  write of ``IRQ_ENABLE`` with bit 2 high
+enable_kept          g05   MAJ   enable and no write of ``IRQ_ENABLE``
+enable_next          g05   OA21  reset_n and (either), to flop1 D
+enable               g18   INV   enable, from flop1 QN
+irq_both             g18   NOR2  status and enable, from both QN
+irq_both_far         g18   BUF   drives the 72 um wire to g08
+irq_next             g08   AO21  old D of ``u_loader.irq`` or (reset_n and
+                                 both), to ``u_loader.irq`` D
+address_2            g00   XOR2  address 2 (inverter, B on tie-high)
+read_status_n        g00   NAND2 not (address 2 and status)
+address_3            g18   XOR2  address 3 (inverter, B on tie-high)
+read_enable_n        g18   NAND2 not (address 3 and enable)
+read_miss            g00   AO21  not T: both NANDs high, or
+                                 ``request_valid`` low
+read_gate            g08   OA21  (A1 or A2) and not T, to both A pins of
+                                 ``_07406_``
+==================== ===== ===== =================================================
+
+Flop0 of g18 follows ``u_loader.irq_status[1]`` in its chain and flop1
+follows ``u_loader.irq_enable[0]``. Both anchors are on the leaf
+``clknet_leaf_8_clknet_region_west_07371`` of the loader's clock and
+gating, so each flop takes that leaf and its anchor's scan enable net,
+and every chain still visits each leaf once. Two chains grow by one flop.
+
+15.4 Setup budgets
+------------------
+
+Each new path is budgeted at SS before routing at about 70 ps for each
+50 um of wire between groups (an AO21x1 LVT driving 9.3 fF) and 30 ps for
+each gate, from the arrival of its source. The measured figures are the
+level's flow timing on extracted wires after the stage (run r33), at SS
+for setup and FF for hold. The first path has 170 ps of slack up to
+``result_error``'s D net.
+
+====================================== =========== ====== ======== ========
+Endpoint and critical source           Wire, gates Budget Setup    Hold, FF
+====================================== =========== ====== ======== ========
+flop0 D, from ``result_error``'s D     30 um, 2    100 ps 57.8 ps  101.4 ps
+flop0 D, from the address decode       175 um, 5   395 ps 173.2 ps -
+flop1 D, from ``request_address``      136 um, 2   250 ps 203.7 ps 111.8 ps
+``u_loader.irq`` D, from flop0, flop1  96 um, 3    225 ps 158.0 ps 100.7 ps
+``result_rdata[2]`` D, A pins          72 um, 5    250 ps 144.3 ps 72.9 ps
+``result_rdata[2]`` D, data pin B      none        0 ps   55.8 ps  -
+====================================== =========== ====== ======== ========
+
+The data pin of ``result_rdata[2]`` held 55.2 ps before and 55.8 ps
+after. Each spliced flop's scan input follows its anchor on the same
+leaf by about 11 um, with 89 to 94 ps of hold at SS and 35 to 37 ps at
+FF.
+
+15.5 Change list
+----------------
+
+The stage routes every net of the change list: the 25 new nets (the 21
+gate outputs, the two flops' outputs, which are also the splice nets, and
+the tie-high nets of g00 and g18) and the 29 existing nets whose pins
+change: the 15 tapped nets and reset nets that gain a load, the three
+intercepted nets (``net2889``, ``net607`` and ``_03854_``) that lose one,
+the seven tie nets whose loads leave them, the clock leaf that gains two
+sinks, the two anchors' scan enable nets, and the two anchors' QN nets,
+which now feed the spliced flops' scan inputs. That is 54 nets.
+
+The change list is routed with every other wire held, then the layout is
+checked with all wires back on their nets. A neighbour in a fault, or
+with a wire within 0.1 um of one, is freed and routed again with the
+faulted nets, and clock nets other than the leaf are never freed. In the
+release 1.3 trial a change of 6 nets routed 18; the goal is therefore the
+change list and two neighbours for each of its nets, 162 nets. Sign-off
+counts 86 (run r33).
+
+15.6 Leakage and power
+----------------------
+
+The patch adds no cell. Its 23 spares were counted in release 1.3's
+leakage in their tied state, and a group leaks at most 19.2 nW in the
+state that leaks most (section 14.5), so leaving the tied state adds at
+most 0.00004 mW to the top's 0.26967 mW: the goal is 0.2698 mW. The new
+wires hold 150 fF, the tapped nets gain 109 fF and the moved neighbours
+54 fF on sign-off's extraction; were all of it to toggle like a clock
+at 1.1 GHz and 0.7 V it would draw 0.169 mW, and the two flops' clock
+pins at most 0.010 mW more. The power goal is release 1.3's 126.804 mW
+plus these, 126.99 mW.
