@@ -191,3 +191,46 @@ M6    minor    one tie-low drives 21 to 25        two tie-low cells a group, 10 
 M7    minor    spares and ties add about 0.25%    utilization given with and         ``make eco3-targets`` (r29):
                of the partition's outline         without spares                     47.61% without, 47.96% with
 ===== ======== ================================== ================================== ====================================
+
+5 Review of functional ECO 4
+============================
+
+The refused-command interrupt of release 1.4 (specification, section 15)
+is made in metal and vias on the spares of release 1.3. Its plan was
+reviewed before the stage was written, and the findings are listed in
+the following table with the test or run that covers them: run r33 built
+the ECO 4 level and its checks.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R23   serious  a goal of only the nets whose pins the change list holds every new    the level's goals and DRC at sign-
+               change, with every other wire      net and every existing net whose   off (r33): 54 nets on the list, 86
+               held: new nets count as rerouted,  pins change; the goal adds two     rerouted against 162, DRC clean; the
+               and a held wire hides a spacing    neighbours for each, from the      stage checks the layout with every
+               fault from the router              release 1.3 trial (6 changed, 18   wire back and frees neighbours only
+                                                  routed); neighbours in a fault may at faults; no clock net other than
+                                                  move, clock nets keep their wires  the leaf moved
+R24   serious  a release 1.3 driver that writes   a stated incompatibility: reserved release 1.3's bench on the ECO 4 RTL
+               all ones to ``IRQ_ENABLE`` and     bits are written as zero from      with exactly three listed mismatches
+               clears bits [1:0] sees ``irq``     release 1.4, and the interface and (``make eco4-compat``); the ECO 4
+               stay high after a refused command  integration notes say what a 1.3   bench's run of the case
+                                                  driver sees
+R25   serious  a copied cone of the new flag      a hand patch on nets of the routed the specification's derivation;
+               rebuilds both refusal conditions   netlist, with cells by kind,       equivalence of the routed netlist at
+               in about 60 gates of kinds that no groups, distances and setup        sign-off; flat timing and the
+               group holds                        budgets in the specification       level's slack (r33); 21 gates and
+                                                                                     two flops in four groups
+M8    minor    one ``except`` list also frees the goals of 0 on cells added,         the level's goals (r33): removed,
+               two flops from placement and base  removed, moved and resized, taken  moved and resized 0; cells added
+               layers                             over every cell                    reads 2, see signoff/pending
+M9    minor    a flop spliced between flops of    each flop follows a chain flop of  the scan chain description and scan
+               another leaf makes its chain visit the loader's leaf and takes that   shift simulation of the ECO 4
+               that leaf twice                    leaf                               netlist (r33)
+M10   minor    release 1.3's ``ahb`` run always   each expected mismatch is listed   ``make eco4-compat``: 12 of 12 runs
+               fails on 1.4, so a real regression (run, address, value read, value   pass with three listed reads; an
+               in it would hide                   expected), and a run passes only   unlisted, a missing and a reordered
+                                                  with exactly those                 entry each fail, and a fault that
+                                                                                     keeps ``irq`` high is caught in the
+                                                                                     same run
+===== ======== ================================== ================================== ====================================
