@@ -91,6 +91,17 @@ other role gets ERROR, so software retries it after the next
 register map, the AHB responses and the meeting of requests are given in
 Rishi-CDEQ ports and registers, sections 3, 4 and 6.
 
+From release 1.4 a refused ``REFILL`` or ``TAP_SELECT`` also sets
+``IRQ_STATUS.CMD_REFUSED`` (bit 2), which ``IRQ_ENABLE`` bit 2 turns into
+``irq``. Firmware that posts commands from an interrupt handler, or
+through a bridge that drops ERROR, reads the bit, writes a one to clear
+it and posts the command again. The bit is set before the ERROR response
+of the refused write, so the response and any later read agree. Reserved
+bits must now be written as zero. A release 1.3 driver that writes all
+ones to ``IRQ_ENABLE`` and clears only bits [1:0] sees ``irq`` stay high
+after the first refused command and its handler entered again without
+end; with zero in the reserved bits it sees the ``irq`` of release 1.3.
+
 6 Physical hand-off
 ===================
 
@@ -101,16 +112,15 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.3 is written by ``make handoff`` into
-``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco3``,
-as listed in the following table. The partition and top are those of
-release 1.2 with their spare cells (section 14), and both keep their
-module names. No existing cell, pin or wire moved, so the LEF abstracts
-equal those of release 1.2; the netlists, DEFs, GDS and SPEF files add
-the spare and tie cells and the tie nets. ``make handoff`` fails unless
-the views' wires are sign-off's, and it fails after writing the set
-when the partition's views read any pin more than 0.5 ps above flat
-timing; that gate fails in shift (sections 7 and 11).
+The hand-off set of release 1.4 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco4``,
+as listed in the following table. The partition is that of release 1.3
+with its spare cells (section 14), and the top is release 1.3's after
+the metal-only change of ECO 4 (section 16). Both keep their module
+names. No cell, pin or base layer moved, so the LEF abstracts equal
+those of release 1.3. ``make handoff`` fails unless the views' wires are
+sign-off's, and it fails after writing the set when the partition's
+views read any pin more than 0.5 ps above flat timing (section 7).
 
 ===================== ===========================================================
 File                  Contents
@@ -132,8 +142,9 @@ and so on             capture) and corner (section 7)
 ``sdc/``              standalone constraints of each mode and corner,
                       ``NAME.MODE.CORNER.sdc``
 ``NAME.scan``         scan chain description; unused spare flops listed apart
-``NAME.spares``       spare list: group, kind, cell, flavor, place and
-                      connected pins of each spare (section 14)
+``NAME.spares``       spare list: group, kind, cell, flavor, place, whether
+                      it is used (release 1.4) and connected pins of each
+                      spare (section 14)
 ===================== ===========================================================
 
 The scan chain description is traced from the final DEF. For each chain
