@@ -565,7 +565,10 @@ VIEW_EXACT_ARCS  ?= 0
 VIEW_MODES       ?=
 VIEW_OWN_MODE     = $(patsubst $(DESIGN_NAME).%.sdc,%,$(notdir $(SDC_FILE)))
 VIEW_MODE_SDC     = $(dir $(SDC_FILE))$(DESIGN_NAME).$(1).sdc
-VIEW_ARCS_FILES   = $(FLOW_DIR)/common/view_arcs.tcl $(FLOW_DIR)/common/view_arcs.py $(FLOW_DIR)/common/view_merge.py
+# The view sessions take sign-off's delay model from the tool's settings.
+export VIEW_TIMING_TCL = tools/view_timing.tcl
+VIEW_ARCS_FILES   = $(FLOW_DIR)/common/view_arcs.tcl $(FLOW_DIR)/common/view_arcs.py $(FLOW_DIR)/common/view_merge.py \
+                    $(VIEW_TIMING_TCL)
 VIEW_MODE_LIBS    = $(if $(filter 1,$(VIEW_EXACT_ARCS)),$(foreach mode,$(VIEW_MODES),\
                       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(mode)/$(DESIGN_NAME)_$(corner).lib)))
 VIEW_ARCS_SETTINGS = $(if $(or $(filter 1,$(VIEW_EXACT_ARCS)),$(wildcard $(STAMP_DIR)/view_arcs.vars)),\
