@@ -11,6 +11,17 @@ foreach lib $::env(VIEW_LIB_FILES) {
 }
 read_db $::env(STAGE_INPUT)
 
+# ------------------------------------------------------------ delay model
+# The router's timer shortens the early delays of a gate whose inputs
+# carry one signal (6 ps at SS on the partition's tap_load hold path),
+# where sign-off's timer and flat timing take each input alone. The
+# setting that turns this off is the tool's own and stands in tools/, so
+# a session without it fails.
+if {![info exists ::env(VIEW_TIMING_TCL)]} {
+  error "VIEW_TIMING_TCL is not set, so the session's delay model would not be sign-off's"
+}
+source $::env(VIEW_TIMING_TCL)
+
 # ------------------------------------------------------------ corner
 # Libraries that name a corner must name this one (run r18b); the SRAMs'
 # typical models serve every corner.
