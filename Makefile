@@ -381,6 +381,13 @@ eco4-power-slack:
 	  --signoff-run build/signoff/rishi_cdeq_eco4 --views $(ECO3_STREAM)/views \
 	  --work build/power_slack/rishi_cdeq_eco4 --out build/power_slack/rishi_cdeq_eco4.txt
 
+# Cells of the ECO 4 top against release 1.3's by name, master and place;
+# it stands in for sign-off's cells_added figure (signoff/pending).
+.PHONY: eco4-cells
+
+eco4-cells:
+	python3 tests/def_cells.py $(ECO3_TOP)/final/rishi_cdeq.def $(ECO4_TOP)/final/rishi_cdeq.def
+
 # The spread of the spares left after the patch is reported and not
 # judged: the script's verdict against the 50 um bar is printed with it.
 eco4-spread: gds-eco4
@@ -745,7 +752,7 @@ CHECKS_1_2 = eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shi
              eco2-worst-paths eco2-scan-en-share eco2-power-slack
 CHECKS_1_3 = eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timing eco3-targets \
              eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack eco3-view-check
-CHECKS_1_4 = handoff-sdc-check eco4-compat eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
+CHECKS_1_4 = handoff-sdc-check eco4-compat eco4-cells eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
              eco4-shift-ir eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
 CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4)
 
