@@ -223,7 +223,13 @@ eco3-view-check``, run r29), the views of release 1.3 read no pin more
 than 0.3 ps optimistic in func and capture at SS and FF. In shift the
 check reads scan ports of partitions 1 to 3 up to 3.2 ps optimistic, on
 its own reference pin (section 11), and ``tap_load`` hold 7.6 ps
-pessimistic at SS.
+pessimistic at SS. The check now counts the scan ports' budgets from the
+partition's clk pin (run r31). The ``tap_load`` figure came from the
+view session's timer, which shortened the early delay of an AO32 whose
+two inputs share a net by 6 ps, where sign-off's timer takes each input
+alone. From release 1.4 the views are written with that setting off, and
+on the layouts of run r32 the check reads at most +0.3 ps optimism and
+-4.2 ps pessimism in every mode and corner.
 
 The early times of an arc stand in a second timing group with an
 ``sdf_cond`` of ``1'b1``, as the file's header says. The top's views are
@@ -568,4 +574,39 @@ timing               partition setup +22.3 ps at SS and hold +6.3 ps at FF;
 leakage and power    leakage at TT 0.2854 mW in the partition and 0.2697 mW
                      at the top; power on the workload 28.224 and 126.804 mW
 bumps                VSS bump currents measured in full (section 9)
+==================== ===========================================================
+
+16 Changes in release 1.4
+=========================
+
+Release 1.4 is release 1.3 after functional ECO 4 (run r33): the flag
+``IRQ_STATUS.CMD_REFUSED`` and its enable, made on the top's spare cells
+in metal and vias alone. The partition is that of release 1.3. The
+changes that an integrator sees are listed in the following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+registers            ``IRQ_STATUS`` [2] CMD_REFUSED (write one to clear) and
+                     ``IRQ_ENABLE`` [2]; reserved bits must be written as zero
+                     (section 5 and Rishi-CDEQ ports and registers, section 3)
+ports, pins, LEF     none: ports, pins, pin order, outline and abstracts are
+                     those of release 1.3, as the frozen check shows
+netlist, DEF, GDS    21 spare gates and two spare flops of the top's groups
+                     g00, g05, g08 and g18 now carry logic, and the tie-high
+                     cells of g00 and g18 a load; no cell moved, changed or
+                     was added, and the base layers are those of release 1.3
+wires                54 nets of the change list routed again, with 32
+                     neighbours in the metal layers; clock nets other than
+                     the loader's leaf keep their wires
+spare list           a column marks the 23 used spares; 250 spare and tie
+                     cells remain at the top, all 338 in the partition
+scan                 two top chains one flop longer (each used flop follows
+                     a flop of the loader on the same leaf)
+timing views         the partition's views are written with the router's timer
+                     taking each gate input alone, as sign-off's timer does;
+                     ``tap_load`` hold arcs fall by up to 6.35 ps, other arcs by
+                     at most 0.5 ps (section 7)
+timing               top setup +35.1 ps at SS and hold +7.3 ps at FF, within
+                     0.3 ps of release 1.3 in every mode and corner
 ==================== ===========================================================
