@@ -114,3 +114,20 @@ rishi_cdeq_eco3,setup_slack_ns,0.035277
 rishi_cdeq_eco3,synth_cells,5892
 rishi_cdeq_eco3,timed_endpoints,20557
 rishi_cdeq_eco3,wire_length_um,167944
+rishi_cdeq_eco4,bench_block_latency_cycles,14
+rishi_cdeq_eco4,bench_block_samples_per_cycle,24
+rishi_cdeq_eco4,bench_workload_end_ns,28700.5
+rishi_cdeq_eco4,bench_workload_start_ns,27303.6
+rishi_cdeq_eco4,cell_area_um2,1645.32
+rishi_cdeq_eco4,core_area_um2,69599.8
+rishi_cdeq_eco4,die_area_um2,70744.2
+rishi_cdeq_eco4,excepted_endpoints,9426
+rishi_cdeq_eco4,exceptions,18
+rishi_cdeq_eco4,hold_slack_ns,0.007276
+rishi_cdeq_eco4,max_delays_ns,9.409
+rishi_cdeq_eco4,period_ns,0.909
+rishi_cdeq_eco4,power_mw,126.815
+rishi_cdeq_eco4,setup_slack_ns,0.035063
+rishi_cdeq_eco4,synth_cells,5895
+rishi_cdeq_eco4,timed_endpoints,20571
+rishi_cdeq_eco4,wire_length_um,169191
