@@ -214,16 +214,23 @@ R23   serious  a goal of only the nets whose pins the change list holds every ne
 R24   serious  a release 1.3 driver that writes   a stated incompatibility: reserved release 1.3's bench on the ECO 4 RTL
                all ones to ``IRQ_ENABLE`` and     bits are written as zero from      with exactly three listed mismatches
                clears bits [1:0] sees ``irq``     release 1.4, and the interface and (``make eco4-compat``); the ECO 4
-               stay high after a refused command  integration notes say what a 1.3   bench's run of the case
-                                                  driver sees
+               stay high after a refused command  integration notes say what a 1.3   bench's ``ahb`` run enables all
+                                                  driver sees                        bits, refuses a command and sees
+                                                                                     ``irq`` held for 40 cycles until bit
+                                                                                     2 is cleared
 R25   serious  a copied cone of the new flag      a hand patch on nets of the routed the specification's derivation;
-               rebuilds both refusal conditions   netlist, with cells by kind,       equivalence of the routed netlist at
-               in about 60 gates of kinds that no groups, distances and setup        sign-off; flat timing and the
-               group holds                        budgets in the specification       level's slack (r33); 21 gates and
-                                                                                     two flops in four groups
+               rebuilds both refusal conditions   netlist, with cells by kind,       equivalence of the routed netlist
+               in about 60 gates of kinds that no groups, distances and setup        with the RTL and with the
+               group holds                        budgets in the specification       synthesized RTL at sign-off; flat
+                                                                                     timing and the level's slack (r33);
+                                                                                     21 gates and two flops in four
+                                                                                     groups
 M8    minor    one ``except`` list also frees the goals of 0 on cells added,         the level's goals (r33): removed,
                two flops from placement and base  removed, moved and resized, taken  moved and resized 0; cells added
-               layers                             over every cell                    reads 2, see signoff/pending
+               layers                             over every cell                    reads 2 for a top that adds no cell,
+                                                                                     a row about the tool in
+                                                                                     signoff/pending, with ``make
+                                                                                     eco4-cells`` standing in
 M9    minor    a flop spliced between flops of    each flop follows a chain flop of  the scan chain description and scan
                another leaf makes its chain visit the loader's leaf and takes that   shift simulation of the ECO 4
                that leaf twice                    leaf                               netlist (r33)
