@@ -13,7 +13,7 @@
  
    localparam int  STATUS_REFILL_BUSY = 0;
    localparam int  STATUS_SWEEP_BUSY  = 1;
-@@ -149,6 +151,18 @@
+@@ -149,6 +151,20 @@
    localparam int  RESTART_OFFSETS     = 16;
    localparam int  RELEASE_EDGES       = 4;
  
@@ -27,12 +27,14 @@
 +  localparam int  IRQ_EDGES           = 2;
 +  localparam int  IRQ_RESET_EDGES     = 4;
 +  localparam int  IRQ_HOLD            = 40;
-+  localparam int  REFILL_OFFSETS      = 120;
++  localparam int  REFILL_OFFSETS      = 160;
++  localparam int  REFILL_HOLDS        = 3;
++  localparam int  REFILL_WINDOW       = 4;
 +
    // ------------------------------------------------------------ reporting
    localparam int  ERROR_LIMIT         = 20;
  
-@@ -1159,8 +1173,9 @@
+@@ -1159,8 +1175,9 @@
      ahb_check(REG_CTRL, 32'h3);
      ahb_write(REG_CTRL, 32'h0);
      ahb_check(REG_CTRL, 32'h0);
@@ -43,7 +45,7 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      // bits [27:24] hold SKIP from release 1.1
      ahb_write(REG_SWEEP_CFG, 32'hFFFF_FFFF);
-@@ -1231,6 +1246,7 @@
+@@ -1231,6 +1248,7 @@
      ahb_write_error(REG_LIB_CMD, 32'hFFFF_FFFF);
      foreach (values[index])
        ahb_check(REG_LIB_DATA0 + 10'(4 * index), values[index]);
@@ -51,7 +53,7 @@
  
      // REFILL: FIRST above 80, busy, done and W1C
      ahb_write_error(REG_REFILL, 32'd81);
-@@ -1250,13 +1266,15 @@
+@@ -1250,13 +1268,15 @@
      wait_irq(1'b1);
      ahb_write(REG_IRQ_STATUS, 32'h0);
      ahb_write(REG_IRQ_STATUS, 32'h2);
@@ -69,7 +71,7 @@
      wait_irq(1'b0);
  
      // TAP_SELECT with SET above 47 loads nothing
-@@ -1287,6 +1305,7 @@
+@@ -1287,6 +1307,7 @@
      ahb_check(REG_SWEEP_CFG, 32'h0000_0100);
      ahb_check(REG_CTRL, 32'h1, 32'h1);
      ahb_check(REG_IRQ_ENABLE, 32'h1);
@@ -77,7 +79,7 @@
      ahb_check(REG_REFILL, 32'd7);
      ahb_check(REG_LIB_ADDR, 32'h0AA);
      ahb_check(REG_STATUS, 32'h0001_FF00, 32'h0001_FFF1);
-@@ -1379,6 +1398,420 @@
+@@ -1379,6 +1400,467 @@
    endtask
  
    // ==========================================================================
@@ -154,12 +156,59 @@
 +      fail($sformatf("irq %b after ERRORs of other kinds, CMD_REFUSED %b and enabled", irq, refused));
 +  endtask
 +
++  // A REFILL, library reads, each of which holds the refill for one cycle
++  // (Rishi-CDEQ chromatic dispersion equalizer, section 7.3), a write of
++  // CTRL, and a wait of offset sample cycles
++  task automatic refill_lead(input int holds, input logic [31:0] control, input int offset);
++    ahb_set(0, 1'b1, REG_REFILL, 32'd0);
++    for (int hold = 0; hold < holds; hold++)
++      ahb_set(1 + hold, 1'b1, REG_LIB_CMD, 32'd2);
++    ahb_set(1 + holds, 1'b1, REG_CTRL, control);
++    ahb_run(2 + holds);
++    for (int index = 0; index <= holds + 1; index++)
++      if (transfer_result[index] != RESULT_OKAY)
++        fail($sformatf("REFILL and %0d library reads: transfer %0d got %s", holds, index,
++                       result_name(transfer_result[index])));
++    sample_cycles(offset);
++  endtask
++
++  // First offset after refill_lead at which a TAP_SELECT of no stream is
++  // taken, in steps of eight and then of one
++  task automatic refill_end_offset(input int holds, output int first);
++    int  offset;
++    int  step;
++    bit  taken;
++    first  = -1;
++    offset = 0;
++    step   = 8;
++    while (first < 0 && offset < REFILL_OFFSETS) begin
++      refill_lead(holds, 32'h0, offset);
++      ahb_set(0, 1'b1, REG_TAP_SELECT, 32'h0000_0000);
++      ahb_set(1, 1'b0, REG_IRQ_STATUS, '0);
++      ahb_run(2);
++      taken = (transfer_result[0] == RESULT_OKAY);
++      if (transfer_rdata[1][2] !== !taken)
++        fail($sformatf("TAP_SELECT %0d sample cycles after a REFILL: %s, IRQ_STATUS %h", offset,
++                       result_name(transfer_result[0]), transfer_rdata[1]));
++      wait_refill(REFILL_CLEAR);
++      if (!taken) begin
++        refused_clear();
++        offset += step;
++      end else if (step == 1 || offset == 0) begin
++        first = offset;
++      end else begin
++        offset = offset - step + 1;
++        step   = 1;
++      end
++    end
++  endtask
++
 +  // Every reason for refusing REFILL and TAP_SELECT, with no traffic, so
 +  // that a loaded stream stays busy
 +  task automatic procedure_refused();
 +    logic [31:0] data;
 +    int          result;
-+    int          accepted;
++    int          ends [REFILL_HOLDS];
 +
 +    // ERRORs of other kinds leave the flag clear, and set
 +    wait_bridge_idle();
@@ -249,20 +298,42 @@
 +    ahb_check(REG_STATUS, 32'h1 << STATUS_SWEEP_BUSY, 32'hFF03);
 +    refused_clear();
 +
-+    // TAP_SELECT at each offset from a REFILL, which holds the sweep, to
-+    // past its end, where the sweep restarts
-+    for (int offset = 0; offset < REFILL_OFFSETS; offset++) begin
-+      ahb_write(REG_REFILL, 32'd0);
-+      sample_cycles(offset);
-+      ahb_set(0, 1'b1, REG_TAP_SELECT, 32'h0000_0F00);
-+      ahb_set(1, 1'b0, REG_IRQ_STATUS, '0);
-+      ahb_run(2);
-+      if (transfer_result[0] != RESULT_ERROR || transfer_rdata[1][2] !== 1'b1)
-+        fail($sformatf("TAP_SELECT %0d sample cycles after a REFILL, sweep enabled: %s, IRQ_STATUS %h", offset,
-+                       result_name(transfer_result[0]), transfer_rdata[1]));
-+      ahb_poll(REG_STATUS, 32'h1 << STATUS_SWEEP_BUSY, 32'hFF03);
-+      ahb_write(REG_IRQ_STATUS, IRQ_ALL);
-+      ahb_check(REG_IRQ_STATUS, 32'h0);
++    // a REFILL taken while the sweep dwells holds the sweep
++    command_write(REG_REFILL, 32'd0, 1'b0, 1'b0, "REFILL while the sweep dwells");
++    refused_command(REG_TAP_SELECT, 32'h0000_0F00, "TAP_SELECT while a refill holds the sweep");
++    wait_refill(REFILL_CLEAR);
++    ahb_poll(REG_STATUS, 32'h1 << STATUS_SWEEP_BUSY, 32'hFF03);
++    refused_clear();
++
++    // The end of a refill, with the sweep idle, for each number of library
++    // reads that hold it a cycle. TAP_SELECT with no stream loads nothing.
++    ahb_write(REG_CTRL, 32'h0);
++    ahb_poll(REG_STATUS, 32'h0, 32'h1 << STATUS_SWEEP_BUSY);
++    for (int holds = 0; holds < REFILL_HOLDS; holds++) begin
++      refill_end_offset(holds, ends[holds]);
++      note($sformatf("TAP_SELECT taken from %0d sample cycles after a REFILL and %0d library reads", ends[holds],
++                     holds));
++      if (ends[holds] < REFILL_WINDOW)
++        fail($sformatf("no TAP_SELECT refused by a REFILL and %0d library reads", holds));
++    end
++
++    // The same moments with SWEEP_ENABLE written during the refill, so
++    // that the sweep starts when the refill ends and meets TAP_SELECT
++    for (int holds = 0; holds < REFILL_HOLDS; holds++) begin
++      for (int offset = ends[holds] - REFILL_WINDOW; offset <= ends[holds] + REFILL_WINDOW; offset++) begin
++        refill_lead(holds, 32'h1, offset);
++        ahb_set(0, 1'b1, REG_TAP_SELECT, 32'h0000_0F00);
++        ahb_set(1, 1'b0, REG_IRQ_STATUS, '0);
++        ahb_run(2);
++        if (transfer_result[0] != RESULT_ERROR || transfer_rdata[1][2] !== 1'b1)
++          fail($sformatf("TAP_SELECT %0d cycles after a REFILL, %0d library reads and SWEEP_ENABLE: %s, IRQ_STATUS %h",
++                         offset, holds, result_name(transfer_result[0]), transfer_rdata[1]));
++        ahb_poll(REG_STATUS, 32'h1 << STATUS_SWEEP_BUSY, 32'hFF03);
++        ahb_write(REG_CTRL, 32'h0);
++        ahb_poll(REG_STATUS, 32'h0, 32'h1 << STATUS_SWEEP_BUSY);
++        ahb_write(REG_IRQ_STATUS, IRQ_ALL);
++        ahb_check(REG_IRQ_STATUS, 32'h0);
++      end
 +    end
 +
 +    // TAP_SELECT right behind the CTRL write that starts the sweep
@@ -280,30 +351,8 @@
 +    ahb_check(REG_STATUS, 32'h0, 32'hFF00);
 +    refused_clear();
 +
-+    // The same offsets with the sweep idle find the end of the refill, which
-+    // the offsets above must span. The first TAP_SELECT taken, of set 47,
-+    // leaves stream 3 busy.
-+    accepted = -1;
-+    for (int offset = 0; offset < REFILL_OFFSETS && accepted < 0; offset++) begin
-+      ahb_write(REG_REFILL, 32'd0);
-+      sample_cycles(offset);
-+      ahb_set(0, 1'b1, REG_TAP_SELECT, 32'h0000_082F);
-+      ahb_set(1, 1'b0, REG_IRQ_STATUS, '0);
-+      ahb_run(2);
-+      if (transfer_result[0] == RESULT_OKAY)
-+        accepted = offset;
-+      if (transfer_rdata[1][2] !== (transfer_result[0] == RESULT_ERROR))
-+        fail($sformatf("TAP_SELECT %0d sample cycles after a REFILL: %s, IRQ_STATUS %h", offset,
-+                       result_name(transfer_result[0]), transfer_rdata[1]));
-+      wait_refill(REFILL_CLEAR);
-+      if (accepted < 0)
-+        refused_clear();
-+    end
-+    note($sformatf("TAP_SELECT after a REFILL: first taken %0d sample cycles after the REFILL write", accepted));
-+    if (accepted < 1)
-+      fail("the TAP_SELECT offsets did not span the end of the refill");
-+
 +    // a busy stream refuses a second set
++    command_write(REG_TAP_SELECT, 32'h0000_082F, 1'b0, 1'b0, "TAP_SELECT of set 47 to stream 3");
 +    ahb_check(REG_STATUS, 32'h0000_0800, 32'h0F00);
 +    refused_command(REG_TAP_SELECT, 32'h0000_0801, "TAP_SELECT to busy stream 3");
 +    refused_clear();
@@ -498,7 +547,7 @@
    // Procedure: library
    // ==========================================================================
  
-@@ -1527,6 +1960,11 @@
+@@ -1527,6 +2009,11 @@
      logic [31:0] data;
      int          result;
  
@@ -510,7 +559,7 @@
      // a fabric register in the first cycle after the release
      fabric_reset_assert();
      fabric_reset_hold(6);
-@@ -1543,6 +1981,11 @@
+@@ -1543,6 +2030,11 @@
      if (result != RESULT_OKAY)
        fail($sformatf("bridged write in the first cycle after the fabric reset: %s", result_name(result)));
      ahb_check(REG_LIB_DATA0 + 10'h4, 32'h0BAD_F00D);
@@ -522,7 +571,7 @@
      if (!traffic_active)
        fail("fabric reset procedure outlasted its traffic");
    endtask
-@@ -1753,6 +2196,28 @@
+@@ -1753,6 +2245,28 @@
      else
        fail("write after the sample reset got no response");
      note($sformatf("bridged write in the first fabric cycle after the sample reset: %s", result_name(result)));
@@ -551,7 +600,7 @@
      wait (traffic_done);
      note($sformatf("first word taken %0d cycles after the sample reset release", release_first_accept));
      if (release_first_accept < 0)
-@@ -2297,10 +2762,14 @@
+@@ -2297,10 +2811,14 @@
            triggers++;
          end
          OP_WRITE: begin
@@ -568,7 +617,7 @@
          end
          OP_WRITE_BEFORE: begin
            ahb_write(10'(a), b);
-@@ -2333,11 +2802,18 @@
+@@ -2333,11 +2851,18 @@
              CALL_LIBRARY_FABRIC_RESET: library_reset_sweep(1'b1, 9'h15A);
              CALL_LIBRARY_SAMPLE_RESET: library_reset_sweep(1'b0, 9'h0A5);
              CALL_LIBRARY_WALK:         procedure_library_walk();
