@@ -55,6 +55,7 @@ r30  05de839 all seven   release            +35.3    0        +7.3      n/a     
 r31  50db5a9 all seven   release, again     +35.3    0        +7.3      n/a      0       1,645          r30 rebuilt; view check mended
 r32  ca56280 all seven   release, again     +35.3    0        +7.3      n/a      0       1,645          handoff's view gate passes
 r33  5c05101 ECO 4 top   sign-off           +35.1    0        +7.3      0        0       1,645          ECO 4 metal-only, recorded
+r34  0d33203 all eight   release            +35.1    0        +7.3      0        0       1,645          release 1.4; ECO 4 level open
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -79,8 +80,9 @@ gives the top's figures, and ECO 3 routes only tie nets, so it has no
 overflow), r30_release.rst (release 1.3), r31_release_repeat.rst
 (release 1.3 built again, and the view check's flat reference in shift),
 r32_release_13_handoff.rst (release 1.3 from a clean checkout with the
-mended view gate) and r33_eco4.rst (the metal-only ECO 4 top
-``rishi_cdeq_eco4``; its row gives the top's figures).
+mended view gate), r33_eco4.rst (the metal-only ECO 4 top
+``rishi_cdeq_eco4``; its row gives the top's figures) and r34_release.rst
+(release 1.4).
 Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
