@@ -67,11 +67,10 @@ of release 1.4:
 ``eco3-view-check`` of signoff/pending is closed. The hand-off SDC of the
 ECO 4 top reads +35.1 ps setup and +7.3 ps hold, as sign-off.
 
-When this record was written the steps ``shift-ir``, ``eco1-shift-ir``,
-``eco4-scan-sim`` and those that wait for them (``eco2-shift-ir``,
-``eco3-shift-ir``, ``eco4-shift-ir``, ``eco4-worst-paths``,
-``eco1-worst-paths``, ``handoff-sdc-check``) had not ended, and the
-session closed before make did; their results and make's exit status are
-not recorded. Run r33 ran ``eco4-scan-sim``, ``eco4-shift-ir`` and the
-worst paths on the same layout and passed.
-
+The run ended at 03:20 after 181 minutes. Of its 54 steps, 53 ended with
+status 0: the seven levels of releases 1.0 to 1.3, the hand-off and every
+own check of releases 1.0 to 1.4, ``eco4-scan-sim`` (70 chains through
+the spliced flops), ``eco4-shift-ir`` (0.581% VDD and 0.587% VSS at 1.25
+times shift power), ``eco4-worst-paths`` and ``handoff-sdc-check`` among
+them. ``rishi_cdeq_eco4`` ended with status 1 for the two reasons above,
+so make printed it without the word open and exited 2.
