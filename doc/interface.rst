@@ -45,11 +45,11 @@ Port                 Dir   Width   Clock          Budget and function
 ``scan_phase``       out   1       test_clk       output 400 ps, phase marker
 ==================== ===== ======= ============== ==================================
 
-``scan_phase`` changes after every rising ``test_clk`` edge, so its budget
-is taken from the 1 ns ``test_clk`` period and not from the 4 ns phase
-period. After ``scan_en`` rises at the end of a capture, the tester
-restarts ``test_clk`` no earlier than 5.0 ns later (specification, section
-13.3).
+``scan_phase`` is high for one ``test_clk`` cycle in four and is launched
+by a rising ``test_clk`` edge, so its budget is taken from the 1 ns
+``test_clk`` period and not from the 4 ns phase period. It is low while ``test_mode`` is low. After ``scan_en`` rises at
+the end of a capture, the tester restarts ``test_clk`` no earlier than
+5.0 ns later (specification, section 13.3).
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and not used, because the
 slave treats every beat alike. ``scan_in[16k+15:16k]`` and
@@ -128,7 +128,9 @@ Offset  Name             Access Fields
 ======= ================ ====== ===============================================
 
 Reserved bits read as zero and ignore writes. Reset values are zero,
-except ``SWEEP_CFG`` with LAST_CAND = 47, DWELL = 0 and SKIP = 0. In
+except ``SWEEP_CFG`` with LAST_CAND = 47, DWELL = 0 and SKIP = 0. The
+values that ``SWEEP_CFG`` may hold, and the writes allowed while
+``SWEEP_ENABLE`` is set, are given in the specification (section 7.4). In
 release 1.0 bits [27:24] of ``SWEEP_CFG`` are reserved, so software that
 writes zero there sees the same sweep in both releases. ``irq`` is high
 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is
@@ -182,8 +184,9 @@ while any partition's ``bank_active``       CMD_REFUSED (from release 1.4)
 differs from ROLE (from release 1.1), or
 FIRST above 80
 ``TAP_SELECT`` written while a refill or    ERROR, nothing loaded; sets
-the sweep runs, or with a selected stream   CMD_REFUSED (from release 1.4)
-busy, or SET above 47
+the sweep runs (specification, section      CMD_REFUSED (from release 1.4)
+7.4), or with a selected stream busy, or
+SET above 47
 ``LIB_CMD`` other than 1 or 2               ERROR
 other sample-domain access                  OKAY, after the bridge round trip
 =========================================== ==================================
@@ -193,6 +196,16 @@ every cycle in which no transfer is waiting and while ``rst_fabric_n`` is
 low. From the release of ``rst_fabric_n`` until the fabric logic leaves
 reset, four ``clk_fabric`` edges later, it is low, so a transfer presented
 in that window is held in its address phase and served afterwards.
+
+The ERRORs decided on the fabric side begin in the first cycle of the
+data phase, with no wait state, for a transfer taken while the fabric
+logic is out of reset. These are the ERRORs for transfer size, alignment,
+an unmapped address, a write to ``ID`` or ``BRIDGE``, and a sample-domain
+access taken while SAMPLE_RESET reads 1. The fabric side sees the sample
+domain's reset through a two-stage synchronizer, so a sample-domain
+access taken at any of the first three rising ``clk_fabric`` edges after
+the sample domain leaves reset can still get ERROR. A refused ``REFILL``
+write leaves ``REFILL`` unchanged.
 
 5 Domain bridge
 ===============
@@ -211,13 +224,17 @@ and result registers have no reset and load only while their side of the
 handshake is idle, so a transfer met by a reset of either side is done
 whole or not at all.
 
-The sample side reports SAMPLE_BUSY from the cycle it sees a request
-until it drops the acknowledge. The fabric side starts a bridged access
-only while both the request and the synchronized SAMPLE_BUSY are low.
-After ``rst_fabric_n``, a bridged access therefore waits, with
+The sample side reports SAMPLE_BUSY from the cycle it sees a request until
+it drops the acknowledge. It also counts its own reset as busy, and the
+busy flag and the reset reach the fabric side through separate
+synchronizers. With no request, SAMPLE_BUSY can therefore read 1 for up to
+two ``clk_fabric`` cycles after SAMPLE_RESET falls, which can delay the
+next bridged access by as many cycles. The fabric side starts a bridged
+access only while both the request and the synchronized SAMPLE_BUSY are
+low. After ``rst_fabric_n``, a bridged access therefore waits, with
 ``ahb_hreadyout`` low, until the sample side has finished any access that
-it had taken before the reset and has dropped its acknowledge. The
-result of that earlier access is discarded.
+it had taken before the reset and has dropped its acknowledge. The result
+of that earlier access is discarded.
 
 If the synchronized sample reset is seen while a bridged access waits,
 the access ends with ERROR, the request drops, and no new bridged access
@@ -253,9 +270,12 @@ partition with a busy combiner          partition reports the commanded role
 change in one cycle
 swap and start of frame                 the swap takes the first start of
                                         frame with ``tap_pending`` high
-``TAP_SELECT`` and the sweep            ERROR while the sweep runs
+``TAP_SELECT`` and the sweep            ERROR while the sweep runs, from the
+                                        cycle of its first load
 ``REFILL`` and the sweep                the sweep holds its next load, and
-                                        restarts at FIRST_CAND after the refill
+                                        loads FIRST_CAND once the refill has
+                                        ended, also when the refill met the
+                                        last candidate
 refill end and a partition with         from release 1.1 the refill ends once
 ``tap_busy`` high                       every partition with ``tap_busy`` low
                                         reports the new role; the busy one
@@ -283,6 +303,8 @@ waits to load                           and waits for every stream with SKIP
                                         ``SWEEP_DONE`` is not set and ``irq``
                                         does not rise, ``SWEEP_STATUS`` keeps
                                         its candidate
+``CTRL`` write that clears              the sweep stops as with SKIP = 0xF
+``SWEEP_ENABLE``, sweep running
 ``CTRL`` write of ``SWEEP_ENABLE`` with the sweep does not start, and
 SKIP = 0xF                              ``SWEEP_ENABLE`` clears in the next
                                         cycle

@@ -257,7 +257,8 @@ Two 256x128 SRAMs (``fakeram_256x128``) behind ``cdeq_sram_256x128`` hold
 one raw tap set per word. SRAM 0 holds streams 0 and 1, SRAM 1 streams 2
 and 3, at word address {setting[6:0], stream[0]}. There are 128 settings
 for each stream. AHB software reaches the words through ``LIB_ADDR``,
-``LIB_CMD`` and ``LIB_DATA0`` to ``LIB_DATA3`` (doc/interface.rst).
+``LIB_CMD`` and ``LIB_DATA0`` to ``LIB_DATA3`` (Rishi-CDEQ ports and
+registers, section 3).
 
 7.3 Loader and refill
 ---------------------
@@ -287,6 +288,32 @@ so a refill takes 96 cycles plus one cycle for each library access that
 meets it, plus the wait for the roles. A library write in cycle t is seen
 by every refill read after cycle t, and by none before.
 
+The cycles of a refill are listed in the following table. Cycle w is the
+one in which the loader takes the ``REFILL`` write, and L is the cycle of
+the last library read, w + 97 when no library access meets the refill. A
+register is said to read a value from the first cycle in which a read
+taken by the loader returns it.
+
+=============================================== ===================
+Step                                            Cycle
+=============================================== ===================
+``REFILL_BUSY`` reads 1                         w + 1
+first library read                              w + 2 to w + 5
+last library read                               L
+last ``bank_wr_en`` at the partitions           L + 3
+R inverted, ``ROLE`` reads the new value        L + 4
+new ``cfg_bank_select`` at the partitions       L + 5
+``REFILL_DONE`` and ``BANKS_VALID`` read 1,     L + 8 to L + 12
+``REFILL_BUSY`` reads 0
+=============================================== ===================
+
+The first read is in w + 2 unless the sweep issued a load in cycle w - 2,
+w - 1 or w, which puts it in w + 3, w + 4 or w + 5, because the loader
+trusts the partitions' status only from the fourth cycle after a load
+(section 7.4). The refill ends in L + 8 unless the swap word of a
+partition falls in cycle L + 5 or later, which can delay the end by one
+cycle for each such partition.
+
 A sample reset sets R to 0 and clears ``BANKS_VALID``, so both banks count
 as empty, and the sweep does not start until a refill has completed.
 
@@ -295,15 +322,25 @@ as empty, and the sweep does not start until a refill has completed.
 
 With ``SWEEP_ENABLE`` set and ``BANKS_VALID`` high, and no refill
 running, the sweep issues ``tap_load`` with candidate FIRST_CAND to the
-included streams, waits until every included ``tap_busy`` is low (every
-included stream has swapped), and then counts DWELL + 1 start-of-frame
-words of the lowest-numbered included stream at its partition's input. It
-then loads the next candidate. After LAST_CAND, it starts again at
-FIRST_CAND if ``SWEEP_LOOP`` is set, or else stops, sets ``SWEEP_DONE``
-and clears ``SWEEP_ENABLE``. A refill pauses the sweep before its next
-load, and the sweep restarts at FIRST_CAND when the refill ends.
-``TAP_SELECT`` loads one set into chosen streams while the sweep and
-refill are idle.
+included streams, waits until every included stream has swapped, and then
+dwells for DWELL + 1 frames of the counted stream, which is the
+lowest-numbered included stream. It then loads the next candidate. After
+LAST_CAND, it starts again at FIRST_CAND if ``SWEEP_LOOP`` is set, or else
+stops, sets ``SWEEP_DONE`` and clears ``SWEEP_ENABLE``. A refill meets the
+sweep when ``REFILL_BUSY`` and ``SWEEP_BUSY`` are high in one cycle. A
+refill that meets the sweep at any point, the last candidate's dwell
+included, makes it load FIRST_CAND once the refill has ended.
+``SWEEP_DONE`` ends only a pass that no refill met. ``TAP_SELECT`` loads
+one set into chosen streams while the sweep and refill are idle.
+
+FIRST_CAND must not exceed LAST_CAND, and LAST_CAND must not exceed 47.
+While ``SWEEP_ENABLE`` is set, a ``SWEEP_CFG`` write may change only SKIP.
+
+The sweep runs from the cycle in which it issues its first load until it
+stops, and ``SWEEP_BUSY`` reads 1 from the cycle after that load. A
+``TAP_SELECT`` that the loader takes in the cycle of the first load, or
+later while ``SWEEP_BUSY`` reads 1, is refused. While ``SWEEP_ENABLE``
+waits for the first load, the sweep is idle.
 
 From release 1.1 the field SKIP of ``SWEEP_CFG`` leaves streams out of the
 sweep. Bit k set leaves stream k out, and SKIP = 0, its reset value, gives
@@ -334,13 +371,54 @@ A sweep stopped by SKIP = 0xF returns to idle in the cycle after the
 ``SWEEP_BUSY`` falls, ``SWEEP_DONE`` is not set, so ``irq`` does not rise
 for it, and ``SWEEP_STATUS`` keeps the last candidate loaded. A load
 already issued completes at each stream's own swap. A ``CTRL`` write that
-sets ``SWEEP_ENABLE`` while SKIP = 0xF starts nothing, and
+clears ``SWEEP_ENABLE`` stops the sweep as SKIP = 0xF does. A ``CTRL``
+write that sets ``SWEEP_ENABLE`` while SKIP = 0xF starts nothing, and
 ``SWEEP_ENABLE`` is cleared in the next cycle.
 
 The start-of-frame words of stream 0 are taken at its partition's input,
 and those of streams 1 to 3 from a flop beside each stream's input port
 register that holds the same word's valid and start of frame, so the
 count sees every stream in the same cycle.
+
+The loader takes each partition's ``tap_busy`` and ``bank_active`` through
+registers, which ``STATUS`` reads as ``TAP_BUSY`` and ``BANK_ACTIVE``. It
+trusts them only from the fourth cycle after a load (of the sweep or of
+``TAP_SELECT``) or an inversion of R, and counts every stream as busy
+until then. A load issues in the first cycle in which the sweep can load
+and, as a read taken in that cycle would return them, ``SWEEP_ENABLE`` and
+``BANKS_VALID`` are set, ``REFILL_BUSY`` is low, SKIP is not 0xF, and
+``TAP_BUSY`` is low and trusted for every stream with SKIP low. The sweep
+can load while it is idle, from the cycle after its dwell ends, and at any
+point once a refill has met it. After an accepted ``TAP_SELECT``, a load
+can therefore come up to three cycles later than ``TAP_BUSY`` alone would
+allow.
+
+The swap wait ends in the first cycle in which ``TAP_BUSY`` is low and
+trusted for every included stream. From the next cycle the dwell counts
+the words presented at the counted stream's partition input with both
+``din_valid`` and ``din_sof`` high. The word that brings the count to
+DWELL + 1 ends the dwell. The cycles of one candidate are listed in the
+following table. Cycle n is the cycle of the load, s the cycle of the swap
+word of the last included stream to swap, and d the cycle of the word that
+ends the dwell.
+
+=============================================== ==========================
+Step                                            Cycle
+=============================================== ==========================
+``tap_load`` at the loaded partitions           n + 1, their cycle 0 in
+                                                section 5
+``SWEEP_STATUS`` reads the candidate            from n + 1
+``TAP_BUSY`` of the loaded streams reads 1      from n + 3, two cycles
+                                                after ``SWEEP_BUSY`` rises
+                                                on a first load
+earliest swap word                              n + 6
+``TAP_BUSY`` of a stream reads 0                from two cycles after its
+                                                swap word
+swap wait ends                                  s + 2, while ``TAP_BUSY``
+                                                is trusted
+first word that the dwell can count             s + 3
+next load                                       d + 1 at the earliest
+=============================================== ==========================
 
 8 Clocks and modes
 ==================
@@ -468,7 +546,7 @@ Reset            Outcome
                  idle and no transfer is accepted. The sample domain runs on:
                  a bridged access that it had already taken completes on the
                  sample side, and the fabric side takes no new bridged access
-                 until the sample side reports idle (doc/interface.rst).
+                 until the sample side reports idle (Rishi-CDEQ ports and registers, section 5).
                  SRAM contents survive.
 ``rst_n``        The partition's valid pipeline, combiner, bank role and
                  swap state return to their reset values.
@@ -801,9 +879,7 @@ In shift every functional port register of the top shifts on
 phase. The chains of partition k (bits 16k to 16k + 15) are timed against
 ``clk_shift<k>``. ``scan_phase`` changes at every ``test_clk`` edge, so the
 tester must strobe it within the same 1.0 ns cycle. It gets 400 ps, the
-share of the period that the scan ports have in shift. The 1.6 ns that
-Rishi-CDEQ ports and registers, section 1, gives for ``scan_phase`` can't
-be met at 1 GHz.
+share of the period that the scan ports have in shift.
 
 The budgets against ``clk_shift0`` count from the mean clock arrival at
 its registers. At the top's own sign-off these are the top's registers;
@@ -1050,7 +1126,7 @@ the four partitions' 0.0205 mW each.
 ===================
 
 Release 1.4 adds CMD_REFUSED (``IRQ_STATUS`` [2]) and its enable
-(``IRQ_ENABLE`` [2]), as doc/interface.rst sections 3, 4 and 6 give them.
+(``IRQ_ENABLE`` [2]), as Rishi-CDEQ ports and registers, sections 3, 4 and 6, give them.
 The change is made on the routed top of release 1.3 in the metal and via
 layers alone, on its spare cells: no cell is added, removed, moved or
 resized, and the partition is that of release 1.3.
