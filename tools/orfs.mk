@@ -278,10 +278,17 @@ ECO_PATCH       = $(RESULTS_DIR)/5_3_eco1.patch.tcl
 ECO_BASE_ODB    = $(ECO_BASE_DIR)/results/6_final.odb
 ECO_BASE_DEF    = $(ECO_BASE_DIR)/results/6_final.def
 ECO_BASE_SYNTH  = $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v
+# A base made by a swap, spare or metal-only stage has no clock-tree or
+# route step of its own; its level names the one whose files it keeps.
+ECO_BASE_STEPS_DIR ?= $(ECO_BASE_DIR)
 ECO_PATCH_LIBS  = $(filter-out %fakeram_256x128.lib %$(PARTITION_CELL)_ss.lib,$(LIB_FILES))
 export ECO_PATCH
 
-$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR SYNTH_DONT_TOUCH))
+# Names of the patch's gates and nets begin with the ECO's own prefix.
+ECO_PREFIX     ?= eco1_
+export ECO_PREFIX
+
+$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR ECO_PREFIX SYNTH_DONT_TOUCH))
 
 $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $(ECO_PATCH_SCRIPT)) \
               $(STAMP_DIR)/5_3_eco1.patch.vars
@@ -289,11 +296,11 @@ $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $
 	@echo "patch $(notdir $@)"
 	@$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(ECO_BASE_SYNTH) --new $(SYNTH_NETLIST) --def $(ECO_BASE_DEF) \
 	  --liberty $(ECO_PATCH_LIBS) --keep $(foreach cell,$(SYNTH_DONT_TOUCH),'$(subst *,.*,$(subst .,\.,$(cell)))') \
-	  --anchor '$(ECO_ANCHOR)' --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
+	  --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
 
-$(RESULTS_DIR)/4_cts.port_hold_margin: $(call stamps,$(ECO_BASE_DIR)/results/4_cts.port_hold_margin)
+$(RESULTS_DIR)/4_cts.port_hold_margin: $(call stamps,$(ECO_BASE_STEPS_DIR)/results/4_cts.port_hold_margin)
 	@mkdir -p $(@D)
-	cp $(ECO_BASE_DIR)/results/4_cts.port_hold_margin $@
+	cp $(ECO_BASE_STEPS_DIR)/results/4_cts.port_hold_margin $@
 
 $(eval $(call settings_stamp,5_3_eco1,$(ORFS_SETTINGS) ECO_SETUP_MARGIN FILL_CELLS $(ECO_SETTINGS)))
 
@@ -310,9 +317,9 @@ $(RESULTS_DIR)/5_3_eco1.odb: $(call stamps,$(ECO_BASE_ODB) $(ECO_PATCH) $(FUNCTI
 	  > $(LOG_DIR)/5_3_eco1.log 2>&1 || { tail -30 $(LOG_DIR)/5_3_eco1.log; exit 1; }
 	@grep "^eco" $(LOG_DIR)/5_3_eco1.log
 # The stock finish step takes the constraints of the global route step.
-$(RESULTS_DIR)/5_1_grt.sdc: $(call stamps,$(ECO_BASE_DIR)/results/5_1_grt.sdc)
+$(RESULTS_DIR)/5_1_grt.sdc: $(call stamps,$(ECO_BASE_STEPS_DIR)/results/5_1_grt.sdc)
 	@mkdir -p $(@D)
-	cp $(ECO_BASE_DIR)/results/5_1_grt.sdc $@
+	cp $(ECO_BASE_STEPS_DIR)/results/5_1_grt.sdc $@
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_1_grt.sdc
 else
