@@ -132,6 +132,36 @@ class Netlist:
     def boundary(self, name):
         return name == "" or bool(BOUNDARY.match(self.cells[name][0])) or name in KEPT
 
+    def rename(self, names):
+        self.cells = {names.get(name, name): value for name, value in self.cells.items()}
+        self.driver = {net: (names.get(cell, cell), pin) for net, (cell, pin) in self.driver.items()}
+        for net, loads in self.loads.items():
+            self.loads[net] = [(names.get(cell, cell), pin) for cell, pin in loads]
+
+
+# A register's name ends in the kind of register that synthesis inferred
+# (u.q$_SDFF_PP0_), which changes when only its reset or enable changes.
+KIND = re.compile(r"\$_[A-Za-z0-9_]*_$")
+
+
+def same_registers(base, new):
+    """Names of the new netlist's registers that stand in the base under
+    another kind, mapped to their base names."""
+    def by_stem(netlist):
+        stems = collections.defaultdict(list)
+        for name in netlist.cells:
+            if name and netlist.boundary(name):
+                stems[KIND.sub("", name)].append(name)
+        return stems
+    base_stems = by_stem(base)
+    names = {}
+    for stem, found in by_stem(new).items():
+        if len(found) != 1 or len(base_stems.get(stem, [])) != 1:
+            continue
+        if found[0] != base_stems[stem][0] and found[0] not in base.cells:
+            names[found[0]] = base_stems[stem][0]
+    return names
+
 
 def clean(text):
     text = text.strip()
@@ -280,6 +310,8 @@ def main():
     KEPT = set()
     base = Netlist(args.base)
     new = Netlist(args.new)
+    renamed = same_registers(base, new)
+    new.rename(renamed)
     for name in list(new.cells) + list(base.cells):
         if any(re.fullmatch(pattern, name) for pattern in args.keep):
             KEPT.add(name)
@@ -459,6 +491,7 @@ def main():
         handle.write("cone gates        %d\n" % len(copied))
         handle.write("gate outputs      %d\n" % len(nets))
         handle.write("ends rewired      %d\n" % len(rewired))
+        handle.write("registers renamed %d\n" % len(renamed))
         handle.write("gates by cell     %s\n" % ", ".join("%s %d" % item for item in masters.most_common()))
         for cell in new_registers:
             handle.write("register          %s\n" % cell)

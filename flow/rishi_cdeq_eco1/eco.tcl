@@ -173,7 +173,7 @@ proc eco_scan {name neighbour} {
   }
   set output [[base_iterm $name QN] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $::block eco1_scan_[llength [$::block getNets]]]
+    set output [odb::dbNet_create $::block $::env(ECO_PREFIX)scan_[llength [$::block getNets]]]
     [base_iterm $name QN] connect $output
   }
   foreach iterm $moved {
