@@ -12,6 +12,7 @@ TOP2    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/
 STREAM3 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/cdeq_stream_eco3/config.mk
 TOP3    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco3/config.mk
 TOP4    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk
+TOP5    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -394,6 +395,126 @@ eco4-spread: gds-eco4
 	@python3 tests/spare_spread.py $(ECO4_TOP)/final/rishi_cdeq.def --lef $(ECO3_STREAM)/views/cdeq_stream.lef \
 	  --bar 50 --out $(ECO4_CHECKS)/spread; \
 	  echo "eco4-spread: spread of the remaining spares reported, not judged (bar 50 um, script exit $$?)"
+
+# ------------------------------------------------------------ functional ECO 5
+# The sources of ECO 4 are copied to build/rishi_cdeq_eco5/src and the
+# patches in eco/eco5 are applied there, after ECO 4's, so that the RTL
+# and benches of releases 1.0 to 1.4 stay as they are. Files whose
+# content is unchanged keep their dates.
+ECO5_DIR     = build/rishi_cdeq_eco5
+ECO5_SRC     = $(ECO5_DIR)/src
+ECO5_PATCHES = $(sort $(wildcard eco/eco5/*.patch))
+
+.PHONY: eco5-src
+
+eco5-src: eco4-src
+	@rm -rf $(ECO5_DIR)/src.new
+	@mkdir -p $(ECO5_DIR)/src.new
+	@cp -r $(ECO4_SRC)/rtl $(ECO4_SRC)/tb $(ECO4_SRC)/tests $(ECO4_SRC)/model $(ECO5_DIR)/src.new/
+	@for patch in $(ECO5_PATCHES); do \
+	  patch -s -p1 -d $(ECO5_DIR)/src.new --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@mkdir -p $(ECO5_SRC)
+	@rsync -rc --delete $(ECO5_DIR)/src.new/ $(ECO5_SRC)/
+	@rm -rf $(ECO5_DIR)/src.new
+	@echo "eco5-src: $(words $(ECO5_PATCHES)) patches applied in $(ECO5_SRC)"
+
+# The patch is taken from the synthesized netlists of releases 1.4 and 1.5
+# and applied to the routed top of release 1.4, whose final DEF must still
+# be that of run r33 byte for byte. The frozen exceptions are written
+# again from the ECO stage's lists and must equal the committed file.
+ECO5_TOP    = build/rishi_cdeq_eco5
+ECO5_CHECKS = build/eco5_checks
+ECO5_LEVELS = --top-build $(ECO5_TOP) --stream-build $(ECO3_STREAM)
+WIRES_DEF_rishi_cdeq_eco5 = build/rishi_cdeq_eco5/final/rishi_cdeq.def
+
+.PHONY: eco4-check synth-eco5 route-eco5 gds-eco5 wires-rishi_cdeq_eco5 views-eco5 eco5-scan-description \
+        eco5-frozen
+
+eco4-check: gds-stream-eco3 gds-eco4
+	md5sum -c tests/cases/release_1_4.md5
+
+synth-eco5: eco5-src views-stream-eco3
+	$(TOP5) synth
+
+route-eco5: eco4-check synth-eco4 synth-eco5
+	$(TOP5) route-report
+
+gds-eco5: route-eco5
+	$(TOP5) gds
+
+wires-rishi_cdeq_eco5: gds-eco5
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+views-eco5: gds-eco5 wires-rishi_cdeq_eco5
+	$(TOP5) views
+
+eco5-scan-description: gds-stream-eco3 gds-eco5
+	python3 flow/common/scan_description.py $(ECO5_TOP)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO5_TOP)/views/rishi_cdeq.scan
+
+eco5-frozen: route-eco5
+	python3 flow/rishi_cdeq_eco1/frozen_except.py --removed $(ECO5_TOP)/reports/5_3_eco1.removed.txt \
+	  --patch $(ECO5_TOP)/results/5_3_eco1.patch.tcl --output $(ECO5_TOP)/frozen.toml \
+	  --level rishi_cdeq_eco5 --eco 5
+	@cmp -s $(ECO5_TOP)/frozen.toml signoff/rishi_cdeq_eco5.frozen.toml || \
+	  { echo "signoff/rishi_cdeq_eco5.frozen.toml differs from $(ECO5_TOP)/frozen.toml"; exit 1; }
+
+# Release 1.4's bench, unchanged, on the ECO 5 RTL. Its mismatches by the
+# rules of release 1.5 are listed in tests/cases/eco5_compat.txt, and a run
+# passes only when its failures are exactly those.
+.PHONY: eco5-compat eco5-reset-sim eco5-scan-sim eco5-flat-timing eco5-targets eco5-shift-ir \
+        eco5-worst-paths eco5-scan-en-share eco5-power-slack
+
+eco5-compat: eco5-src
+	python3 tests/eco_compat.py --bench designs/rishi_cdeq_eco4.json --design designs/rishi_cdeq_eco5.json \
+	  --expected tests/cases/eco5_compat.txt --work build/eco5_compat
+
+# Own checks of the ECO 5 top with the partition of release 1.3, each
+# writing under build/eco5_checks. Flat timing also reports the worst
+# paths through the cells that the patch added.
+eco5-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO5_SRC)/rtl $(ECO5_LEVELS) \
+	  --output $(ECO5_CHECKS)/reset_sim
+
+eco5-scan-sim: eco3-scan-description eco5-scan-description
+	python3 tests/scan_shift.py $(ECO5_LEVELS) --work $(ECO5_CHECKS)/scan_sim --threads 3
+
+eco5-flat-timing:
+	@mkdir -p $(ECO5_CHECKS)
+	cp $(ECO5_TOP)/results/5_3_eco1.added.txt $(ECO5_CHECKS)/patch_cells.txt
+	python3 tests/flat_timing.py $(ECO5_LEVELS) --build $(ECO5_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO5_CHECKS)/patch_cells.txt
+
+eco5-targets:
+	python3 tests/targets.py $(ECO5_LEVELS)
+
+eco5-shift-ir:
+	python3 tests/shift_ir.py $(ECO5_LEVELS) --work $(ECO5_CHECKS)/shift_ir --activity $(ECO5_CHECKS)/scan_sim
+
+eco5-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO5_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO5_CHECKS)/flat_timing --cells $(ECO5_CHECKS)/patch_cells.txt --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco5 --rst
+
+eco5-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO5_TOP) --partition-build $(ECO3_STREAM)
+
+eco5-power-slack:
+	python3 tests/power_slack.py --level rishi_cdeq_eco5 --def $(ECO5_TOP)/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco5 --views $(ECO3_STREAM)/views \
+	  --work build/power_slack/rishi_cdeq_eco5 --out build/power_slack/rishi_cdeq_eco5.txt
 
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
