@@ -288,7 +288,13 @@ export ECO_PATCH
 ECO_PREFIX     ?= eco1_
 export ECO_PREFIX
 
-$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR ECO_PREFIX SYNTH_DONT_TOUCH))
+# Registers whose inputs the RTL change reaches in a way that random
+# patterns can miss are named to the patch.
+# Registers whose cones synthesis rebuilt from other sources, with the
+# same values, are named so that the patch keeps them.
+ECO_CHANGED    ?=
+ECO_SAME       ?=
+$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR ECO_PREFIX ECO_CHANGED ECO_SAME SYNTH_DONT_TOUCH))
 
 $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $(ECO_PATCH_SCRIPT)) \
               $(STAMP_DIR)/5_3_eco1.patch.vars
@@ -296,13 +302,22 @@ $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $
 	@echo "patch $(notdir $@)"
 	@$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(ECO_BASE_SYNTH) --new $(SYNTH_NETLIST) --def $(ECO_BASE_DEF) \
 	  --liberty $(ECO_PATCH_LIBS) --keep $(foreach cell,$(SYNTH_DONT_TOUCH),'$(subst *,.*,$(subst .,\.,$(cell)))') \
-	  --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
+	  --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) $(if $(ECO_CHANGED),--changed $(foreach cell,$(ECO_CHANGED),'$(cell)')) \
+	  $(if $(ECO_SAME),--same $(foreach cell,$(ECO_SAME),'$(cell)')) \
+	  --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
 
 $(RESULTS_DIR)/4_cts.port_hold_margin: $(call stamps,$(ECO_BASE_STEPS_DIR)/results/4_cts.port_hold_margin)
 	@mkdir -p $(@D)
 	cp $(ECO_BASE_STEPS_DIR)/results/4_cts.port_hold_margin $@
 
-$(eval $(call settings_stamp,5_3_eco1,$(ORFS_SETTINGS) ECO_SETUP_MARGIN FILL_CELLS $(ECO_SETTINGS)))
+# Free sites kept beside each new cell of the patch, in sites, and the
+# buffer that takes the patch's loads off a base register's net, if any.
+ECO_CELL_PADDING ?= 0
+ECO_TAP_CELL     ?=
+export ECO_CELL_PADDING ECO_TAP_CELL
+
+$(eval $(call settings_stamp,5_3_eco1,$(ORFS_SETTINGS) ECO_SETUP_MARGIN ECO_CELL_PADDING ECO_TAP_CELL FILL_CELLS \
+  $(ECO_SETTINGS)))
 
 $(RESULTS_DIR)/5_3_eco1.odb: $(call stamps,$(ECO_BASE_ODB) $(ECO_PATCH) $(FUNCTIONAL_ECO_TCL) \
                                $(RESULTS_DIR)/4_cts.port_hold_margin \
@@ -337,8 +352,13 @@ $(ECO_SPEF): $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(FLOW_DIR)/com
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/extract.tcl \
 	  > $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log 2>&1 || { tail -20 $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log; exit 1; }
 
+# The closing stage buffers new nets against the slew limit only where a
+# level asks for it.
+ECO_REPAIR_DESIGN ?= 0
+export ECO_REPAIR_DESIGN
+
 $(eval $(call settings_stamp,5_4_eco,$(ORFS_SETTINGS) ECO_HOLD_MARGIN FILL_CELLS $(ECO_SETTINGS) \
-  $(if $(FUNCTIONAL_ECO_TCL),ECO_SETUP_MARGIN)))
+  $(if $(FUNCTIONAL_ECO_TCL),ECO_SETUP_MARGIN ECO_REPAIR_DESIGN)))
 
 $(RESULTS_DIR)/5_4_eco.odb: $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(ECO_SPEF) $(ECO_TCL) \
                               $(CLOCKED_COMMON) $(MODE_HOOKS) $(SDC_SOURCES) $(VIEW_FILES) $(CLOCKED_INPUTS)) \
