@@ -72,6 +72,32 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# A net that a new cell drives is buffered first where its routed wire
+# breaks the slew limit. Nets of base drivers are held, since buffers on
+# them lengthen the base's paths.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $ours [[$iterm getInst] getName]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        break
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 && [lsearch -exact $held_nets $net] < 0} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_design -slew_margin 20
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 if {$setup < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -122,6 +148,39 @@ detailed_route \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $::env(REPORTS_DIR)/$::env(STAGE).drc.rpt \
   -verbose              1
+
+# Where faults are left, the nets in them lose their wires and are routed
+# again, at most twice.
+proc fault_nets {report} {
+  set names {}
+  set listing [open $report]
+  foreach line [split [read $listing] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names $name 1
+    }
+  }
+  close $listing
+  return [dict keys $names]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set faulted [fault_nets $::env(REPORTS_DIR)/$::env(STAGE).drc.rpt]
+  if {[llength $faulted] == 0} {
+    break
+  }
+  puts [format "eco: %d nets in faults, routed again (round %d)" [llength $faulted] $round]
+  foreach name $faulted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $::env(REPORTS_DIR)/$::env(STAGE).drc.rpt \
+    -verbose              1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -298,6 +298,10 @@ def main():
     parser.add_argument("--flop-cell", default="DFFHQN")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--anchor", default="", help="new registers placed beside the cells that feed them")
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="registers, by name pattern, whose inputs are taken as changed")
+    parser.add_argument("--same", nargs="*", default=[],
+                        help="registers, by name pattern, whose inputs are taken as unchanged where their values agree")
     parser.add_argument("--output", required=True, help="patch, a Tcl file of eco_* commands")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -332,10 +336,19 @@ def main():
         net = netlist.cells[cell][1][pin] if cell else pin
         return {source for source in sources(netlist, [net])}
 
+    # The patterns cover a change that the random patterns can miss, such
+    # as one term of a wide condition.
+    # A cone that synthesis built from other sources with the same values
+    # is kept where the level names it; equivalence proves it.
+    def named(cell, patterns):
+        return any(re.fullmatch(pattern, KIND.sub("", cell)) for pattern in patterns)
+
     changed = []
     for end, value in sorted(new_ends.items()):
         cell, pin = end
-        if end in base_ends and base_ends[end] == value and cone_sources(base, end) == cone_sources(new, end):
+        same = end in base_ends and base_ends[end] == value
+        if same and (cone_sources(base, end) == cone_sources(new, end) or (cell and named(cell, args.same))) \
+                and not (cell and pin not in CLOCK_PINS and named(cell, args.changed)):
             continue
         if pin in CLOCK_PINS and cell in base.cells:
             raise SystemExit("cone_patch: the clock of %s changed; not handled" % cell)

@@ -69,6 +69,16 @@ proc eco_net {kind args} {
         error "eco: no port [lindex $args 0]"
       }
       set net [$bterm getNet]
+      # An input port drives only its kept buffer, whose output feeds the
+      # logic.
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+        set outputs [lmap iterm [[[lindex $loads 0] getInst] getITerms] \
+          { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          set net [[lindex $outputs 0] getNet]
+        }
+      }
     }
     default {
       error "eco: unknown reference $kind"
@@ -95,8 +105,38 @@ proc eco_cell {name master_name x y} {
 
 proc eco_connect {name pin args} {
   set net [eco_net {*}$args]
+  if {$::env(ECO_TAP_CELL) ne "" && [lindex $args 0] eq "pin"} {
+    set net [tap_net $net [base_inst [lindex $args 1]]]
+  }
   [base_iterm $name $pin] connect $net
   touch $net
+}
+
+# A level can give the patch's loads on a base register's net a buffer of
+# their own beside the register, so that the base's paths on that net keep
+# their load.
+set taps [dict create]
+
+proc tap_net {net driver} {
+  if {[dict exists $::taps [$net getName]]} {
+    return [dict get $::taps [$net getName]]
+  }
+  set name $::env(ECO_PREFIX)tap_[dict size $::taps]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::env(ECO_TAP_CELL)] $name]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  touch $net
+  touch $output
+  dict set ::taps [$net getName] $output
+  return $output
 }
 
 # The old net of a rewired pin is kept for the sweep of dead gates.
@@ -123,8 +163,9 @@ proc eco_clock {name neighbour} {
 # output (the next scan input, through its hold buffers, or the scan
 # port) move to its own output.
 proc scan_only {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
+  set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+  if {[llength $ports] > 0} {
+    return [expr {[llength [lsearch -all -inline -not -glob $ports scan_out*]] == 0}]
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -291,6 +332,13 @@ proc release_base {} {
 }
 
 hold_base
+# A level can keep free sites beside each new cell, so that a large patch
+# drawn to one place does not crowd the router there.
+if {$::env(ECO_CELL_PADDING) > 0} {
+  set_placement_padding -instances [lmap inst [$block getInsts] \
+    { expr {[dict exists $base_cells [$inst getName]] ? [continue] : [$inst getName]} }] \
+    -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
+}
 detailed_placement
 
 # ------------------------------------------------------------ electrical
@@ -316,6 +364,7 @@ foreach scene $scenes {
   puts [format "eco placed %-10s setup %7.1f ps, hold %7.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
+report_checks -path_delay max -scene [lindex $scenes 0] -fields {fanout cap slew} -digits 1
 
 # ------------------------------------------------------------ route
 # Every net with a new, moved or removed pin loses its wires and is
