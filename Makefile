@@ -63,7 +63,7 @@ views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.4: the partition of release 1.3 and the top of ECO 4, each with its
+# Release 1.5: the partition of release 1.3 and the top of ECO 5, each with its
 # routed database and DEF, GDS, LEF, Liberty of every corner (the
 # partition's also of every mode), netlist, the
 # wires that sign-off extracted at every corner, a standalone SDC of every
@@ -80,11 +80,11 @@ views-top: gds-top
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco4
+HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco5
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: views-stream-eco3 views-eco4 eco3-scan-description eco4-scan-description
+handoff-inputs: views-stream-eco3 views-eco5 eco3-scan-description eco5-scan-description
 
 handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
@@ -113,9 +113,9 @@ handoff: handoff-inputs
 	  done; \
 	done
 	$(STREAM3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco3
-	$(TOP4) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco4/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco4
+	$(TOP5) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco5/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco5
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
-	python3 tests/view_check.py --top-build $(ECO4_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
+	python3 tests/view_check.py --top-build $(ECO5_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
 	  --work build/view_check/handoff --jobs 4
 
 handoff-sdc-check:
@@ -828,9 +828,9 @@ eco2-view-check-checked: views-stream-eco2-checked
 	  --views $(ECO2_CHECKED) --work build/view_check/release_1_2_checked_views --jobs 4
 
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the four ECOs included, the
-# sign-off of each of the eight levels (a partition before its tops, since
-# their levels check reads its run), the hand-off set of release 1.4,
+# Every level from a clean checkout to GDS, the five ECOs included, the
+# sign-off of each of the nine levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.5,
 # which takes sign-off's wires, and the project's own checks of every
 # release. Run it with make -j 4: the sign-offs and checks that do not
 # wait for one another run side by side. Every step runs, each writes its
@@ -839,14 +839,14 @@ eco2-view-check-checked: views-stream-eco2-checked
 # which is reported as open, as sign-off reports its own pending items.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2 \
-                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4
+                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4 rishi_cdeq_eco5
 SIGNOFF_JOBS   = 4
 STATUS         = build/signoff_status
 
 .PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
 
-layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 scan-description eco1-scan-description \
-         eco2-scan-description eco3-scan-description eco4-scan-description
+layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 views-eco5 scan-description eco1-scan-description \
+         eco2-scan-description eco3-scan-description eco4-scan-description eco5-scan-description
 
 signoff-cdeq_stream:      gds-stream
 signoff-rishi_cdeq:       signoff-cdeq_stream views-top
@@ -856,6 +856,7 @@ signoff-rishi_cdeq_eco2:  signoff-cdeq_stream_eco2 views-eco2
 signoff-cdeq_stream_eco3: views-stream-eco3
 signoff-rishi_cdeq_eco3:  signoff-cdeq_stream_eco3 views-eco3
 signoff-rishi_cdeq_eco4:  signoff-cdeq_stream_eco3 views-eco4
+signoff-rishi_cdeq_eco5:  signoff-cdeq_stream_eco3 views-eco5
 
 $(SIGNOFF_LEVELS:%=signoff-%):
 	@mkdir -p $(STATUS)
@@ -864,7 +865,7 @@ $(SIGNOFF_LEVELS:%=signoff-%):
 	  echo $$? > $(STATUS)/$$level.status; \
 	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
 
-# Own checks of releases 1.0 to 1.4, each after the layouts and the
+# Own checks of releases 1.0 to 1.5, each after the layouts and the
 # sign-off runs whose wires or reports it reads.
 CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
 CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
@@ -873,9 +874,11 @@ CHECKS_1_2 = eco2-reset-sim eco2-scan-sim eco2-flat-timing eco2-targets eco2-shi
              eco2-worst-paths eco2-scan-en-share eco2-power-slack
 CHECKS_1_3 = eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timing eco3-targets \
              eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack eco3-view-check
-CHECKS_1_4 = handoff-sdc-check eco4-compat eco4-cells eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
+CHECKS_1_4 = eco4-compat eco4-cells eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
              eco4-shift-ir eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
-CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4)
+CHECKS_1_5 = handoff-sdc-check eco5-frozen eco5-compat eco5-reset-sim eco5-scan-sim eco5-flat-timing eco5-targets \
+             eco5-shift-ir eco5-worst-paths eco5-scan-en-share eco5-power-slack
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4) $(CHECKS_1_5)
 
 .PHONY: $(CHECKS:%=check-%)
 
@@ -888,16 +891,20 @@ check-eco2-flat-timing check-eco2-scan-en-share \
 check-eco3-flat-timing check-eco3-scan-en-share \
   check-eco3-power-slack check-eco3-view-check:        signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco3
 check-eco4-flat-timing check-eco4-scan-en-share \
-  check-eco4-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
+  check-eco4-power-slack:                              signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
+check-eco5-flat-timing check-eco5-scan-en-share \
+  check-eco5-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
 check-shift-ir:                                        check-scan-sim
 check-eco1-shift-ir:                                   check-eco1-scan-sim
 check-eco2-shift-ir:                                   check-eco2-scan-sim
 check-eco3-shift-ir:                                   check-eco3-scan-sim
 check-eco4-shift-ir:                                   check-eco4-scan-sim
+check-eco5-shift-ir:                                   check-eco5-scan-sim
 check-eco1-worst-paths:                                check-eco1-flat-timing
 check-eco2-worst-paths:                                check-eco2-flat-timing
 check-eco3-worst-paths:                                check-eco3-flat-timing
 check-eco4-worst-paths:                                check-eco4-flat-timing
+check-eco5-worst-paths:                                check-eco5-flat-timing
 
 # Each check runs in a make of its own, serial, that takes the layouts as
 # made, so that two checks never remake the same file at once.
@@ -907,7 +914,8 @@ LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check sy
                  gds-stream-eco3 wires-cdeq_stream_eco3 views-stream-eco3 gds-eco3 wires-rishi_cdeq_eco3 \
                  views-eco3 scan-description eco1-scan-description eco2-scan-description \
                  eco3-scan-description eco4-src eco3-check synth-eco4 gds-eco4 wires-rishi_cdeq_eco4 views-eco4 \
-                 eco4-scan-description handoff-inputs
+                 eco4-scan-description eco5-src eco4-check synth-eco5 route-eco5 gds-eco5 wires-rishi_cdeq_eco5 \
+                 views-eco5 eco5-scan-description handoff-inputs
 AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
 
 $(CHECKS:%=check-%):
@@ -919,7 +927,7 @@ $(CHECKS:%=check-%):
 check-handoff-sdc-check: handoff-for-check
 
 .PHONY: handoff-for-check
-handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
+handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
 	@mkdir -p $(STATUS)
 	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
 	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"

@@ -28,7 +28,31 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 5 on the routed top of release 1.4: the replaced gates of the changed cones are removed, and the new registers join the clock tree as sinks"
 
 # ------------------------------------------------------------ ECO targets
-# GOALS: set from the patch's cone (to be derived).
+# Set from the patch (make route-eco5, run r35): 5 new registers, 297
+# gates of the changed fan-in cones and 164 buffers that take the patch's
+# loads off base registers' nets, 466 cells. As for ECO 1, the ECO may add
+# 1.6 times its patch in all, for repair, and route again the 800 nets of
+# its stage with two neighbours each.
+[[goal]]
+figure = "cells_added"
+max    = 746
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2400
+
+# Release 1.4's top leaks 0.26967 mW at the power corner and draws
+# 126.815 mW. The cells that the ECO adds, less those it removes, leak
+# 0.00054 mW by their typical views' mean leakage. Their 638 cells, with
+# about 3 fF of pin and wire each, would draw 1.05 mW were all of it to
+# toggle like a clock at 1.1 GHz and 0.7 V (specification, section 16).
+[[goal]]
+figure = "leakage_power_mw"
+max    = 0.2703
+
+[[goal]]
+figure = "power_mw"
+max    = 127.87
 
 # ------------------------------------------------------------ clocks
 # The locked clocks cover the modes in which each clock is the one that
@@ -163,7 +187,7 @@ reason = "bridge payload, loaded while the handshake is idle and taken by the sa
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.result_rdata", "u_bridge.result_error"]
+from   = ["u_bridge.result_rdata", "u_bridge.result_error", "u_bridge.reset_error"]
 reason = "bridge result, loaded with the acknowledge and taken by the fabric side only after the synchronized acknowledge"
 
 [[crossing]]

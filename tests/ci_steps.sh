@@ -93,5 +93,14 @@ step eco4-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/co
 step eco4-early      signoff run signoff/rishi_cdeq_eco4.toml -D stream_views=build/cdeq_stream/views \
                      --early build/rishi_cdeq_eco4/synth/rishi_cdeq.v --out $out/eco4-early -j 8
 
+# ------------------------------------------------------------ functional ECO 5
+step eco5-source     make eco5-src
+step eco5-function   signoff run signoff/rishi_cdeq_eco5.toml --only lock,design,bench,coverage,mutants \
+                     --out $out/eco5-function -j 8
+step eco5-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/config.mk \
+                     PARTITION_VIEWS=build/cdeq_stream/views synth
+step eco5-early      signoff run signoff/rishi_cdeq_eco5.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco5/synth/rishi_cdeq.v --out $out/eco5-early -j 8
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

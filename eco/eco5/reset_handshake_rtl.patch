@@ -139,14 +139,16 @@
  endmodule
 --- a/rtl/cdeq_domain_bridge.sv
 +++ b/rtl/cdeq_domain_bridge.sv
-@@ -12,7 +12,6 @@
+@@ -12,8 +12,7 @@
    input  logic [31:0] start_wdata,
    output logic        ready,
    output logic        done,
 -  output logic        abort,
-   output logic        result_error,
+-  output logic        result_error,
++  output logic        response_error,
    output logic [31:0] result_rdata,
    output logic        sample_reset,
+   output logic        sample_busy,
 @@ -25,6 +24,7 @@
    output logic [5:0]  request_address,
    output logic        request_write,
@@ -155,7 +157,16 @@
    input  logic        loader_hit,
    input  logic        loader_error,
    input  logic [31:0] loader_rdata,
-@@ -74,16 +74,18 @@
+@@ -51,6 +51,8 @@
+   logic        sample_idle;
+   logic        take;
+   logic        refuse;
++  logic        result_error;
++  logic        reset_error;
+ 
+   // ------------------------------------------------------------ fabric side
+   cdeq_sync u_acknowledge_sync (
+@@ -74,16 +76,18 @@
    assign sample_reset = !sample_running;
    assign sample_busy  = busy_synced && sample_running;
  
@@ -177,7 +188,7 @@
        request <= 1'b0;
    end
  
-@@ -113,10 +115,12 @@
+@@ -113,10 +117,12 @@
      .data_out (request_synced)
    );
  
@@ -193,7 +204,7 @@
    assign refuse      = sample_idle && request_synced && !armed;
  
    always_ff @(posedge clk_sample) begin
-@@ -135,7 +139,7 @@
+@@ -135,7 +141,7 @@
  
    always_ff @(posedge clk_sample) begin
      if (!sample_reset_n)
@@ -202,30 +213,40 @@
      else if (request_valid || refuse)
        acknowledge <= 1'b1;
      else if (!request_synced)
-@@ -161,11 +165,21 @@
+@@ -161,13 +167,30 @@
    end
  
    always_ff @(posedge clk_sample) begin
 -    if (request_valid) begin
 +    if (request_valid)
        result_rdata <= loader_rdata | library_rdata;
+-      result_error <= !(loader_hit || library_hit) || loader_error || library_error;
+-    end else if (refuse) begin
 +    else if (refuse)
-+      result_rdata <= '0;
+       result_rdata <= '0;
 +  end
 +
-+  // In reset a request is answered with an error, and an answer given
-+  // before the reset keeps its result.
++  always_ff @(posedge clk_sample) begin
++    if (request_valid)
++      result_error <= !(loader_hit || library_hit) || loader_error || library_error;
++    else if (refuse)
+       result_error <= 1'b1;
++  end
++
++  // A request answered in reset gets an error, and an answer given before the
++  // reset keeps its result.
 +  always_ff @(posedge clk_sample) begin
 +    if (!sample_reset_n) begin
 +      if (!acknowledge)
-+        result_error <= 1'b1;
-+    end else if (request_valid) begin
-       result_error <= !(loader_hit || library_hit) || loader_error || library_error;
-     end else if (refuse) begin
--      result_rdata <= '0;
-       result_error <= 1'b1;
++        reset_error <= 1'b1;
++    end else if (request_valid || refuse) begin
++      reset_error <= 1'b0;
      end
    end
+ 
++  assign response_error = result_error || reset_error;
++
+ endmodule
 --- a/rtl/cdeq_loader.sv
 +++ b/rtl/cdeq_loader.sv
 @@ -12,6 +12,7 @@
@@ -262,13 +283,15 @@
    logic [SET_BITS-1:0]   next_candidate;
    logic [7:0]            dwell_count;
    logic [STREAMS-1:0]    included;
-@@ -383,15 +385,18 @@
+@@ -383,21 +385,26 @@
    // ------------------------------------------------------------ sweep control
    // A refill met by the sweep holds its next load, and the sweep loads
    // FIRST_CAND again as soon as the refill has ended and the included
 -  // combiners are idle, even in the middle of a dwell.
 +  // combiners are idle, even in the middle of a dwell. The end of a pass
-+  // issues no load, so it does not wait for the combiners.
++  // issues no load, so SWEEP_DONE does not wait for the combiners. Where
++  // one is still busy, the sweep returns to idle in the next cycle, once
++  // SWEEP_ENABLE has cleared.
    assign sweep_busy     = sweep_state != SWEEP_IDLE;
    assign sweep_ready    = sweep_enable && banks_valid && !refill_busy && !all_skipped && loads_idle;
    assign at_last        = candidate == last_candidate;
@@ -284,6 +307,13 @@
    assign next_candidate = (sweep_start || restart || at_last) ? first_candidate : candidate + 1'b1;
  
    always_ff @(posedge clk) begin
+     if (!reset_n || !sweep_enable || all_skipped) begin
+       sweep_state <= SWEEP_IDLE;
+-    end else if (sweep_finish) begin
++    end else if (sweep_advance && last_pass) begin
+       sweep_state <= SWEEP_IDLE;
+     end else if (sweep_load) begin
+       sweep_state <= SWEEP_SWAP;
 --- a/rtl/rishi_cdeq.sv
 +++ b/rtl/rishi_cdeq.sv
 @@ -54,7 +54,6 @@
@@ -310,14 +340,16 @@
      .bridge_error   (bridge_error),
      .bridge_rdata   (bridge_rdata),
      .sample_reset   (sample_reset),
-@@ -172,7 +171,6 @@
+@@ -172,8 +171,7 @@
      .start_wdata     (bridge_wdata),
      .ready           (bridge_ready),
      .done            (bridge_done),
 -    .abort           (bridge_abort),
-     .result_error    (bridge_error),
+-    .result_error    (bridge_error),
++    .response_error  (bridge_error),
      .result_rdata    (bridge_rdata),
      .sample_reset    (sample_reset),
+     .sample_busy     (sample_busy),
 @@ -183,6 +181,7 @@
      .request_address (request_address),
      .request_write   (request_write),

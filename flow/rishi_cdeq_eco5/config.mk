@@ -24,10 +24,26 @@ export ECO_PATCH_SCRIPT       = flow/rishi_cdeq_eco1/cone_patch.py
 export FUNCTIONAL_ECO_TCL     = flow/rishi_cdeq_eco1/eco.tcl
 export ECO_ANCHOR             =
 export ECO_PREFIX             = eco5_
+# The end of a pass reads one term of the sweep's wide wait condition
+# less, which random patterns seldom reach.
+export ECO_CHANGED            = u_loader\.sweep_enable.* u_loader\.irq_status\[1\].*
+# The refill's state reads the same values from other registers in the
+# new synthesis; its cone is kept.
+export ECO_SAME               = u_loader\.refill_state.*
 # Setup and hold of the new logic are repaired on extracted wires, where
 # the base meets both; only cells of the ECO are sized there.
 export ECO_TCL                = flow/rishi_cdeq_eco1/close.tcl
 export ECO_SETUP_MARGIN       = 25
+# Copied cones can span the top, so their routed wires are buffered
+# against the slew limit before timing is repaired.
+export ECO_REPAIR_DESIGN      = 1
+# The patch's 400 cells gather in the west column beside the loader and
+# the bridge; four free sites beside each keep their wires routable.
+export ECO_CELL_PADDING       = 4
+# The patch's loads on base registers' nets, such as the sweep's
+# candidate, hang on a buffer beside each register, since on the net
+# itself they slowed the loader's tap load path by 50 ps.
+export ECO_TAP_CELL           = BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------ views
 # The views take sign-off's wires of this level.
