@@ -102,6 +102,14 @@ ones to ``IRQ_ENABLE`` and clears only bits [1:0] sees ``irq`` stay high
 after the first refused command and its handler entered again without
 end; with zero in the reserved bits it sees the ``irq`` of release 1.3.
 
+From release 1.5 a bridged access that gets ERROR because of a sample
+reset has done nothing, and one that gets OKAY was done, so firmware can
+post a command again after any ERROR without running it twice. A command
+is no longer refused for the partitions' status in the cycles after a
+sample reset. A transfer presented right after the release of
+``rst_fabric_n`` is served even where the interconnect returns HREADY high
+to the master while no slave holds a data phase.
+
 6 Physical hand-off
 ===================
 

@@ -194,12 +194,20 @@ other sample-domain access                  OKAY, after the bridge round trip
 ERROR is the two-cycle AHB-Lite response. ``ahb_hreadyout`` is high in
 every cycle in which no transfer is waiting and while ``rst_fabric_n`` is
 low. From the release of ``rst_fabric_n`` until the fabric logic leaves
-reset, four ``clk_fabric`` edges later, it is low, so a transfer presented
-in that window is held in its address phase and served afterwards.
+reset, four ``clk_fabric`` edges later, it is low. A transfer whose data
+phase is open when the fabric logic leaves reset is then served, with wait
+states until it ends, fabric register reads included. This holds for a
+transfer whose address phase completes in that window, and for one that
+the slave took before the domain reset acted and had not yet passed to the
+bridge (from release 1.5). A transfer whose data phase ends while
+``rst_fabric_n`` is low is dropped. An address phase that completes while
+the slave still serves an earlier transfer, which can happen only while
+``rst_fabric_n`` is low, is not taken.
 
 The ERRORs decided on the fabric side begin in the first cycle of the
 data phase, with no wait state, for a transfer taken while the fabric
-logic is out of reset. These are the ERRORs for transfer size, alignment,
+logic is out of reset, and in the first cycle after the logic leaves reset
+for a transfer served then. These are the ERRORs for transfer size, alignment,
 an unmapped address, a write to ``ID`` or ``BRIDGE``, and a sample-domain
 access taken while SAMPLE_RESET reads 1. The fabric side sees the sample
 domain's reset through a two-stage synchronizer, so a sample-domain
@@ -220,8 +228,8 @@ synchronized request, performs the access, loads its result registers
 (read data, error) and raises the acknowledge. The fabric side sees the
 synchronized acknowledge, ends the AHB transfer with the result, and drops
 the request, and the sample side then drops the acknowledge. The payload
-and result registers have no reset and load only while their side of the
-handshake is idle, so a transfer met by a reset of either side is done
+and read data registers have no reset and load only while their side of
+the handshake is idle, so a transfer met by a reset of either side is done
 whole or not at all.
 
 The sample side reports SAMPLE_BUSY from the cycle it sees a request until
@@ -236,10 +244,19 @@ low. After ``rst_fabric_n``, a bridged access therefore waits, with
 it had taken before the reset and has dropped its acknowledge. The result
 of that earlier access is discarded.
 
-If the synchronized sample reset is seen while a bridged access waits,
-the access ends with ERROR, the request drops, and no new bridged access
-starts until the sample domain is out of reset and SAMPLE_BUSY is low.
-The sample side ignores requests while in reset.
+The sample side decides every request that the fabric side raises, and
+the fabric side ends a bridged access only on the synchronized
+acknowledge (from release 1.5). While the sample domain is in reset, the
+sample side answers a request with ERROR and performs nothing, and an
+answer that it gave before the reset keeps its result. A request that it
+saw during the reset, or that is still high when the reset ends, is
+answered with ERROR and not performed. A request that reaches it later is
+performed, once the loader trusts the partitions' status again three
+``clk_sample`` cycles after the reset (specification, section 7.4). A
+bridged access that meets a sample reset therefore either ends with ERROR
+and has done nothing, or ends OKAY and was performed before the reset
+acted. No new bridged access starts while the synchronized SAMPLE_RESET is
+set or SAMPLE_BUSY is high.
 
 6 Requests that meet
 ====================
@@ -253,10 +270,17 @@ Requests                                Outcome
 AHB access and ``rst_fabric_n``         the access is dropped with no response;
                                         a bridged access already taken by the
                                         sample side completes there, and its
-                                        result is discarded
-AHB access and ``rst_sample_n``         ERROR; a library write taken by the
-                                        sample side before the reset is done
-                                        whole, one not taken is not done
+                                        result is discarded; from release 1.5
+                                        a transfer whose data phase is open
+                                        when the logic leaves reset, and that
+                                        was not passed to the bridge, is
+                                        served once (section 4)
+AHB access and ``rst_sample_n``         ERROR with nothing done, or, from
+                                        release 1.5, OKAY for an access that
+                                        the sample side performed before the
+                                        reset acted; a library write taken by
+                                        the sample side before the reset is
+                                        done whole, one not taken is not done
 ``LIB_CMD`` and a refill read on one    the library access takes the SRAM for
 library SRAM in one cycle               one cycle, the refill holds that cycle
 ``LIB_CMD`` write and a later refill    the refill reads the new word
@@ -324,9 +348,11 @@ write that clears bit 2                 takes one access at a time, and bit 2
                                         ``IRQ_ENABLE`` [2] is set
 refused command and ``rst_sample_n``    the reset clears CMD_REFUSED and
                                         ``IRQ_ENABLE`` [2]; an access that
-                                        meets the sample reset ends with
+                                        the sample reset stops ends with
                                         ERROR of the bridge and does not set
-                                        CMD_REFUSED
+                                        CMD_REFUSED; from release 1.5 a
+                                        command is never refused for the
+                                        status of the cycles after the reset
 refused command and ``rst_fabric_n``    a write already taken by the sample
                                         side is refused there and sets
                                         CMD_REFUSED, though its AHB response

@@ -1318,3 +1318,104 @@ wires hold 150 fF, the tapped nets gain 109 fF and the moved neighbours
 at 1.1 GHz and 0.7 V it would draw 0.169 mW, and the two flops' clock
 pins at most 0.010 mW more. The power goal is release 1.3's 126.804 mW
 plus these, 126.99 mW.
+
+16 Functional ECO 5
+===================
+
+Release 1.5 changes the domain bridge, the AHB slave and the loader, as
+Rishi-CDEQ ports and registers, sections 4 to 6, give them. The change is
+made on the routed top of release 1.4 as a functional ECO that adds and
+removes cells, and the partition is that of release 1.3. The patch
+replaces the input cones of 87 registers and adds five registers. The 21
+spare groups of the top hold 168 gates and 42 flops, and the two groups
+in the south strip beside the AHB slave hold 16 gates and 4 flops, so a
+change on the spares alone was not attempted.
+
+16.1 Function
+-------------
+
+The changes are the following:
+
+- The bridge's sample side decides every request that is raised. In
+  reset it sets the acknowledge to the synchronized request and answers
+  with an error, which a register of its own (``reset_error``) holds
+  beside the access's result, and an answer given before the reset keeps
+  its result. The fabric side no longer ends an access on the
+  synchronized sample reset. A request is taken only while the loader's
+  partition status is settled (section 7.4), which the loader gives the
+  bridge as ``settled``.
+- The AHB slave's address registers load only for a transfer that the
+  state machine takes, or while the logic is in reset. A transfer whose
+  data phase is open and that has not been passed to the bridge is
+  pending (register ``pending``). One still pending when the domain
+  reset ends is held (``held``, with its decoded error and space in
+  ``held_error`` and ``held_fabric``), and the state machine takes it in
+  its first cycle out of reset, with ``hreadyout_q`` low until then.
+- The loader ends a pass without the wait of a load that it does not
+  issue. SWEEP_DONE is set and SWEEP_ENABLE cleared when the last dwell
+  is over. The state register keeps its function of release 1.4, so
+  where an included combiner is still busy the sweep returns to idle in
+  the next cycle, through SWEEP_ENABLE.
+
+16.2 Patch
+----------
+
+The patch is found by comparing the synthesized netlists of releases 1.4
+and 1.5 register by register, and each changed register's whole input
+cone is copied from the new netlist into the routed database. The
+following table gives the patch and the stages that place and close it
+(run r35).
+
+================================================ =========
+Item                                             Count
+================================================ =========
+registers whose input cone is replaced           87
+new registers (``held``, ``held_error``,         5
+``held_fabric``, ``pending``, ``reset_error``)
+gates of the copied cones                        297
+buffers that carry the patch's loads on base     164
+registers' nets
+base gates removed, once they drove nothing      248
+cells added by placement repair                  24
+cells added by the closing stage's repair        148
+cells added in all                               638
+================================================ =========
+
+A register whose name differs between the netlists only in the kind of
+register that synthesis inferred is matched by its name without that
+suffix (23 registers). Random patterns can miss a change of one term of
+a wide condition, so the sweep's enable and the interrupt bit SWEEP_DONE
+are named to the patch as changed. The refill's state register is named
+as kept: synthesis rebuilt its cone from other registers with the same
+values, and its copy missed setup by 468 ps. Equivalence of the final
+netlist with the synthesized RTL of release 1.5 proves the patch whole.
+
+16.3 Placement and closing
+--------------------------
+
+Every base cell keeps its place and master. The new cells are placed at
+the mean of what they connect, with four free sites beside each, since
+without them the patch gathered in the west column beside the loader and
+the bridge and left 1,295 faults to the router. Each base register that
+feeds the patch drives a buffer of its own placed beside it, which drives
+the patch's loads, so that the base's paths on that net keep their load:
+without them the loader's tap load path missed setup by 16 ps. The
+closing stage reads the extracted wires, buffers the nets that new cells
+drive where their slew exceeds the limit less 20%, and repairs setup and
+hold on new cells alone.
+
+16.4 Goals
+----------
+
+ECO 1's stages added 1.31 times its patch of 400 cells, and its goal
+allowed 1.6 times the patch. The same allowance on this patch of 466
+cells (the cones, the registers and the tap buffers) gives 746 cells.
+The stage routes 800 nets again, and with two neighbours for each the
+goal for rerouted nets is 2,400.
+
+The cells added, less those removed, leak 0.00054 mW by the mean leakage
+of their typical views, against 0.26967 mW for release 1.4's top, so the
+leakage goal is 0.2703 mW. Were the 638 added cells, with about 3 fF of
+pin and wire each, to toggle like a clock at 1.1 GHz and 0.7 V, they
+would draw 1.05 mW, so the power goal is release 1.4's 126.815 mW plus
+that, 127.87 mW.
