@@ -4,7 +4,7 @@
 
 --- a/tb/rishi_cdeq_tb.sv
 +++ b/tb/rishi_cdeq_tb.sv
-@@ -165,6 +165,28 @@
+@@ -165,6 +165,29 @@
    localparam int  REFILL_HOLDS        = 3;
    localparam int  REFILL_WINDOW       = 4;
  
@@ -14,6 +14,7 @@
 +  // 1.5 fabric cycles into a write's data phase, and a transfer follows a
 +  // fabric reset at one of the first WINDOW_EDGES edges after the release.
 +  localparam int  PHASE_WRITES        = 80;
++  localparam int  LIBRARY_WRITES      = 120;
 +  localparam int  PHASE_SELECTS       = 160;
 +  localparam int  PHASE_CYCLES        = 25;
 +  localparam real PULSE_MIN_NS        = 0.1;
@@ -33,7 +34,7 @@
    // ------------------------------------------------------------ reporting
    localparam int  ERROR_LIMIT         = 20;
  
-@@ -205,7 +227,18 @@
+@@ -205,7 +228,18 @@
    // another slave on the same bus stretches its own data phases
    logic                            other_ready;
  
@@ -53,7 +54,7 @@
  
    rishi_cdeq dut (
      .clk_sample    (clk_sample),
-@@ -247,6 +280,9 @@
+@@ -247,6 +281,9 @@
    real                     sample_period;
    int                      errors;
    logic [31:0]             random_state;
@@ -63,7 +64,7 @@
  
    // ------------------------------------------------------------ vectors
    logic [ENTRY_BITS-1:0]   row_memory     [4*ROWS_MAX];
-@@ -263,6 +299,9 @@
+@@ -263,6 +300,9 @@
    bit                      sample_reset_request;
    int                      reset_release_cycle;
    int                      release_first_accept;
@@ -73,7 +74,7 @@
  
    bit                      capture_words;
    bit                      traffic_start;
-@@ -316,6 +355,7 @@
+@@ -316,6 +356,7 @@
    bit                      ahb_aligned;
    int                      ahb_count;
    bit                      test_clk_run;
@@ -81,7 +82,7 @@
    real                     refill_mark;
    event                    ahb_address_event;
  
-@@ -342,8 +382,16 @@
+@@ -342,8 +383,16 @@
      $finish;
    endtask
  
@@ -98,7 +99,7 @@
      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
      if (errors >= ERROR_LIMIT) begin
        $display("BENCH FAIL error limit reached");
-@@ -355,6 +403,15 @@
+@@ -355,6 +404,15 @@
      $display("[%0.3f ns] %s", $realtime, message);
    endtask
  
@@ -114,7 +115,7 @@
    function automatic logic [31:0] next_random();
      random_state = random_state ^ (random_state << 13);
      random_state = random_state ^ (random_state >> 17);
-@@ -515,6 +572,8 @@
+@@ -515,6 +573,8 @@
  
    task automatic apply_reset_request();
      int slot;
@@ -123,7 +124,7 @@
      if (sample_reset_request && rst_sample_n) begin
        rst_sample_n       = 1'b0;
        for (int offset = 1; offset < BLOCK_LATENCY; offset++) begin
-@@ -572,6 +631,15 @@
+@@ -572,6 +632,15 @@
        ring_release[slot][stream]             = releasing;
      end
  
@@ -139,7 +140,7 @@
      // words held at the pins while the clock roots only pulse for capture
      if (capture_words) begin
        rx_valid = '1;
-@@ -669,6 +737,9 @@
+@@ -669,6 +738,9 @@
      check_enable         = 1'b0;
      reset_release_cycle  = -1000;
      release_first_accept = -1;
@@ -149,7 +150,7 @@
      capture_words        = 1'b0;
      traffic_start        = 1'b0;
      traffic_active       = 1'b0;
-@@ -809,8 +880,8 @@
+@@ -809,8 +881,8 @@
        if (ahb_abort)
          return;
  
@@ -160,7 +161,7 @@
          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
            fail($sformatf("address %h: hreadyout %b hresp %b in the data phase of a transfer not for this slave",
                           transfer_address[data_phase], ahb_hreadyout, ahb_hresp));
-@@ -864,6 +935,18 @@
+@@ -864,6 +936,18 @@
      end
    end
  
@@ -179,7 +180,7 @@
    // Between transfers the slave shows a ready OKAY.
    initial begin
      idle_check = 1'b0;
-@@ -2708,6 +2791,483 @@
+@@ -2708,6 +2792,566 @@
    endtask
  
    // ==========================================================================
@@ -424,6 +425,89 @@
 +    frame_streams = '0;
 +  endtask
 +
++  // A sample reset pulse across a LIB_CMD write. The SRAM keeps its words
++  // through the reset, so OKAY must find the new word and ERROR the old
++  // one. A pulse that ends before the request reaches the sample side lets
++  // the command run on the reset LIB_ADDR and LIB_DATA, which writes zero
++  // to word 0 and leaves the target as it was.
++  task automatic procedure_library_reset_phase();
++    logic [8:0]   address;
++    logic [127:0] word;
++    logic [127:0] previous;
++    logic [127:0] current;
++    logic [127:0] word0_previous;
++    logic [127:0] word0_current;
++    logic [31:0]  data;
++    logic [31:0]  flags;
++    real          offset;
++    real          width;
++    string        moment;
++    int           result;
++    int           refused;
++    int           written;
++    int           cleared;
++
++    // known words ahead of the sweep
++    address        = 9'h15A;
++    previous       = random_word();
++    word0_previous = random_word();
++    library_write(address, previous);
++    library_write(9'h000, word0_previous);
++    library_read(address, current);
++    library_read(9'h000, word0_current);
++    if (current !== previous || word0_current !== word0_previous)
++      fail($sformatf("library words %h and 000 read %h and %h, written %h and %h", address, current,
++                     word0_current, previous, word0_previous));
++    previous       = current;
++    word0_previous = word0_current;
++
++    refused = 0;
++    written = 0;
++    cleared = 0;
++    for (int trial = 0; trial < LIBRARY_WRITES; trial++) begin
++      word   = random_word();
++      offset = random_between(0.0, PHASE_CYCLES * sample_period);
++      width  = random_between(PULSE_MIN_NS, PULSE_CYCLES * sample_period);
++      moment = $sformatf("LIB_CMD write of word %h, reset pulse of %0.3f ns from %0.3f ns into the data phase",
++                         address, width, offset);
++      ahb_write(REG_LIB_ADDR, {23'b0, address});
++      for (int index = 0; index < 4; index++)
++        ahb_write(REG_LIB_DATA0 + 10'(4 * index), word[32*index +: 32]);
++      write_across_pulse(REG_LIB_CMD, 32'd1, offset, width, result);
++
++      // registers reset, SRAM kept
++      ahb_read(REG_LIB_ADDR, data);
++      ahb_read(REG_IRQ_STATUS, flags);
++      if (data !== 32'h0 || flags !== 32'h0)
++        fail($sformatf("%s: LIB_ADDR %h and IRQ_STATUS %h after it, expected 0", moment, data, flags));
++      library_read(address, current);
++      library_read(9'h000, word0_current);
++
++      if (result == RESULT_ERROR) begin
++        refused++;
++        if (current !== previous || word0_current !== word0_previous)
++          fail($sformatf("%s: ERROR, but word %h is %h (before %h) and word 000 is %h (before %h)", moment,
++                         address, current, previous, word0_current, word0_previous));
++      end else if (result == RESULT_OKAY) begin
++        if (current === word && word0_current === word0_previous)
++          written++;
++        else if (current === previous && word0_current === '0)
++          cleared++;
++        else
++          fail($sformatf("%s: OKAY, but word %h is %h (before %h, written %h) and word 000 is %h (before %h)",
++                         moment, address, current, previous, word, word0_current, word0_previous));
++      end else begin
++        fail($sformatf("%s: no response", moment));
++      end
++
++      previous = current;
++      if (word0_current !== word0_previous)
++        library_write(9'h000, word0_previous);
++    end
++    note($sformatf("sample reset pulses across a LIB_CMD write: %0d writes, ERROR %0d, OKAY %0d, %s %0d",
++                   LIBRARY_WRITES, refused, written, "OKAY after the reset with cleared registers", cleared));
++  endtask
++
 +  task automatic procedure_sample_reset_phase();
 +    sweep_config_phases();
 +    tap_select_phases();
@@ -663,7 +747,7 @@
    // Reset sequence and plan
    // ==========================================================================
  
-@@ -2883,13 +3443,39 @@
+@@ -2883,13 +3527,40 @@
      fail("plan has no end");
    endtask
  
@@ -681,6 +765,7 @@
 +
 +    case (name)
 +      "sample_reset_phase":    procedure_sample_reset_phase();
++      "library_reset_phase":   procedure_library_reset_phase();
 +      "fabric_reset_window":   procedure_fabric_reset_window();
 +      "fabric_reset_pipeline": procedure_fabric_reset_pipeline();
 +      "sweep_last_pass":       procedure_sweep_last_pass();
@@ -708,12 +793,14 @@
  
      rst_fabric_n = 1'b0;
      ahb_abort    = 1'b0;
-@@ -2908,6 +3494,18 @@
+@@ -2908,6 +3579,20 @@
      note($sformatf("test %s: %0d rows, %0d library words, %0d windows, sample period %0.4f ns", test_name,
                     row_count, library_count, window_count, sample_period));
      run_plan();
 +
 +    case (test_name)
++      "library":
++        procedure_after_plan("library_reset_phase");
 +      "resets":
 +        procedure_after_plan("sample_reset_phase");
 +      "reset_edges": begin
