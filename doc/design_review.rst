@@ -241,3 +241,35 @@ M10   minor    release 1.3's ``ahb`` run always   each expected mismatch is list
                                                                                      keeps ``irq`` high is caught in the
                                                                                      same run
 ===== ======== ================================== ================================== ====================================
+
+6 Findings of functional ECO 5
+==============================
+
+The mends of release 1.5 (specification, section 16) are made by copying
+changed input cones into the routed top of release 1.4. The faults that
+the layouts and the bench found on the way are listed in the following
+table with the fix and the run that covers it: run r35 built the ECO 5
+level and its checks.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R26   serious  random patterns miss a change of   the sweep's enable and SWEEP_DONE  equivalence of the final netlist
+               one term of a wide condition, so   are named to the patch as changed; with the synthesized RTL (r35),
+               the sweep's registers kept their   the state register keeps its       which failed on the first layout
+               old cones                          release 1.4 function
+R27   serious  a cone that synthesis rebuilt from the refill's state is named as kept equivalence and slack at sign-off
+               other registers with the same                                         (r35); the copy had missed setup by
+               values is copied, and missed setup                                    468 ps at placement
+R28   serious  the patch's loads on base          a buffer beside each base register slack at sign-off (r35): +11.8 ps,
+               registers' nets slow base paths    carries the patch's loads          against -15.9 ps without
+               (``tap_load``)
+R29   serious  a register spliced into a chain    only ``scan_out`` ports count as   equivalence (r35) and the scan shift
+               behind an output register took     scan paths when a register is      simulation of the ECO 5 netlist
+               over its functional output port    spliced
+M11   minor    the bench grew to 16 runs against  the new tests run inside existing  the design check at sign-off (r35):
+               sign-off's twelve                  runs                               twelve runs
+M12   minor    an OKAY after a sample reset that  the library run sweeps the reset   the library run fails a bridge that
+               clears the register reads like     against SRAM writes, which the     answers a refused request OKAY, and
+               nothing done                       reset does not clear               release 1.4's RTL (r35)
+===== ======== ================================== ================================== ====================================

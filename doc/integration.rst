@@ -120,13 +120,13 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.4 is written by ``make handoff`` into
-``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco4``,
+The hand-off set of release 1.5 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco5``,
 as listed in the following table. The partition is that of release 1.3
-with its spare cells (section 14), and the top is release 1.3's after
-the metal-only change of ECO 4 (section 16). Both keep their module
-names. No cell, pin or base layer moved, so the LEF abstracts equal
-those of release 1.3. ``make handoff`` fails unless the views' wires are
+with its spare cells (section 14), and the top is release 1.4's after
+the functional ECO 5 (section 17). Both keep their module names. No
+port, pin or outline moved, so the LEF abstracts equal those of release
+1.3. ``make handoff`` fails unless the views' wires are
 sign-off's, and it fails after writing the set when the partition's
 views read any pin more than 0.5 ps above flat timing (section 7).
 
@@ -617,4 +617,39 @@ timing views         the partition's views are written with the router's timer
                      at most 0.5 ps (section 7)
 timing               top setup +35.1 ps at SS and hold +7.3 ps at FF, within
                      0.3 ps of release 1.3 in every mode and corner
+==================== ===========================================================
+
+17 Changes in release 1.5
+=========================
+
+Release 1.5 is release 1.4 after functional ECO 5 (run r35): the domain
+bridge's decision on a sample reset, the AHB slave's held transfer after
+a fabric reset and the end of a one-pass sweep. The partition is that of
+release 1.3. The changes that an integrator sees are listed in the
+following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+AHB responses        a bridged access that meets a sample reset ends with ERROR
+                     and has done nothing, or with OKAY and was done; a
+                     transfer presented after the release of ``rst_fabric_n``
+                     is served with wait states (section 5 and Rishi-CDEQ ports
+                     and registers, sections 4 to 6)
+registers            none added; SWEEP_DONE is set when a one-pass sweep's last
+                     dwell ends, also while a stream that the last load left
+                     out is busy
+ports, pins, LEF     none: ports, pins, pin order and outline are those of
+                     release 1.4, as the frozen check shows
+netlist, DEF, GDS    638 cells added (five registers, the copied cones, tap
+                     buffers and repair cells) and 248 gates of the replaced
+                     cones removed; every other cell keeps its place and master
+wires                2,599 nets routed again, in the west column and the
+                     south strip
+spare list           unchanged from release 1.4: the 23 spares of ECO 4 stay
+                     used, and the patch uses none
+scan                 five new flops, each spliced behind a flop of its own
+                     clock-tree leaf
+timing               top setup +11.8 ps at SS and hold +7.3 ps at FF; flat
+                     setup +13.1 ps and hold +7.3 ps
 ==================== ===========================================================

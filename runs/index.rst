@@ -56,6 +56,7 @@ r31  50db5a9 all seven   release, again     +35.3    0        +7.3      n/a     
 r32  ca56280 all seven   release, again     +35.3    0        +7.3      n/a      0       1,645          handoff's view gate passes
 r33  5c05101 ECO 4 top   sign-off           +35.1    0        +7.3      0        0       1,645          ECO 4 metal-only, recorded
 r34  0d33203 all eight   release            +35.1    0        +7.3      0        0       1,645          release 1.4; ECO 4 level open
+r35  2d8fa13 ECO 5 top   sign-off           +11.8    0        +7.3      n/a      0       1,670          ECO 5 cone patch, two goals open
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -81,8 +82,9 @@ overflow), r30_release.rst (release 1.3), r31_release_repeat.rst
 (release 1.3 built again, and the view check's flat reference in shift),
 r32_release_13_handoff.rst (release 1.3 from a clean checkout with the
 mended view gate), r33_eco4.rst (the metal-only ECO 4 top
-``rishi_cdeq_eco4``; its row gives the top's figures) and r34_release.rst
-(release 1.4).
+``rishi_cdeq_eco4``; its row gives the top's figures), r34_release.rst
+(release 1.4) and r35_eco5.rst (the ECO 5 top ``rishi_cdeq_eco5``, whose
+stage routes incrementally, so it has no overflow figure).
 Run
 r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.

@@ -131,3 +131,20 @@ rishi_cdeq_eco4,setup_slack_ns,0.035063
 rishi_cdeq_eco4,synth_cells,5895
 rishi_cdeq_eco4,timed_endpoints,20571
 rishi_cdeq_eco4,wire_length_um,169191
+rishi_cdeq_eco5,bench_block_latency_cycles,14
+rishi_cdeq_eco5,bench_block_samples_per_cycle,24
+rishi_cdeq_eco5,bench_workload_end_ns,28700.5
+rishi_cdeq_eco5,bench_workload_start_ns,27303.6
+rishi_cdeq_eco5,cell_area_um2,1670.12
+rishi_cdeq_eco5,core_area_um2,69599.8
+rishi_cdeq_eco5,die_area_um2,70744.2
+rishi_cdeq_eco5,excepted_endpoints,9438
+rishi_cdeq_eco5,exceptions,18
+rishi_cdeq_eco5,hold_slack_ns,0.007276
+rishi_cdeq_eco5,max_delays_ns,9.409
+rishi_cdeq_eco5,period_ns,0.909
+rishi_cdeq_eco5,power_mw,126.836
+rishi_cdeq_eco5,setup_slack_ns,0.01177
+rishi_cdeq_eco5,synth_cells,5903
+rishi_cdeq_eco5,timed_endpoints,20606
+rishi_cdeq_eco5,wire_length_um,179112
