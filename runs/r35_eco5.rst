@@ -163,6 +163,11 @@ Check                       Result
                             holds at SS, FF and TT
 ``make eco5-power-slack``   every mode's worst slacks within 1 ps of
                             sign-off's
+``make handoff``            release 1.5's set written; the partition's
+                            views read at most +0.3 ps above flat timing
+                            (limit 0.5 ps) in every mode at SS and FF
+``make handoff-sdc-check``  every port's slack under the standalone SDC
+                            within 1 ps of the project constraints
 =========================== ==============================================
 
 The bench patch's tests fail on release 1.4's RTL and pass on ECO 5's:
