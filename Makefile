@@ -13,6 +13,7 @@ STREAM3 = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/
 TOP3    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco3/config.mk
 TOP4    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk
 TOP5    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/config.mk
+TOP6    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco6/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -63,7 +64,7 @@ views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.5: the partition of release 1.3 and the top of ECO 5, each with its
+# Release 1.6: the partition of release 1.3 and the top of ECO 6, each with its
 # routed database and DEF, GDS, LEF, Liberty of every corner (the
 # partition's also of every mode), netlist, the
 # wires that sign-off extracted at every corner, a standalone SDC of every
@@ -80,11 +81,11 @@ views-top: gds-top
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco5
+HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco6
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: views-stream-eco3 views-eco5 eco3-scan-description eco5-scan-description
+handoff-inputs: views-stream-eco3 views-eco6 eco3-scan-description eco6-scan-description
 
 handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
@@ -113,9 +114,9 @@ handoff: handoff-inputs
 	  done; \
 	done
 	$(STREAM3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco3
-	$(TOP5) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco5/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco5
+	$(TOP6) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco6/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco6
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
-	python3 tests/view_check.py --top-build $(ECO5_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
+	python3 tests/view_check.py --top-build $(ECO6_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
 	  --work build/view_check/handoff --jobs 4
 
 handoff-sdc-check:
@@ -516,6 +517,126 @@ eco5-power-slack:
 	  --signoff-run build/signoff/rishi_cdeq_eco5 --views $(ECO3_STREAM)/views \
 	  --work build/power_slack/rishi_cdeq_eco5 --out build/power_slack/rishi_cdeq_eco5.txt
 
+# ------------------------------------------------------------ functional ECO 6
+# The sources of ECO 5 are copied to build/rishi_cdeq_eco6/src and the
+# patches in eco/eco6 are applied there, after ECO 5's, so that the RTL
+# and benches of releases 1.0 to 1.5 stay as they are. Files whose
+# content is unchanged keep their dates.
+ECO6_DIR     = build/rishi_cdeq_eco6
+ECO6_SRC     = $(ECO6_DIR)/src
+ECO6_PATCHES = $(sort $(wildcard eco/eco6/*.patch))
+
+.PHONY: eco6-src
+
+eco6-src: eco5-src
+	@rm -rf $(ECO6_DIR)/src.new
+	@mkdir -p $(ECO6_DIR)/src.new
+	@cp -r $(ECO5_SRC)/rtl $(ECO5_SRC)/tb $(ECO5_SRC)/tests $(ECO5_SRC)/model $(ECO6_DIR)/src.new/
+	@for patch in $(ECO6_PATCHES); do \
+	  patch -s -p1 -d $(ECO6_DIR)/src.new --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@mkdir -p $(ECO6_SRC)
+	@rsync -rc --delete $(ECO6_DIR)/src.new/ $(ECO6_SRC)/
+	@rm -rf $(ECO6_DIR)/src.new
+	@echo "eco6-src: $(words $(ECO6_PATCHES)) patches applied in $(ECO6_SRC)"
+
+# The patch is taken from the synthesized netlists of releases 1.5 and 1.6
+# and applied to the routed top of release 1.5, whose final DEF must still
+# be that of run r35 byte for byte. The frozen exceptions are written
+# again from the ECO stage's lists and must equal the committed file.
+ECO6_TOP    = build/rishi_cdeq_eco6
+ECO6_CHECKS = build/eco6_checks
+ECO6_LEVELS = --top-build $(ECO6_TOP) --stream-build $(ECO3_STREAM)
+WIRES_DEF_rishi_cdeq_eco6 = build/rishi_cdeq_eco6/final/rishi_cdeq.def
+
+.PHONY: eco5-check synth-eco6 route-eco6 gds-eco6 wires-rishi_cdeq_eco6 views-eco6 eco6-scan-description \
+        eco6-frozen
+
+eco5-check: gds-stream-eco3 gds-eco5
+	md5sum -c tests/cases/release_1_5.md5
+
+synth-eco6: eco6-src views-stream-eco3
+	$(TOP6) synth
+
+route-eco6: eco5-check synth-eco5 synth-eco6
+	$(TOP6) route-report
+
+gds-eco6: route-eco6
+	$(TOP6) gds
+
+wires-rishi_cdeq_eco6: gds-eco6
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+views-eco6: gds-eco6 wires-rishi_cdeq_eco6
+	$(TOP6) views
+
+eco6-scan-description: gds-stream-eco3 gds-eco6
+	python3 flow/common/scan_description.py $(ECO6_TOP)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO6_TOP)/views/rishi_cdeq.scan
+
+eco6-frozen: route-eco6
+	python3 flow/rishi_cdeq_eco1/frozen_except.py --removed $(ECO6_TOP)/reports/5_3_eco1.removed.txt \
+	  --patch $(ECO6_TOP)/results/5_3_eco1.patch.tcl --output $(ECO6_TOP)/frozen.toml \
+	  --level rishi_cdeq_eco6 --eco 6
+	@cmp -s $(ECO6_TOP)/frozen.toml signoff/rishi_cdeq_eco6.frozen.toml || \
+	  { echo "signoff/rishi_cdeq_eco6.frozen.toml differs from $(ECO6_TOP)/frozen.toml"; exit 1; }
+
+# Release 1.5's bench, unchanged, on the ECO 6 RTL. Its mismatches by the
+# rules of release 1.6 are listed in tests/cases/eco6_compat.txt, and a run
+# passes only when its failures are exactly those.
+.PHONY: eco6-compat eco6-reset-sim eco6-scan-sim eco6-flat-timing eco6-targets eco6-shift-ir \
+        eco6-worst-paths eco6-scan-en-share eco6-power-slack
+
+eco6-compat: eco6-src
+	python3 tests/eco_compat.py --bench designs/rishi_cdeq_eco5.json --design designs/rishi_cdeq_eco6.json \
+	  --expected tests/cases/eco6_compat.txt --work build/eco6_compat
+
+# Own checks of the ECO 6 top with the partition of release 1.3, each
+# writing under build/eco6_checks. Flat timing also reports the worst
+# paths through the cells that the patch added.
+eco6-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO6_SRC)/rtl $(ECO6_LEVELS) \
+	  --output $(ECO6_CHECKS)/reset_sim
+
+eco6-scan-sim: eco3-scan-description eco6-scan-description
+	python3 tests/scan_shift.py $(ECO6_LEVELS) --work $(ECO6_CHECKS)/scan_sim --threads 3
+
+eco6-flat-timing:
+	@mkdir -p $(ECO6_CHECKS)
+	cp $(ECO6_TOP)/results/5_3_eco1.added.txt $(ECO6_CHECKS)/patch_cells.txt
+	python3 tests/flat_timing.py $(ECO6_LEVELS) --build $(ECO6_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO6_CHECKS)/patch_cells.txt
+
+eco6-targets:
+	python3 tests/targets.py $(ECO6_LEVELS)
+
+eco6-shift-ir:
+	python3 tests/shift_ir.py $(ECO6_LEVELS) --work $(ECO6_CHECKS)/shift_ir --activity $(ECO6_CHECKS)/scan_sim
+
+eco6-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO6_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO6_CHECKS)/flat_timing --cells $(ECO6_CHECKS)/patch_cells.txt --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco6 --rst
+
+eco6-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO6_TOP) --partition-build $(ECO3_STREAM)
+
+eco6-power-slack:
+	python3 tests/power_slack.py --level rishi_cdeq_eco6 --def $(ECO6_TOP)/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco6 --views $(ECO3_STREAM)/views \
+	  --work build/power_slack/rishi_cdeq_eco6 --out build/power_slack/rishi_cdeq_eco6.txt
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 
@@ -828,9 +949,9 @@ eco2-view-check-checked: views-stream-eco2-checked
 	  --views $(ECO2_CHECKED) --work build/view_check/release_1_2_checked_views --jobs 4
 
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the five ECOs included, the
-# sign-off of each of the nine levels (a partition before its tops, since
-# their levels check reads its run), the hand-off set of release 1.5,
+# Every level from a clean checkout to GDS, the six ECOs included, the
+# sign-off of each of the ten levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.6,
 # which takes sign-off's wires, and the project's own checks of every
 # release. Run it with make -j 4: the sign-offs and checks that do not
 # wait for one another run side by side. Every step runs, each writes its
@@ -839,14 +960,15 @@ eco2-view-check-checked: views-stream-eco2-checked
 # which is reported as open, as sign-off reports its own pending items.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2 \
-                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4 rishi_cdeq_eco5
+                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4 rishi_cdeq_eco5 rishi_cdeq_eco6
 SIGNOFF_JOBS   = 4
 STATUS         = build/signoff_status
 
 .PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
 
-layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 views-eco5 scan-description eco1-scan-description \
-         eco2-scan-description eco3-scan-description eco4-scan-description eco5-scan-description
+layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 views-eco5 views-eco6 scan-description \
+         eco1-scan-description eco2-scan-description eco3-scan-description eco4-scan-description \
+         eco5-scan-description eco6-scan-description
 
 signoff-cdeq_stream:      gds-stream
 signoff-rishi_cdeq:       signoff-cdeq_stream views-top
@@ -857,6 +979,7 @@ signoff-cdeq_stream_eco3: views-stream-eco3
 signoff-rishi_cdeq_eco3:  signoff-cdeq_stream_eco3 views-eco3
 signoff-rishi_cdeq_eco4:  signoff-cdeq_stream_eco3 views-eco4
 signoff-rishi_cdeq_eco5:  signoff-cdeq_stream_eco3 views-eco5
+signoff-rishi_cdeq_eco6:  signoff-cdeq_stream_eco3 views-eco6
 
 $(SIGNOFF_LEVELS:%=signoff-%):
 	@mkdir -p $(STATUS)
@@ -865,7 +988,7 @@ $(SIGNOFF_LEVELS:%=signoff-%):
 	  echo $$? > $(STATUS)/$$level.status; \
 	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
 
-# Own checks of releases 1.0 to 1.5, each after the layouts and the
+# Own checks of releases 1.0 to 1.6, each after the layouts and the
 # sign-off runs whose wires or reports it reads.
 CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
 CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
@@ -876,9 +999,11 @@ CHECKS_1_3 = eco3-spread eco3-trial eco3-reset-sim eco3-scan-sim eco3-flat-timin
              eco3-shift-ir eco3-worst-paths eco3-scan-en-share eco3-power-slack eco3-view-check
 CHECKS_1_4 = eco4-compat eco4-cells eco4-reset-sim eco4-scan-sim eco4-flat-timing eco4-targets \
              eco4-shift-ir eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
-CHECKS_1_5 = handoff-sdc-check eco5-frozen eco5-compat eco5-reset-sim eco5-scan-sim eco5-flat-timing eco5-targets \
+CHECKS_1_5 = eco5-frozen eco5-compat eco5-reset-sim eco5-scan-sim eco5-flat-timing eco5-targets \
              eco5-shift-ir eco5-worst-paths eco5-scan-en-share eco5-power-slack
-CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4) $(CHECKS_1_5)
+CHECKS_1_6 = handoff-sdc-check eco6-frozen eco6-compat eco6-reset-sim eco6-scan-sim eco6-flat-timing eco6-targets \
+             eco6-shift-ir eco6-worst-paths eco6-scan-en-share eco6-power-slack
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4) $(CHECKS_1_5) $(CHECKS_1_6)
 
 .PHONY: $(CHECKS:%=check-%)
 
@@ -893,18 +1018,22 @@ check-eco3-flat-timing check-eco3-scan-en-share \
 check-eco4-flat-timing check-eco4-scan-en-share \
   check-eco4-power-slack:                              signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco4
 check-eco5-flat-timing check-eco5-scan-en-share \
-  check-eco5-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
+  check-eco5-power-slack:                              signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
+check-eco6-flat-timing check-eco6-scan-en-share \
+  check-eco6-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco6
 check-shift-ir:                                        check-scan-sim
 check-eco1-shift-ir:                                   check-eco1-scan-sim
 check-eco2-shift-ir:                                   check-eco2-scan-sim
 check-eco3-shift-ir:                                   check-eco3-scan-sim
 check-eco4-shift-ir:                                   check-eco4-scan-sim
 check-eco5-shift-ir:                                   check-eco5-scan-sim
+check-eco6-shift-ir:                                   check-eco6-scan-sim
 check-eco1-worst-paths:                                check-eco1-flat-timing
 check-eco2-worst-paths:                                check-eco2-flat-timing
 check-eco3-worst-paths:                                check-eco3-flat-timing
 check-eco4-worst-paths:                                check-eco4-flat-timing
 check-eco5-worst-paths:                                check-eco5-flat-timing
+check-eco6-worst-paths:                                check-eco6-flat-timing
 
 # Each check runs in a make of its own, serial, that takes the layouts as
 # made, so that two checks never remake the same file at once.
@@ -915,7 +1044,8 @@ LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check sy
                  views-eco3 scan-description eco1-scan-description eco2-scan-description \
                  eco3-scan-description eco4-src eco3-check synth-eco4 gds-eco4 wires-rishi_cdeq_eco4 views-eco4 \
                  eco4-scan-description eco5-src eco4-check synth-eco5 route-eco5 gds-eco5 wires-rishi_cdeq_eco5 \
-                 views-eco5 eco5-scan-description handoff-inputs
+                 views-eco5 eco5-scan-description eco6-src eco5-check synth-eco6 route-eco6 gds-eco6 \
+                 wires-rishi_cdeq_eco6 views-eco6 eco6-scan-description handoff-inputs
 AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
 
 $(CHECKS:%=check-%):
@@ -927,7 +1057,7 @@ $(CHECKS:%=check-%):
 check-handoff-sdc-check: handoff-for-check
 
 .PHONY: handoff-for-check
-handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
+handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco6
 	@mkdir -p $(STATUS)
 	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
 	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"

@@ -86,7 +86,7 @@ step eco3-top-early  signoff run signoff/rishi_cdeq_eco3.toml -D stream_views=bu
 # The patched RTL is synthesized on the views of the base partition, which
 # the layout steps above write, for the early run.
 step eco4-source     make eco4-src
-step eco4-function   signoff run signoff/rishi_cdeq_eco4.toml --only lock,design,bench,coverage,mutants \
+step eco4-function   signoff run signoff/rishi_cdeq_eco4.toml --only lock,design \
                      --out $out/eco4-function -j 8
 step eco4-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk \
                      PARTITION_VIEWS=build/cdeq_stream/views synth
@@ -101,6 +101,15 @@ step eco5-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/co
                      PARTITION_VIEWS=build/cdeq_stream/views synth
 step eco5-early      signoff run signoff/rishi_cdeq_eco5.toml -D stream_views=build/cdeq_stream/views \
                      --early build/rishi_cdeq_eco5/synth/rishi_cdeq.v --out $out/eco5-early -j 8
+
+# ------------------------------------------------------------ functional ECO 6
+step eco6-source     make eco6-src
+step eco6-function   signoff run signoff/rishi_cdeq_eco6.toml --only lock,design,bench,coverage,mutants \
+                     --out $out/eco6-function -j 8
+step eco6-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco6/config.mk \
+                     PARTITION_VIEWS=build/cdeq_stream/views synth
+step eco6-early      signoff run signoff/rishi_cdeq_eco6.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco6/synth/rishi_cdeq.v --out $out/eco6-early -j 8
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

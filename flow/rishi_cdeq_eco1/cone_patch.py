@@ -163,6 +163,24 @@ def same_registers(base, new):
     return names
 
 
+def layout_registers(netlist, places):
+    """Names of the netlist's registers that the routed base holds under
+    another kind, left there by an earlier ECO, mapped to their names in
+    the layout."""
+    stems = collections.defaultdict(list)
+    for name in places:
+        if KIND.search(name):
+            stems[KIND.sub("", name)].append(name)
+    names = {}
+    for name in netlist.cells:
+        if not name or not netlist.boundary(name) or name in places:
+            continue
+        found = stems.get(KIND.sub("", name), [])
+        if len(found) == 1 and found[0] not in netlist.cells:
+            names[name] = found[0]
+    return names
+
+
 def clean(text):
     text = text.strip()
     if text.startswith("\\"):
@@ -314,6 +332,9 @@ def main():
     KEPT = set()
     base = Netlist(args.base)
     new = Netlist(args.new)
+    places, port_places, units = read_places(args.def_file)
+    base.rename(layout_registers(base, places))
+    new.rename(layout_registers(new, places))
     renamed = same_registers(base, new)
     new.rename(renamed)
     for name in list(new.cells) + list(base.cells):
@@ -368,7 +389,6 @@ def main():
         net = new.cells[cell][1][pin] if cell else pin
         cone(new, net, copied)
 
-    places, port_places, units = read_places(args.def_file)
     for cell, pin in changed:
         if cell and cell not in new_registers and cell not in places:
             raise SystemExit("cone_patch: %s is not in the base layout" % cell)
@@ -405,13 +425,31 @@ def main():
     # placement; nets of high fanout are left out.
     anchored = {cell for cell in new_registers if args.anchor and re.fullmatch(args.anchor, cell)}
     location = {}
+    deferred = []
     for register in new_registers:
         d_net = new.cells[register][1]["D"]
         found = [s for s in sources(new, [d_net]) if where(s) is not None]
         feeding = [where(s) for s in found if fanout(source_net(s)) <= FANOUT_LIMIT]
         if not feeding:
             feeding = [where(s) for s in found]
-        location[register] = mean(feeding)
+        if feeding:
+            location[register] = mean(feeding)
+        else:
+            deferred.append(register)
+
+    # A register fed only by new registers, such as a synchronizer's second
+    # stage, starts at the mean of those, once they have a place.
+    while deferred:
+        placed = []
+        for register in deferred:
+            d_net = new.cells[register][1]["D"]
+            feeding = [location[cell] for cell, _ in sources(new, [d_net]) if cell in location]
+            if feeding:
+                location[register] = mean(feeding)
+                placed.append(register)
+        if not placed:
+            raise SystemExit("cone_patch: no place for the new registers " + " ".join(deferred))
+        deferred = [register for register in deferred if register not in placed]
     for cell in copied:
         master, pins = new.cells[cell]
         inputs = [net for pin, net in pins.items() if net is not None and not new.is_output(master, pin)]

@@ -1,0 +1,51 @@
+# ============================================================================
+# config.mk : flow settings of functional ECO 6 on the top
+# ============================================================================
+
+# ------------------------------------------------------------ base
+# The top of release 1.5, with its settings, is the base. The ECO builds
+# in a folder of its own from the patched copy of the RTL, with the
+# partition of release 1.3.
+include flow/rishi_cdeq/config.mk
+
+export BUILD_NAME             = rishi_cdeq_eco6
+ECO_SOURCE                    = build/$(BUILD_NAME)/src
+export VERILOG_FILES         := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(VERILOG_FILES))
+PARTITION_VIEWS               = build/cdeq_stream_eco3/views
+
+# ------------------------------------------------------------ functional ECO
+# The patch is taken from the base's synthesized netlist and this one, and
+# applied to the base's routed database, whose cells stay where they are.
+export ECO_BASE_DIR           = build/rishi_cdeq_eco5
+# The tops of releases 1.2 to 1.5 keep the clock tree and the route
+# constraints of release 1.1.
+export ECO_BASE_STEPS_DIR     = build/rishi_cdeq_eco1
+export ECO_PATCH_SCRIPT       = flow/rishi_cdeq_eco1/cone_patch.py
+export FUNCTIONAL_ECO_TCL     = flow/rishi_cdeq_eco1/eco.tcl
+export ECO_ANCHOR             =
+export ECO_PREFIX             = eco6_
+export ECO_CHANGED            =
+export ECO_SAME               =
+# Setup and hold of the new logic are repaired on extracted wires, where
+# the base meets both; only cells of the ECO are sized there.
+export ECO_TCL                = flow/rishi_cdeq_eco1/close.tcl
+export ECO_SETUP_MARGIN       = 25
+# Copied cones can span the top, so their routed wires are buffered
+# against the slew limit before timing is repaired.
+export ECO_REPAIR_DESIGN      = 1
+# The patch's 400 cells gather in the west column beside the loader and
+# the bridge; four free sites beside each keep their wires routable.
+export ECO_CELL_PADDING       = 4
+# The patch's loads on base registers' nets, such as the sweep's
+# candidate, hang on a buffer beside each register, since on the net
+# itself they slowed the loader's tap load path by 50 ps.
+export ECO_TAP_CELL           = BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------ views
+# The views take sign-off's wires of this level.
+export VIEW_SPEF_DIR          = build/wires/rishi_cdeq_eco6
+
+# ------------------------------------------------------------ picture
+# Cells that the base's routed top does not hold are marked.
+export PICTURE_SCRIPT         = flow/rishi_cdeq_eco1/picture.tcl
+export PICTURE_BASE_DEF       = build/rishi_cdeq_eco5/final/rishi_cdeq.def
