@@ -352,13 +352,14 @@ $(ECO_SPEF): $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(FLOW_DIR)/com
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/common/extract.tcl \
 	  > $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log 2>&1 || { tail -20 $(LOG_DIR)/$(ECO_INPUT_STAGE)_extract.log; exit 1; }
 
-# The closing stage buffers new nets against the slew limit only where a
-# level asks for it.
-ECO_REPAIR_DESIGN ?= 0
-export ECO_REPAIR_DESIGN
+# The closing stage buffers new nets against the slew limit, and holds the
+# base's nets through its timing repair, only where a level asks for it.
+ECO_REPAIR_DESIGN   ?= 0
+ECO_REPAIR_OWN_NETS ?= 0
+export ECO_REPAIR_DESIGN ECO_REPAIR_OWN_NETS
 
 $(eval $(call settings_stamp,5_4_eco,$(ORFS_SETTINGS) ECO_HOLD_MARGIN FILL_CELLS $(ECO_SETTINGS) \
-  $(if $(FUNCTIONAL_ECO_TCL),ECO_SETUP_MARGIN ECO_REPAIR_DESIGN)))
+  $(if $(FUNCTIONAL_ECO_TCL),ECO_SETUP_MARGIN ECO_REPAIR_DESIGN $(if $(filter-out 0,$(ECO_REPAIR_OWN_NETS)),ECO_REPAIR_OWN_NETS))))
 
 $(RESULTS_DIR)/5_4_eco.odb: $(call stamps,$(RESULTS_DIR)/$(ECO_INPUT_STAGE).odb $(ECO_SPEF) $(ECO_TCL) \
                               $(CLOCKED_COMMON) $(MODE_HOOKS) $(SDC_SOURCES) $(VIEW_FILES) $(CLOCKED_INPUTS)) \
