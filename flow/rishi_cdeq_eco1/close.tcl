@@ -74,8 +74,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # A net that a new cell drives is buffered first where its routed wire
 # breaks the slew limit. Nets of base drivers are held, since buffers on
-# them lengthen the base's paths.
-if {$::env(ECO_REPAIR_DESIGN)} {
+# them lengthen the base's paths. Where the level asks for it, they stay
+# held through the timing repair too, so that a base path that the last
+# release signed off is not buffered again.
+if {$::env(ECO_REPAIR_DESIGN) || $::env(ECO_REPAIR_OWN_NETS)} {
   set held_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} {
@@ -93,7 +95,11 @@ if {$::env(ECO_REPAIR_DESIGN)} {
       lappend held_nets $net
     }
   }
+}
+if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 20
+}
+if {$::env(ECO_REPAIR_DESIGN) && !$::env(ECO_REPAIR_OWN_NETS)} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
@@ -104,6 +110,11 @@ if {$setup < $::env(ECO_SETUP_MARGIN)} {
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+if {$::env(ECO_REPAIR_OWN_NETS)} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 report_scenes repaired
 
 foreach inst [$block getInsts] {

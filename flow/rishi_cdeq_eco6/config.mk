@@ -33,6 +33,12 @@ export ECO_SETUP_MARGIN       = 25
 # Copied cones can span the top, so their routed wires are buffered
 # against the slew limit before timing is repaired.
 export ECO_REPAIR_DESIGN      = 1
+# The base's nets are held through the timing repair as well: on the
+# first layout the setup repair, started by a base path of ECO 5 that the
+# stage's own timer reads at -2.5 ps and sign-off at +11.8 ps, put 40
+# buffers on the scan_in[53] path into stream 3 and 8 hold buffers on the
+# receive port, none of which the ECO's logic touches.
+export ECO_REPAIR_OWN_NETS    = 1
 # The patch's 400 cells gather in the west column beside the loader and
 # the bridge; four free sites beside each keep their wires routable.
 export ECO_CELL_PADDING       = 4
