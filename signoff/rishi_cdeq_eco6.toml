@@ -28,31 +28,35 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 6 on the routed top of release 1.5: the replaced gates of the changed cones are removed, and the new registers join the clock tree as sinks"
 
 # ------------------------------------------------------------ ECO targets
-# Set from the patch (make route-eco5, run r35): 5 new registers, 297
-# gates of the changed fan-in cones and 164 buffers that take the patch's
-# loads off base registers' nets, 466 cells. As for ECO 1, the ECO may add
-# 1.6 times its patch in all, for repair, and route again the 800 nets of
-# its stage with two neighbours each.
+# Set from the patch (make route-eco6, specification, section 17.4): 8 new
+# registers, 95 gates of the changed fan-in cones and 29 buffers that
+# take the patch's loads off base registers' nets, 132 cells. As for ECO 1
+# and ECO 5, the ECO may add 1.6 times its patch in all. The ECO stage
+# routes 224 nets again; with two nets for each of the 79 cells that the
+# allowance leaves for repair, and two neighbours for each net, the goal
+# for rerouted nets is three times 382.
 [[goal]]
 figure = "cells_added"
-max    = 746
+max    = 211
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2400
+max    = 1146
 
-# Release 1.4's top leaks 0.26967 mW at the power corner and draws
-# 126.815 mW. The cells that the ECO adds, less those it removes, leak
-# 0.00054 mW by their typical views' mean leakage. Their 638 cells, with
-# about 3 fF of pin and wire each, would draw 1.05 mW were all of it to
-# toggle like a clock at 1.1 GHz and 0.7 V (specification, section 16).
+# Release 1.5's top leaks 0.27043 mW at the power corner and draws
+# 126.84 mW (run r35). The cells that the ECO adds, less those it removes,
+# leak 0.000076 mW by the mean of their typical views' leakage states
+# (tests/eco_leakage.py); on ECO 5 sign-off measured 1.42 times that
+# estimate, so the goal allows 0.00011 mW. Were the 173 added cells, with
+# about 3 fF of pin and wire each, to toggle like a clock at 1.1 GHz and
+# 0.7 V, they would draw 0.28 mW.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.2703
+max    = 0.2706
 
 [[goal]]
 figure = "power_mw"
-max    = 127.87
+max    = 127.12
 
 # ------------------------------------------------------------ clocks
 # The locked clocks cover the modes in which each clock is the one that
