@@ -258,8 +258,8 @@ R26   serious  random patterns miss a change of   the sweep's enable and SWEEP_D
                one term of a wide condition, so   are named to the patch as changed; with the synthesized RTL (r35),
                the sweep's registers kept their   the state register keeps its       which failed on the first layout
                old cones                          release 1.4 function
-R27   serious  a cone that synthesis rebuilt from the refill's state is named as kept equivalence and slack at sign-off
-               other registers with the same                                         (r35); the copy had missed setup by
+R27   serious  a cone that synthesis rebuilt from the refill's state is named as     equivalence and slack at sign-off
+               other registers with the same      kept                               (r35); the copy had missed setup by
                values is copied, and missed setup                                    468 ps at placement
 R28   serious  the patch's loads on base          a buffer beside each base register slack at sign-off (r35): +11.8 ps,
                registers' nets slow base paths    carries the patch's loads          against -15.9 ps without
@@ -272,4 +272,30 @@ M11   minor    the bench grew to 16 runs against  the new tests run inside exist
 M12   minor    an OKAY after a sample reset that  the library run sweeps the reset   the library run fails a bridge that
                clears the register reads like     against SRAM writes, which the     answers a refused request OKAY, and
                nothing done                       reset does not clear               release 1.4's RTL (r35)
+===== ======== ================================== ================================== ====================================
+
+7 Findings of functional ECO 6
+==============================
+
+The mends of release 1.6 (specification, section 17) are made by copying
+changed input cones into the routed top of release 1.5, with the stages
+of ECO 5. The faults that the layouts found on the way are listed in the
+following table with the fix and the run that covers it: run r36 built
+the ECO 6 level and its checks.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R30   serious  ECO 5 left registers in the layout registers are matched to the       equivalence of the final netlist
+               under the names of release 1.4's   layout by their names without the  with the synthesized RTL (r36)
+               netlist, so the patch found no     kind suffix where the name is
+               cell for them                      unique
+               (``ahb_hrdata[11]``)
+R31   minor    a new register fed only by new     it starts at the mean of the new   the ECO stage of r36, which places
+               registers (a synchronizer's second registers that feed it             both stages of ``u_notice_ack_sync``
+               stage) had no place to start from
+R32   serious  the closing stage buffered every   the nets that base cells and ports sign-off's frozen and goals checks
+               base path under its 25 ps margin,  drive stay held through the timing (r36): 173 cells added and 765 nets
+               48 cells on paths that the ECO     repair                             rerouted, against 214 and 1,338
+               does not touch
 ===== ======== ================================== ================================== ====================================

@@ -62,9 +62,20 @@ or together. Each domain leaves reset at the fourth rising edge of its
 clock after its port is released. ``ahb_hreadyout`` is high while
 ``rst_fabric_n`` is low and low from the release until the fabric logic
 leaves reset, so a transfer presented right after the release is held and
-then served. Samples are taken from the cycle after the sample domain
-leaves reset. An AHB access that needs the sample domain gets ERROR while
-that domain is in reset, and ``BRIDGE.SAMPLE_RESET`` shows it. The tap
+then served. From release 1.6 any other transfer that the fabric reset
+meets is dropped and has done nothing, except a bridged access that the
+sample side had already taken, which completes there (Rishi-CDEQ ports
+and registers, section 4). ``rst_fabric_n`` should also reset the AHB
+master and the interconnect, as the AHB-Lite reset does, because a master
+that it does not reset can see OKAY for a dropped transfer.
+
+Samples are taken from the cycle after the sample domain leaves reset. An
+AHB access that needs the sample domain gets ERROR while that domain is
+in reset, and ``BRIDGE.SAMPLE_RESET`` shows it. From release 1.6 the
+bridge holds the reset until the fabric side has seen it, so SAMPLE_RESET
+reads 1 for at least three ``clk_fabric`` cycles after a sample reset of
+any length, and a bridged access that the reset meets ends with ERROR and
+has done nothing unless it was performed before the reset acted. The tap
 library keeps its contents through every reset, but the partition banks
 count as empty after a sample reset, so software must start a refill.
 
@@ -102,13 +113,15 @@ ones to ``IRQ_ENABLE`` and clears only bits [1:0] sees ``irq`` stay high
 after the first refused command and its handler entered again without
 end; with zero in the reserved bits it sees the ``irq`` of release 1.3.
 
-From release 1.5 a bridged access that gets ERROR because of a sample
-reset has done nothing, and one that gets OKAY was done, so firmware can
-post a command again after any ERROR without running it twice. A command
-is no longer refused for the partitions' status in the cycles after a
-sample reset. A transfer presented right after the release of
-``rst_fabric_n`` is served even where the interconnect returns HREADY high
-to the master while no slave holds a data phase.
+From release 1.5 a command is no longer refused for the partitions'
+status in the cycles after a sample reset. From release 1.6 a bridged
+access that gets ERROR because of a sample reset of any length has done
+nothing, and one that gets OKAY was done, so firmware can post a command
+again after any ERROR without running it twice. A transfer presented
+right after the release of ``rst_fabric_n`` is served, also where the
+interconnect returns HREADY high to the master while no slave holds a
+data phase, and one that the fabric reset met earlier has done nothing
+unless the sample side had already taken it.
 
 6 Physical hand-off
 ===================
@@ -652,4 +665,38 @@ scan                 five new flops, each spliced behind a flop of its own
                      clock-tree leaf
 timing               top setup +11.8 ps at SS and hold +7.3 ps at FF; flat
                      setup +13.1 ps and hold +7.3 ps
+==================== ===========================================================
+
+18 Changes in release 1.6
+=========================
+
+Release 1.6 is release 1.5 after functional ECO 6: the AHB slave's rule
+for transfers around a fabric reset and the domain bridge's held notice
+of a sample reset. The partition is that of release 1.3. The changes that
+an integrator sees are listed in the following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+ports                none: the block's ports, their order and their budgets
+                     are those of release 1.5
+registers            none added; ``BRIDGE.SAMPLE_RESET`` reads the sample
+                     side's reset notice, which is held until the fabric side
+                     has seen it, so it reads 1 for at least three
+                     ``clk_fabric`` cycles after a sample reset of any length
+                     (section 4 and Rishi-CDEQ ports and registers, section 5)
+sample reset         no request is performed until the fabric side has
+                     acknowledged the notice, so a bridged access that a short
+                     sample reset meets before its request is raised ends with
+                     ERROR and has done nothing, where release 1.5 could
+                     answer it OKAY and perform it on the register values that
+                     the reset left
+fabric reset         a transfer whose address phase completes after the
+                     release of ``rst_fabric_n`` is served after the logic
+                     leaves reset, also where the interconnect completes it
+                     while the slave still serves an earlier transfer; a
+                     transfer that the reset meets earlier is dropped unless
+                     the sample side had already taken it, and no write is
+                     done with write data taken after the fall (Rishi-CDEQ
+                     ports and registers, section 4)
 ==================== ===========================================================

@@ -104,7 +104,8 @@ the following table.
 Offset  Name             Access Fields
 ======= ================ ====== ===============================================
 0x000   ``ID``           RO     0x43444551
-0x004   ``BRIDGE``       RO     [0] SAMPLE_RESET: sample domain in reset;
+0x004   ``BRIDGE``       RO     [0] SAMPLE_RESET: sample reset notice, held
+                                until seen (from release 1.6, section 5);
                                 [1] SAMPLE_BUSY: sample side of the bridge busy
 0x100   ``CTRL``         RW     [0] SWEEP_ENABLE; [1] SWEEP_LOOP
 0x104   ``STATUS``       RO     [0] REFILL_BUSY; [1] SWEEP_BUSY; [2] BANKS_VALID;
@@ -174,8 +175,9 @@ address with bits [1:0] not zero
 address 0x008 to 0x0FF, or 0x200 and above  ERROR
 write to ``ID`` or ``BRIDGE``               ERROR
 fabric register read                        OKAY, no wait state
-sample domain in reset at the data phase,   ERROR
-or while the access waits
+sample-domain access with SAMPLE_RESET      ERROR
+reading 1 when it is taken or while it
+waits to be passed to the bridge
 sample-domain address with no register,     ERROR, after the bridge round trip
 write to a RO register, read of a WO
 register
@@ -194,65 +196,136 @@ other sample-domain access                  OKAY, after the bridge round trip
 ERROR is the two-cycle AHB-Lite response. ``ahb_hreadyout`` is high in
 every cycle in which no transfer is waiting and while ``rst_fabric_n`` is
 low. From the release of ``rst_fabric_n`` until the fabric logic leaves
-reset, four ``clk_fabric`` edges later, it is low. A transfer whose data
-phase is open when the fabric logic leaves reset is then served, with wait
-states until it ends, fabric register reads included. This holds for a
-transfer whose address phase completes in that window, and for one that
-the slave took before the domain reset acted and had not yet passed to the
-bridge (from release 1.5). A transfer whose data phase ends while
-``rst_fabric_n`` is low is dropped. An address phase that completes while
-the slave still serves an earlier transfer, which can happen only while
-``rst_fabric_n`` is low, is not taken.
+reset, at the fourth rising ``clk_fabric`` edge after the release, it is
+low. When no transfer is served after the reset, it rises at that edge
+with OKAY.
+
+The slave takes every address phase that completes, in any state.
+Outside a reset of the bus an address phase completes only while the
+slave is idle, because the slave holds ``ahb_hreadyout`` low in every data
+phase that it extends. After a reset of the bus, an interconnect that
+returns HREADY high while no slave holds a data phase can complete one
+while the slave still serves an earlier transfer. From release 1.6 the
+slave then drops the earlier transfer and serves the new one from the
+next cycle. An earlier transfer that was already passed to the bridge is
+still completed there, as long as no fabric reset stops it (below), and
+its result is discarded.
+
+From release 1.6 the outcome of a transfer that ``rst_fabric_n`` meets
+depends on when its address phase completed, as listed in the following
+table. A fall of ``rst_fabric_n`` counts as coming before an edge when it
+reaches the reset synchronizer before that edge.
+
+=============================================== ==============================
+Transfer                                        Outcome
+=============================================== ==============================
+address phase completes at one of the four      served after the logic leaves
+edges from the release to the logic leaving     reset, with wait states until
+reset                                           it ends, fabric register reads
+                                                included
+address phase completes while ``rst_fabric_n``  dropped, since a master in
+is low                                          reset drives no transfer
+bridged access passed to the bridge before the  done on the sample side if the
+domain reset acts                               sample side takes its request,
+                                                with its result discarded
+any other transfer whose data phase             dropped
+``rst_fabric_n`` meets
+=============================================== ==============================
+
+A dropped transfer is not done. The state machine takes a transfer that is
+served after the reset in the first cycle after the logic leaves reset, as
+if its address phase completed at the end of that cycle, and a bridged
+write takes its write data at the end of the next cycle, from the data
+phase that the master still holds open. A write that ``rst_fabric_n``
+meets before its write data are taken is never passed to the bridge
+(section 5), so no write is done with write data taken after the fall.
 
 The ERRORs decided on the fabric side begin in the first cycle of the
 data phase, with no wait state, for a transfer taken while the fabric
-logic is out of reset, and in the first cycle after the logic leaves reset
-for a transfer served then. These are the ERRORs for transfer size, alignment,
-an unmapped address, a write to ``ID`` or ``BRIDGE``, and a sample-domain
-access taken while SAMPLE_RESET reads 1. The fabric side sees the sample
-domain's reset through a two-stage synchronizer, so a sample-domain
-access taken at any of the first three rising ``clk_fabric`` edges after
-the sample domain leaves reset can still get ERROR. A refused ``REFILL``
-write leaves ``REFILL`` unchanged.
+logic is out of reset and the slave is idle. For a transfer served after
+a fabric reset they begin in the second cycle after the logic leaves
+reset, after one wait state, and are seen at the sixth rising
+``clk_fabric`` edge after the release. These are the ERRORs for transfer
+size, alignment, an unmapped address, a write to ``ID`` or ``BRIDGE``,
+and a sample-domain access taken while SAMPLE_RESET reads 1. SAMPLE_RESET
+falls two or three rising ``clk_fabric`` edges after the sample side's
+reset notice, and the notice falls no earlier than one ``clk_sample``
+cycle after the sample domain leaves reset (section 5). A sample-domain
+access taken at any of the first four rising ``clk_fabric`` edges after
+the sample domain leaves reset can therefore still get ERROR, and after a
+short reset also a later one. A refused ``REFILL`` write leaves ``REFILL``
+unchanged.
 
 5 Domain bridge
 ===============
 
 A sample-domain access is carried by a four-phase request and acknowledge
-handshake. The fabric side takes the write data in the first cycle of the
-data phase, loads the payload registers (address, write data, direction)
-two cycles later and raises the request. A fabric reset asserted before
-the data phase, when the master may no longer drive valid data, reaches
-the domain reset within those cycles, so such an access is never started. The sample side sees the
-synchronized request, performs the access, loads its result registers
-(read data, error) and raises the acknowledge. The fabric side sees the
-synchronized acknowledge, ends the AHB transfer with the result, and drops
-the request, and the sample side then drops the acknowledge. The payload
-and read data registers have no reset and load only while their side of
-the handshake is idle, so a transfer met by a reset of either side is done
+handshake. The fabric side takes the write data at the end of the first
+cycle in which it serves the access, loads the payload registers
+(address, write data, direction) two cycles later and raises the
+request. That first cycle is the first cycle of the data phase, except
+for a transfer served after a fabric reset or one whose address phase
+completed while the slave still served an earlier transfer (section 4).
+A fall of ``rst_fabric_n`` that comes before the write data are taken
+acts on the fabric logic by the edge that would raise the request
+(Rishi-CDEQ chromatic dispersion equalizer, section 9), so that access is
+never passed to the bridge. The sample side sees the synchronized
+request, performs the access, loads its result registers (read data,
+error) and raises the acknowledge. The fabric side sees the synchronized
+acknowledge, ends the AHB transfer with the result, and drops the
+request, and the sample side then drops the acknowledge. The payload and
+read data registers have no reset and load only while their side of the
+handshake is idle, so a transfer met by a reset of either side is done
 whole or not at all.
+
+From release 1.6 the sample side reports its reset to the fabric side as
+a reset notice, which it holds until the fabric side has acknowledged it.
+The notice rises at the first ``clk_sample`` edge at which the domain
+reset acts. The fabric side synchronizes it in two stages, and
+SAMPLE_RESET reads the synchronized notice, so a sample reset of any
+length is seen. The fabric side raises its acknowledge one ``clk_fabric``
+cycle after SAMPLE_RESET rises, and the sample side synchronizes the
+acknowledge in two stages. The notice falls at the first ``clk_sample``
+edge at which the domain is out of reset and the synchronized
+acknowledge is high, and the acknowledge falls one ``clk_fabric`` cycle
+after SAMPLE_RESET does. SAMPLE_RESET therefore reads 1 from the second
+or third rising ``clk_fabric`` edge after the notice rises until the
+second or third edge after it falls. After a reset long enough for the
+acknowledge to return within it, the notice falls one ``clk_sample``
+cycle after the domain leaves reset. Even a pulse far shorter than a
+sample period makes SAMPLE_RESET read 1 for at least three
+``clk_fabric`` cycles. A reset that acts while the sample side still
+sees the acknowledge of the previous notice raises its own notice only
+once that acknowledge has fallen, so SAMPLE_RESET can read 0 for a few
+``clk_fabric`` cycles between two close resets.
 
 The sample side reports SAMPLE_BUSY from the cycle it sees a request until
 it drops the acknowledge. It also counts its own reset as busy, and the
-busy flag and the reset reach the fabric side through separate
-synchronizers. With no request, SAMPLE_BUSY can therefore read 1 for up to
-two ``clk_fabric`` cycles after SAMPLE_RESET falls, which can delay the
-next bridged access by as many cycles. The fabric side starts a bridged
-access only while both the request and the synchronized SAMPLE_BUSY are
-low. After ``rst_fabric_n``, a bridged access therefore waits, with
-``ahb_hreadyout`` low, until the sample side has finished any access that
-it had taken before the reset and has dropped its acknowledge. The result
-of that earlier access is discarded.
+busy flag and the reset notice reach the fabric side through separate
+synchronizers. With no request, the busy flag falls no later than the
+notice, so SAMPLE_BUSY can read 1 for one ``clk_fabric`` cycle after
+SAMPLE_RESET falls, which can delay the next bridged access by a cycle.
+The fabric side starts a bridged access only while both the request and
+the synchronized SAMPLE_BUSY are low. After ``rst_fabric_n``, a bridged
+access therefore waits, with ``ahb_hreadyout`` low, until the sample side
+has finished any access that it had taken before the reset and has
+dropped its acknowledge. The result of that earlier access is discarded.
 
 The sample side decides every request that the fabric side raises, and
 the fabric side ends a bridged access only on the synchronized
 acknowledge (from release 1.5). While the sample domain is in reset, the
 sample side answers a request with ERROR and performs nothing, and an
-answer that it gave before the reset keeps its result. A request that it
-saw during the reset, or that is still high when the reset ends, is
-answered with ERROR and not performed. A request that reaches it later is
-performed, once the loader trusts the partitions' status again three
-``clk_sample`` cycles after the reset (specification, section 7.4). A
+answer that it gave before the reset keeps its result. From release 1.6
+it performs no request until the notice of its last reset has been
+acknowledged. A request that it sees before then, or that is still high
+then, is answered with ERROR and not performed. The fabric side raises no
+request while SAMPLE_RESET reads 1 and acknowledges the notice one cycle
+after SAMPLE_RESET rises. A request raised before the fabric side saw the
+reset, and not performed before the reset acted, therefore reaches the
+sample side ahead of the acknowledge and is refused. A request that
+reaches the sample side later is performed once the loader's partition
+status is settled, which it is not for three ``clk_sample`` cycles after
+a reset, a load or an inversion of R (specification, section 7.4). A
 bridged access that meets a sample reset therefore either ends with ERROR
 and has done nothing, or ends OKAY and was performed before the reset
 acted. No new bridged access starts while the synchronized SAMPLE_RESET is
@@ -267,20 +340,29 @@ listed in the following table.
 ======================================= =======================================
 Requests                                Outcome
 ======================================= =======================================
-AHB access and ``rst_fabric_n``         the access is dropped with no response;
-                                        a bridged access already taken by the
-                                        sample side completes there, and its
-                                        result is discarded; from release 1.5
-                                        a transfer whose data phase is open
-                                        when the logic leaves reset, and that
-                                        was not passed to the bridge, is
-                                        served once (section 4)
+AHB access and ``rst_fabric_n``         from release 1.6 a transfer whose
+                                        address phase completes after the
+                                        release is served after the logic
+                                        leaves reset; any other transfer that
+                                        the reset meets is dropped and not
+                                        done, except a bridged access already
+                                        taken by the sample side, which
+                                        completes there with its result
+                                        discarded (section 4)
 AHB access and ``rst_sample_n``         ERROR with nothing done, or, from
                                         release 1.5, OKAY for an access that
                                         the sample side performed before the
                                         reset acted; a library write taken by
                                         the sample side before the reset is
-                                        done whole, one not taken is not done
+                                        done whole, one not taken is not done;
+                                        from release 1.6 this holds for a
+                                        reset of any length that meets the
+                                        access at any point (section 5)
+two close ``rst_sample_n`` pulses       from release 1.6 the second notice
+                                        rises only after the first acknowledge
+                                        has fallen; a bridged access started in
+                                        the gap, while SAMPLE_RESET reads 0,
+                                        ends with ERROR and is not performed
 ``LIB_CMD`` and a refill read on one    the library access takes the SRAM for
 library SRAM in one cycle               one cycle, the refill holds that cycle
 ``LIB_CMD`` write and a later refill    the refill reads the new word

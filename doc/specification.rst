@@ -326,7 +326,8 @@ included streams, waits until every included stream has swapped, and then
 dwells for DWELL + 1 frames of the counted stream, which is the
 lowest-numbered included stream. It then loads the next candidate. After
 LAST_CAND, it starts again at FIRST_CAND if ``SWEEP_LOOP`` is set, or else
-stops, sets ``SWEEP_DONE`` and clears ``SWEEP_ENABLE``. A refill meets the
+stops, sets ``SWEEP_DONE`` and clears ``SWEEP_ENABLE``. ``SWEEP_LOOP`` is
+read until the load of FIRST_CAND issues. A refill meets the
 sweep when ``REFILL_BUSY`` and ``SWEEP_BUSY`` are high in one cycle. A
 refill that meets the sweep at any point, the last candidate's dwell
 included, makes it load FIRST_CAND once the refill has ended.
@@ -518,8 +519,8 @@ the clock. A reset pulse therefore acts on the logic from the third rising
 edge after it starts (the fourth when it reaches the synchronizer just
 after an edge), and for at least one cycle however short it is. The
 logic leaves reset at the fourth rising edge of its clock after the port
-is released, and the first sample or AHB transfer that it takes is the one
-presented in the cycle after that edge. ``ahb_hreadyout`` is high while
+is released, and the first sample that it takes is the one presented in
+the cycle after that edge. ``ahb_hreadyout`` is high while
 ``rst_fabric_n`` is low, as AHB-Lite requires, and low from the release
 until the fabric logic leaves reset, so a transfer presented in the first
 cycle after the release waits and is then served. In test mode the reset
@@ -541,13 +542,22 @@ Reset            Outcome
                  dropped, both banks count as empty, and words are taken as
                  zero until the first swap. ``rx_valid`` is ignored. An AHB
                  access that needs the sample domain gets ERROR while it is
-                 in reset. The fabric domain runs on. SRAM contents survive.
+                 in reset. From release 1.6 the bridge's sample side holds a
+                 notice of the reset until the fabric side has acknowledged
+                 it, ``BRIDGE.SAMPLE_RESET`` reads the notice, and no request
+                 is performed before the acknowledge (Rishi-CDEQ ports and
+                 registers, section 5). The fabric domain runs on. SRAM
+                 contents survive.
 ``rst_fabric_n`` The AHB slave and the fabric side of the bridge return to
-                 idle and no transfer is accepted. The sample domain runs on:
-                 a bridged access that it had already taken completes on the
-                 sample side, and the fabric side takes no new bridged access
-                 until the sample side reports idle (Rishi-CDEQ ports and registers, section 5).
-                 SRAM contents survive.
+                 idle and no transfer is served. From release 1.6 a transfer
+                 whose address phase completes after the release is served
+                 after the logic leaves reset, and any other transfer that the
+                 reset meets is dropped (Rishi-CDEQ ports and registers,
+                 section 4). The sample domain runs on: a bridged access that
+                 it had already taken completes on the sample side, and the
+                 fabric side takes no new bridged access until the sample
+                 side reports idle (Rishi-CDEQ ports and registers, section
+                 5). SRAM contents survive.
 ``rst_n``        The partition's valid pipeline, combiner, bank role and
                  swap state return to their reset values.
 ================ ==============================================================
@@ -805,14 +815,25 @@ Paths                                       Bound               Derived from
 
 The bridge request enters a two-stage synchronizer in the sample domain.
 The sample side takes the payload with the synchronized request, at the
-second sample edge after the edge that first samples the request, so a
-payload path shorter than two sample periods less the setup time is safe
-whatever the delay of the request. One sample period bounds both and
-leaves a full period of margin. Acknowledge, busy, the sample domain reset
-and the interrupt enter two-stage synchronizers in the fabric domain, and
-the fabric side takes the result at the second fabric edge after the edge
-that first samples the acknowledge, so one fabric period bounds them in
-the same way. The clock bounds also hold scan paths between the domains.
+second sample edge after the edge that first samples the request, or at
+the first later edge at which the loader's partition status is settled
+(section 7.4). A payload path shorter than two sample periods less the
+setup time is therefore safe whatever the delay of the request, since the
+payload holds while the request is high. One sample period bounds both
+and leaves a full period of margin. Acknowledge, busy, the sample side's
+reset notice and the interrupt enter two-stage synchronizers in the
+fabric domain, and the fabric side takes the result at the second fabric
+edge after the edge that first samples the acknowledge, so one fabric
+period bounds them in the same way. From release 1.6 the acknowledge of
+the reset notice enters a two-stage synchronizer in the sample domain.
+The fabric side raises it one fabric period after it sees the notice and
+raises no request while it sees it, so a request raised before then
+reaches the sample side's synchronizer at least 1.59 ns (2.5 ns less the
+909 ps bound) ahead of the acknowledge, more than a sample period. The
+sample side takes requests again only once it has seen the acknowledge
+and no request is high, so it refuses that request (Rishi-CDEQ ports and
+registers, section 5). The clock bounds also hold scan paths between the
+domains.
 
 Each reset port clears its synchronizer asynchronously and, in test mode,
 drives the domain reset register through the bypass. With a bound of one
@@ -1419,3 +1440,93 @@ leakage goal is 0.2703 mW. Were the 638 added cells, with about 3 fF of
 pin and wire each, to toggle like a clock at 1.1 GHz and 0.7 V, they
 would draw 1.05 mW, so the power goal is release 1.4's 126.815 mW plus
 that, 127.87 mW.
+
+17 Functional ECO 6
+===================
+
+Release 1.6 changes the AHB slave and the domain bridge, as Rishi-CDEQ
+ports and registers, sections 4 to 6, give them. The change is made on
+the routed top of release 1.5 as a functional ECO that adds and removes
+cells, with the stages of ECO 5, and the partition is that of release
+1.3.
+
+17.1 Function
+-------------
+
+The changes are the following:
+
+- The AHB slave loads every address phase that completes. One that
+  completes while the state machine is busy, which only a reset of the
+  bus allows, sends the state machine back to idle and is taken in the
+  next cycle (``held``). A two-bit register (``load_age``) counts the
+  edges since the last address phase, up to three, and a transfer still
+  pending when the domain reset ends is held only if its address phase
+  completed at one of the last four edges, which are the edges after the
+  release of ``rst_fabric_n``. ``hreadyout_q`` leaves reset low only for
+  such a transfer.
+- The bridge's sample side raises its reset notice (``notice``, with its
+  inverse ``notice_clear`` as the register that the fabric side
+  synchronizes) at the first edge of its domain reset and drops it once
+  the synchronized acknowledge is high. The fabric side acknowledges
+  (``notice_ack``) one cycle after it sees the notice, and the sample side
+  synchronizes the acknowledge in ``u_notice_ack_sync``. ``armed`` is set
+  only once the notice is done. A reset that meets a high acknowledge
+  waits for it to fall before it raises the notice again.
+
+17.2 Patch
+----------
+
+The patch is found, as in section 16.2, by comparing the synthesized
+netlists of releases 1.5 and 1.6 register by register, and each changed
+register's input cone is copied into the routed database. The following
+table gives the patch and the stages that place and close it.
+
+================================================ =========
+Item                                             Count
+================================================ =========
+register ends whose input cone is replaced       33
+new registers (``load_age`` [1:0], ``notice``    8
+[1:0], ``notice_clear``, ``notice_ack``, two
+stages of ``u_notice_ack_sync``)
+gates of the copied cones                        95
+buffers that carry the patch's loads on base     29
+registers' nets
+base gates removed, once they drove nothing      66
+cells added by placement repair                  3
+cells added by the closing stage's repair        38
+cells added in all                               173
+================================================ =========
+
+Registers that ECO 5 left in the layout under the names of release 1.4's
+netlist, where release 1.5's synthesis inferred another kind of register,
+are matched to the layout by their names without that suffix. The
+synchronizer's second stage has only new registers in its cone and is
+placed at the mean of them. Equivalence of the final netlist with the
+synthesized RTL of release 1.6 proves the patch whole.
+
+17.3 Placement and closing
+--------------------------
+
+Placement is that of section 16.3. The closing stage holds the nets that
+base cells and ports drive through the whole repair, so it sizes and
+buffers the ECO's own nets alone. Without that hold its setup repair,
+started by a base path of ECO 5 that its own timer reads 2.5 ps short and
+sign-off 11.8 ps clear, buffered every base path under its 25 ps margin
+and added 79 cells, 48 of them on paths that the ECO does not touch.
+
+17.4 Goals
+----------
+
+The patch holds 132 cells (the registers, the cones and the tap
+buffers). As for ECO 1 and ECO 5, the ECO may add 1.6 times its patch,
+211 cells. The ECO stage routes 224 nets again. With two nets for each of
+the 79 cells that the allowance leaves for repair, and two neighbours for
+each net, the goal for rerouted nets is three times 382, 1,146.
+
+The cells added, less those removed, leak 0.000076 mW by the mean of
+their typical views' leakage states. On ECO 5, sign-off measured 1.42
+times that estimate, so the leakage goal is release 1.5's 0.27043 mW plus
+0.00011 mW, 0.2706 mW. Were the 173 added cells, with about 3 fF of pin
+and wire each, to toggle like a clock at 1.1 GHz and 0.7 V, they would
+draw 0.28 mW, so the power goal is release 1.5's 126.84 mW plus that,
+127.12 mW.
