@@ -347,7 +347,8 @@ def through_paths(folder, mode, corner, check, cells):
     if report.read_text().strip() == "No paths found.":
         return []
     path_type = "max" if check == "setup" else "min"
-    names = {line.strip() for line in cells.read_text().splitlines() if line.strip()}
+    # The list escapes brackets in register names, the report does not.
+    names = {line.strip().replace("\\", "") for line in cells.read_text().splitlines() if line.strip()}
     paths = [path for path in parse_report(report) if path["type"] == path_type]
     for path in paths:
         on_path = {line["pin"].rpartition("/")[0] for line in path["lines"][:path["arrival_index"]]}
