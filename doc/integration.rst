@@ -133,11 +133,11 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.5 is written by ``make handoff`` into
-``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco5``,
+The hand-off set of release 1.6 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco6``,
 as listed in the following table. The partition is that of release 1.3
-with its spare cells (section 14), and the top is release 1.4's after
-the functional ECO 5 (section 17). Both keep their module names. No
+with its spare cells (section 14), and the top is release 1.5's after
+the functional ECO 6 (section 18). Both keep their module names. No
 port, pin or outline moved, so the LEF abstracts equal those of release
 1.3. ``make handoff`` fails unless the views' wires are
 sign-off's, and it fails after writing the set when the partition's
@@ -699,4 +699,16 @@ fabric reset         a transfer whose address phase completes after the
                      the sample side had already taken it, and no write is
                      done with write data taken after the fall (Rishi-CDEQ
                      ports and registers, section 4)
+ports, pins, LEF     none: ports, pins, pin order and outline are those of
+                     release 1.5, as the frozen check shows
+netlist, DEF, GDS    173 cells added (eight registers, the copied cones, tap
+                     buffers and repair cells) and 66 gates of the replaced
+                     cones removed; every other cell keeps its place and master
+wires                765 nets routed again, along the south strip and in the
+                     west column
+spare list           unchanged from release 1.5
+scan                 eight new flops, each spliced behind a flop of its own
+                     clock-tree leaf; chains of 379 to 396 flops
+timing               top setup +8.6 ps at SS and hold +7.3 ps at FF; flat
+                     setup +16.1 ps and hold +8.2 ps (run r36)
 ==================== ===========================================================
