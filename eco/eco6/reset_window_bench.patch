@@ -4,7 +4,7 @@
 
 --- a/tb/rishi_cdeq_tb.sv
 +++ b/tb/rishi_cdeq_tb.sv
-@@ -188,6 +188,41 @@
+@@ -188,6 +188,50 @@
    localparam int  FRAME_MIN           = 10;
    localparam int  FRAME_SPREAD        = 11;
  
@@ -36,17 +36,26 @@
 +  localparam int  EARLY_PULSE_CYCLES  = 2;
 +
 +  // ------------------------------------------------------------ close sample resets
-+  // The second pulse starts up to NOTICE_ROUNDS sample cycles after the
-+  // first ends, which spans the end of the first one's notice. A reset acts
-+  // for about RESET_REACH sample cycles past its pulse.
++  // With accesses running, the second pulse starts up to NOTICE_ROUNDS
++  // sample cycles after the first ends, which spans the end of the first
++  // one's notice. A reset acts for about RESET_REACH sample cycles past its
++  // pulse. With BRIDGE read instead, the second pulse starts NOTICE_GAP_FIRST
++  // to NOTICE_GAP_FIRST + NOTICE_GAP_SPAN cycles after the first ends and
++  // lasts at most NOTICE_SECOND_NS, where its notice is the hardest to see.
 +  localparam int  NOTICE_ROUNDS       = 48;
 +  localparam real NOTICE_PULSE_CYCLES = 1.5;
 +  localparam int  RESET_REACH         = 8;
++  localparam int  NOTICE_CHECKS       = 96;
++  localparam int  NOTICE_GAP_FIRST    = 10;
++  localparam int  NOTICE_GAP_SPAN     = 8;
++  localparam real NOTICE_SECOND_NS    = 0.6;
++  localparam int  NOTICE_READS        = 16;
++  localparam real NOTICE_LATE_NS      = 5.0;
 +
    // ------------------------------------------------------------ reporting
    localparam int  ERROR_LIMIT         = 20;
  
-@@ -231,15 +266,28 @@
+@@ -231,15 +275,28 @@
    // With bus_mux set, HREADY comes from the slave that holds the data
    // phase, as in an AHB-Lite interconnect, and is high while no slave of
    // this bench holds one. Otherwise this slave's HREADYOUT is looped back.
@@ -79,7 +88,7 @@
  
    rishi_cdeq dut (
      .clk_sample    (clk_sample),
-@@ -3035,9 +3083,8 @@
+@@ -3035,9 +3092,8 @@
  
    // A sample reset pulse across a LIB_CMD write. The SRAM keeps its words
    // through the reset, so OKAY must find the new word and ERROR the old
@@ -91,7 +100,7 @@
    task automatic procedure_library_reset_phase();
      logic [8:0]   address;
      logic [127:0] word;
-@@ -3053,7 +3100,6 @@
+@@ -3053,7 +3109,6 @@
      int           result;
      int           refused;
      int           written;
@@ -99,7 +108,7 @@
  
      // known words ahead of the sweep
      address        = 9'h15A;
-@@ -3071,7 +3117,6 @@
+@@ -3071,7 +3126,6 @@
  
      refused = 0;
      written = 0;
@@ -107,7 +116,7 @@
      for (int trial = 0; trial < LIBRARY_WRITES; trial++) begin
        word   = random_word();
        offset = random_between(0.0, PHASE_CYCLES * sample_period);
-@@ -3099,8 +3144,6 @@
+@@ -3099,8 +3153,6 @@
        end else if (result == RESULT_OKAY) begin
          if (current === word && word0_current === word0_previous)
            written++;
@@ -116,7 +125,7 @@
          else
            fail($sformatf("%s: OKAY, but word %h is %h (before %h, written %h) and word 000 is %h (before %h)",
                           moment, address, current, previous, word, word0_current, word0_previous));
-@@ -3112,8 +3155,197 @@
+@@ -3112,8 +3164,197 @@
        if (word0_current !== word0_previous)
          library_write(9'h000, word0_previous);
      end
@@ -316,19 +325,86 @@
    endtask
  
    task automatic procedure_sample_reset_phase();
-@@ -3124,6 +3356,11 @@
+@@ -3124,6 +3365,78 @@
      release_first_word();
    endtask
  
++  // Two short sample resets close together, with BRIDGE read in every
++  // fabric cycle. However short, each reset makes SAMPLE_RESET read 1, also
++  // when it comes just as the first one's notice ends. For the second reset
++  // only a 1 read NOTICE_LATE_NS or more after it starts counts, because the
++  // fabric side may still show the end of the first notice until then.
++  task automatic close_resets_notice();
++    real         pulse_start [2];
++    real         width       [2];
++    real         last_seen   [2];
++    real         gap;
++    real         read_time;
++    real         margin;
++    bit          done;
++
++    margin = 1000.0;
++    for (int round = 0; round < NOTICE_CHECKS; round++) begin
++      gap = (NOTICE_GAP_FIRST + round % NOTICE_GAP_SPAN + random_between(0.0, 1.0)) * sample_period;
++      foreach (width[index]) begin
++        pulse_start[index] = -1.0;
++        last_seen[index]   = -1.0;
++      end
++      width[0] = random_between(PULSE_MIN_NS, NOTICE_PULSE_CYCLES * sample_period);
++      width[1] = random_between(PULSE_MIN_NS, NOTICE_SECOND_NS);
++      for (int index = 0; index < NOTICE_READS; index++)
++        ahb_set(index, 1'b0, REG_BRIDGE, '0);
++      done = 1'b0;
++      fork
++        begin
++          fabric_cycles(2);
++          #(random_between(0.0, FABRIC_PERIOD));
++          foreach (width[index]) begin
++            if (index > 0)
++              #(gap);
++            pulse_start[index] = $realtime;
++            sample_reset_pulse(width[index]);
++          end
++          fabric_cycles(2 * NOTICE_READS);
++          done = 1'b1;
++        end
++        while (!done) begin
++          ahb_run(NOTICE_READS);
++          for (int index = 0; index < NOTICE_READS; index++) begin
++            if (transfer_result[index] != RESULT_OKAY || transfer_waits[index] != 0)
++              fail($sformatf("BRIDGE read %0d of a burst: %s after %0d wait states", index,
++                             result_name(transfer_result[index]), transfer_waits[index]));
++            read_time = $realtime - (NOTICE_READS - 1 - index) * FABRIC_PERIOD;
++            foreach (pulse_start[pulse])
++              if (transfer_rdata[index][0] === 1'b1 && pulse_start[pulse] >= 0.0 &&
++                  read_time >= pulse_start[pulse] + (pulse > 0 ? NOTICE_LATE_NS : 0.0))
++                last_seen[pulse] = read_time - pulse_start[pulse];
++          end
++        end
++      join
++
++      foreach (last_seen[pulse])
++        if (last_seen[pulse] < 0.0)
++          fail($sformatf("sample resets of %0.3f and %0.3f ns, %0.3f ns apart: SAMPLE_RESET never read 1 after reset %0d",
++                         width[0], width[1], gap, pulse + 1));
++      if (last_seen[1] >= 0.0 && last_seen[1] < margin)
++        margin = last_seen[1];
++      wait_bridge_idle();
++    end
++    note($sformatf("SAMPLE_RESET across close sample resets: %0d rounds, last 1 read at least %0.3f ns after the second",
++                   NOTICE_CHECKS, margin));
++  endtask
++
 +  task automatic procedure_sample_reset_early();
 +    refill_early_reset();
 +    close_sample_resets();
++    close_resets_notice();
 +  endtask
 +
    // Back-to-back writes of LIB_DATA2 and LIB_DATA3, with rst_fabric_n
    // falling 1.0 to 1.5 fabric cycles into the first data phase. The master
    // is not reset: it sees HREADY rise, completes the LIB_DATA3 address
-@@ -3262,6 +3499,387 @@
+@@ -3262,6 +3575,387 @@
    endtask
  
    // ==========================================================================
@@ -716,7 +792,7 @@
    // Procedure: last sweep pass
    // ==========================================================================
  
-@@ -3535,6 +4153,7 @@
+@@ -3535,6 +4229,7 @@
      seed_random(name);
      initial_reset();
      bus_mux          = 1'b0;
@@ -724,7 +800,7 @@
      procedure_name   = name;
      procedure_errors = 0;
      note($sformatf("procedure %s: sample period %0.4f ns", name, sample_period));
-@@ -3544,6 +4163,11 @@
+@@ -3544,6 +4239,11 @@
        "library_reset_phase":   procedure_library_reset_phase();
        "fabric_reset_window":   procedure_fabric_reset_window();
        "fabric_reset_pipeline": procedure_fabric_reset_pipeline();
@@ -736,7 +812,7 @@
        "sweep_last_pass":       procedure_sweep_last_pass();
        default:                 fail($sformatf("no procedure %s", name));
      endcase
-@@ -3552,9 +4176,12 @@
+@@ -3552,9 +4252,12 @@
        note($sformatf("procedure %s: %0d errors, the first %0d shown", name, procedure_errors, ERROR_LIMIT));
      procedure_name = "";
      bus_mux        = 1'b0;
@@ -749,7 +825,7 @@
      errors         = 0;
      procedure_name = "";
      test_name      = "workload";
-@@ -3580,19 +4207,18 @@
+@@ -3580,19 +4283,18 @@
                     row_count, library_count, window_count, sample_period));
      run_plan();
  
