@@ -11,7 +11,10 @@ with the settings of ``flow/rishi_cdeq_eco6/config.mk``. The partition is
 release 1.3's. The specification describes the change and derives the
 goals in section 17. The layout is that of commit d89c019, and the
 level's sign-off ran on it with the bench patch of commit b6fe46b
-and ``--record``. Releases 1.0 to 1.5 were rebuilt from an empty build
+and ``--record``. A later commit of the bench adds a check that
+SAMPLE_RESET reads 1 after each of two close sample resets; the run did
+not include it, and sign-off's bench, coverage and mutants passed on it
+separately. Releases 1.0 to 1.5 were rebuilt from an empty build
 folder first, to the final DEFs of tests/cases/release_1_0.md5 to
 release_1_5.md5.
 
@@ -202,6 +205,15 @@ bench 17 of 17, coverage 100% of lines and 99.7% of branches, mutants
 - A write whose data phase the fall meets is dropped only where the fall
   reaches the reset synchronizer before the edge that takes the write
   data; zero-delay simulation cannot show the edge case.
+- The bench: ``held`` set by an address phase while the slave is busy
+  can be tied to 0 with no port showing it, since the domain reset
+  recomputes ``held`` at the third and fourth edges after the release;
+  a mutant that drops the notice's state for a reset met while the old
+  acknowledge is high is caught in about 9 of 96 rounds, by a 5 ns window
+  taken from measurement; the early ``LIB_CMD`` rounds all ended ERROR,
+  so their OKAY branch never ran; the access stream under two close
+  sample resets also passes on release 1.5; the first ERROR cycle after
+  a fabric reset (issue 33) is not checked by the bench.
 - A clean ``make -j 3 signoff`` of release 1.6 was not run. CI on a clean
   clone of commit 1d3b999 with an empty HOME passed 32 of 32 steps.
 
