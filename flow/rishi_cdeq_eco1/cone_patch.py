@@ -163,6 +163,22 @@ def same_registers(base, new):
     return names
 
 
+def renamed_registers(base, new, pairs):
+    """Registers renamed in the RTL, given as NEW=BASE without their kind,
+    mapped to their base names."""
+    def find(netlist, stem):
+        return [name for name in netlist.cells if name and netlist.boundary(name) and KIND.sub("", name) == stem]
+    names = {}
+    for pair in pairs:
+        new_stem, _, base_stem = pair.partition("=")
+        found = find(new, new_stem)
+        known = find(base, base_stem)
+        if len(found) != 1 or len(known) != 1:
+            raise SystemExit("cone_patch: renamed register %s is not found once in each netlist" % pair)
+        names[found[0]] = known[0]
+    return names
+
+
 def layout_registers(netlist, places):
     """Names of the netlist's registers that the routed base holds under
     another kind, left there by an earlier ECO, mapped to their names in
@@ -299,6 +315,28 @@ def read_places(path):
     return places, pins, units
 
 
+def port_buffer(path, port):
+    """The routed base's buffer that drives an output port, and its input
+    pin, which a changed port's new cone feeds."""
+    with open(path) as handle:
+        text = handle.read()
+    pins = text[text.index("\nPINS"):text.index("END PINS")]
+    match = re.search(r"-\s+%s\s+\+\s+NET\s+(\S+)" % re.escape(port), pins)
+    if not match:
+        raise SystemExit("cone_patch: no port %s in the base layout" % port)
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    statement = re.search(r"\n\s*-\s+%s\s(.*?);" % re.escape(match.group(1)), nets, re.S)
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.group(1).split("+")[0]) if statement else []
+    cells = [cell for cell, _ in connections if cell != "PIN"]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    if len(cells) == 1:
+        master = re.search(r"-\s+%s\s+(\S+)" % re.escape(cells[0]), components).group(1)
+        outputs = FUNCTIONS.get(master, {})
+        if len(outputs) == 1 and re.fullmatch(r"\w+", list(outputs.values())[0]):
+            return cells[0].replace("\\", ""), list(outputs.values())[0]
+    raise SystemExit("cone_patch: port %s is not driven by a buffer in the base layout" % port)
+
+
 def mean(points):
     points = list(points)
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
@@ -320,6 +358,10 @@ def main():
                         help="registers, by name pattern, whose inputs are taken as changed")
     parser.add_argument("--same", nargs="*", default=[],
                         help="registers, by name pattern, whose inputs are taken as unchanged where their values agree")
+    parser.add_argument("--renamed", nargs="*", default=[],
+                        help="registers renamed in the RTL, as NEW=BASE without their kind")
+    parser.add_argument("--registers-only", action="store_true",
+                        help="draw new cells to base registers, macros and ports only, not to base gates by name")
     parser.add_argument("--output", required=True, help="patch, a Tcl file of eco_* commands")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -335,8 +377,11 @@ def main():
     places, port_places, units = read_places(args.def_file)
     base.rename(layout_registers(base, places))
     new.rename(layout_registers(new, places))
-    renamed = same_registers(base, new)
+    renamed = renamed_registers(base, new, args.renamed)
     new.rename(renamed)
+    kinds = same_registers(base, new)
+    new.rename(kinds)
+    renamed.update(kinds)
     for name in list(new.cells) + list(base.cells):
         if any(re.fullmatch(pattern, name) for pattern in args.keep):
             KEPT.add(name)
@@ -468,7 +513,7 @@ def main():
                         continue
                     if other in location:
                         points.append(location[other])
-                    elif other in places:
+                    elif other in places and (new.boundary(other) or not args.registers_only):
                         points.append(places[other])
                     elif other == "" and net in port_places:
                         points.append(port_places[net])
@@ -519,7 +564,7 @@ def main():
             continue
         net = new.cells[cell][1][pin] if cell else pin
         if cell == "":
-            raise SystemExit("cone_patch: output port %s changed; not handled" % pin)
+            cell, pin = port_buffer(args.def_file, pin)
         lines.append("eco_rewire {%s} %s %s" % (cell, pin, reference(net)))
     lines.append("")
     lines.append("# ------------------------------------------------------------ clock leaves and chains")
