@@ -292,14 +292,12 @@ export ECO_PREFIX
 # patterns can miss are named to the patch.
 # Registers whose cones synthesis rebuilt from other sources, with the
 # same values, are named so that the patch keeps them.
-# Registers renamed in the RTL keep their base cells (NEW=BASE).
 # New cells can be drawn to base registers, macros and ports alone, since
 # a gate of the new netlist names another cell of the base.
 ECO_CHANGED    ?=
 ECO_SAME       ?=
-ECO_RENAMED    ?=
 ECO_PLACE_BY_REGISTERS ?= 0
-$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR ECO_PREFIX ECO_CHANGED ECO_SAME ECO_RENAMED \
+$(eval $(call settings_stamp,5_3_eco1.patch,ECO_ANCHOR ECO_PREFIX ECO_CHANGED ECO_SAME \
   ECO_PLACE_BY_REGISTERS SYNTH_DONT_TOUCH))
 
 $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $(ECO_PATCH_SCRIPT)) \
@@ -310,7 +308,7 @@ $(ECO_PATCH): $(call stamps,$(SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_DEF) $
 	  --liberty $(ECO_PATCH_LIBS) --keep $(foreach cell,$(SYNTH_DONT_TOUCH),'$(subst *,.*,$(subst .,\.,$(cell)))') \
 	  --anchor '$(ECO_ANCHOR)' --prefix $(ECO_PREFIX) $(if $(ECO_CHANGED),--changed $(foreach cell,$(ECO_CHANGED),'$(cell)')) \
 	  $(if $(ECO_SAME),--same $(foreach cell,$(ECO_SAME),'$(cell)')) \
-	  $(if $(ECO_RENAMED),--renamed $(ECO_RENAMED)) $(if $(filter-out 0,$(ECO_PLACE_BY_REGISTERS)),--registers-only) \
+	  $(if $(filter-out 0,$(ECO_PLACE_BY_REGISTERS)),--registers-only) \
 	  --output $@ --summary $(REPORTS_DIR)/5_3_eco1.patch.txt
 
 $(RESULTS_DIR)/4_cts.port_hold_margin: $(call stamps,$(ECO_BASE_STEPS_DIR)/results/4_cts.port_hold_margin)
