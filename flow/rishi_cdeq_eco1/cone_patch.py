@@ -163,22 +163,6 @@ def same_registers(base, new):
     return names
 
 
-def renamed_registers(base, new, pairs):
-    """Registers renamed in the RTL, given as NEW=BASE without their kind,
-    mapped to their base names."""
-    def find(netlist, stem):
-        return [name for name in netlist.cells if name and netlist.boundary(name) and KIND.sub("", name) == stem]
-    names = {}
-    for pair in pairs:
-        new_stem, _, base_stem = pair.partition("=")
-        found = find(new, new_stem)
-        known = find(base, base_stem)
-        if len(found) != 1 or len(known) != 1:
-            raise SystemExit("cone_patch: renamed register %s is not found once in each netlist" % pair)
-        names[found[0]] = known[0]
-    return names
-
-
 def layout_registers(netlist, places):
     """Names of the netlist's registers that the routed base holds under
     another kind, left there by an earlier ECO, mapped to their names in
@@ -358,8 +342,6 @@ def main():
                         help="registers, by name pattern, whose inputs are taken as changed")
     parser.add_argument("--same", nargs="*", default=[],
                         help="registers, by name pattern, whose inputs are taken as unchanged where their values agree")
-    parser.add_argument("--renamed", nargs="*", default=[],
-                        help="registers renamed in the RTL, as NEW=BASE without their kind")
     parser.add_argument("--registers-only", action="store_true",
                         help="draw new cells to base registers, macros and ports only, not to base gates by name")
     parser.add_argument("--output", required=True, help="patch, a Tcl file of eco_* commands")
@@ -377,11 +359,8 @@ def main():
     places, port_places, units = read_places(args.def_file)
     base.rename(layout_registers(base, places))
     new.rename(layout_registers(new, places))
-    renamed = renamed_registers(base, new, args.renamed)
+    renamed = same_registers(base, new)
     new.rename(renamed)
-    kinds = same_registers(base, new)
-    new.rename(kinds)
-    renamed.update(kinds)
     for name in list(new.cells) + list(base.cells):
         if any(re.fullmatch(pattern, name) for pattern in args.keep):
             KEPT.add(name)
@@ -592,7 +571,7 @@ def main():
         for cell in new_registers:
             handle.write("register          %s\n" % cell)
         for cell, pin in rewired:
-            handle.write("rewired           %s/%s\n" % (cell, pin))
+            handle.write("rewired           %s\n" % ("%s/%s" % (cell, pin) if cell else "port " + pin))
     with open(args.summary) as handle:
         sys.stdout.write(handle.read())
 
