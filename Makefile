@@ -14,6 +14,7 @@ TOP3    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/
 TOP4    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco4/config.mk
 TOP5    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/config.mk
 TOP6    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco6/config.mk
+TOP7    = $(MAKE) -j 1 --no-print-directory -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco7/config.mk
 
 # ------------------------------------------------------------ partition
 .PHONY: synth-stream place-stream route-stream gds-stream ci-flow equivalence-stream views-stream
@@ -64,7 +65,7 @@ views-top: gds-top
 	$(TOP) views
 
 # ------------------------------------------------------------ hand-off views
-# Release 1.6: the partition of release 1.3 and the top of ECO 6, each with its
+# Release 1.7: the partition of release 1.3 and the top of ECO 7, each with its
 # routed database and DEF, GDS, LEF, Liberty of every corner (the
 # partition's also of every mode), netlist, the
 # wires that sign-off extracted at every corner, a standalone SDC of every
@@ -81,11 +82,11 @@ views-top: gds-top
 # own constraints, with every port budget resolved to numbers, so it needs
 # no helper; the check reads it into a fresh timer session and holds its
 # slack to sign-off's within 1 ps.
-HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco6
+HANDOFF = cdeq_stream:cdeq_stream_eco3 rishi_cdeq:rishi_cdeq_eco7
 
 .PHONY: handoff-inputs handoff handoff-sdc-check
 
-handoff-inputs: views-stream-eco3 views-eco6 eco3-scan-description eco6-scan-description
+handoff-inputs: views-stream-eco3 views-eco7 eco3-scan-description eco7-scan-description
 
 handoff: handoff-inputs
 	@for pair in $(HANDOFF); do \
@@ -114,9 +115,9 @@ handoff: handoff-inputs
 	  done; \
 	done
 	$(STREAM3) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/cdeq_stream_eco3/sdc HANDOFF_SPEF_DIR=build/handoff/cdeq_stream_eco3
-	$(TOP6) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco6/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco6
+	$(TOP7) -j 3 handoff-sdc HANDOFF_SDC_DIR=build/handoff/rishi_cdeq_eco7/sdc HANDOFF_SPEF_DIR=build/handoff/rishi_cdeq_eco7
 	@for pair in $(HANDOFF); do echo "handoff $${pair##*:}: $$(ls build/handoff/$${pair##*:} | tr '\n' ' ')"; done
-	python3 tests/view_check.py --top-build $(ECO6_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
+	python3 tests/view_check.py --top-build $(ECO7_TOP) --stream-build $(ECO3_STREAM) --optimism-only \
 	  --work build/view_check/handoff --jobs 4
 
 handoff-sdc-check:
@@ -637,6 +638,125 @@ eco6-power-slack:
 	  --signoff-run build/signoff/rishi_cdeq_eco6 --views $(ECO3_STREAM)/views \
 	  --work build/power_slack/rishi_cdeq_eco6 --out build/power_slack/rishi_cdeq_eco6.txt
 
+# ------------------------------------------------------------ functional ECO 7
+# The sources of ECO 6 are copied to build/rishi_cdeq_eco7/src and the
+# patches in eco/eco7 are applied there, after ECO 6's, so that the RTL
+# and benches of releases 1.0 to 1.6 stay as they are.
+ECO7_DIR     = build/rishi_cdeq_eco7
+ECO7_SRC     = $(ECO7_DIR)/src
+ECO7_PATCHES = $(sort $(wildcard eco/eco7/*.patch))
+
+.PHONY: eco7-src
+
+eco7-src: eco6-src
+	@rm -rf $(ECO7_DIR)/src.new
+	@mkdir -p $(ECO7_DIR)/src.new
+	@cp -r $(ECO6_SRC)/rtl $(ECO6_SRC)/tb $(ECO6_SRC)/tests $(ECO6_SRC)/model $(ECO7_DIR)/src.new/
+	@for patch in $(ECO7_PATCHES); do \
+	  patch -s -p1 -d $(ECO7_DIR)/src.new --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@mkdir -p $(ECO7_SRC)
+	@rsync -rc --delete $(ECO7_DIR)/src.new/ $(ECO7_SRC)/
+	@rm -rf $(ECO7_DIR)/src.new
+	@echo "eco7-src: $(words $(ECO7_PATCHES)) patches applied in $(ECO7_SRC)"
+
+# The patch is taken from the synthesized netlists of releases 1.6 and 1.7
+# and applied to the routed top of release 1.6, whose final DEF must still
+# be that of run r36 byte for byte. The frozen exceptions are written
+# again from the ECO stage's lists and must equal the committed file.
+ECO7_TOP    = build/rishi_cdeq_eco7
+ECO7_CHECKS = build/eco7_checks
+ECO7_LEVELS = --top-build $(ECO7_TOP) --stream-build $(ECO3_STREAM)
+WIRES_DEF_rishi_cdeq_eco7 = build/rishi_cdeq_eco7/final/rishi_cdeq.def
+
+.PHONY: eco6-check synth-eco7 route-eco7 gds-eco7 wires-rishi_cdeq_eco7 views-eco7 eco7-scan-description \
+        eco7-frozen
+
+eco6-check: gds-stream-eco3 gds-eco6
+	md5sum -c tests/cases/release_1_6.md5
+
+synth-eco7: eco7-src views-stream-eco3
+	$(TOP7) synth
+
+route-eco7: eco6-check synth-eco6 synth-eco7
+	$(TOP7) route-report
+
+gds-eco7: route-eco7
+	$(TOP7) gds
+
+wires-rishi_cdeq_eco7: gds-eco7
+	@level=$(@:wires-%=%); mkdir -p $(WIRES)/$$level; \
+	if md5sum $(WIRES_DEF_$(@:wires-%=%)) | cmp -s - $(WIRES)/$$level/layout.md5; then \
+	  echo "$@: sign-off's wires are those of the current DEF"; \
+	else \
+	  rm -f $(WIRES)/$$level/layout.md5; \
+	  signoff run signoff/$$level.toml --only parasitics --out $(WIRES)/$$level/run -j 4 || exit 1; \
+	  for corner in SS FF TT; do \
+	    cp $(WIRES)/$$level/run/parasitics/$$corner.spef $(WIRES)/$$level/$$corner.spef || exit 1; \
+	  done; \
+	  md5sum $(WIRES_DEF_$(@:wires-%=%)) > $(WIRES)/$$level/layout.md5; \
+	fi
+
+views-eco7: gds-eco7 wires-rishi_cdeq_eco7
+	$(TOP7) views
+
+eco7-scan-description: gds-stream-eco3 gds-eco7
+	python3 flow/common/scan_description.py $(ECO7_TOP)/final/rishi_cdeq.def \
+	  --partition $(ECO3_STREAM)/final/cdeq_stream.def --leaf-order \
+	  -o $(ECO7_TOP)/views/rishi_cdeq.scan
+
+eco7-frozen: route-eco7
+	python3 flow/rishi_cdeq_eco1/frozen_except.py --removed $(ECO7_TOP)/reports/5_3_eco1.removed.txt \
+	  --patch $(ECO7_TOP)/results/5_3_eco1.patch.tcl --output $(ECO7_TOP)/frozen.toml \
+	  --level rishi_cdeq_eco7 --eco 7
+	@cmp -s $(ECO7_TOP)/frozen.toml signoff/rishi_cdeq_eco7.frozen.toml || \
+	  { echo "signoff/rishi_cdeq_eco7.frozen.toml differs from $(ECO7_TOP)/frozen.toml"; exit 1; }
+
+# Release 1.6's bench, unchanged, on the ECO 7 RTL. Its mismatches by the
+# rules of release 1.7 are listed in tests/cases/eco7_compat.txt, and a run
+# passes only when its failures are exactly those.
+.PHONY: eco7-compat eco7-reset-sim eco7-scan-sim eco7-flat-timing eco7-targets eco7-shift-ir \
+        eco7-worst-paths eco7-scan-en-share eco7-power-slack
+
+eco7-compat: eco7-src
+	python3 tests/eco_compat.py --bench designs/rishi_cdeq_eco6.json --design designs/rishi_cdeq_eco7.json \
+	  --expected tests/cases/eco7_compat.txt --work build/eco7_compat
+
+# Own checks of the ECO 7 top with the partition of release 1.3, each
+# writing under build/eco7_checks. Flat timing also reports the worst
+# paths through the cells that the patch added.
+eco7-reset-sim:
+	python3 tests/reset_sim.py --level final --rtl-dir $(ECO7_SRC)/rtl $(ECO7_LEVELS) \
+	  --output $(ECO7_CHECKS)/reset_sim
+
+eco7-scan-sim: eco3-scan-description eco7-scan-description
+	python3 tests/scan_shift.py $(ECO7_LEVELS) --work $(ECO7_CHECKS)/scan_sim --threads 3
+
+eco7-flat-timing:
+	@mkdir -p $(ECO7_CHECKS)
+	cp $(ECO7_TOP)/results/5_3_eco1.added.txt $(ECO7_CHECKS)/patch_cells.txt
+	python3 tests/flat_timing.py $(ECO7_LEVELS) --build $(ECO7_CHECKS)/flat_timing --jobs 4 \
+	  --through $(ECO7_CHECKS)/patch_cells.txt
+
+eco7-targets:
+	python3 tests/targets.py $(ECO7_LEVELS)
+
+eco7-shift-ir:
+	python3 tests/shift_ir.py $(ECO7_LEVELS) --work $(ECO7_CHECKS)/shift_ir --activity $(ECO7_CHECKS)/scan_sim
+
+eco7-worst-paths:
+	python3 tests/worst_paths.py --flat $(ECO7_CHECKS)/flat_timing --rst
+	python3 tests/worst_paths.py --flat $(ECO7_CHECKS)/flat_timing --cells $(ECO7_CHECKS)/patch_cells.txt --rst
+	python3 tests/worst_paths.py rishi_cdeq_eco7 --rst
+
+eco7-scan-en-share:
+	python3 tests/scan_en_share.py --top-build $(ECO7_TOP) --partition-build $(ECO3_STREAM)
+
+eco7-power-slack:
+	python3 tests/power_slack.py --level rishi_cdeq_eco7 --def $(ECO7_TOP)/final/rishi_cdeq.def \
+	  --signoff-run build/signoff/rishi_cdeq_eco7 --views $(ECO3_STREAM)/views \
+	  --work build/power_slack/rishi_cdeq_eco7 --out build/power_slack/rishi_cdeq_eco7.txt
+
 # ------------------------------------------------------------ timing by mode
 .PHONY: timing-modes
 
@@ -949,9 +1069,9 @@ eco2-view-check-checked: views-stream-eco2-checked
 	  --views $(ECO2_CHECKED) --work build/view_check/release_1_2_checked_views --jobs 4
 
 # ------------------------------------------------------------ sign-off
-# Every level from a clean checkout to GDS, the six ECOs included, the
-# sign-off of each of the ten levels (a partition before its tops, since
-# their levels check reads its run), the hand-off set of release 1.6,
+# Every level from a clean checkout to GDS, the seven ECOs included, the
+# sign-off of each of the eleven levels (a partition before its tops, since
+# their levels check reads its run), the hand-off set of release 1.7,
 # which takes sign-off's wires, and the project's own checks of every
 # release. Run it with make -j 4: the sign-offs and checks that do not
 # wait for one another run side by side. Every step runs, each writes its
@@ -960,15 +1080,16 @@ eco2-view-check-checked: views-stream-eco2-checked
 # which is reported as open, as sign-off reports its own pending items.
 # SIGNOFF_ARGS=--record renews the levels' rows in runs/signoff.csv.
 SIGNOFF_LEVELS = cdeq_stream rishi_cdeq rishi_cdeq_eco1 cdeq_stream_eco2 rishi_cdeq_eco2 \
-                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4 rishi_cdeq_eco5 rishi_cdeq_eco6
+                 cdeq_stream_eco3 rishi_cdeq_eco3 rishi_cdeq_eco4 rishi_cdeq_eco5 rishi_cdeq_eco6 \
+                 rishi_cdeq_eco7
 SIGNOFF_JOBS   = 4
 STATUS         = build/signoff_status
 
 .PHONY: layouts signoff $(SIGNOFF_LEVELS:%=signoff-%)
 
-layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 views-eco5 views-eco6 scan-description \
-         eco1-scan-description eco2-scan-description eco3-scan-description eco4-scan-description \
-         eco5-scan-description eco6-scan-description
+layouts: views-top views-eco1 views-eco2 views-eco3 views-eco4 views-eco5 views-eco6 views-eco7 \
+         scan-description eco1-scan-description eco2-scan-description eco3-scan-description \
+         eco4-scan-description eco5-scan-description eco6-scan-description eco7-scan-description
 
 signoff-cdeq_stream:      gds-stream
 signoff-rishi_cdeq:       signoff-cdeq_stream views-top
@@ -980,6 +1101,7 @@ signoff-rishi_cdeq_eco3:  signoff-cdeq_stream_eco3 views-eco3
 signoff-rishi_cdeq_eco4:  signoff-cdeq_stream_eco3 views-eco4
 signoff-rishi_cdeq_eco5:  signoff-cdeq_stream_eco3 views-eco5
 signoff-rishi_cdeq_eco6:  signoff-cdeq_stream_eco3 views-eco6
+signoff-rishi_cdeq_eco7:  signoff-cdeq_stream_eco3 views-eco7
 
 $(SIGNOFF_LEVELS:%=signoff-%):
 	@mkdir -p $(STATUS)
@@ -988,7 +1110,7 @@ $(SIGNOFF_LEVELS:%=signoff-%):
 	  echo $$? > $(STATUS)/$$level.status; \
 	  echo "$$level: $$(tail -1 $(STATUS)/$$level.log)"
 
-# Own checks of releases 1.0 to 1.6, each after the layouts and the
+# Own checks of releases 1.0 to 1.7, each after the layouts and the
 # sign-off runs whose wires or reports it reads.
 CHECKS_1_0 = reset-sim scan-sim flat-timing targets shift-ir scan-en-share
 CHECKS_1_1 = eco1-frozen eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-targets eco1-shift-ir \
@@ -1001,9 +1123,12 @@ CHECKS_1_4 = eco4-compat eco4-cells eco4-reset-sim eco4-scan-sim eco4-flat-timin
              eco4-shift-ir eco4-worst-paths eco4-scan-en-share eco4-power-slack eco4-spread
 CHECKS_1_5 = eco5-frozen eco5-compat eco5-reset-sim eco5-scan-sim eco5-flat-timing eco5-targets \
              eco5-shift-ir eco5-worst-paths eco5-scan-en-share eco5-power-slack
-CHECKS_1_6 = handoff-sdc-check eco6-frozen eco6-compat eco6-reset-sim eco6-scan-sim eco6-flat-timing eco6-targets \
+CHECKS_1_6 = eco6-frozen eco6-compat eco6-reset-sim eco6-scan-sim eco6-flat-timing eco6-targets \
              eco6-shift-ir eco6-worst-paths eco6-scan-en-share eco6-power-slack
-CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4) $(CHECKS_1_5) $(CHECKS_1_6)
+CHECKS_1_7 = handoff-sdc-check eco7-frozen eco7-compat eco7-reset-sim eco7-scan-sim eco7-flat-timing eco7-targets \
+             eco7-shift-ir eco7-worst-paths eco7-scan-en-share eco7-power-slack
+CHECKS     = $(CHECKS_1_0) $(CHECKS_1_1) $(CHECKS_1_2) $(CHECKS_1_3) $(CHECKS_1_4) $(CHECKS_1_5) $(CHECKS_1_6) \
+             $(CHECKS_1_7)
 
 .PHONY: $(CHECKS:%=check-%)
 
@@ -1020,7 +1145,9 @@ check-eco4-flat-timing check-eco4-scan-en-share \
 check-eco5-flat-timing check-eco5-scan-en-share \
   check-eco5-power-slack:                              signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco5
 check-eco6-flat-timing check-eco6-scan-en-share \
-  check-eco6-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco6
+  check-eco6-power-slack:                              signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco6
+check-eco7-flat-timing check-eco7-scan-en-share \
+  check-eco7-power-slack check-handoff-sdc-check:      signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco7
 check-shift-ir:                                        check-scan-sim
 check-eco1-shift-ir:                                   check-eco1-scan-sim
 check-eco2-shift-ir:                                   check-eco2-scan-sim
@@ -1028,12 +1155,14 @@ check-eco3-shift-ir:                                   check-eco3-scan-sim
 check-eco4-shift-ir:                                   check-eco4-scan-sim
 check-eco5-shift-ir:                                   check-eco5-scan-sim
 check-eco6-shift-ir:                                   check-eco6-scan-sim
+check-eco7-shift-ir:                                   check-eco7-scan-sim
 check-eco1-worst-paths:                                check-eco1-flat-timing
 check-eco2-worst-paths:                                check-eco2-flat-timing
 check-eco3-worst-paths:                                check-eco3-flat-timing
 check-eco4-worst-paths:                                check-eco4-flat-timing
 check-eco5-worst-paths:                                check-eco5-flat-timing
 check-eco6-worst-paths:                                check-eco6-flat-timing
+check-eco7-worst-paths:                                check-eco7-flat-timing
 
 # Each check runs in a make of its own, serial, that takes the layouts as
 # made, so that two checks never remake the same file at once.
@@ -1045,7 +1174,8 @@ LAYOUT_TARGETS = gds-stream views-stream gds-top views-top eco-src base-check sy
                  eco3-scan-description eco4-src eco3-check synth-eco4 gds-eco4 wires-rishi_cdeq_eco4 views-eco4 \
                  eco4-scan-description eco5-src eco4-check synth-eco5 route-eco5 gds-eco5 wires-rishi_cdeq_eco5 \
                  views-eco5 eco5-scan-description eco6-src eco5-check synth-eco6 route-eco6 gds-eco6 \
-                 wires-rishi_cdeq_eco6 views-eco6 eco6-scan-description handoff-inputs
+                 wires-rishi_cdeq_eco6 views-eco6 eco6-scan-description eco7-src eco6-check synth-eco7 \
+                 route-eco7 gds-eco7 wires-rishi_cdeq_eco7 views-eco7 eco7-scan-description handoff-inputs
 AS_MADE        = -j 1 $(addprefix -o ,$(LAYOUT_TARGETS))
 
 $(CHECKS:%=check-%):
@@ -1057,7 +1187,7 @@ $(CHECKS:%=check-%):
 check-handoff-sdc-check: handoff-for-check
 
 .PHONY: handoff-for-check
-handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco6
+handoff-for-check: layouts signoff-cdeq_stream_eco3 signoff-rishi_cdeq_eco7
 	@mkdir -p $(STATUS)
 	@$(MAKE) $(AS_MADE) --no-print-directory handoff > $(STATUS)/handoff.log 2>&1; \
 	  echo $$? > $(STATUS)/handoff.status; echo "handoff: exit $$(cat $(STATUS)/handoff.status)"

@@ -95,7 +95,7 @@ step eco4-early      signoff run signoff/rishi_cdeq_eco4.toml -D stream_views=bu
 
 # ------------------------------------------------------------ functional ECO 5
 step eco5-source     make eco5-src
-step eco5-function   signoff run signoff/rishi_cdeq_eco5.toml --only lock,design,bench,coverage,mutants \
+step eco5-function   signoff run signoff/rishi_cdeq_eco5.toml --only lock,design \
                      --out $out/eco5-function -j 8
 step eco5-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco5/config.mk \
                      PARTITION_VIEWS=build/cdeq_stream/views synth
@@ -104,12 +104,23 @@ step eco5-early      signoff run signoff/rishi_cdeq_eco5.toml -D stream_views=bu
 
 # ------------------------------------------------------------ functional ECO 6
 step eco6-source     make eco6-src
-step eco6-function   signoff run signoff/rishi_cdeq_eco6.toml --only lock,design,bench,coverage,mutants \
+step eco6-function   signoff run signoff/rishi_cdeq_eco6.toml --only lock,design \
                      --out $out/eco6-function -j 8
 step eco6-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco6/config.mk \
                      PARTITION_VIEWS=build/cdeq_stream/views synth
 step eco6-early      signoff run signoff/rishi_cdeq_eco6.toml -D stream_views=build/cdeq_stream/views \
                      --early build/rishi_cdeq_eco6/synth/rishi_cdeq.v --out $out/eco6-early -j 8
+
+# ------------------------------------------------------------ functional ECO 7
+# The bench, coverage and mutants of ECO 5 and ECO 6 run in make signoff;
+# those of the newest RTL run here.
+step eco7-source     make eco7-src
+step eco7-function   signoff run signoff/rishi_cdeq_eco7.toml --only lock,design,bench,coverage,mutants \
+                     --out $out/eco7-function -j 8
+step eco7-synth      make -f tools/orfs.mk DESIGN_CONFIG=flow/rishi_cdeq_eco7/config.mk \
+                     PARTITION_VIEWS=build/cdeq_stream/views synth
+step eco7-early      signoff run signoff/rishi_cdeq_eco7.toml -D stream_views=build/cdeq_stream/views \
+                     --early build/rishi_cdeq_eco7/synth/rishi_cdeq.v --out $out/eco7-early -j 8
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
