@@ -299,3 +299,30 @@ R32   serious  the closing stage buffered every   the nets that base cells and p
                48 cells on paths that the ECO     repair                             rerouted, against 214 and 1,338
                does not touch
 ===== ======== ================================== ================================== ====================================
+
+8 Findings of functional ECO 7
+==============================
+
+The mend of release 1.7 (specification, section 18) gates the AHB
+slave's response at its port and is made by patching the routed top of
+release 1.6, with the stages of ECO 6. The faults that the layouts found
+on the way are listed in the following table with the fix and the run
+that covers it: run r37 built the ECO 7 level and its checks.
+
+===== ======== ================================== ================================== ====================================
+Item  Severity Failing case                       Fix                                Covered by
+===== ======== ================================== ================================== ====================================
+R33   serious  the changed end is an output port, the port's new cone feeds the      equivalence of the final netlist
+               which the patch could not rewire   port's output buffer in the base   with the synthesized RTL (r37)
+R34   serious  the patch drew its gates to base   ECO 7 draws new cells to base      the stages of r37: 7 cells added
+               gates of the same name, which are  registers, macros and ports alone  and 10 nets routed again, against
+               other cells in the new netlist:    (``ECO_PLACE_BY_REGISTERS``); ECO  26 cells and 38 nets on the first
+               the gates landed 40 to 70 um from  1, 5 and 6 keep their patches      layout
+               their registers and took 19 slew
+               buffers
+R35   serious  with the response register renamed the register keeps its name, and     sign-off's RTL check (r37)
+               in the RTL, sign-off's RTL check   the slave's output takes a new one
+               matched the layout's register to
+               the RTL's gated net of its old
+               name and failed
+===== ======== ================================== ================================== ====================================

@@ -62,7 +62,9 @@ or together. Each domain leaves reset at the fourth rising edge of its
 clock after its port is released. ``ahb_hreadyout`` is high while
 ``rst_fabric_n`` is low and low from the release until the fabric logic
 leaves reset, so a transfer presented right after the release is held and
-then served. From release 1.6 any other transfer that the fabric reset
+then served. From release 1.7 ``ahb_hresp`` is low over the same span, from
+the fall of ``rst_fabric_n``, so an ERROR is never cut short by the reset.
+From release 1.6 any other transfer that the fabric reset
 meets is dropped and has done nothing, except a bridged access that the
 sample side had already taken, which completes there (Rishi-CDEQ ports
 and registers, section 4). ``rst_fabric_n`` should also reset the AHB
@@ -133,11 +135,11 @@ netlist. The top routes over the partitions on M7 only, and M8 and M9
 carry power only. Of the static IR budget of 2.4% at the workload's power,
 1.8% belongs to the top and 0.6% to the partition.
 
-The hand-off set of release 1.6 is written by ``make handoff`` into
-``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco6``,
+The hand-off set of release 1.7 is written by ``make handoff`` into
+``build/handoff/cdeq_stream_eco3`` and ``build/handoff/rishi_cdeq_eco7``,
 as listed in the following table. The partition is that of release 1.3
-with its spare cells (section 14), and the top is release 1.5's after
-the functional ECO 6 (section 18). Both keep their module names. No
+with its spare cells (section 14), and the top is release 1.6's after
+the functional ECO 7 (section 19). Both keep their module names. No
 port, pin or outline moved, so the LEF abstracts equal those of release
 1.3. ``make handoff`` fails unless the views' wires are
 sign-off's, and it fails after writing the set when the partition's
@@ -711,4 +713,36 @@ scan                 eight new flops, each spliced behind a flop of its own
                      clock-tree leaf; chains of 379 to 396 flops
 timing               top setup +8.6 ps at SS and hold +7.3 ps at FF; flat
                      setup +16.1 ps and hold +8.2 ps (run r36)
+==================== ===========================================================
+
+19 Changes in release 1.7
+=========================
+
+Release 1.7 is release 1.6 after functional ECO 7: ``ahb_hresp`` is held
+low from the fall of ``rst_fabric_n`` until the fabric logic leaves
+reset. The partition is that of release 1.3. The changes that an
+integrator sees are listed in the following table.
+
+==================== ===========================================================
+Item                 Change
+==================== ===========================================================
+ports                none: the block's ports, their order and their budgets
+                     are those of release 1.6
+registers            none
+fabric reset         ``ahb_hresp`` is held low around a fabric reset (section
+                     4), where release 1.6 could show the first cycle of an
+                     ERROR that the domain reset then cut off
+ports, pins, LEF     none: ports, pins, pin order and outline are those of
+                     release 1.6, as the frozen check shows
+netlist, DEF, GDS    7 cells added (three inverters and an AND gate before the
+                     port's output buffer, and three tap buffers) and 2 gates
+                     of the replaced path removed; every other cell keeps its
+                     place and master
+wires                12 nets routed again, at the south edge beside the AHB
+                     slave
+spare list           unchanged from release 1.6
+scan                 unchanged: chains of 379 to 396 flops
+timing               top setup +8.6 ps at SS and hold +7.3 ps at FF, as in
+                     release 1.6; flat setup +18.0 ps and hold +8.2 ps (run
+                     r37)
 ==================== ===========================================================

@@ -198,6 +198,9 @@ every cycle in which no transfer is waiting and while ``rst_fabric_n`` is
 low. From the release of ``rst_fabric_n`` until the fabric logic leaves
 reset, at the fourth rising ``clk_fabric`` edge after the release, it is
 low. When no transfer is served after the reset, it rises at that edge
+with OKAY. From release 1.7 ``ahb_hresp`` is low in every cycle from the
+fall of ``rst_fabric_n`` until the fabric logic leaves reset, so every
+ERROR shows both its cycles, and a transfer that the reset drops ends
 with OKAY.
 
 The slave takes every address phase that completes, in any state.

@@ -523,8 +523,11 @@ is released, and the first sample that it takes is the one presented in
 the cycle after that edge. ``ahb_hreadyout`` is high while
 ``rst_fabric_n`` is low, as AHB-Lite requires, and low from the release
 until the fabric logic leaves reset, so a transfer presented in the first
-cycle after the release waits and is then served. In test mode the reset
-port replaces the synchronizer output.
+cycle after the release waits and is then served. ``ahb_hresp`` is low
+over the same span, from the fall of ``rst_fabric_n`` until the fabric
+logic leaves reset, because the AHB slave's state machine runs on until
+the domain reset reaches it and a response that it begins then is never
+completed. In test mode the reset port replaces the synchronizer output.
 
 The scanned logic has synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Only the reset synchronizers, the clock controllers and
@@ -1530,3 +1533,63 @@ times that estimate, so the leakage goal is release 1.5's 0.27043 mW plus
 and wire each, to toggle like a clock at 1.1 GHz and 0.7 V, they would
 draw 0.28 mW, so the power goal is release 1.5's 126.84 mW plus that,
 127.12 mW.
+
+18 Functional ECO 7
+===================
+
+Release 1.7 changes the AHB slave's response in the cycles around a
+fabric reset, as Rishi-CDEQ ports and registers, section 4, gives it. The
+change is made on the routed top of release 1.6 as a functional ECO, with
+the stages of ECO 6, and the partition is that of release 1.3.
+
+18.1 Function
+-------------
+
+``ahb_hresp`` is the slave's response register gated by the release
+stage of the fabric reset synchronizer and by the domain reset, the same
+terms that hold ``ahb_hreadyout`` low from the release until the logic
+leaves reset. The release stage falls with the port, so the port reads
+OKAY from the fall of ``rst_fabric_n``. The state machine is unchanged:
+an ERROR that it begins in the two or three cycles before the domain
+reset reaches it is cleared by that reset, and none of it is shown.
+
+18.2 Patch
+----------
+
+The patch is found as in section 16.2. The response register keeps its
+name, so that it keeps its cell, and the one changed end is the port,
+whose new cone of three inverters and an AND gate feeds the port's output
+buffer. The following table gives the patch and the stages that
+place and close it.
+
+================================================ =========
+Item                                             Count
+================================================ =========
+ends whose input cone is replaced (the port)     1
+gates of the copied cone                         4
+buffers that carry the patch's loads on base     3
+registers' nets
+base gates removed, once they drove nothing      2
+cells added by placement and closing repair      0
+cells added in all                               7
+================================================ =========
+
+The new cells are placed at the mean of the registers and the port that
+they join. Equivalence of the final netlist with the synthesized RTL of
+release 1.7 proves the patch whole.
+
+18.3 Goals
+----------
+
+The patch holds 7 cells. As for ECO 1, 5 and 6, the ECO may add 1.6
+times its patch, 11 cells. The ECO stage routes 10 nets again. With two
+nets for each of the 4 cells that the allowance leaves for repair, and
+two neighbours for each net, the goal for rerouted nets is three times
+18, 54.
+
+The cells added, less those removed, leak under 0.000001 mW by the mean
+of their typical views' leakage states, so the leakage goal is that of
+ECO 6, 0.2706 mW, against release 1.6's 0.27056 mW. Were 11 cells, with
+about 3 fF of pin and wire each, to toggle like a clock at 1.1 GHz and
+0.7 V, they would draw 0.018 mW, so the power goal is release 1.6's
+126.86 mW plus that, 126.88 mW.
