@@ -213,7 +213,7 @@ bench 17 of 17, coverage 100% of lines and 99.7% of branches, mutants
   taken from measurement; the early ``LIB_CMD`` rounds all ended ERROR,
   so their OKAY branch never ran; the access stream under two close
   sample resets also passes on release 1.5; the first ERROR cycle after
-  a fabric reset (issue 33) is not checked by the bench.
+  a fabric reset is not checked by the bench.
 - A clean ``make -j 3 signoff`` of release 1.6 was not run. CI on a clean
   clone of commit 1d3b999 with an empty HOME passed 32 of 32 steps.
 

@@ -165,3 +165,20 @@ rishi_cdeq_eco6,setup_slack_ns,0.008552
 rishi_cdeq_eco6,synth_cells,5928
 rishi_cdeq_eco6,timed_endpoints,20662
 rishi_cdeq_eco6,wire_length_um,182928
+rishi_cdeq_eco7,bench_block_latency_cycles,14
+rishi_cdeq_eco7,bench_block_samples_per_cycle,24
+rishi_cdeq_eco7,bench_workload_end_ns,28706
+rishi_cdeq_eco7,bench_workload_start_ns,27309.1
+rishi_cdeq_eco7,cell_area_um2,1681.19
+rishi_cdeq_eco7,core_area_um2,69599.8
+rishi_cdeq_eco7,die_area_um2,70744.2
+rishi_cdeq_eco7,excepted_endpoints,9468
+rishi_cdeq_eco7,exceptions,18
+rishi_cdeq_eco7,hold_slack_ns,0.007294
+rishi_cdeq_eco7,max_delays_ns,9.409
+rishi_cdeq_eco7,period_ns,0.909
+rishi_cdeq_eco7,power_mw,126.862
+rishi_cdeq_eco7,setup_slack_ns,0.008552
+rishi_cdeq_eco7,synth_cells,5924
+rishi_cdeq_eco7,timed_endpoints,20662
+rishi_cdeq_eco7,wire_length_um,182951
