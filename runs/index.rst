@@ -59,6 +59,7 @@ r34  0d33203 all eight   release            +35.1    0        +7.3      0       
 r35  2d8fa13 ECO 5 top   sign-off           +11.8    0        +7.3      n/a      0       1,670          ECO 5 cone patch, two goals open
 r36  d89c019 ECO 6 top   sign-off           +8.6     0        +7.3      n/a      0       1,681          ECO 6 cone patch, signed off
 r37  074c784 ECO 7 top   sign-off           +8.6     0        +7.3      n/a      0       1,681          ECO 7 port gate, signed off
+r38  dbfc882 release 1.7 make signoff       +8.6     0        +7.3      n/a      0       1,681          clean rebuild, 9 levels pass, 2 open
 ==== ======= =========== ================== ======== ======== ========= ======== ======= ============== ===============================
 
 The records are r01_eq_taps.rst, r02_stream_six_taps.rst,
@@ -87,8 +88,8 @@ mended view gate), r33_eco4.rst (the metal-only ECO 4 top
 ``rishi_cdeq_eco4``; its row gives the top's figures), r34_release.rst
 (release 1.4), r35_eco5.rst (the ECO 5 top ``rishi_cdeq_eco5``, whose
 stage routes incrementally, so it has no overflow figure), r36_eco6.rst
-(the ECO 6 top ``rishi_cdeq_eco6``, likewise) and r37_eco7.rst (the ECO 7
-top ``rishi_cdeq_eco7``, likewise). Run r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
+(the ECO 6 top ``rishi_cdeq_eco6``, likewise) r37_eco7.rst (the ECO 7
+top ``rishi_cdeq_eco7``, likewise) and r38_release.rst (release 1.7). Run r19b gives the flow's extracted report, and r19d global-route figures. Runs r07, r08, r11, r13 and
 later give the worst figure over all modes; their records list each mode.
 From r14 on, the figures of a row that names both levels are the top's.
 

@@ -212,6 +212,5 @@ the domain reset dropped (32) and the response register's reset removed
 - Flat timing chooses between sign-off's wires and its own extraction by
   file dates, not by content (section 4), so its figure can move by about
   2 ps between runs of the same layout.
-- A clean ``make -j 3 signoff`` of release 1.7 was not run; the layouts of
-  releases 1.0 to 1.6 in the build folder were checked against their md5
-  sums, and the partition's sign-off run is that of run r36's session.
+- The partition's sign-off run read by this run is that of run r36's
+  session; run r38 later repeated every level from a clean checkout.
